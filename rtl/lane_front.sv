@@ -1,6 +1,10 @@
 module lane_front
   import surigao_pkg::*;
-(
+#(
+  parameter int SLICE_BITS = HASH_SLICE_BITS,
+  parameter int DESCRIPTOR_QUEUE = 2,
+  parameter int FRAME_QUEUE = 4
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic enable,
@@ -20,4 +24,342 @@ module lane_front
   output logic frame_refused,
   output logic frame_truncated
 );
+
+  localparam int TAG_BITS = 2;
+  localparam logic [6:0] MAX_BEATS = 7'(MAX_FRAME_BYTES / 16);
+
+  // input register
+  logic enabled;
+  logic in_valid;
+  logic in_first;
+  logic [127:0] in_data;
+  logic [63:0] in_side;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enabled <= 1'b0;
+      in_valid <= 1'b0;
+    end else begin
+      enabled <= enable;
+      in_valid <= mac_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_first <= mac_first;
+    in_data <= mac_data;
+    in_side <= mac_side;
+  end
+
+  // a disabled lane drops everything in flight and hunts for a first beat
+  logic clear;
+
+  assign clear = !enabled;
+
+  // admission
+  logic frame_open;
+  logic [TAG_BITS-1:0] frame_tag;
+  logic [6:0] stored;
+  logic frame_error;
+  logic held_valid;
+  logic slot_free;
+  logic [2:0] queued;
+  logic queue_room;
+  logic buffer_write;
+  logic [2:0] waiting;
+  logic [3:0] frames_ahead;
+  logic frame_room;
+  logic [TAG_BITS-1:0] open_tag;
+
+  logic arriving;
+  logic start;
+  logic more;
+  logic cut;
+  logic pad;
+  logic [2:0] committed;
+  logic [2:0] first_need;
+  logic [2:0] more_need;
+  logic admit;
+  logic refuse;
+  logic too_long;
+  logic store;
+  logic truncate;
+  logic finish;
+  logic take;
+
+  assign arriving = in_valid && enabled;
+  assign start = arriving && in_first;
+  assign more = arriving && !in_first && frame_open;
+  assign cut = start && frame_open;
+  assign pad = cut && stored == 7'd1;
+
+  // free_entries does not yet count the beat on the outputs or the held beat
+  assign committed = {2'd0, beat_valid} + {2'd0, held_valid};
+  assign first_need = 3'd2 + committed + {2'd0, pad};
+  assign more_need = 3'd1 + committed;
+
+  // a second pad while one beat is already held would need a third slot, so
+  // the cutting frame is refused instead. only a run of one-beat frames cut
+  // by first beats leads here.
+  assign admit = start && slot_free && frame_room && !(pad && held_valid) && free_entries >= {5'd0, first_need};
+  assign refuse = start && !admit;
+
+  // the second entry was reserved at admission
+  assign too_long = stored == MAX_BEATS;
+  assign store = more && !too_long && (stored == 7'd1 || free_entries >= {5'd0, more_need});
+  assign truncate = more && !store;
+  assign finish = store && in_side[SIDE_END];
+  assign take = admit || store;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      frame_open <= 1'b0;
+    end else if (admit) begin
+      frame_open <= 1'b1;
+    end else if (cut || truncate || finish) begin
+      frame_open <= 1'b0;
+    end
+  end
+
+  logic beat_error;
+
+  assign beat_error = |in_side[SIDE_ERROR_LSB +: 8];
+
+  always_ff @(posedge clk) begin
+    if (admit) begin
+      frame_tag <= open_tag;
+      stored <= 7'd1;
+      frame_error <= 1'b0;
+    end else if (store) begin
+      stored <= stored + 7'd1;
+      frame_error <= frame_error || beat_error;
+    end
+  end
+
+  // frame end
+  logic frame_close;
+  logic [4:0] last_bytes;
+  logic [15:0] close_length;
+  logic [2:0] close_status;
+
+  assign frame_close = cut || truncate || finish;
+  assign last_bytes = in_side[SIDE_BYTES_LSB +: 5];
+  assign close_length = {5'd0, stored, 4'd0} + (finish ? {11'd0, last_bytes} : 16'd0);
+  assign close_status[STATUS_MAC_ERROR] = cut || frame_error || (finish && beat_error);
+  assign close_status[STATUS_TRUNCATED_LONG] = truncate && too_long;
+  assign close_status[STATUS_TRUNCATED_FULL] = truncate && !too_long;
+
+  // output beat and the held beat behind it
+  // a frame cut after one beat gets an empty second entry, which delays the
+  // cutting beat by one cycle. later beats pass through the held register
+  // until an idle input cycle.
+  logic held_first;
+  logic [127:0] held_data;
+  logic [63:0] held_side;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      beat_valid <= 1'b0;
+      held_valid <= 1'b0;
+    end else begin
+      beat_valid <= held_valid || pad || take;
+      held_valid <= held_valid ? (pad || take) : (pad && take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (held_valid) begin
+      beat_first <= held_first;
+      beat_data <= held_data;
+      beat_side <= held_side;
+    end else if (pad) begin
+      beat_first <= 1'b0;
+      beat_data <= '0;
+      beat_side <= '0;
+    end else begin
+      beat_first <= in_first;
+      beat_data <= in_data;
+      beat_side <= in_side;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (held_valid && pad) begin
+      held_first <= 1'b0;
+      held_data <= '0;
+      held_side <= '0;
+    end else if (take && (held_valid || pad)) begin
+      held_first <= in_first;
+      held_data <= in_data;
+      held_side <= in_side;
+    end
+  end
+
+  // descriptors queued in the lane buffer, written in cycles without a beat
+  // a ready descriptor waits in the tracker while the lane buffer holds
+  // DESCRIPTOR_QUEUE of them. frames cut by first beats leave no idle write
+  // cycles, and line-rate frames need only two.
+  assign buffer_write = !beat_valid && queued != 3'd0;
+  assign queue_room = queued + {2'd0, descriptor_valid} < 3'(DESCRIPTOR_QUEUE);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      queued <= '0;
+    end else begin
+      queued <= queued - {2'd0, buffer_write} + {2'd0, descriptor_valid};
+    end
+  end
+
+  // frames in the lane buffer still waiting for their descriptor write
+  // the lane buffer keeps the base address of each, FRAME_QUEUE at most. a
+  // frame that would exceed it is refused. line-rate frames stay within four,
+  // and only bursts of frames cut by first beats reach the limit.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      waiting <= '0;
+    end else begin
+      waiting <= waiting + {2'd0, beat_valid && beat_first} - {2'd0, buffer_write};
+    end
+  end
+
+  assign frames_ahead = {1'b0, waiting} + {3'd0, beat_valid && beat_first} + {3'd0, held_valid && held_first}
+                        - {3'd0, buffer_write};
+  assign frame_room = frames_ahead < 4'(FRAME_QUEUE);
+
+  // counter events
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_admitted <= 1'b0;
+      frame_refused <= 1'b0;
+      frame_truncated <= 1'b0;
+    end else begin
+      frame_admitted <= admit;
+      frame_refused <= refuse;
+      frame_truncated <= truncate;
+    end
+  end
+
+  // parser
+  logic found;
+  logic missing;
+  logic [TAG_BITS-1:0] parsed_tag;
+  logic parsed_ipv6;
+  logic parsed_l4;
+  logic parsed_fragment;
+  logic [127:0] source_address;
+  logic [127:0] destination_address;
+  logic [15:0] source_port;
+  logic [15:0] destination_port;
+
+  frame_parser #(
+    .TAG_BITS(TAG_BITS)
+  ) parser (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(clear),
+    .beat_valid(take),
+    .beat_first(admit),
+    .beat_end(finish),
+    .beat_bytes(last_bytes),
+    .beat_data(in_data),
+    .beat_tag(open_tag),
+    .close(cut || truncate),
+    .found(found),
+    .missing(missing),
+    .frame_tag(parsed_tag),
+    .ipv6(parsed_ipv6),
+    .l4(parsed_l4),
+    .fragment(parsed_fragment),
+    .source_address(source_address),
+    .destination_address(destination_address),
+    .source_port(source_port),
+    .destination_port(destination_port)
+  );
+
+  // endpoint order
+  logic tuple_valid;
+  logic [287:0] tuple;
+  logic [2:0] tuple_slices;
+  logic [TAG_BITS-1:0] tuple_tag;
+  logic [3:0] tuple_class;
+
+  tuple_order #(
+    .SLICE_BITS(SLICE_BITS),
+    .TAG_BITS(TAG_BITS)
+  ) order (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(clear),
+    .found(found),
+    .found_tag(parsed_tag),
+    .found_ipv6(parsed_ipv6),
+    .found_l4(parsed_l4),
+    .found_fragment(parsed_fragment),
+    .source_address(source_address),
+    .destination_address(destination_address),
+    .source_port(source_port),
+    .destination_port(destination_port),
+    .tuple_valid(tuple_valid),
+    .tuple(tuple),
+    .tuple_slices(tuple_slices),
+    .tuple_tag(tuple_tag),
+    .tuple_class(tuple_class)
+  );
+
+  // hash
+  logic dropped;
+  logic [TAG_BITS-1:0] dropped_tag;
+  logic hashed;
+  logic [TAG_BITS-1:0] hashed_tag;
+  logic [3:0] hashed_class;
+  logic [31:0] hashed_value;
+
+  toeplitz_hash #(
+    .SLICE_BITS(SLICE_BITS),
+    .TAG_BITS(TAG_BITS)
+  ) engine (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(clear),
+    .key(key),
+    .tuple_valid(tuple_valid),
+    .tuple(tuple),
+    .tuple_slices(tuple_slices),
+    .tuple_tag(tuple_tag),
+    .tuple_class(tuple_class),
+    .drop_valid(dropped),
+    .drop_tag(dropped_tag),
+    .hash_valid(hashed),
+    .hash_tag(hashed_tag),
+    .hash_class(hashed_class),
+    .hash(hashed_value)
+  );
+
+  // descriptors in frame order
+  lane_front_tracker #(
+    .TAG_BITS(TAG_BITS)
+  ) tracker (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(clear),
+    .open_frame(admit),
+    .slot_free(slot_free),
+    .open_tag(open_tag),
+    .close_frame(frame_close),
+    .close_tag(frame_tag),
+    .close_length(close_length),
+    .close_status(close_status),
+    .missing(missing),
+    .missing_tag(parsed_tag),
+    .dropped(dropped),
+    .dropped_tag(dropped_tag),
+    .hashed(hashed),
+    .hashed_tag(hashed_tag),
+    .hashed_class(hashed_class),
+    .hashed_value(hashed_value),
+    .issue(queue_room),
+    .descriptor_valid(descriptor_valid),
+    .descriptor(descriptor)
+  );
+
 endmodule
