@@ -58,6 +58,80 @@ module surigao_rss
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
+  // domain clocks
+  logic core_clock;
+  logic rx_clock;
+  logic register_clock;
+
+  clock_control core_clock_control (
+    .functional_clk(core_clk),
+    .scan_clk(scan_clk),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .clk(core_clock)
+  );
+
+  clock_control rx_clock_control (
+    .functional_clk(rx_clk),
+    .scan_clk(scan_clk),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .clk(rx_clock)
+  );
+
+  test_clock_select register_clock_select (
+    .hclk(hclk),
+    .scan_clk(scan_clk),
+    .test_mode(test_mode),
+    .clk(register_clock)
+  );
+
+  // functional logic
+  surigao_core core (
+    .core_clk(core_clock),
+    .rx_clk(rx_clock),
+    .hclk(register_clock),
+    .core_rst_n(core_rst_n),
+    .rx_rst_n(rx_rst_n),
+    .hresetn(hresetn),
+    .mac_time(mac_time),
+    .mac0_valid(mac0_valid),
+    .mac0_first(mac0_first),
+    .mac0_data(mac0_data),
+    .mac0_side(mac0_side),
+    .mac1_valid(mac1_valid),
+    .mac1_first(mac1_first),
+    .mac1_data(mac1_data),
+    .mac1_side(mac1_side),
+    .mac2_valid(mac2_valid),
+    .mac2_first(mac2_first),
+    .mac2_data(mac2_data),
+    .mac2_side(mac2_side),
+    .mac3_valid(mac3_valid),
+    .mac3_first(mac3_first),
+    .mac3_data(mac3_data),
+    .mac3_side(mac3_side),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tkeep(m_axis_tkeep),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tdest(m_axis_tdest),
+    .m_axis_tready(m_axis_tready),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hburst(hburst),
+    .hprot(hprot),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hrdata(hrdata),
+    .hreadyout(hreadyout),
+    .hresp(hresp)
+  );
+
+  // scan chains are stitched after synthesis
   assign scan_out = '0;
 
 endmodule
