@@ -1,0 +1,279 @@
+Verification
+============
+
+The top-level testbench ``surigao_rss_tb`` checks the block at its ports
+against the Interface chapter alone. It drives the four MAC lanes, the register
+port and the host side of the record stream, rebuilds the records of every
+queue from the stream, and compares each record with the frame that produced
+it. The tuple extraction, the Toeplitz hash, the indirection lookup and the
+record format in the bench are its own, written from the Interface chapter and
+not taken from the RTL or the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Contents
+   * - ``tb/surigao_tb_pkg.sv``
+     - register map, status bits, Toeplitz hash, tuple extraction, frame
+       builder, random source, frame record
+   * - ``tb/surigao_rss_tb.sv``
+     - clocks, resets, lane drivers, host, register port master, stream
+       monitor, record checker, counter accounting
+   * - ``tb/surigao_rss_tb_tests.svh``
+     - the runs, included in the bench (``tb`` is on the include path)
+
+Each run is one simulation, selected by ``+test=NAME`` and seeded by
+``+seed=N``. The bench prints ``BENCH PASS`` as its last line when no check
+failed, and ``BENCH FAIL`` with the count of failed checks otherwise. A
+watchdog ends any run after 150 us of simulated time.
+
+Clocks, resets and timing
+-------------------------
+
+``core_clk`` takes its period from ``+period_ns`` (0.941 ns at sign-off).
+``rx_clk`` runs at 1.241 ns, ``hclk`` at 4.0 ns and ``scan_clk`` at 10.0 ns,
+each from a random phase drawn from the seed, so the functional clocks are
+unrelated. ``test_mode``, ``scan_en`` and ``scan_in`` stay 0. All three resets
+are low from time 0 and are released in a random order.
+
+Inputs change on the falling edge of their clock and outputs are sampled 10 ps
+before the rising edge. A domain reset is taken to act on the third rising edge
+after its pin changes, as the two-cycle synchronizer of the Interface chapter
+implies. A frame whose first beat is sampled from the third ``rx_clk`` edge
+after ``rx_rst_n`` falls to the second edge after it rises must have no
+record. No stream transfer may be accepted from the fourth ``core_clk`` edge
+after ``core_rst_n`` falls to the third edge after it rises, which allows one
+registered output stage. The first register access after ``hresetn`` has its
+address phase in the third ``hclk`` cycle after the pin rises.
+
+Checks made in every run
+------------------------
+
+* Every record matches exactly one offered frame in lane, timestamp, queue,
+  hash, length, status and data bytes up to the length. Frames of one lane may
+  share a timestamp, so a record is matched on its whole content.
+* Within a queue, records arrive in order of timestamp, and of lane for equal
+  timestamps.
+* The stream keeps ``m_axis_tvalid`` and the beat unchanged until
+  ``m_axis_tready`` is high. ``m_axis_tdest`` is constant within a segment, a
+  segment has at most 8 beats and 32 words, ``m_axis_tkeep`` enables whole
+  words from word 0 and is all ones except on the beat with ``m_axis_tlast``,
+  and a segment of fewer than 32 words ends at a record boundary.
+* An ERROR response takes two cycles, and ``hreadyout`` is high in an idle
+  data phase.
+* A frame that arrives while its lane is disabled, or while the rx domain is
+  in reset, has no record. Frames that arrive during a handshake may go either
+  way. Frames that were in the design when a lane lost its buffer may be
+  missing.
+* Every other frame arrives. Where the stimulus can fill a lane buffer, a
+  frame may instead be refused, or arrive with ``TRUNCATED_FULL`` and a
+  shorter length that is a whole number of beats.
+* At quiet points the bench takes a snapshot and compares the counter
+  increments with its own counts. ``RELEASED``\ N equals the records of lane N,
+  ``TRUNCATED``\ N the records with a truncation bit, and ``SEGMENTS`` the
+  segments received. ``TIMEOUTS`` lies between the number of short segments
+  and ``SEGMENTS``. ``REFUSED``\ N plus ``DISCARDED``\ N equals the frames of
+  lane N that did not arrive, and ``ADMITTED``\ N equals the records plus
+  ``DISCARDED``\ N.
+* Before the first clock edge the bench checks its own hash against the
+  published vectors (Microsoft, "Verifying the RSS Hash Calculation", tables
+  IPv4 and IPv6).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 64 18
+
+   * - Plusargs
+     - Stimulus and specific checks
+     - Findings
+   * - ``+test=ipv4_line +seed=1``
+     - 1,000 frames of 60 bytes (IPv4, TCP or UDP) per lane at 4x100GbE,
+       flows at random over the 32 queues through the reset table, timestamps
+       0 to 16 rx cycles behind arrival, host always ready. Every frame must
+       arrive and no counter may show a loss. Prints the two figures below.
+     - R1, R3
+   * - ``+test=ipv6_line +seed=2``
+     - The same with 62-byte IPv6 UDP frames.
+     - R1, R3
+   * - ``+test=mixed_sizes +seed=3``
+     - 1,514-byte frames on lane 0 at line rate beside 60-byte frames on lanes
+       1 to 3, then the same with lane 3 enabled and idle. Prints the frames
+       lost, the peak number of frames waiting per lane and the longest time
+       from first beat to record. Losses must be explained by the counters.
+     - R4
+   * - ``+test=backpressure +seed=4``
+     - Mixed sizes at half line rate while the host drops ``m_axis_tready``
+       at random for 1 to 40 cycles. Then the head-slot case: lane 0 sends A
+       (ts 100), B (ts 101, queue 7), lane 1 sends C (ts 103, queue 7), with A
+       held behind a 1,514-byte record to its own queue so that the watermark
+       of lane 0 has passed C when A goes. B must precede C. Then one
+       timestamp on all four lanes to one queue, higher lanes first, which
+       must leave in lane order. Then a 1,514-byte record (97 words, more
+       than the 64 of its queue) sent while ``m_axis_tready`` is low, which
+       must arrive intact once it rises.
+     - R2
+   * - ``+test=rx_reset +seed=5``
+     - ``rx_rst_n`` alone, three times in mid-traffic. Six-beat frames every
+       seven cycles are placed so that each lane meets the end of the reset
+       at a different beat offset, covering offsets 0 to 6 and a first beat
+       in the first cycle after the reset. ``STATUS`` bit 17 must be seen, and
+       every lane must be back in ordering within 2,000 rx cycles and
+       deliver again. A clean phase with counters follows.
+     - R7, R8
+   * - ``+test=core_reset +seed=6``
+     - ``core_rst_n`` alone, twice in mid-traffic, with a programmed table and
+       ``TIMEOUT`` 0x100. While ``STATUS`` bit 16 is set, a table read and a
+       table write must get ERROR. The first table read after the reset may
+       get ERROR or the reset pattern. The table must read the reset
+       pattern again, ``TIMEOUT`` must keep its value, and the lanes must
+       rejoin and deliver.
+     - R7
+   * - ``+test=ahb_reset +seed=7``
+     - ``hresetn`` alone in mid-traffic, with a programmed key and timeout.
+       ``ID`` is read in the first cycle after the reset ends. ``CONTROL``,
+       ``TIMEOUT``, ``SNAPSHOT``, the key and the counter copies must read
+       their reset values, the lanes must flush, and no counter may move
+       while they stay disabled. After enabling, hashes must follow the
+       reset key.
+     -
+   * - ``+test=registers +seed=8``
+     - Reset values of every register and all 256 ``TABLE`` words, unused
+       addresses reading 0, ERROR and no effect for byte, halfword and
+       doubleword sizes, writes to read-only and unused addresses ignored,
+       round trips of ``CONTROL``, ``TIMEOUT``, ``KEY`` and ``TABLE`` (other
+       bits read 0). Traffic then runs under a random key and table, and the
+       counters are checked against the bench. Counters must not move between
+       snapshots.
+     -
+   * - ``+test=timeout_sweep +seed=9``
+     - Lane 0 alone, ``TIMEOUT`` 48. Two records to one queue with gaps of 26
+       to 46 rx cycles sweep the second release across the expiry of the
+       first segment, which is about 36 rx cycles. Both outcomes (same
+       segment, next segment) must occur and every record must arrive once.
+       With ``TIMEOUT`` 0 a lone record must not be sent within 3,000 cycles,
+       and must be sent once its segment fills.
+     - R5
+   * - ``+test=hash +seed=10``
+     - The published IPv4 and IPv6 vectors as TCP, UDP and other protocols, in
+       both directions. Vectors whose source address is the lower one must
+       carry the published hash. One and two VLAN tags of both types, three
+       tags and an unknown tag type, IPv4 options up to a 60-byte header,
+       fragments and DF alone, IPv6 next headers 0, 44 and 58, other
+       EtherTypes, frames that end just before and just after their tuple,
+       equal addresses, MAC error flags, frames cut by a new first beat, and
+       random flows in both directions under the reset key and a random key.
+     -
+   * - ``+test=truncation +seed=11``
+     - Frames of 1,535, 1,536, 1,537, 1,600, 2,100 and 3,000 bytes. Then two
+       lanes send 60-byte frames and one long frame each to one queue while
+       the host holds ``m_axis_tready`` low. At least one record must carry
+       ``TRUNCATED_FULL`` and at least one frame must be refused, and the
+       counters must account for both.
+     -
+   * - ``+test=lane_enable +seed=12``
+     - Lane 0 is disabled with a complete frame and a frame in progress
+       buffered behind a 1,514-byte record of lane 1 (host not ready).
+       ``DISCARDED0`` and ``ADMITTED0`` must rise by exactly 2. Lane 0 is then
+       enabled at seven successive offsets within a stream of six-beat frames.
+       Lane 3, which has sent nothing, joins after the MAC time is set back by
+       20,000 cycles, and its 10 frames, older than the last release, must be
+       discarded and counted. Finally every lane rejoins after the MAC time
+       moves on by 2^47 plus about 40,000 cycles and must deliver.
+     - R8, R9 in part
+
+Throughput figures
+------------------
+
+Only the two sustained runs print ``FIGURE line_rate_pct`` and
+``FIGURE drops``. A 60-byte frame takes 84 bytes on the wire with FCS,
+preamble and gap, which is 6.72 ns at 100 Gb/s. A 62-byte IPv6 frame takes
+86 bytes, or 6.88 ns, and is offered every 6.875 ns.
+
+Frame n of every lane starts on the rx cycle ``floor(n * interval / 1.241 ns)``
+after a common start, so no first beat is late and the offered rate is at
+least line rate. The offered window runs from the first first beat to the last
+first beat plus one frame time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Figure
+     - Value
+   * - ``line_rate_pct``
+     - 100 times the frames offered times the frame time over four times the
+       window, times the records that arrived intact over the frames offered.
+       It reads 100.0 or more exactly when every frame arrives and the
+       driver keeps line rate.
+   * - ``drops``
+     - frames offered minus records that arrived intact
+
+Design review findings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Finding
+     - Run
+     - Notes
+   * - R1
+     - ``ipv4_line``, ``ipv6_line``
+     - zero drops at line rate with random queues
+   * - R2
+     - ``backpressure``
+     - directed case and random interleaved timestamps under back-pressure
+   * - R3
+     - ``ipv4_line``, ``ipv6_line``
+     - through the sustained rate only, as the unit test is outside this bench
+   * - R4
+     - ``mixed_sizes``
+     - drops and peaks are printed, not judged
+   * - R5
+     - ``timeout_sweep``
+     -
+   * - R6
+     -
+     - needs the bank array unit test
+   * - R7
+     - ``rx_reset``, ``core_reset``
+     -
+   * - R8
+     - ``rx_reset``, ``lane_enable``
+     - reset release and enable at every beat offset
+   * - R9
+     - ``lane_enable``
+     - rejoin after a gap over 2^47 cycles only. The reduced-width run of the
+       finding needs a parameter override, which the top-level bench must not
+       use.
+   * - R10 to R12
+     -
+     - clock tree, power grid and placement checks, not simulation
+
+Limits
+------
+
+The bench leaves these untested or weakly tested:
+
+* Counters are compared only between snapshots with no reset in between,
+  because the Interface chapter does not say which counters ``rx_rst_n`` and
+  ``core_rst_n`` clear. Frames lost at a reset are therefore not matched
+  against ``DISCARDED``.
+* The bound of 2,000 rx cycles for a lane to rejoin after a reset is the
+  bench's own.
+* A ``TRUNCATED_FULL`` record is expected to carry the hash of the whole
+  frame.
+* The rejoin discard is provoked by setting the MAC time back while every lane
+  is disabled. With steady time the window for a frame older than the last
+  release is only a few cycles after the join.
+* Key and table changes are made only with the lanes disabled or idle, and
+  snapshots only at quiet points, so the cases whose order is free are not
+  exercised. Counter wrap is not reached.
+* The mixed-size run prints its losses without judging them, because the
+  zero-loss requirement covers only minimum-size frames.

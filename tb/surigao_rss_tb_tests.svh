@@ -1,0 +1,975 @@
+  function automatic int count_intact(int first_serial, int last_serial);
+    int intact;
+    intact = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      foreach (delivered_frames[lane][index]) begin
+        if (delivered_frames[lane][index].serial >= first_serial && delivered_frames[lane][index].serial < last_serial &&
+            delivered_frames[lane][index].intact) intact++;
+      end
+    end
+    return intact;
+  endfunction
+
+  function automatic longint unsigned last_delivered_timestamp();
+    longint unsigned latest;
+    latest = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      foreach (delivered_frames[lane][index]) begin
+        if (delivered_frames[lane][index].timestamp > latest) latest = delivered_frames[lane][index].timestamp;
+      end
+    end
+    return latest;
+  endfunction
+
+  task automatic clean_phase(input string label);
+    counters_t opening;
+    counters_t closing;
+    tally_t opening_tally;
+    tally_t closing_tally;
+    take_snapshot(opening);
+    opening_tally = current_tally();
+    for (int lane = 0; lane < 4; lane++) start_traffic(lane, KIND_SMALL, 0.5, 40, 16);
+    wait_lanes_idle();
+    drain(30000, label);
+    take_snapshot(closing);
+    closing_tally = current_tally();
+    check_counters(opening, closing, opening_tally, closing_tally, ACCOUNT_STRICT, label);
+  endtask
+
+  // sustained 64-byte IPv4 or minimum IPv6 frames on all four lanes
+  task automatic test_line(input int kind);
+    counters_t opening;
+    counters_t closing;
+    tally_t opening_tally;
+    tally_t closing_tally;
+    real frame_ns;
+    real interval_ns;
+    real window_ns;
+    real offered_pct;
+    real line_rate_pct;
+    int intact;
+    int drops;
+    int start;
+
+    bring_up(4'hF);
+    ready_mode = READY_ALWAYS;
+    take_snapshot(opening);
+    opening_tally = current_tally();
+
+    // the IPv6 driver runs at one frame per 6.875 ns, just above the 6.88 ns of line rate
+    frame_ns = (kind == KIND_IPV6_MIN) ? wire_ns(62) : wire_ns(60);
+    interval_ns = (kind == KIND_IPV6_MIN) ? 6.875 : frame_ns;
+    @(rx_sample);
+    start = rx_cycle + 2;
+    line_measure = 1'b1;
+    for (int lane = 0; lane < 4; lane++) begin
+      traffic_kind[lane] = kind;
+      traffic_load[lane] = 1.0;
+      traffic_interval_ns[lane] = interval_ns;
+      traffic_count[lane] = line_frames;
+      traffic_lag_max[lane] = 16;
+      traffic_due[lane] = real'(start);
+      traffic_on[lane] = 1'b1;
+    end
+    wait_lanes_idle();
+    line_measure = 1'b0;
+    drain(30000, "sustained traffic");
+
+    if (line_offered == 0) begin
+      fail("no frame was offered");
+      return;
+    end
+    intact = 0;
+    foreach (line_frames_list[index]) if (line_frames_list[index].intact) intact++;
+    window_ns = real'(line_last_cycle - line_first_cycle) * real'(rx_period_ps) / 1000.0 + frame_ns;
+    offered_pct = 100.0 * real'(line_offered) * frame_ns / (4.0 * window_ns);
+    line_rate_pct = offered_pct * real'(intact) / real'(line_offered);
+    drops = line_offered - intact;
+    $display("offered %0d frames in %0.1f ns, %0.2f%% of 4x100GbE, %0d records intact", line_offered, window_ns,
+             offered_pct, intact);
+    $display("FIGURE line_rate_pct %0.1f", $floor(line_rate_pct * 10.0) / 10.0);
+    $display("FIGURE drops %0d", drops);
+    if (offered_pct < 100.0) fail($sformatf("bench offered only %0.2f%% of line rate", offered_pct));
+    if (drops != 0) fail($sformatf("%0d frames offered at line rate did not arrive intact", drops));
+
+    take_snapshot(closing);
+    closing_tally = current_tally();
+    check_counters(opening, closing, opening_tally, closing_tally, ACCOUNT_STRICT, "sustained traffic");
+  endtask
+
+  // 1,514-byte frames on lane 0 beside minimum frames on the others, then lane 3 enabled and idle
+  task automatic test_mixed_sizes();
+    counters_t opening;
+    counters_t closing;
+    tally_t opening_tally;
+    tally_t closing_tally;
+    int start;
+    int drops;
+    int long_frames;
+
+    bring_up(4'hF);
+    ready_mode = READY_ALWAYS;
+    take_snapshot(opening);
+    opening_tally = current_tally();
+
+    // zero loss is required only of the sustained runs, so refusals and truncation here must just be counted
+    set_policy(4'hF, POLICY_COUNTED);
+    truncation_allowed = 1'b1;
+    for (int phase = 0; phase < 2; phase++) begin
+      long_frames = (phase == 0) ? 10 : 4;
+      @(rx_sample);
+      start = rx_cycle + 2;
+      for (int lane = 0; lane < 4; lane++) begin
+        traffic_kind[lane] = (lane == 0) ? KIND_LONG : KIND_IPV4_MIN;
+        traffic_load[lane] = 1.0;
+        traffic_interval_ns[lane] = 0.0;
+        traffic_count[lane] = (lane == 0) ? long_frames : int'(real'(long_frames) * wire_ns(1514) / wire_ns(60));
+        traffic_lag_max[lane] = 16;
+        traffic_due[lane] = real'(start);
+        traffic_on[lane] = (phase == 0 || lane != 3);
+      end
+      wait_lanes_idle();
+      drain(30000, "mixed sizes");
+    end
+
+    closing_tally = current_tally();
+    drops = (closing_tally.serial - opening_tally.serial) - count_intact(opening_tally.serial, closing_tally.serial);
+    $display("mixed sizes: drops %0d of %0d frames", drops, closing_tally.serial - opening_tally.serial);
+    $display("mixed sizes: peak frames waiting per lane %0d %0d %0d %0d", peak_waiting[0], peak_waiting[1],
+             peak_waiting[2], peak_waiting[3]);
+    $display("mixed sizes: longest time from first beat to complete record %0.1f ns", peak_latency_ns);
+
+    take_snapshot(closing);
+    check_counters(opening, closing, opening_tally, closing_tally, ACCOUNT_COUNTED, "mixed sizes");
+  endtask
+
+  // host back-pressure with interleaved timestamps, the head-slot case and a record larger than its queue
+  task automatic test_backpressure();
+    counters_t opening;
+    counters_t closing;
+    tally_t opening_tally;
+    tally_t closing_tally;
+    frame_record first_frame;
+    frame_record second_frame;
+    frame_record other_frame;
+    frame_record blocker;
+    frame_record big_frame;
+    int start;
+    int refused;
+    int queue;
+
+    bring_up(4'hF);
+    take_snapshot(opening);
+    opening_tally = current_tally();
+    set_policy(4'hF, POLICY_COUNTED);
+    truncation_allowed = 1'b1;
+    ready_mode = READY_BURSTY;
+    for (int lane = 0; lane < 4; lane++) start_traffic(lane, KIND_MIXED, 0.5, 120, 16);
+    wait_lanes_idle();
+    ready_mode = READY_ALWAYS;
+    drain(30000, "back-pressure");
+    take_snapshot(closing);
+    closing_tally = current_tally();
+    check_counters(opening, closing, opening_tally, closing_tally, ACCOUNT_COUNTED, "back-pressure");
+    refused = 0;
+    for (int lane = 0; lane < 4; lane++) refused += int'(closing.refused[lane] - opening.refused[lane]);
+    $display("back-pressure: %0d frames, %0d refused", closing_tally.serial - opening_tally.serial, refused);
+    set_policy(4'hF, POLICY_DELIVER);
+    truncation_allowed = 1'b0;
+
+    // lane 0 releases A (ts 100), its B (ts 101, queue 7) is visible, lane 1 sends C (ts 103, queue 7).
+    // A is held behind a 1,514-byte record to its own queue, so lane 0's watermark has passed C when A goes.
+    opening = closing;
+    opening_tally = current_tally();
+    for (int variant = 0; variant < 6; variant++) begin
+      wait_lanes_idle();
+      wait_rx(60);
+      queue = (8 + variant) % 32;
+      @(rx_sample);
+      start = rx_cycle + 110;
+      blocker = queue_frame(2, queue, 1514);
+      queue_directed(2, blocker, start - 105);
+      first_frame = queue_frame(0, queue, 60);
+      first_frame.explicit_timestamp = 1'b1;
+      first_frame.timestamp = time_at_step(start);
+      second_frame = queue_frame(0, 7, 60);
+      second_frame.explicit_timestamp = 1'b1;
+      second_frame.timestamp = time_at_step(start) + 1;
+      other_frame = queue_frame(1, 7, 60);
+      other_frame.explicit_timestamp = 1'b1;
+      other_frame.timestamp = time_at_step(start) + 3;
+      queue_directed(0, first_frame, start);
+      queue_directed(0, second_frame, start + 5);
+      queue_directed(1, other_frame, start + 3 + 2 * variant);
+      while (rx_cycle < start - 10) @(rx_sample);
+      ready_mode = READY_LOW;
+      while (rx_cycle < start + 60 + 10 * variant) @(rx_sample);
+      ready_mode = READY_ALWAYS;
+    end
+    wait_lanes_idle();
+    drain(30000, "head-slot order");
+    if (!second_frame.delivered || !other_frame.delivered || second_frame.delivered_time > other_frame.delivered_time)
+      fail("queue 7 did not take ts 101 before ts 103");
+
+    // one timestamp on all four lanes to one queue, the higher lanes arriving first
+    for (int repeat_count = 0; repeat_count < 4; repeat_count++) begin
+      queue = rng.range(0, 31);
+      @(rx_sample);
+      start = rx_cycle + 4;
+      for (int lane = 3; lane >= 0; lane--) begin
+        other_frame = queue_frame(lane, queue, 60);
+        other_frame.explicit_timestamp = 1'b1;
+        other_frame.timestamp = time_at_step(start);
+        queue_directed(lane, other_frame, start + 3 - lane);
+      end
+      wait_lanes_idle();
+    end
+    drain(30000, "equal timestamps");
+
+    // a 1,514-byte record needs 96 words, more than the 64 of its queue, while the host holds tready low
+    ready_mode = READY_LOW;
+    queue = rng.range(0, 31);
+    @(rx_sample);
+    start = rx_cycle + 4;
+    big_frame = queue_frame(2, queue, 1514);
+    queue_directed(2, big_frame, start);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane != 2) queue_directed(lane, queue_frame(lane, (queue + 1 + lane) % 32, 60), start + 120 + 6 * lane);
+    end
+    wait_lanes_idle();
+    wait_core(800);
+    if (big_frame.delivered) fail("the 1,514-byte record arrived while tready was low");
+    ready_mode = READY_ALWAYS;
+    drain(30000, "record larger than its queue");
+    if (!big_frame.intact) fail("the 1,514-byte record did not arrive intact after tready rose");
+
+    take_snapshot(closing);
+    closing_tally = current_tally();
+    check_counters(opening, closing, opening_tally, closing_tally, ACCOUNT_STRICT, "directed order");
+  endtask
+
+  // rx_rst_n alone in mid-traffic, released at every beat offset of a frame
+  task automatic test_rx_reset();
+    int release_step;
+    int offset;
+    int rejoin_cycles;
+    frame_record frame;
+
+    bring_up(4'hF);
+    ready_mode = READY_RANDOM;
+    for (int lane = 0; lane < 4; lane++) start_traffic(lane, KIND_SMALL, 0.6, 0, 16);
+
+    for (int iteration = 0; iteration < 3; iteration++) begin
+      wait_rx(250 + rng.range(0, 40));
+      @(rx_sample);
+      for (int lane = 0; lane < 4; lane++) excuse_outstanding(lane);
+      set_policy(4'hF, POLICY_UNSURE);
+      rx_reset_drive = 1'b0;
+      wait_rx(4);
+      wait_status(32'h0002_0000, 32'h0002_0000, 60, "rx reset in STATUS");
+      stop_traffic();
+      wait_rx(24);
+
+      // six-beat frames every seven cycles, placed so that lane N is at beat offset k when the reset ends
+      @(rx_sample);
+      release_step = rx_cycle + 12;
+      for (int lane = 0; lane < 4; lane++) begin
+        offset = (iteration < 2) ? (4 * iteration + lane) % 7 : rng.range(0, 6);
+        for (int m = 0; m < 6; m++) begin
+          frame = make_frame(lane, random_ipv4_spec(90));
+          frame.lag = rng.range(0, 16);
+          queue_directed(lane, frame, release_step + 2 - offset + 7 * m);
+        end
+      end
+      rx_release_step = release_step;
+      wait_rx(16);
+      wait_status(32'h0002_000F, 32'h0000_000F, 600, "lanes rejoin after rx reset");
+      rejoin_cycles = rx_cycle - release_step;
+      $display("rx reset %0d: lanes back in ordering %0d rx cycles after the pin rose", iteration, rejoin_cycles);
+      if (rejoin_cycles > 2000) fail($sformatf("lanes took %0d rx cycles to rejoin", rejoin_cycles));
+      set_policy(4'hF, POLICY_DELIVER);
+      for (int lane = 0; lane < 4; lane++) start_traffic(lane, KIND_SMALL, 0.6, 0, 16);
+    end
+    wait_rx(300);
+    stop_traffic();
+    wait_lanes_idle();
+    drain(30000, "after rx reset");
+    clean_phase("after rx reset");
+  endtask
+
+  // core_rst_n alone in mid-traffic, with table accesses during and just after it
+  task automatic test_core_reset();
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit error_response;
+    int index;
+
+    bring_up(4'h0);
+    for (int word = 0; word < 256; word++) begin
+      value = rng.word() & 32'h1F1F_1F1F;
+      ahb_write(REG_TABLE + 12'(4 * word), value);
+      for (int k = 0; k < 4; k++) table_model[4 * word + k] = value[8 * k +: 5];
+    end
+    write_timeout(32'h100);
+    set_lanes(4'hF);
+    ready_mode = READY_RANDOM;
+    for (int lane = 0; lane < 4; lane++) start_traffic(lane, KIND_SMALL, 0.6, 0, 16);
+
+    for (int iteration = 0; iteration < 2; iteration++) begin
+      wait_rx(300 + rng.range(0, 50));
+      @(core_sample);
+      for (int lane = 0; lane < 4; lane++) excuse_outstanding(lane);
+      set_policy(4'hF, POLICY_UNSURE);
+      core_reset_drive = 1'b0;
+      wait_status(32'h0001_0000, 32'h0001_0000, 60, "core reset in STATUS");
+      index = rng.range(0, 255);
+      ahb_transfer(1'b0, REG_TABLE + 12'(4 * index), '0, 3'd2, value, error_response);
+      if (!error_response) fail("table read during core reset got OKAY");
+      ahb_transfer(1'b1, REG_TABLE + 12'(4 * index), 32'h0101_0101, 3'd2, value, error_response);
+      if (!error_response) fail("table write during core reset got OKAY");
+      wait_core(rng.range(4, 20));
+
+      table_model_reset();
+      @(negedge core_clk);
+      core_reset_drive = 1'b1;
+      wait_core(3);
+      // the table read may still see the reset through its synchronizer, or may wait for the fill
+      index = rng.range(0, 255);
+      ahb_transfer(1'b0, REG_TABLE + 12'(4 * index), '0, 3'd2, value, error_response);
+      if (!error_response && value != table_word(index))
+        fail($sformatf("TABLE%0d reads 0x%08h just after core reset, reset pattern is 0x%08h", index, value, table_word(index)));
+      wait_status(32'h0005_000F, 32'h0004_000F, 600, "core back from reset");
+      set_policy(4'hF, POLICY_DELIVER);
+      for (int sample = 0; sample < 8; sample++) begin
+        index = (sample == 0) ? 0 : (sample == 1) ? 255 : rng.range(0, 255);
+        expected = table_word(index);
+        expect_register(REG_TABLE + 12'(4 * index), 32'hFFFF_FFFF, expected, "table refilled after core reset");
+      end
+      expect_register(REG_TIMEOUT, 32'h000F_FFFF, 32'h100, "TIMEOUT kept over core reset");
+    end
+    wait_rx(300);
+    stop_traffic();
+    wait_lanes_idle();
+    drain(30000, "after core reset");
+    clean_phase("after core reset");
+  endtask
+
+  // hresetn alone in mid-traffic, with a read in the first hclk cycle after it ends
+  task automatic test_ahb_reset();
+    counters_t opening;
+    counters_t closing;
+    logic [31:0] value;
+    logic [319:0] key;
+
+    bring_up(4'h0);
+    key = {rng.next(), rng.next(), rng.next(), rng.next(), rng.next()};
+    write_key(key);
+    write_timeout(32'h80);
+    set_lanes(4'hF);
+    ready_mode = READY_RANDOM;
+    for (int lane = 0; lane < 4; lane++) start_traffic(lane, KIND_SMALL, 0.6, 0, 16);
+    wait_rx(400);
+
+    for (int lane = 0; lane < 4; lane++) excuse_outstanding(lane);
+    set_policy(4'hF, POLICY_UNSURE);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    wait_h(8);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    @(posedge hclk);
+    @(posedge hclk);
+    ahb_read(REG_ID, value);
+    if (value != ID_VALUE) fail($sformatf("ID reads 0x%08h in the first cycle after hresetn", value));
+    control_model = '0;
+    key_model = default_key();
+    timeout_model = TIMEOUT_RESET;
+
+    expect_register(REG_CONTROL, 32'h0000_000F, 32'h0, "CONTROL after hresetn");
+    expect_register(REG_TIMEOUT, 32'h000F_FFFF, TIMEOUT_RESET, "TIMEOUT after hresetn");
+    expect_register(REG_SNAPSHOT, 32'h0000_0001, 32'h0, "SNAPSHOT after hresetn");
+    for (int index = 0; index < 10; index++)
+      expect_register(REG_KEY + 12'(4 * index), 32'hFFFF_FFFF, key_model[319 - 32 * index -: 32], "KEY after hresetn");
+    for (int lane = 0; lane < 4; lane++) expect_register(reg_released(lane), 32'hFFFF_FFFF, 32'h0, "counter copy after hresetn");
+    wait_status(32'h0000_0F0F, 32'h0, 400, "lanes flushed after hresetn");
+    set_policy(4'hF, POLICY_DROP);
+
+    // lanes stay disabled until CONTROL is written again, and their frames are neither admitted nor counted
+    take_snapshot(opening);
+    wait_rx(300);
+    take_snapshot(closing);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (closing.admitted[lane] != opening.admitted[lane] || closing.refused[lane] != opening.refused[lane] ||
+          closing.truncated[lane] != opening.truncated[lane] || closing.discarded[lane] != opening.discarded[lane] ||
+          closing.released[lane] != opening.released[lane])
+        fail($sformatf("lane %0d counters moved while the lane was disabled", lane));
+    end
+    set_lanes(4'hF);
+    wait_rx(400);
+    stop_traffic();
+    wait_lanes_idle();
+    drain(30000, "after hresetn");
+    clean_phase("after hresetn");
+  endtask
+
+  task automatic test_registers();
+    counters_t opening;
+    counters_t closing;
+    counters_t copy;
+    tally_t opening_tally;
+    tally_t closing_tally;
+    logic [31:0] value;
+    logic [31:0] written [256];
+    logic [319:0] key;
+    bit error_response;
+    logic [11:0] unused_addresses [8];
+    logic [2:0] sizes [3];
+    frame_record frame;
+
+    power_on_reset();
+
+    // reset values
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    expect_register(REG_CONTROL, 32'h0000_000F, 32'h0, "CONTROL reset");
+    expect_register(REG_STATUS, 32'h0007_0F0F, 32'h0004_0000, "STATUS reset");
+    expect_register(REG_TIMEOUT, 32'h000F_FFFF, TIMEOUT_RESET, "TIMEOUT reset");
+    expect_register(REG_SNAPSHOT, 32'h0000_0001, 32'h0, "SNAPSHOT reset");
+    read_counters(opening);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (opening.admitted[lane] != 0 || opening.refused[lane] != 0 || opening.truncated[lane] != 0 ||
+          opening.released[lane] != 0 || opening.discarded[lane] != 0)
+        fail($sformatf("lane %0d counters not 0 after reset", lane));
+    end
+    if (opening.segments != 0 || opening.timeouts != 0) fail("SEGMENTS or TIMEOUTS not 0 closing reset");
+    for (int index = 0; index < 10; index++)
+      expect_register(REG_KEY + 12'(4 * index), 32'hFFFF_FFFF, key_model[319 - 32 * index -: 32], "KEY reset");
+    for (int index = 0; index < 256; index++)
+      expect_register(REG_TABLE + 12'(4 * index), 32'hFFFF_FFFF, table_word(index), "TABLE reset");
+
+    unused_addresses = '{12'h014, 12'h018, 12'h01C, 12'h078, 12'h07C, 12'h0A8, 12'h3FC, 12'h800};
+    foreach (unused_addresses[index]) expect_register(unused_addresses[index], 32'hFFFF_FFFF, 32'h0, "unused address");
+
+    // only word accesses are supported, and a refused write changes nothing
+    sizes = '{3'd0, 3'd1, 3'd3};
+    foreach (sizes[index]) begin
+      ahb_transfer(1'b0, REG_ID, '0, sizes[index], value, error_response);
+      if (!error_response) fail($sformatf("read with hsize %0d got OKAY", sizes[index]));
+      ahb_transfer(1'b1, REG_TIMEOUT, 32'h0000_0055, sizes[index], value, error_response);
+      if (!error_response) fail($sformatf("write with hsize %0d got OKAY", sizes[index]));
+      ahb_transfer(1'b1, REG_TABLE + 12'h010, 32'h0303_0303, sizes[index], value, error_response);
+      if (!error_response) fail($sformatf("table write with hsize %0d got OKAY", sizes[index]));
+    end
+    expect_register(REG_TIMEOUT, 32'h000F_FFFF, TIMEOUT_RESET, "TIMEOUT after refused writes");
+    expect_register(REG_TABLE + 12'h010, 32'hFFFF_FFFF, table_word(4), "TABLE4 after refused writes");
+
+    // read-only and unused addresses ignore writes
+    ahb_write(REG_ID, 32'h0);
+    ahb_write(REG_STATUS, 32'hFFFF_FFFF);
+    ahb_write(reg_admitted(1), 32'h1234);
+    ahb_write(REG_SEGMENTS, 32'h55);
+    foreach (unused_addresses[index]) ahb_write(unused_addresses[index], 32'hFFFF_FFFF);
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after write");
+    expect_register(reg_admitted(1), 32'hFFFF_FFFF, 32'h0, "ADMITTED1 after write");
+    expect_register(REG_SEGMENTS, 32'hFFFF_FFFF, 32'h0, "SEGMENTS after write");
+    foreach (unused_addresses[index]) expect_register(unused_addresses[index], 32'hFFFF_FFFF, 32'h0, "unused after write");
+    expect_register(REG_CONTROL, 32'h0000_000F, 32'h0, "CONTROL after unused writes");
+
+    // read and write round trips
+    ahb_write(REG_TIMEOUT, 32'hFFFF_FFFF);
+    expect_register(REG_TIMEOUT, 32'h000F_FFFF, 32'h000F_FFFF, "TIMEOUT all ones");
+    write_timeout(32'h0001_2345);
+    expect_register(REG_TIMEOUT, 32'h000F_FFFF, 32'h0001_2345, "TIMEOUT");
+    write_timeout(32'h200);
+    key = {rng.next(), rng.next(), rng.next(), rng.next(), rng.next()};
+    write_key(key);
+    for (int index = 0; index < 10; index++)
+      expect_register(REG_KEY + 12'(4 * index), 32'hFFFF_FFFF, key[319 - 32 * index -: 32], "KEY");
+    for (int index = 0; index < 256; index++) begin
+      written[index] = rng.word();
+      ahb_write(REG_TABLE + 12'(4 * index), written[index]);
+      for (int k = 0; k < 4; k++) table_model[4 * index + k] = written[index][8 * k +: 5];
+    end
+    for (int index = 0; index < 256; index++)
+      expect_register(REG_TABLE + 12'(4 * index), 32'hFFFF_FFFF, written[index] & 32'h1F1F_1F1F, "TABLE");
+    set_lanes(4'h5);
+    expect_register(REG_CONTROL, 32'h0000_000F, 32'h5, "CONTROL");
+    set_lanes(4'hF);
+    expect_register(REG_STATUS, 32'h0007_0F0F, 32'h0004_000F, "STATUS with lanes in ordering");
+
+    // traffic under the programmed key and table, counted against the snapshot
+    take_snapshot(opening);
+    opening_tally = current_tally();
+    for (int lane = 0; lane < 4; lane++) start_traffic(lane, KIND_MIXED, 0.5, 40, 16);
+    wait_lanes_idle();
+    for (int lane = 1; lane < 4; lane += 2) begin
+      frame = make_frame(lane, random_ipv4_spec(1600));
+      queue_directed(lane, frame, rx_cycle + 4);
+    end
+    wait_lanes_idle();
+    drain(30000, "register traffic");
+    take_snapshot(closing);
+    closing_tally = current_tally();
+    check_counters(opening, closing, opening_tally, closing_tally, ACCOUNT_STRICT, "register traffic");
+
+    // counters read the copy until the next snapshot
+    for (int lane = 0; lane < 4; lane++) start_traffic(lane, KIND_SMALL, 0.5, 10, 16);
+    wait_lanes_idle();
+    drain(30000, "traffic after snapshot");
+    read_counters(copy);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (copy.released[lane] != closing.released[lane] || copy.admitted[lane] != closing.admitted[lane])
+        fail($sformatf("lane %0d counters moved without a snapshot", lane));
+    end
+    if (copy.segments != closing.segments) fail("SEGMENTS moved without a snapshot");
+    take_snapshot(copy);
+    check_counters(closing, copy, closing_tally, current_tally(), ACCOUNT_STRICT, "second snapshot");
+  endtask
+
+  // a release swept across the flush timeout of its queue, then TIMEOUT 0
+  task automatic test_timeout_sweep();
+    counters_t opening;
+    counters_t closing;
+    tally_t opening_tally;
+    frame_record first_frame;
+    frame_record second_frame;
+    frame_record frame;
+    int start;
+    int merged;
+    int split;
+    int queue;
+    int waited;
+
+    bring_up(4'h1);
+    ready_mode = READY_ALWAYS;
+    write_timeout(32'd48);
+    expect_register(REG_TIMEOUT, 32'h000F_FFFF, 32'd48, "TIMEOUT");
+    take_snapshot(opening);
+    opening_tally = current_tally();
+
+    // 48 core cycles are about 36 rx cycles, so gaps of 26 to 46 rx cycles step across the expiry
+    merged = 0;
+    split = 0;
+    for (int gap = 26; gap <= 46; gap++) begin
+      queue = rng.range(0, 31);
+      @(rx_sample);
+      start = rx_cycle + 4;
+      first_frame = queue_frame(0, queue, 60);
+      second_frame = queue_frame(0, queue, rng.range(60, 200));
+      queue_directed(0, first_frame, start);
+      queue_directed(0, second_frame, start + gap);
+      wait_lanes_idle();
+      drain(20000, "timeout sweep");
+      if (first_frame.delivered && second_frame.delivered) begin
+        if (first_frame.header_segment == second_frame.header_segment) merged++;
+        else split++;
+      end
+    end
+    $display("timeout sweep: second record in the same segment %0d times, in the next segment %0d times", merged, split);
+    if (merged == 0 || split == 0) fail("the sweep did not cross the timeout expiry");
+
+    // TIMEOUT 0 closes segments only when they fill
+    write_timeout(32'h0);
+    queue = rng.range(0, 31);
+    first_frame = queue_frame(0, queue, 60);
+    queue_directed(0, first_frame, rx_cycle + 4);
+    wait_lanes_idle();
+    wait_core(3000);
+    if (first_frame.delivered) fail("a record was sent from a partial segment with TIMEOUT 0");
+    for (int count = 0; count < 7; count++) begin
+      frame = queue_frame(0, queue, 60);
+      queue_directed(0, frame, rx_cycle + 4 + 6 * count);
+    end
+    wait_lanes_idle();
+    waited = 0;
+    while (!first_frame.delivered && waited < 2000) begin
+      @(core_sample);
+      waited++;
+    end
+    if (!first_frame.delivered) fail("a full segment was not sent with TIMEOUT 0");
+    write_timeout(32'h40);
+    drain(20000, "after TIMEOUT 0");
+
+    take_snapshot(closing);
+    check_counters(opening, closing, opening_tally, current_tally(), ACCOUNT_STRICT, "timeout sweep");
+  endtask
+
+  // hash and tuple rules
+  int hash_lane = 0;
+  int hash_step = 0;
+
+  function automatic frame_record hash_frame(flow_spec_t spec);
+    frame_record frame;
+    frame = make_frame(hash_lane, spec);
+    frame.lag = rng.range(0, 16);
+    hash_step = hash_step + 2;
+    queue_directed(hash_lane, frame, hash_step);
+    hash_lane = (hash_lane + 1) % 4;
+    return frame;
+  endfunction
+
+  function automatic void hash_both_ways(flow_spec_t spec);
+    flow_spec_t reverse;
+    reverse = spec;
+    reverse.source = spec.destination;
+    reverse.destination = spec.source;
+    reverse.source_port = spec.destination_port;
+    reverse.destination_port = spec.source_port;
+    void'(hash_frame(spec));
+    void'(hash_frame(reverse));
+  endfunction
+
+  // the frame must carry the published hash in either direction
+  function automatic void hash_published(flow_spec_t spec, logic [31:0] published);
+    frame_record frame;
+    flow_spec_t reverse;
+    reverse = spec;
+    reverse.source = spec.destination;
+    reverse.destination = spec.source;
+    reverse.source_port = spec.destination_port;
+    reverse.destination_port = spec.source_port;
+    frame = hash_frame(spec);
+    if (frame_hash(frame.data) != published) fail($sformatf("bench: frame hash 0x%08h, published 0x%08h", frame_hash(frame.data), published));
+    frame = hash_frame(reverse);
+    if (frame_hash(frame.data) != published) fail($sformatf("bench: reversed frame hash 0x%08h, published 0x%08h", frame_hash(frame.data), published));
+  endfunction
+
+  task automatic test_hash();
+    counters_t opening;
+    counters_t closing;
+    tally_t opening_tally;
+    flow_spec_t spec;
+    logic [31:0] source [8];
+    logic [31:0] destination [8];
+    logic [127:0] source6 [3];
+    logic [127:0] destination6 [3];
+    logic [15:0] source_port [8];
+    logic [15:0] destination_port [8];
+    logic [31:0] two_tuple [8];
+    logic [31:0] four_tuple [8];
+    logic [7:0] protocols [3];
+    logic [319:0] key;
+    frame_record frame;
+
+    bring_up(4'hF);
+    ready_mode = READY_ALWAYS;
+    take_snapshot(opening);
+    opening_tally = current_tally();
+    @(rx_sample);
+    hash_step = rx_cycle + 4;
+
+    // published vectors, of which only those with the lower address as source keep their published hash here
+    vectors_ipv4(source, destination, source_port, destination_port, two_tuple, four_tuple);
+    protocols = '{8'd6, 8'd17, 8'd1};
+    for (int index = 0; index < 5; index++) begin
+      foreach (protocols[p]) begin
+        spec = default_spec();
+        spec.ip_version = 4;
+        spec.source = 128'(source[index]);
+        spec.destination = 128'(destination[index]);
+        spec.source_port = source_port[index];
+        spec.destination_port = destination_port[index];
+        spec.protocol = protocols[p];
+        spec.length = rng.range(60, 90);
+        if (source[index] < destination[index]) hash_published(spec, (protocols[p] == 8'd1) ? two_tuple[index] : four_tuple[index]);
+        else hash_both_ways(spec);
+      end
+    end
+    vectors_ipv6(source6, destination6, source_port, destination_port, two_tuple, four_tuple);
+    protocols = '{8'd6, 8'd17, 8'd58};
+    for (int index = 0; index < 3; index++) begin
+      foreach (protocols[p]) begin
+        spec = default_spec();
+        spec.ip_version = 6;
+        spec.source = source6[index];
+        spec.destination = destination6[index];
+        spec.source_port = source_port[index];
+        spec.destination_port = destination_port[index];
+        spec.protocol = protocols[p];
+        spec.length = rng.range(62, 100);
+        if (source6[index] < destination6[index]) hash_published(spec, (protocols[p] == 8'd58) ? two_tuple[index] : four_tuple[index]);
+        else hash_both_ways(spec);
+      end
+    end
+
+    // VLAN tags: one, the other type, two, and three (no tuple)
+    for (int tags = 1; tags <= 3; tags++) begin
+      for (int version = 4; version <= 6; version += 2) begin
+        spec = (version == 4) ? random_ipv4_spec(80) : random_ipv6_spec(80);
+        spec.protocol = 8'd6;
+        spec.tag_count = tags;
+        spec.tag_type[0] = (tags == 1) ? 16'h8100 : 16'h88A8;
+        hash_both_ways(spec);
+      end
+    end
+    spec = random_ipv4_spec(70);
+    spec.tag_count = 1;
+    spec.tag_type[0] = 16'h88A8;
+    hash_both_ways(spec);
+    spec = random_ipv4_spec(70);
+    spec.tag_count = 1;
+    spec.tag_type[0] = 16'h9100;
+    void'(hash_frame(spec));
+
+    // IPv4 options, up to a 60-byte header
+    for (int words = 6; words <= 15; words++) begin
+      spec = random_ipv4_spec(100);
+      spec.header_words = words;
+      hash_both_ways(spec);
+    end
+
+    // fragments hash on addresses only, and DF alone is no fragment
+    for (int kind = 0; kind < 4; kind++) begin
+      spec = random_ipv4_spec(80);
+      spec.protocol = 8'd6;
+      spec.more_fragments = (kind == 0 || kind == 2);
+      spec.fragment_offset = (kind == 1) ? 13'd185 : (kind == 2) ? 13'd1 : 13'd0;
+      spec.dont_fragment = (kind == 3);
+      hash_both_ways(spec);
+    end
+
+    // IPv6 extension headers and other protocols hash on addresses only
+    protocols = '{8'd44, 8'd0, 8'd58};
+    foreach (protocols[p]) begin
+      spec = random_ipv6_spec(90);
+      spec.protocol = protocols[p];
+      hash_both_ways(spec);
+    end
+
+    // other EtherTypes get no tuple
+    protocols = '{8'h06, 8'hCC, 8'h47};
+    foreach (protocols[p]) begin
+      spec = default_spec();
+      spec.ip_version = 0;
+      spec.raw_ethertype = (p == 0) ? 16'h0806 : (p == 1) ? 16'h88CC : 16'h8847;
+      spec.length = 64;
+      void'(hash_frame(spec));
+    end
+
+    // frames that end before their tuple, and those that just hold it
+    spec = random_ipv6_spec(60);
+    spec.protocol = 8'd6;
+    spec.tag_count = 2;
+    spec.tag_type[0] = 16'h88A8;
+    void'(hash_frame(spec));
+    for (int length = 61; length <= 62; length++) begin
+      spec = random_ipv6_spec(length);
+      spec.tag_count = 1;
+      void'(hash_frame(spec));
+    end
+    for (int length = 77; length <= 78; length++) begin
+      spec = random_ipv4_spec(length);
+      spec.protocol = 8'd17;
+      spec.header_words = 15;
+      void'(hash_frame(spec));
+    end
+    spec = random_ipv4_spec(60);
+    spec.header_words = 15;
+    void'(hash_frame(spec));
+
+    // equal addresses, ordered by port
+    for (int count = 0; count < 4; count++) begin
+      spec = (count < 2) ? random_ipv4_spec(60) : random_ipv6_spec(80);
+      spec.destination = spec.source;
+      hash_both_ways(spec);
+    end
+
+    // MAC errors and a frame cut by a new first beat
+    for (int count = 0; count < 4; count++) begin
+      frame = hash_frame((count < 2) ? random_ipv4_spec(120) : random_ipv6_spec(120));
+      frame.error_beat = (count % 2 == 0) ? 2 : frame.beats - 1;
+      frame.error_flags = 8'(1 << rng.range(0, 7));
+    end
+    for (int count = 0; count < 4; count++) begin
+      spec = (count < 2) ? random_ipv4_spec(200) : random_ipv6_spec(200);
+      spec.protocol = 8'd6;
+      frame = make_frame(hash_lane, spec);
+      frame.cut_beats = 3;
+      queue_directed(hash_lane, frame, hash_step);
+      frame = make_frame(hash_lane, random_ipv4_spec(60));
+      queue_directed(hash_lane, frame, 0);
+      hash_lane = (hash_lane + 1) % 4;
+      hash_step = hash_step + 2;
+    end
+
+    for (int count = 0; count < 40; count++) hash_both_ways((count % 2 == 0) ? random_ipv4_spec(rng.range(60, 120)) : random_ipv6_spec(rng.range(62, 120)));
+    wait_lanes_idle();
+    drain(30000, "hash");
+
+    // any key keeps both directions together
+    set_lanes(4'h0);
+    key = {rng.next(), rng.next(), rng.next(), rng.next(), rng.next()};
+    write_key(key);
+    set_lanes(4'hF);
+    @(rx_sample);
+    hash_step = rx_cycle + 4;
+    for (int count = 0; count < 40; count++) hash_both_ways((count % 2 == 0) ? random_ipv4_spec(rng.range(60, 120)) : random_ipv6_spec(rng.range(62, 120)));
+    wait_lanes_idle();
+    drain(30000, "hash with a new key");
+
+    take_snapshot(closing);
+    check_counters(opening, closing, opening_tally, current_tally(), ACCOUNT_STRICT, "hash");
+  endtask
+
+  // frames longer than 1,536 bytes, then a lane buffer filled while the host holds tready low
+  task automatic test_truncation();
+    counters_t opening;
+    counters_t closing;
+    tally_t opening_tally;
+    tally_t closing_tally;
+    int lengths [6];
+    int start;
+    int queue;
+    int full;
+    int refused;
+    frame_record frame;
+
+    bring_up(4'hF);
+    ready_mode = READY_ALWAYS;
+    take_snapshot(opening);
+    opening_tally = current_tally();
+    @(rx_sample);
+    start = rx_cycle + 4;
+    lengths = '{1537, 1600, 2100, 1536, 1535, 3000};
+    foreach (lengths[index]) begin
+      frame = make_frame(index % 4, random_ipv4_spec(lengths[index]));
+      queue_directed(index % 4, frame, start + 200 * (index / 4));
+    end
+    wait_lanes_idle();
+    drain(30000, "long frames");
+    take_snapshot(closing);
+    check_counters(opening, closing, opening_tally, current_tally(), ACCOUNT_STRICT, "long frames");
+
+    opening = closing;
+    opening_tally = current_tally();
+    truncation_allowed = 1'b1;
+    set_policy(4'hF, POLICY_COUNTED);
+    ready_mode = READY_LOW;
+    queue = rng.range(0, 31);
+    @(rx_sample);
+    start = rx_cycle + 4;
+    // about thirteen records fill the queue's two segments, then the lanes back up behind it
+    for (int count = 0; count < 39; count++) begin
+      frame = queue_frame(0, queue, (count == 30) ? 1200 : 60);
+      queue_directed(0, frame, start);
+    end
+    for (int count = 0; count < 33; count++) begin
+      frame = queue_frame(1, queue, (count == 24) ? 1100 : 60);
+      queue_directed(1, frame, start);
+    end
+    wait_lanes_idle();
+    wait_core(200);
+    ready_mode = READY_ALWAYS;
+    drain(30000, "full buffer");
+    take_snapshot(closing);
+    closing_tally = current_tally();
+    check_counters(opening, closing, opening_tally, closing_tally, ACCOUNT_COUNTED, "full buffer");
+    full = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      foreach (delivered_frames[lane][index]) if (delivered_frames[lane][index].truncated_full) full++;
+    end
+    refused = int'(closing.refused[0] - opening.refused[0]) + int'(closing.refused[1] - opening.refused[1]);
+    $display("full buffer: %0d records truncated by a full buffer, %0d frames refused", full, refused);
+    if (full == 0) fail("no record was truncated by a full lane buffer");
+    if (refused == 0) fail("no frame was refused by a full lane buffer");
+  endtask
+
+  // lane disable and enable, rejoin rules and a time gap over 2^47 rx cycles
+  task automatic test_lane_enable();
+    counters_t opening;
+    counters_t closing;
+    tally_t opening_tally;
+    frame_record long_frame;
+    frame_record complete_frame;
+    frame_record partial_frame;
+    frame_record frame;
+    int start;
+    int queue;
+    longint unsigned latest;
+
+    bring_up(4'hF);
+    ready_mode = READY_ALWAYS;
+
+    // a complete and a partial frame buffered on lane 0 when it is disabled
+    take_snapshot(opening);
+    queue = rng.range(0, 31);
+    ready_mode = READY_LOW;
+    @(rx_sample);
+    start = rx_cycle + 4;
+    long_frame = queue_frame(1, queue, 1514);
+    complete_frame = queue_frame(0, queue, 60);
+    partial_frame = make_frame(0, random_ipv4_spec(1500));
+    queue_directed(1, long_frame, start);
+    queue_directed(0, complete_frame, start + 110);
+    queue_directed(0, partial_frame, start + 130);
+    while (rx_cycle < start + 140) @(rx_sample);
+    request_lanes(4'hE);
+    complete_frame.must_not_deliver = 1'b1;
+    partial_frame.must_not_deliver = 1'b1;
+    wait_rx(20);
+    if (current[0] != partial_frame) fail("bench: the partial frame ended before the disable reached the rx domain");
+    await_lanes(4'hE);
+    wait_lanes_idle();
+    ready_mode = READY_ALWAYS;
+    drain(30000, "disable with frames buffered");
+    if (!long_frame.intact) fail("the 1,514-byte record of lane 1 did not arrive intact");
+    take_snapshot(closing);
+    if (closing.discarded[0] - opening.discarded[0] != 2) fail($sformatf("DISCARDED0 moved by %0d, expected 2", closing.discarded[0] - opening.discarded[0]));
+    if (closing.admitted[0] - opening.admitted[0] != 2) fail($sformatf("ADMITTED0 moved by %0d, expected 2", closing.admitted[0] - opening.admitted[0]));
+    if (closing.released[0] != opening.released[0]) fail("lane 0 released a frame that should have been dropped");
+    if (closing.released[1] - opening.released[1] != 1) fail("RELEASED1 did not count the long frame");
+
+    // enable lane 0 at every beat offset of a stream of six-beat frames
+    for (int lane = 1; lane < 3; lane++) start_traffic(lane, KIND_SMALL, 0.3, 0, 16);
+    for (int offset = 0; offset < 7; offset++) begin
+      @(rx_sample);
+      start = rx_cycle + 4 + offset;
+      for (int m = 0; m < 40; m++) begin
+        frame = make_frame(0, random_ipv4_spec(90));
+        frame.lag = rng.range(0, 16);
+        queue_directed(0, frame, start + 7 * m);
+      end
+      while (rx_cycle < start + 100) @(rx_sample);
+      set_lanes(4'h7);
+      while (pending[0].size() != 0 || current[0] != null) @(rx_sample);
+      set_lanes(4'h6);
+    end
+    stop_traffic();
+    wait_lanes_idle();
+    drain(30000, "enable at each beat offset");
+
+    // lane 3 has sent nothing yet and joins behind the last release, so its older frames are discarded
+    set_lanes(4'h0);
+    latest = last_delivered_timestamp();
+    time_jump = 64'd20000;
+    time_jump_back = 1'b1;
+    wait_rx(50);
+    if (rx_time >= latest) fail("bench: time did not move behind the last release");
+    set_lanes(4'h8);
+    take_snapshot(opening);
+    @(rx_sample);
+    start = rx_cycle + 4;
+    for (int count = 0; count < 10; count++) begin
+      frame = make_frame(3, random_ipv4_spec(60));
+      frame.expect_discard = 1'b1;
+      queue_directed(3, frame, start + 6 * count);
+    end
+    wait_lanes_idle();
+    wait_core(600);
+    take_snapshot(closing);
+    if (closing.discarded[3] - opening.discarded[3] != 10)
+      fail($sformatf("DISCARDED3 moved by %0d for 10 frames older than the last release", closing.discarded[3] - opening.discarded[3]));
+    if (closing.released[3] != opening.released[3]) fail("lane 3 released frames older than the last release");
+
+    // every lane rejoins after the MAC time moves on by more than 2^47 cycles
+    set_lanes(4'h0);
+    time_jump = 64'h0000_8000_0000_0000 + 64'd40000 + 64'(rng.range(0, 1000));
+    wait_rx(50);
+    set_lanes(4'hF);
+    take_snapshot(opening);
+    opening_tally = current_tally();
+    for (int lane = 0; lane < 4; lane++) start_traffic(lane, KIND_SMALL, 0.5, 30, 16);
+    wait_lanes_idle();
+    drain(30000, "after a gap over 2^47 cycles");
+    take_snapshot(closing);
+    check_counters(opening, closing, opening_tally, current_tally(), ACCOUNT_STRICT, "closing a gap over 2^47 cycles");
+  endtask
