@@ -173,6 +173,11 @@ status bit ``TRUNCATED_FULL``. A frame longer than 1,536 bytes is truncated to
 in ``TRUNCATED``. Frames of a lane that is disabled, in reset or flushing are
 not admitted and are not counted.
 
+The descriptor of a truncated frame is taken at the truncation point. Its hash
+covers a tuple only if the tuple was complete before that point, and MAC error
+flags on later beats are not reported. A frame that is cut at 1,536 bytes
+carries only ``TRUNCATED_LONG``.
+
 Order of release
 ----------------
 
@@ -189,10 +194,12 @@ Across queues, the order of segments on the stream is the order in which they
 close.
 
 A lane joins ordering at the end of its buffer's flush handshake, after a
-reset or an enable. A joining lane releases only frames whose 64-bit
-timestamp is later than that of the last record released by any lane. Older
-frames are discarded and counted in ``DISCARDED``. The last released
-timestamp is cleared to 0 by a core reset.
+reset or an enable. A joining lane discards each head frame whose 64-bit
+timestamp is not later than that of the last record released by any lane,
+counting it in ``DISCARDED``, until its first frame that is later. From then
+on the lane is ordered as usual. The last released timestamp is cleared to 0
+by a core reset. ``mac_time`` advances by one per rx cycle, and may jump only
+while every lane is disabled.
 
 Records
 -------
@@ -264,7 +271,8 @@ segment boundary while the host holds ``m_axis_tready`` low, and a record
 longer than both segments is written intact as they are sent.
 
 A segment closes when its last word is written, or when the flush timeout
-expires. The timeout counts ``TIMEOUT`` core cycles from the reservation of
+expires. A segment whose last word is written in the cycle in which its
+timeout expires counts as closed on fill. The timeout counts ``TIMEOUT`` core cycles from the reservation of
 the segment's first word, and closes the segment once no record is being
 written to the queue. The queue's next record then starts at word 0 of its
 other segment.
@@ -286,9 +294,12 @@ Registers
 
 The register port is an AHB-Lite slave with 32-bit registers. Only word
 accesses (``hsize`` 2) are supported. Other sizes get an ERROR response, as
-do table accesses while the core domain is in reset. Reads of unused addresses
-return 0 and writes to them are ignored. Transfers to the table take wait
-states while the core domain performs them.
+do table accesses while the core domain is in reset or before the table is
+filled (``STATUS`` bit 18). A write that gets an ERROR response has no effect.
+Reads of unused addresses and of unused register bits return 0, and writes
+to them are ignored. Transfers to the table take wait states while the core
+domain performs them, and a counter read while a snapshot is being taken
+waits until the snapshot is complete.
 
 .. list-table::
    :header-rows: 1
@@ -376,6 +387,10 @@ states while the core domain performs them.
 The key resets to 6d5a56da 255b0ec2 4167253d 43a38fb0 d0ca2bcb ae7b30b4
 77cb2da3 8030f20c 6a42b73b beac01fa (``KEY0`` to ``KEY9``). Counters are 32
 bits wide and wrap. They are read from the copy that ``SNAPSHOT`` made.
+``ADMITTED``, ``REFUSED`` and ``TRUNCATED`` are kept in the rx domain and
+cleared by an rx reset. ``RELEASED``, ``DISCARDED``, ``SEGMENTS`` and
+``TIMEOUTS`` are kept in the core domain and cleared by a core reset. The
+copies read 0 after a reset of hclk alone, until the next snapshot.
 Key writes take effect for frames whose first beat arrives after the write
 has crossed into the rx domain, so the key should be changed only while every
 lane is disabled.
@@ -388,9 +403,12 @@ Resets and lane enable
 ----------------------
 
 Each domain's reset is synchronized in its own domain and takes effect two
-cycles of that domain's clock after the pin changes. A reset ends when the
-synchronized reset is released, two cycles after the pin rises. No port
-accepts a transfer before its domain's reset has ended.
+cycles of that domain's clock after the pin changes, so a reset pin must stay
+low for at least two cycles of its clock, with the clock running. A reset
+ends when the synchronized reset is released, two cycles after the pin rises.
+No port accepts a transfer before its domain's reset has ended. At power-up
+the three reset pins must be low together for at least two cycles of the
+slowest clock, so that the handshakes between the domains start cleared.
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +431,8 @@ accepts a transfer before its domain's reset has ended.
    * - ``hresetn``
      - Every register returns to its reset value. ``CONTROL`` is 0, so every
        lane is disabled and flushed, and the key and timeout return to their
-       reset values in the other domains.
+       reset values in the other domains. The indirection table and the
+       counters of the other domains keep their contents.
 
 Disabling a lane runs the same flush and handshake as a reset of its buffer,
 with the dropped frames counted. The lane front then discards beats until the
