@@ -3,8 +3,8 @@
 # loads held data only after a synchronizer has shown its request. Each carries one core period from
 # the source register, so that a Gray step or a held word settles before the synchronized request
 # that announces it, and hold is not checked because the sample comes two or more cycles later.
-foreach from {core_clk rx_clk hclk} {
-  foreach to {core_clk rx_clk hclk} {
+foreach from $crossing_clocks {
+  foreach to $crossing_clocks {
     if {$from eq $to} {
       continue
     }

@@ -20,9 +20,14 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# scan inputs carry no data in functional mode
+# scan inputs carry no data in functional mode, and the test clock is not connected
 set_case_analysis 0 [get_ports scan_in*]
+set_case_analysis 0 [get_ports scan_clk]
+
+# the controllers' own clock gates have no test bypass: their test enables are tied low
+set_case_analysis 0 [get_pins {core_clock_control.*_gate.icg/SE rx_clock_control.*_gate.icg/SE}]
 
 source [file join $constraints_dir variation.tcl]
 source [file join $constraints_dir ports_func.tcl]
+set crossing_clocks {core_clk rx_clk hclk}
 source [file join $constraints_dir crossings.tcl]

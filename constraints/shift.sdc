@@ -1,0 +1,31 @@
+# scan shift: every domain on scan_clk
+set constraints_dir [file dirname [file normalize [info script]]]
+
+# scan_clk
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# the controllers' own timers run on the functional pins, slowed to the tester's rate
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 300 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+create_clock -name rx_clk -period 10000 [get_ports rx_clk]
+set_clock_uncertainty -setup 300 [get_clocks rx_clk]
+set_clock_uncertainty -hold 8 [get_clocks rx_clk]
+
+# mode pin: the controllers and the hclk select pass scan_clk
+set_case_analysis 1 [get_ports test_mode]
+
+# the fabric clock is not used in the test modes, where the hclk select passes scan_clk
+set_case_analysis 0 [get_ports hclk]
+
+# the controllers' own clock gates have no test bypass: their test enables are tied low
+set_case_analysis 0 [get_pins {core_clock_control.*_gate.icg/SE rx_clock_control.*_gate.icg/SE}]
+
+# scan_en is high through the shift, and it closes each controller's capture gate
+# directly, so no functional edge reaches a domain while the chains shift
+set_case_analysis 0 [get_pins {core_clock_control.capture_gate.icg/ENA rx_clock_control.capture_gate.icg/ENA}]
+
+source [file join $constraints_dir variation.tcl]
+source [file join $constraints_dir ports_shift.tcl]

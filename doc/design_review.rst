@@ -1,0 +1,334 @@
+Design review
+=============
+
+The plan of Surigao-RSS was reviewed against the requirements before any design work. Each
+finding was shown with a concrete case in which the plan fails, and the plan was changed for each.
+Findings R1 to R12 come from the first pass. P1 to P3 are smaller points taken into the plan at the
+same time, and S1 to S5 are cases from a second pass over the plan.
+
+A finding is closed when the test or run named for it passes and covers its failing case. The
+status below is that of the runs listed under `Status runs`_.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 25 25 20 17
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - R1
+     - serious
+     - Strict timestamp order makes a wait on a busy queue stall all four lanes. With a record in
+       flight for 10 cycles (6 to the first word, 4 more), random queues give about 0.49 releases
+       per cycle against 0.56 needed, and the backlog grows without bound.
+     - A record is in flight until its last word is written. The writers hold the head's first
+       data beats and issue the record back to back from release.
+     - Cycle model runs ``ipv4``, ``ipv6`` and ``ipv4-late`` (run record Cycle model of the core
+       side). Testbench runs ``ipv4_line`` and ``ipv6_line`` (``tb/surigao_rss_tb_tests.svh``).
+     - Open. The cycle model shows zero drops with dual issue, but both testbench runs fail.
+   * - R2
+     - serious
+     - With one head register per lane, lane 0 releases A (ts 100) while its next frame B (ts 101,
+       queue 7) is visible but not yet read. Lane 1's C (ts 103, queue 7) then passes on the
+       watermark of lane 0, and queue 7 gets 103 before 101.
+     - A lane's watermark counts only while its core side is empty. A lane with a visible frame
+       that is not in a head slot blocks every release.
+     - ``order_bench`` case ``visible`` (``tests/unit/order``). Assertion ``release_in_order`` in
+       ``rtl/order_stage.sv``. Testbench run ``backpressure``. Murphi model
+       ``model/murphi/pipeline.m``.
+     - Open. ``visible`` passes. The ``backpressure`` run fails, and no Murphi result is recorded.
+   * - R3
+     - serious
+     - With one head per lane, the next head's timestamp is registered two cycles after a release,
+       so releases are at least two cycles apart (0.5 per cycle against 0.56).
+     - Two head slots per lane. Head prefetch has priority over the writer on the regfile read
+       port.
+     - ``order_bench`` case ``preload`` (four preloaded lanes, one release per cycle).
+       ``lane_buffer_tb`` test ``consecutive`` (``tests/unit/lane_buffer``). Testbench runs
+       ``ipv4_line`` and ``ipv6_line``.
+     - Open. ``preload`` fails with releases two cycles apart. ``consecutive`` passes. The
+       testbench runs fail.
+   * - R4
+     - serious
+     - A 1,514-byte frame on lane 0 holds back the minimum frames of lane 1 for about 105 rx
+       cycles. An 8-entry descriptor FIFO overflows at the ninth of the nineteen that arrive, and
+       about eleven are dropped while the data FIFO is half empty.
+     - No descriptor store. The descriptor is written over the sideband word of the frame's
+       second entry, and a Gray frame count marks completion, so only the 128 entries limit a
+       lane.
+     - Testbench run ``mixed_sizes``. ``lane_buffer_tb`` test ``full``. Cycle model run ``mixed``.
+     - Open. ``full`` passes and ``mixed_sizes`` fails. The cycle model still loses 2,933 of
+       61,092 frames in ``mixed``, and whether that workload falls under the zero-drop
+       requirement is not decided.
+   * - R5
+     - moderate
+     - A timeout and a release to the same queue in one cycle. The flush closes the segment at
+       word 9 while the new record is written to words 10 to 14, which are never sent.
+     - ``queue_state`` is the only arbiter of a queue. In a cycle it either reserves a record's
+       words or closes a segment on timeout, and writers take their pointers only from the
+       reservation.
+     - ``order_bench`` case ``timeout`` (release swept from 6 cycles before the close to 5
+       after). Testbench run ``timeout_sweep``. Murphi model ``model/murphi/pipeline.m``.
+     - Open. ``timeout`` passes. ``timeout_sweep`` fails, and no Murphi result is recorded.
+   * - R6
+     - moderate
+     - Four writers in a convoy on banks 0 to 3 when a flush starts. The urgent flush reads stall
+       them repeatedly and six writer cycles are lost in one flush, which lengthens the time in
+       flight of R1.
+     - Each bank has a one-word posted-write register.
+     - ``bank_array_tb`` and ``bank_array_direct_tb`` test ``convoy`` (``tests/unit/bank``).
+       Lost words per flush in the cycle model runs.
+     - Closed by ``convoy``. At most 1 writer cycle is lost per flush with the posted-write
+       register, and 6 without it.
+   * - R7
+     - serious
+     - ``rx_rst_n`` alone clears the write pointer while the core reads entry 40. Several Gray bits
+       change at once, the core can see 63 or 7, and the two sides stay out of step.
+       ``core_rst_n`` alone is the mirror case.
+     - Each lane buffer is one reset unit. Either reset flushes both sides, and a four-phase
+       handshake clears both pointers before either is trusted. Buffered frames are dropped and
+       counted.
+     - ``lane_buffer_tb`` tests ``rx_reset``, ``core_reset`` and ``rejoin``, each also with the
+       late synchronizer model. Testbench runs ``rx_reset`` and ``core_reset``.
+     - Open. The unit tests pass, with the lanes back in ordering within 53 core cycles. The testbench
+       ``rx_reset`` run fails, and ``core_reset`` ends with assertion failures.
+   * - R8
+     - serious
+     - A frame whose first beats fall in the reset synchronizer's delay. Beat 2 becomes the first
+       valid beat, its flags are read as a timestamp, and the frame can wait for seconds or leave
+       with a wrong timestamp, hash and queue. A lane enabled mid-frame is the same case.
+     - An explicit first flag on each lane (``macN_first``). After reset or enable the lane
+       front discards beats up to the next beat marked first.
+     - ``lane_front_tb`` phase ``hunt`` (enable at several beat offsets, ``tests/unit/lane_front``).
+       Testbench runs ``rx_reset`` and ``lane_enable``.
+     - Open. ``hunt`` passes at slice widths 64, 71, 72 and 96. Both testbench runs fail.
+   * - R9
+     - moderate
+     - Timestamps compared modulo 2\ :sup:`32` invert after a host stall of more than
+       2\ :sup:`31` rx cycles (2.7 s). An idle lane's watermark reads as older than every
+       buffered head, and nothing is released for seconds.
+     - 48-bit timestamps and watermark, which wrap after about four days.
+     - ``order_bench_narrow`` case ``narrow`` (comparison cut to 8 bits, host stalled past half
+       its range).
+     - Closed by ``narrow``.
+   * - R10
+     - serious
+     - An RVT clock tree over 230 um is about 400 ps at SS, the controller adds about 120 ps, and
+       in shift mode ``scan_clk`` adds about 230 um of route from the west edge. The 350 ps
+       insertion limit is missed in all three modes.
+     - SLVT controllers and clock buffers, a placed M7 trunk along the strip's mid-height, a
+       dedicated M7 route for ``scan_clk``, and measurement after the first tree.
+     - Insertion and skew at SS in all three modes after the first tree. Sign-off clock checks.
+     - Open, layout run pending. The insertion and skew script is not written yet.
+   * - R11
+     - serious
+     - With one source point per bump, about 3.1 W/mm2 on average and 4.6 W/mm2 over the banks
+       give 3.5% and 5.2% drop against the 3% limit.
+     - Sources are the M9 strap points under each 16 um pad at a 40 um pitch. Wider M8 and M9
+       over the banks and regfiles, via arrays down to their M4 straps, and at most two regfiles
+       under one bump cell.
+     - Sign-off IR drop check on the first gridded layout with the pad points as sources.
+     - Open, layout run pending.
+   * - R12
+     - moderate
+     - The bank grant loop takes about 513 ps plus 0.85 ps/um of wire, counted twice. With a
+       clock-gated word register it closes only within about 155 um, and channel 3 is 170 to
+       200 um from a writer at the west end of the cluster.
+     - Writers over the middle two bank pairs, within about 120 um of every arbiter. Registers
+       loaded on a grant are not clock-gated.
+     - Setup at SS on the first placed netlist with clock gates in, worst request to grant to
+       writer path per writer and channel.
+     - Open, layout run pending.
+   * - P1
+     - minor
+     - ``m_axis_tready`` is registered at the port, so beats already read from the banks keep
+       arriving after the host drops it. A skid buffer shallower than the read latency loses
+       them.
+     - A beat is read only when the stream buffer has reserved room for it, and the skid buffer
+       holds every beat in the read pipeline (at least three). ``rtl/stream_buffer.sv`` asserts
+       both rules.
+     - ``flush_gather_tb`` tests ``random`` and ``bursts`` (``tests/unit/bank``), which also
+       check that ``tready`` reaches no beat request in the same cycle. Testbench run
+       ``backpressure``.
+     - Closed by ``flush_gather_tb``. The ``backpressure`` run fails (see R2).
+   * - P2
+     - minor
+     - A controller that launches as soon as ``scan_en`` falls can pulse before ``scan_en`` has
+       settled at all scan flops. Some flops then shift instead of capturing.
+     - ``scan_en`` is held at 0 by case analysis in capture mode. Each controller waits 16 of its
+       own cycles after it sees the fall, longer than the 10 ns settling time of ``scan_en`` as
+       timed in shift.
+     - ``clock_control_tb`` (``tests/clock_control``, make target ``sim-clock-control``), 300
+       capture trials for each of seeds 1 to 4. Shift and capture timing at sign-off.
+     - Open. The RTL runs pass. The netlist run and the timing of ``scan_en`` in shift need the
+       layout.
+   * - P3
+     - minor
+     - The hash alone takes about 4,500 cells a lane, so the size can land near 60,000 cells
+       against about 50,000 planned before the hash slice width is set.
+     - ``HASH_SLICE_BITS`` is chosen from 64 to 96 after trial synthesis. Any width in that range
+       keeps an IPv6 tuple within 5 rx cycles.
+     - Synthesis cell count of ``lane_front`` at the chosen width. ``lane_front_tb`` and
+       ``toeplitz_hash_tb`` at widths 64, 71, 72 and 96.
+     - Open. The unit benches pass at all four widths, but no synthesis cell count is recorded
+       in a run record.
+   * - S1
+     - serious
+     - A record for a queue whose segments are full can overwrite unsent data. If it waits for
+       room for the whole record instead, a 1,514-byte record (96 words) never fits the 64 words
+       of its queue and blocks every lane.
+     - Words are reserved at release, and the writer enters each segment only once the segment
+       has been sent. It waits at the boundary (interface chapter, Segments and the stream).
+     - ``order_bench`` case ``long``. Testbench run ``backpressure``, whose last part holds
+       ``m_axis_tready`` low during a 1,514-byte record.
+     - Open. ``long`` passes, with the writer held 328 cycles at the boundary. ``backpressure``
+       fails.
+   * - S2
+     - serious
+     - An rx reset while a released record is being read leaves reserved words unwritten, and its
+       queue stays blocked.
+     - The core side finishes a released record before it clears its pointers and acknowledges
+       the flush (specification, Lane buffer).
+     - ``lane_buffer_tb`` test ``read_reset``, with both synchronizer models. Testbench run
+       ``rx_reset``.
+     - Open. ``read_reset`` passes and the ``rx_reset`` run fails.
+   * - S3
+     - serious
+     - After about two quiet days a re-enabled lane discards all its traffic, because a 48-bit
+       comparison in the rejoin rule wraps.
+     - The rejoin comparison uses all 64 bits, and the last released timestamp is cleared by a
+       core reset.
+     - ``order_bench`` case ``rejoin`` (gap over 2\ :sup:`47`). Testbench run ``lane_enable``.
+     - Open. ``rejoin`` passes and ``lane_enable`` fails. No case checks the clearing by a core
+       reset on its own.
+   * - S4
+     - serious
+     - Disabling a lane leaves old and partial frames in its buffer that break order or stop all
+       lanes.
+     - A lane disable runs the same flush and handshake as a reset, and the dropped frames are
+       counted.
+     - ``lane_buffer_tb`` test ``disable``. ``lane_front_tb`` phase ``hunt``. Testbench run
+       ``lane_enable``.
+     - Open. The unit tests pass and ``lane_enable`` fails.
+   * - S5
+     - serious
+     - The allowed 6 cycles from release to the first bank write break the line-rate budget.
+     - The first bank write comes 2 cycles after release. Because the cycle model still showed
+       drops with one word per cycle, the writers issue two words per cycle and each head slot
+       holds four data beats.
+     - Cycle model runs ``ipv4``, ``ipv6`` and ``ipv4-late``. Testbench runs ``ipv4_line`` and
+       ``ipv6_line``.
+     - Open. The model shows zero drops with dual issue, but both testbench runs fail.
+       ``preload`` prints 5 cycles from release to the last word of a 5-word record, against 4
+       in the model, and the two ways of counting have not been compared.
+
+Status runs
+-----------
+
+The status above rests on runs made on 20 December 2026 on commit 76f148f, whose working tree had
+``HASH_SLICE_BITS`` set to 64 in ``rtl/surigao_pkg.sv``. Each run used one simulator thread. The
+RTL was changing while these runs were made, and each status holds only for that state.
+
+.. list-table:: Unit benches and model tests
+   :header-rows: 1
+   :widths: 30 25 15 30
+
+   * - Bench
+     - Make target
+     - Runs
+     - Result
+   * - ``lane_buffer_tb``
+     - ``unit-lane_buffer``
+     - 82
+     - all pass
+   * - ``order_bench``, ``order_bench_narrow``
+     - ``unit-order``
+     - 9
+     - ``preload`` fails, 8 pass
+   * - ``bank_array_tb``, ``bank_array_direct_tb``, ``flush_gather_tb``
+     - ``unit-bank``
+     - 9
+     - all pass
+   * - ``regs_tb``
+     - ``unit-regs``
+     - 16
+     - all pass
+   * - ``lane_front_tb``, ``toeplitz_hash_tb``
+     - ``unit-lane_front``
+     - 8
+     - all pass
+   * - ``clock_control_tb``
+     - ``sim-clock-control``
+     - 4
+     - all pass
+   * - model tests
+     - ``model-test``
+     - 64
+     - all pass
+
+The ``preload`` failure reads:
+
+.. code-block:: text
+
+   preload: first releases at cycles 173 175 177 179
+   ERROR: tests/unit/order/order_bench.sv:587: preload: release 1 came 2 cycles after the one before, one per cycle expected
+   preload: cycles from release to last word of each 5-word record: 5 5 5 5 5 5 5 5
+
+The twelve testbench runs of ``design.json`` were made in the project simulator, not in Verilator
+as sign-off runs them. The clock gate cell was taken from ``tests/clock_control``. In all twelve
+runs the simulator reports concurrent assertion failures at 0.983 ns in ``rtl/order_stage.sv``,
+``rtl/queue_state.sv`` and ``rtl/lane_buffer_core.sv``. All runs therefore end as failed, including
+the two that print ``BENCH PASS``.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Run
+     - Bench result
+     - First data error
+   * - ``ipv4_line``
+     - FAIL, 1,625 errors
+     - queue 0 instead of 3, and records with hash 0 and ``TRUNCATED_FULL``.
+       ``line_rate_pct`` 10.3, ``drops`` 3,586
+   * - ``ipv6_line``
+     - FAIL, 4,027 errors
+     - queue 0 instead of 17. ``line_rate_pct`` 29.4, ``drops`` 2,821
+   * - ``mixed_sizes``
+     - FAIL, 923 errors
+     - queue 0 instead of 14
+   * - ``backpressure``
+     - FAIL, 37 errors
+     - data byte 1136 of a record wrong
+   * - ``rx_reset``
+     - FAIL, 41 errors
+     - record header on ``tdest`` 9 names queue 5
+   * - ``core_reset``
+     - PASS
+     - none
+   * - ``ahb_reset``
+     - FAIL, 24 errors
+     - record header on ``tdest`` 7 names queue 19
+   * - ``registers``
+     - PASS
+     - none
+   * - ``timeout_sweep``
+     - FAIL, 14 errors
+     - a full segment not sent with ``TIMEOUT`` 0
+   * - ``hash``
+     - FAIL, 214 errors
+     - queue 0 instead of 21
+   * - ``truncation``
+     - FAIL, 102 errors
+     - queue 0 instead of 29
+   * - ``lane_enable``
+     - FAIL, 16 errors
+     - record header with status bit 7 set
+
+No layout, synthesis or Murphi run was made for this table.

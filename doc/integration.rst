@@ -1,0 +1,272 @@
+Integration notes
+=================
+
+Surigao-RSS is placed as one flat hard block, ``surigao_rss``, in a strip between the MAC complex
+on its north edge and the DMA engine on its south edge. The adapter carries two copies, one for
+each front cage. Ports, records and registers are defined in the interface chapter.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 16 12 12 26
+
+   * - Pin
+     - Source
+     - Frequency
+     - Period
+     - Edge
+     - Used in
+   * - ``core_clk``
+     - core PLL
+     - 1062.5 MHz
+     - 941 ps
+     - north
+     - func, capture
+   * - ``rx_clk``
+     - MAC complex
+     - 805.66 MHz
+     - 1241 ps
+     - north
+     - func, capture
+   * - ``hclk``
+     - fabric
+     - 250 MHz
+     - 4 ns
+     - west
+     - func
+   * - ``scan_clk``
+     - test controller
+     - 100 MHz
+     - 10 ns
+     - west
+     - shift, capture
+
+The three functional clocks are asynchronous to each other, and the block synchronizes all
+crossings between them. ``rx_clk`` clocks all four MAC lanes and ``mac_time``, and the MAC complex
+must deliver the lanes on that one clock.
+
+Port budgets count from the mean arrival of the clock at the block's registers, not from the clock
+pin. The chip must therefore balance the neighbouring logic to that arrival. The block's targets
+are an insertion delay of at most 350 ps at SS from each pin through its clock controller, in all
+three modes, and a skew of at most 80 ps inside each fast domain. Neither has been measured yet.
+
+Resets
+------
+
+Each domain has an active-low reset pin (``core_rst_n``, ``rx_rst_n``, ``hresetn``). The pin is
+synchronized in its domain and the registers of the domain are reset synchronously. The clock must
+therefore run while the reset is asserted. A reset takes effect two cycles after the pin falls and
+ends two cycles after it rises. The rules for the chip are:
+
+* A reset pulse must last at least two cycles of its clock, with that clock running.
+* At power-up the three pins must be low together for at least two cycles of the slowest clock
+  (8 ns at ``hclk``), so that the handshakes between the domains start cleared.
+* No port accepts a transfer before its domain's reset has ended.
+* The DMA engine must be reset with ``core_rst_n``, because a segment cut by that reset ends
+  without ``m_axis_tlast``.
+
+A reset of one domain alone leaves the others running. The interface chapter (Resets and lane
+enable) gives the full effect of each. What the host must do afterwards is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset alone
+     - Host action
+   * - ``rx_rst_n``
+     - None. The lanes flush and rejoin ordering by themselves. The rx counters restart from 0.
+   * - ``core_rst_n``
+     - Wait for ``STATUS`` bit 18, then write the indirection table again, because it is refilled
+       with the reset pattern. Key, timeout and lane enables are kept, and the core counters restart
+       from 0.
+   * - ``hresetn``
+     - Write the key, ``TIMEOUT`` and ``CONTROL`` again. All lanes are disabled and flushed until
+       ``CONTROL`` is written. The table and the counters of the other domains are kept, but the
+       counter copies read 0 until the next snapshot.
+
+Register programming
+--------------------
+
+The register port is an AHB-Lite slave on ``hclk`` that takes word accesses only. After power-up
+the block is brought up in this order:
+
+1. Release the three resets.
+2. Read ``STATUS`` until bit 18 (table ready) is 1 and bits 16 and 17 are 0. Table accesses before
+   then get an ERROR response.
+3. Write ``KEY0`` to ``KEY9`` if the reset key is not wanted. The key must be written while all
+   lanes are disabled, because a frame that starts while the new key crosses into the rx domain can
+   be hashed with either key.
+4. Write ``TABLE0`` to ``TABLE255`` if the reset pattern (entry ``e`` to queue ``e mod 32``) is not
+   wanted.
+5. Write ``TIMEOUT``. The reset value 0x400 closes a segment about 0.96 us after its first word is
+   reserved. With 0 the timeout is off and a segment is sent only when full.
+6. Write ``CONTROL`` bits 3:0 to enable the lanes. ``STATUS`` bits 3:0 show each lane in ordering
+   once its flush handshake is done.
+
+The table and ``TIMEOUT`` can be rewritten while traffic runs. A lookup that meets a table write to
+the same word sees the old or the new entry. Records of a flow whose entry changes therefore move
+to the new queue at a point that is not defined. To read the counters, write 1 to ``SNAPSHOT``
+bit 0, wait until it reads 0, and read the copies.
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 16 60
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - ``core_clk``, ``rx_clk`` and ``hclk`` from their pins
+   * - shift
+     - 1
+     - 1
+     - all domains on ``scan_clk``
+   * - capture
+     - 1
+     - 0
+     - two pulses at functional rate in the core and rx domains, ``hclk`` domain on ``scan_clk``
+
+``test_mode`` is static. It is set before the first shift and held for the whole test. It must
+change only while ``scan_clk`` is stopped and the three functional clocks are low, because it
+drives plain clock multiplexers. That is also the only case simulated. ``scan_en``, ``test_mode`` and the scan inputs and outputs are timed at 4 ns from the
+``scan_clk`` edge.
+
+Scan is full, and each of the eight chains stays in one clock domain. Both ends of each chain are
+on the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+   * - 0 to 3
+     - core
+   * - 4 to 6
+     - rx
+   * - 7
+     - hclk
+
+An at-speed capture runs as follows:
+
+1. Shift with ``scan_en`` high. ``core_clk`` and ``rx_clk`` must run during the shift, because
+   each controller arms only once it has seen ``scan_en`` high on its own clock. They must run at
+   their functional rates from the fall of ``scan_en`` until both pulses are done.
+2. Drive ``scan_en`` low after a ``scan_clk`` rising edge. Each clock controller sees the fall
+   through a synchronizer on its functional clock, waits 16 of its cycles, and then passes two
+   functional pulses (launch and capture). It passes nothing more until ``scan_en`` rises.
+3. Hold ``scan_en`` low for at least four ``scan_clk`` periods (40 ns), then raise it and shift
+   out.
+
+The hold time follows from the rx controller. ``scan_en`` settles within one ``scan_clk`` period
+(10 ns) as timed in shift, and the controller then takes up to three rx cycles to see the fall, 16
+to wait and two to pulse. These 21 rx cycles take 26.1 ns, and the pulses end within 36.1 ns of the
+edge that launched the fall. The core controller needs 21 core cycles, or 19.8 ns. The wait of 16
+cycles (15.1 ns in the core domain) is longer than the 10 ns settling time of ``scan_en``, which
+keeps the launch pulse away from flops whose ``scan_en`` is still high.
+
+The ``hclk`` domain takes ``scan_clk`` through its test clock select and captures on every
+``scan_clk`` rising edge while ``scan_en`` is low. A pattern must either expect several captures in
+that domain or stop ``scan_clk`` after the first one. In the clock controller simulation, stopping
+``scan_clk`` while ``scan_en`` was low did not disturb the controllers.
+
+Floorplan and pins
+------------------
+
+The block is a strip of about 4.5 to 1. Its outline is fixed at RTL freeze at 53% utilization, and
+until then the trial outline is the one in the flow settings (``flow/config.mk``). The eight
+segment banks sit in the centre on the south edge, with lanes 0 and 1 west of them and lanes 2
+and 3 east. The clock controllers sit mid-north under the clock pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 12 36
+
+   * - Edge
+     - Pins, in order
+     - Clock
+     - External delay, max
+   * - north
+     - ``mac0_*`` to ``mac3_*`` west to east, ``mac_time`` beside the clock pins
+     - ``rx_clk``
+     - 560 ps in
+   * - north
+     - ``rx_clk`` and ``core_clk`` in the middle, over the bank cluster
+     -
+     -
+   * - south
+     - stream slot ``j`` (``m_axis_tdata`` bits ``128j`` to ``128j+127`` and their
+       ``m_axis_tkeep`` bits) under bank channel ``j``, ``j`` from 0 to 3 west to east
+     - ``core_clk``
+     - 470 ps out
+   * - south
+     - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``, ``m_axis_tdest`` in the middle
+     - ``core_clk``
+     - 470 ps out, 380 ps in (``m_axis_tready``)
+   * - west
+     - AHB-Lite port and ``hclk``
+     - ``hclk``
+     - 2.2 ns in and out
+   * - west
+     - ``core_rst_n``, ``rx_rst_n``, ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``, below the AHB-Lite port
+     - ``scan_clk``
+     - 4 ns in and out (scan pins)
+
+``hresetn`` sits with the AHB-Lite port. Inputs are timed with a BUFx2_ASAP7_75t_R driver and
+outputs with a 4 fF load. The minimum external delay is 0 on all ports. The reset pins are
+asynchronous and carry no budget.
+
+The chip should keep the stream slots in this order. Each slot is gathered inside its bank
+channel, and a crossed slot would add the width of the strip to the output paths.
+
+Power
+-----
+
+The block has one supply domain (``VDD``, ``VSS``). Its supply pins are the M9 straps, 1.6 um wide
+at 5.2 um per rail. Signals inside the block use M1 to M7, and M8 and M9 carry the supply. The
+chip must route no signals across the block on M8 or M9.
+
+The chip's bumps land on the M9 straps at a pitch of 40 um on each rail, with 16 um pads. The
+block's IR-drop analysis takes the strap points under each pad as its sources, and the pads must
+sit on that grid. Static drop inside the block is held to 3% per rail, with 8 mW per bank and
+4 mW per 128x64 macro. That figure is measured from the pads. The drop in the chip's supply up to
+the pads adds to it, and the chip's supply budget must cover both.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - View
+     - Contents
+   * - GDS
+     - routed layout of ``surigao_rss``. The kit's SRAM macros are abstract views. They are empty
+       cells in the GDS, and the chip's merge must supply them.
+   * - LEF
+     - outline, signal pins and the M9 supply straps as supply pins
+   * - Liberty
+     - timing models at the slow and fast corners, made from the routed block with its parasitics
+   * - netlist
+     - routed Verilog with the scan chains stitched and the SRAM macros as instances
+   * - SPEF
+     - extracted parasitics of the routed block at each corner
+   * - SDC
+     - one constraint file per mode (func, shift, capture), with port budgets and clocks named
+       after their pins
+   * - pin order
+     - the pins of each edge in order, taken from the placed pins
+
+Timing through the SRAM macros rests on the kit's typical-only views with a 10% derate. Figures in
+the Liberty views for paths through a macro are therefore estimates. The Makefile does not build
+these views yet, and none has been made.

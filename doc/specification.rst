@@ -1,0 +1,388 @@
+Surigao-RSS specification
+=========================
+
+Surigao-RSS is the receive-side scaling and flow-ordering partition of a lossless 8x100GbE capture
+adapter. The adapter carries two copies, one for each front cage. Each copy takes four 100GbE lanes
+from the MAC complex, hashes the flow of every frame, orders the frames of all lanes by arrival
+timestamp, writes each frame as a record into one of 32 host queues, and sends full or timed-out
+512-byte segments of the queues to the DMA engine over a 512-bit AXI4-Stream. What is seen at the
+ports and registers is given in the interface chapter.
+
+The block is one flat level, ``surigao_rss``, in ASAP7. Its critical paths (the write crossbar, the
+single-cycle bank grant and the flush gather) span the whole strip, and a partition boundary would
+cut them. Timing is therefore flat, and no timing across a hierarchy is needed.
+
+.. list-table:: Main figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - core clock
+     - 1062.5 MHz (941 ps)
+   * - lane clock
+     - 805.66 MHz (1241 ps), shared by the four lanes
+   * - register clock
+     - 250 MHz
+   * - cells, planned
+     - about 50,000
+   * - SRAM macros
+     - 21 (12 fakeregfile_128x64, 8 fakeram_256x128, 1 fakeram7_128x64)
+   * - host queues
+     - 32, each with two 512-byte segments
+   * - lane buffer
+     - 128 entries of 192 bits (2 KB of frame data) per lane
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``core_clk``
+     - core PLL
+     - 941 ps
+     - lane buffer read side, ordering, writers, banks, queues, output
+   * - ``rx_clk``
+     - MAC complex
+     - 1241 ps
+     - lane fronts, lane buffer write side
+   * - ``hclk``
+     - fabric
+     - 4 ns
+     - register port
+   * - ``scan_clk``
+     - test controller
+     - 10 ns
+     - test modes only
+
+The three functional clocks are asynchronous to each other. Setup uncertainty is 3% of the period
+and hold uncertainty 8 ps. Each domain has its own active-low reset pin. The pin is sampled by a
+two-stage synchronizer in its own domain and every register of the domain is reset synchronously,
+so each clock must run while its reset is asserted. The interface chapter states what a reset of
+each domain alone does.
+
+Every signal that crosses between domains goes through a synchronizer. Multi-bit values cross in
+one of two ways. Pointers, frame counts and watermarks are Gray-coded in a register of the source
+domain that feeds the synchronizers directly. Configuration, table accesses and counter snapshots
+are held stable in a source register while a toggle handshake crosses, so the destination samples
+them only after its synchronizer shows the request. Both kinds carry a maximum delay of one core
+period (941 ps) from the source register to the first synchronizer stage, with hold not checked,
+because the value is sampled after at least two destination cycles and a longer wire would let a
+Gray step or a held word arrive after the request that announces it.
+
+The three modes have one constraint file each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk``, ``rx_clk`` and ``hclk`` from their pins
+   * - ``shift``
+     - 1
+     - 1, timed at ``scan_clk``
+     - every domain on ``scan_clk``
+   * - ``capture``
+     - 1
+     - 0
+     - two functional-rate pulses from each fast clock controller, ``hclk`` domain on ``scan_clk``
+
+A clock controller sits in each fast domain (core and rx) under the clock pins. In functional mode
+it passes the pin's clock. In shift mode it passes ``scan_clk``. When ``scan_en`` falls it waits a
+fixed number of cycles of the functional clock, longer than the settling time of ``scan_en`` as
+timed in shift, then passes exactly two functional pulses (launch and capture) and stops until
+``scan_en`` rises again. The controllers switch sources only through clock gates whose enables
+change while their clock is low, so no clock edge appears while a domain changes source. The
+``hclk`` domain takes ``scan_clk`` through a clock select held by ``test_mode``. Scan is full, each
+chain stays inside one clock domain, and no chain ends on the first stage of a synchronizer. The
+controllers' own registers are not scanned.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Copies
+     - Clock
+     - Content
+   * - ``lane_front``
+     - 4
+     - rx
+     - input register, header parser, endpoint ordering, Toeplitz hash, admission
+   * - ``lane_buffer``
+     - 4
+     - rx and core
+     - three fakeregfile_128x64, Gray pointer, frame count and watermark crossings, flush
+       handshake, head slots
+   * - ``order_stage``
+     - 1
+     - core
+     - head comparison, rejoin filter, indirection table in one fakeram7_128x64, release
+   * - ``lane_writer``
+     - 4
+     - core
+     - record header and data words toward the banks
+   * - ``queue_state``
+     - 1
+     - core
+     - write pointers, segment states and timeouts of 32 queues
+   * - ``bank_array``
+     - 1
+     - core
+     - eight fakeram_256x128 banks, write crossbar, per-bank single-cycle grant, flush reads
+   * - ``flush_gather``
+     - 1
+     - core
+     - flush scheduling, 512-bit gather, output skid buffer, AXI4-Stream master
+   * - ``ahb_regs``
+     - 1
+     - hclk
+     - AHB-Lite slave, configuration, counters, table access
+   * - ``clock_control``
+     - 2
+     - core, rx
+     - on-chip clock controllers, and the ``hclk`` test clock select
+
+Lane front
+~~~~~~~~~~
+
+The lane front registers the lane's beats and discards them until the next beat marked first
+after reset or enable. It admits a frame at its first beat only if two buffer entries are free, so
+the descriptor always has a second entry to land in. The parser follows the frame beat by beat and
+captures the fields of the tuple wherever they fall, up to beat 5 for IPv4 with two VLAN tags and
+the longest options. The two endpoints are compared and put in a fixed order, and the tuple goes
+into a double-buffered register in front of the hash engine.
+
+The hash engine consumes ``HASH_SLICE_BITS`` tuple bits per rx cycle. Each bit selects a 32-bit
+window of the key, so a slice of ``n`` bits is an AND array of ``n`` by 32 and an XOR tree, and
+the key window shifts by ``n`` bits per cycle. At 72 bits an IPv4 four-tuple (96 bits) takes 2
+cycles and an IPv6 four-tuple (288 bits) 4 cycles, against a frame every 5.4 rx cycles at line
+rate. The accepted range of 64 to 96 bits keeps an IPv6 tuple within 5 cycles.
+
+Once a frame's end and its hash are both known, the lane front issues its descriptor (hash, length,
+status). Frames longer than 1,536 bytes are truncated there. A frame that runs out of buffer
+entries is truncated and flagged, never rolled back, because its first beat is already visible to
+the core side.
+
+Lane buffer
+~~~~~~~~~~~
+
+The lane buffer writes each beat as one 192-bit entry (128 data bits and the 64-bit sideband word)
+into three fakeregfile_128x64 side by side, with the write port on ``rx_clk`` and the read port on
+``core_clk``. The Gray write pointer makes each first beat visible to the core side as soon as it
+is written. The descriptor has no store of its own. In the next write cycle without a beat, it is
+written over the sideband word of the frame's second entry by a masked write, and a Gray count of
+completed frames, one step per frame, then makes the frame complete. The number of buffered frames
+is limited only by the 128 entries, so a lane can hold the twenty or so minimum frames that arrive
+while a 1,536-byte frame on another lane completes.
+
+The rx side also keeps a watermark, ``mac_time`` minus a lag of 32 rx cycles, which crosses in Gray
+code (48 bits). It bounds from below every timestamp that is not yet visible to the core side. The
+lag covers the MAC's 16 cycles from timestamp to first beat, the lane front's pipeline to the
+buffer write, and the difference between the pointer and watermark crossings, as derived in
+`Watermark lag`_.
+
+Either side's reset, or the lane's enable going low, flushes the lane buffer as one unit. The rx
+side stops admitting and discards up to the next first beat. The core side finishes a record that
+has already been released to its writer, then drops the other buffered frames and counts them.
+A four-phase handshake through synchronizers then shows both sides cleared before either side
+trusts the other's pointers or watermark again. While the handshake runs, or while a side is in
+reset or the lane is disabled, the lane is left out of ordering.
+
+The core side keeps two head slots per lane with the timestamp, completion, descriptor and queue of
+the two oldest frames, and the first data beats of the head frame. Head prefetch has priority over
+the writer on the regfile read port, so the ordering stage can release from one lane on
+consecutive cycles.
+
+Ordering stage
+~~~~~~~~~~~~~~
+
+The ordering stage releases at most one frame per core cycle. A lane's head frame is released when
+it is complete, its queue has been looked up, its lane writer is free, no other record is in
+flight to its queue, and every other active lane either shows a head with a later timestamp or is
+empty with a watermark past it. Ties go to the lower lane. A lane whose head slot is empty while a
+frame is visible blocks every release, because its watermark does not bound frames that are
+already visible. A record is in flight from its release until its last word is written into its
+bank.
+
+Timestamps compare in their low 48 bits modulo 2\ :sup:`48`, which is right while the frames
+compared lie within 2\ :sup:`47` rx cycles (about 48 hours) of each other. The rejoin filter uses
+all 64 bits instead: a lane that joins ordering again releases only frames later than the last
+released timestamp, and drops older ones, because the time since the last release can be any
+length.
+
+The queue is the indirection table entry at ``hash[9:0]``. The table is 128 words of eight 8-bit
+entries in one fakeram7_128x64, with the queue number in bits 4:0 of each entry. The ordering stage
+looks up the second head slot's hash ahead, so the queue is usually known when the frame reaches
+the first slot. Lookups have priority over register accesses, which take the next free cycle. A
+register write is a read-modify-write of the 64-bit word.
+
+Writers, queues and banks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A record is a 128-bit header word followed by the frame's data words, so every record carries its
+own timestamp, lane, length and hash, as the self-contained data block of Readout of Overlapping
+Events (section 8.0, figure 7) carries its identifiers. Each queue owns two
+512-byte segments of 32 words, and records run on from one segment into the other. The 64
+segments fill the eight banks exactly. Segment word ``w`` of segment ``s`` lives in bank ``w mod 8``
+at row ``4 s + w div 8``, so each 512-bit flush beat lies in one half of the banks (0 to 3 or 4 to
+7) and consecutive beats alternate halves.
+
+``queue_state`` is the one arbiter of each queue's state. In a cycle it either reserves a released
+record's words or closes a segment on timeout, never both, and a writer takes its word pointer
+only from that reservation. A writer enters a segment only once the segment's previous contents
+have been read out, and waits at the boundary otherwise. A segment closes when its last word is
+written, or on the programmed timeout once no record is in flight to its queue.
+
+Each bank grants one access per cycle: to the urgent flush read, else to one writer in round-robin
+order, else to the early flush read. The flush reads each beat within a two-cycle window, taking
+free banks in the first cycle and the rest with priority in the second, so a flush never stalls on
+bank conflicts once it has started. Registers loaded on a grant are not clock-gated, because a
+clock gate's enable setup would not fit in the grant loop.
+
+Output
+~~~~~~
+
+Closed segments are sent in the order in which they closed. ``m_axis_tready`` is registered at the
+port before it is used, and the output stage holds every beat already read when ``tready`` falls,
+so ``tready`` reaches no bank in the same cycle.
+
+Throughput budget
+-----------------
+
+A 64-byte frame with 20 bytes of preamble and gap takes 6.72 ns at 100 Gb/s, that is 5.41 rx cycles
+or 7.14 core cycles, and gives a 5-word record (a header and four data words). A minimum IPv6 UDP
+frame (62 bytes without FCS, 86 bytes on the wire) takes 6.88 ns and also gives 5 words. Four
+lanes of 64-byte frames need 2.8 record words per core cycle. The banks then carry 2.8 writes and
+2.8 flush reads of their 8 accesses per cycle, the stream is 70% busy, and releases average 0.56
+per core cycle. A writer moves one 16-byte word per core cycle, 1.32 times what a lane delivers in
+the same time (1062.5 MHz against 805.66 MHz). That drain margin of 32% is above the 10 to 20% that
+the derandomizer rule of Requirements to the L0 front-end electronics (section 10, L0
+derandomizer) asks of a buffer read out faster than it is written.
+
+That margin is not shared out per unit, because strict timestamp order makes every wait on a busy
+queue stall all four lanes. The cycle model (see the run record of the cycle model) measures the
+release rate, the time a record is in flight, the writer cycles lost per flush and the lane buffer
+occupancy, and decides the writer and bank structure.
+
+Watermark lag
+~~~~~~~~~~~~~
+
+A frame's first beat reaches the block at most 16 rx cycles after its timestamp. The lane front
+takes it to the buffer write in a fixed number of rx cycles, and the Gray write pointer then
+crosses to the core side in at most three core cycles plus one rx cycle of sampling uncertainty.
+The watermark is registered from ``mac_time`` and crosses through the same kind of synchronizer,
+followed by a pipelined Gray-to-binary conversion. A watermark ``W`` seen on the core side was taken
+from ``mac_time`` no later than the crossing delay before, so every frame with a timestamp below
+``W`` had arrived at the port at least 32 minus 16 rx cycles earlier. The lag of 32 rx cycles
+leaves that difference for the lane front's pipeline and the skew between the two crossings.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Use
+     - Size (um)
+     - Power
+   * - fakeregfile_128x64
+     - 12
+     - lane buffers, write on rx_clk, read on core_clk
+     - 8.36 x 33.6
+     - 4 mW
+   * - fakeram7_128x64
+     - 1
+     - indirection table
+     - 16.72 x 21.6
+     - 4 mW
+   * - fakeram_256x128
+     - 8
+     - segment banks
+     - 16.72 x 84.0
+     - 8 mW
+
+Every macro sits behind a wrapper module with a behavioural model of its own, and all its pins are on
+its left edge (M4). The kit's views are typical only, so timing through the macros carries a 10%
+derate and figures that rest on them are estimates.
+
+Floorplan
+---------
+
+The die is a strip of about 4.5 to 1, squeezed between the MAC complex on the north long edge and
+the DMA engine on the south. Utilization is the area of cells, taps and macros over the core area.
+At RTL freeze the outline is fixed at 53% utilization. Until then the outline is set for the
+trial netlist. The planned 460 by 102 um would hold a 50,000-cell design, but the first synthesis
+gave about 105,000 cells and 16,600 um2 of cells beside 14,650 um2 of macros, which would fill
+that core to 70% before scan, repair and the clock trees. The trial outline is therefore 520 by
+115.02 um (a core of 517.84 by 112.86 um, 418 rows of 0.27 um), where the placed trial netlist
+fills 60%.
+
+.. list-table:: Placement
+   :header-rows: 1
+
+   * - Object
+     - Place
+   * - banks
+     - centre of the strip on the south core edge, four facing pairs: bank ``j`` mirrored (MY) west
+       of channel ``j`` and bank ``j+4`` (R0) east of it, so each channel holds both banks' input
+       multiplexers and the gather of 128-bit slot ``j``
+   * - indirection table
+     - west end of the bank cluster, on the north core edge, next to the ordering stage
+   * - lane regfiles
+     - three side by side for each lane between its lane front and the cluster, pins toward the
+       cluster; lanes 0 and 1 west of the cluster, lanes 2 and 3 east
+   * - writers, ordering stage, queue state
+     - in the strip north of the banks, the writers over the two middle bank pairs so that every
+       channel's arbiter is within about 120 um
+   * - clock controllers
+     - mid-north, under the clock pins
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - north
+     - lanes 0 to 3 west to east, ``mac_time``, ``core_clk`` and ``rx_clk`` in the middle
+   * - south
+     - stream slot ``j`` (``tdata`` bits ``128j`` to ``128j+127`` with their ``tkeep`` bits) under
+       channel ``j``, stream control in the middle
+   * - west
+     - register port, ``hclk``, resets, ``scan_clk``, ``test_mode``, ``scan_en``, scan chains
+
+Signal routing uses M1 to M7. The supply grid runs to M9, and the block's supply pins are its M9
+straps. The chip's bumps land on them at a pitch of 40 um on each rail, with 16 um pads, and the
+power sources for the drop analysis are the M9 strap points under each pad. M8 and M9 carry no
+signals, so they are mostly supply: straps of 1.6 um at 5.2 um per rail. Each macro gets a denser
+M5 and M6 grid joined to its M4 supply straps. Static IR drop is at most 3% per rail, taking 8 mW
+per bank and 4 mW per 128x64 macro.
+
+SLVT is at most 25% of the cells. RVT is the main flavour (flops and most logic), LVT and SLVT
+serve timing repair, and the clock controllers and clock buffers are SLVT. Each fast clock tree
+has a placed trunk on M7 along the strip's mid-height, and ``scan_clk`` runs from its west-edge pin
+to the controllers on a dedicated M7 route. Skew is at most 80 ps inside each fast domain, and
+insertion delay at most 350 ps at SS from the pin through the controller, in all three modes.
+
+Verification and sign-off
+-------------------------
+
+The reference model (Python, ``model/``) computes records, hashes and queues from frames, and its
+cycle model measures the throughput budget. The release and segment rules are model-checked in
+Murphi (see the model checking chapter). The top-level testbench is written from this
+specification and the interface chapter (see the verification chapter). Sign-off is the installed
+``signoff`` command on ``signoff/surigao_rss.toml``, which includes the specification's locked
+limits.
