@@ -212,7 +212,7 @@ module ahb_regs
           if (address_phase) begin
             data_word <= address_word;
             data_write <= hwrite;
-            if (size_error || (table_access && core_in_reset)) begin
+            if (size_error || (table_access && (core_in_reset || !table_ready))) begin
               state <= ERROR;
               hreadyout <= 1'b0;
               hresp <= 1'b1;

@@ -53,7 +53,6 @@ module lane_buffer_rx
   logic [2:0] base_count;
 
   logic [2:0] base_count_next;
-  logic frames_full;
 
   descriptor_t descriptor_queue [DESCRIPTOR_DEPTH];
   logic [1:0] descriptor_head;
@@ -144,12 +143,11 @@ module lane_buffer_rx
   );
 
   // counts every write up to this clock edge and the entry kept after a
-  // single-entry frame, but not a beat presented in this cycle. It reads 0
-  // while three frames wait for their descriptors, so a burst of cut frames,
-  // whose first beats leave no cycle for a descriptor, can't fill the queues
-  // with one more first beat in flight.
+  // single-entry frame, but not a beat presented in this cycle. The base
+  // queue is kept from overflowing by the lane front, which refuses a fifth
+  // frame without a descriptor at its first beat. Later beats of an admitted
+  // frame must never see that limit here, or every line-rate frame is cut.
   assign free_now = 8'd128 - (write_pointer - read_pointer);
-  assign frames_full = base_count_next >= 3'(BASE_DEPTH - 1);
 
   // entries this cycle takes, the kept entry included
   always_comb begin
@@ -164,7 +162,7 @@ module lane_buffer_rx
 
   always_ff @(posedge clk) begin
     read_pointer <= {read_pointer_binary, 1'b0};
-    free_entries <= frames_full ? 8'd0 : free_now - {6'd0, free_taken};
+    free_entries <= free_now - {6'd0, free_taken};
   end
 
   // gray sources

@@ -113,7 +113,7 @@ module stream_buffer
     end
   end
 
-  assign m_axis_tvalid = rst_n && head_valid;
+  assign m_axis_tvalid = head_valid;
   assign m_axis_tdata = head.data;
   assign m_axis_tdest = head.dest;
   assign m_axis_tlast = head.last;

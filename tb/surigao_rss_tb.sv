@@ -88,32 +88,67 @@ module surigao_rss_tb;
   logic [127:0] lane_data [4];
   logic [63:0] lane_side [4];
 
-  assign mac0_valid = lane_valid[0];
-  assign mac0_first = lane_first[0];
-  assign mac0_data = lane_data[0];
-  assign mac0_side = lane_side[0];
-  assign mac1_valid = lane_valid[1];
-  assign mac1_first = lane_first[1];
-  assign mac1_data = lane_data[1];
-  assign mac1_side = lane_side[1];
-  assign mac2_valid = lane_valid[2];
-  assign mac2_first = lane_first[2];
-  assign mac2_data = lane_data[2];
-  assign mac2_side = lane_side[2];
-  assign mac3_valid = lane_valid[3];
-  assign mac3_first = lane_first[3];
-  assign mac3_data = lane_data[3];
-  assign mac3_side = lane_side[3];
+  // the design's inputs are copied here from the bench variables. Logic
+  // behind a variable that only a class method writes is not ordered after
+  // the write in Verilator, so a decode in front of a flop would see the
+  // value of an earlier edge. A class method that changes an input triggers
+  // pins_changed afterwards.
+  event pins_changed;
+  logic core_rst_pin = 1'b0;
+  logic rx_rst_pin = 1'b0;
+  logic hreset_pin = 1'b0;
+  logic [47:0] mac_time_pin = '0;
+  logic m_axis_tready_pin = 1'b0;
+  logic hsel_pin = 1'b0;
+  logic [11:0] haddr_pin = '0;
+  logic [1:0] htrans_pin = '0;
+  logic hwrite_pin = 1'b0;
+  logic [2:0] hsize_pin = 3'd2;
+  logic [2:0] hburst_pin = '0;
+  logic [3:0] hprot_pin = 4'b0011;
+  logic [31:0] hwdata_pin = '0;
+
+  always @(pins_changed) begin
+    core_rst_pin = core_rst_n;
+    rx_rst_pin = rx_rst_n;
+    hreset_pin = hresetn;
+    mac_time_pin = mac_time;
+    m_axis_tready_pin = m_axis_tready;
+    hsel_pin = hsel;
+    haddr_pin = haddr;
+    htrans_pin = htrans;
+    hwrite_pin = hwrite;
+    hsize_pin = hsize;
+    hburst_pin = hburst;
+    hprot_pin = hprot;
+    hwdata_pin = hwdata;
+    mac0_valid = lane_valid[0];
+    mac0_first = lane_first[0];
+    mac0_data = lane_data[0];
+    mac0_side = lane_side[0];
+    mac1_valid = lane_valid[1];
+    mac1_first = lane_first[1];
+    mac1_data = lane_data[1];
+    mac1_side = lane_side[1];
+    mac2_valid = lane_valid[2];
+    mac2_first = lane_first[2];
+    mac2_data = lane_data[2];
+    mac2_side = lane_side[2];
+    mac3_valid = lane_valid[3];
+    mac3_first = lane_first[3];
+    mac3_data = lane_data[3];
+    mac3_side = lane_side[3];
+  end
 
   surigao_rss dut (
     .core_clk(core_clk),
     .rx_clk(rx_clk),
     .hclk(hclk),
     .scan_clk(scan_clk),
-    .core_rst_n(core_rst_n),
-    .rx_rst_n(rx_rst_n),
-    .hresetn(hresetn),
-    .mac_time(mac_time),
+    .core_rst_n(core_rst_pin),
+    .rx_rst_n(rx_rst_pin),
+    .hresetn(hreset_pin),
+    .mac_time(mac_time_pin),
     .mac0_valid(mac0_valid),
     .mac0_first(mac0_first),
     .mac0_data(mac0_data),
@@ -135,15 +170,15 @@ module surigao_rss_tb;
     .m_axis_tlast(m_axis_tlast),
     .m_axis_tvalid(m_axis_tvalid),
     .m_axis_tdest(m_axis_tdest),
-    .m_axis_tready(m_axis_tready),
-    .hsel(hsel),
-    .haddr(haddr),
-    .htrans(htrans),
-    .hwrite(hwrite),
-    .hsize(hsize),
-    .hburst(hburst),
-    .hprot(hprot),
-    .hwdata(hwdata),
+    .m_axis_tready(m_axis_tready_pin),
+    .hsel(hsel_pin),
+    .haddr(haddr_pin),
+    .htrans(htrans_pin),
+    .hwrite(hwrite_pin),
+    .hsize(hsize_pin),
+    .hburst(hburst_pin),
+    .hprot(hprot_pin),
+    .hwdata(hwdata_pin),
     .hready(hready),
     .hrdata(hrdata),
     .hreadyout(hreadyout),
@@ -324,6 +359,7 @@ module surigao_rss_tb;
       hsize = size;
       hburst = 3'b000;
       hprot = 4'b0011;
+      -> pins_changed;
       // the bus is idle here, and an IDLE data phase must complete at once
       waits = 0;
       forever begin
@@ -343,6 +379,7 @@ module surigao_rss_tb;
       haddr = 12'(rng.word());
       hwrite = 1'b0;
       hwdata = write ? write_data : rng.word();
+      -> pins_changed;
       waits = 0;
       error_first = 1'b0;
       forever begin
@@ -1092,6 +1129,7 @@ module surigao_rss_tb;
       core_reset_drive = 1'b0;
       rx_reset_drive = 1'b0;
       hresetn = 1'b0;
+      -> pins_changed;
       wait_h(6);
       wait_core(24);
       wait_rx(24);
@@ -1102,6 +1140,7 @@ module surigao_rss_tb;
           0: begin
             @(negedge hclk);
             hresetn = 1'b1;
+            -> pins_changed;
           end
           1: core_reset_drive = 1'b1;
           default: rx_reset_drive = 1'b1;
@@ -1267,6 +1306,7 @@ module surigao_rss_tb;
       end
 
       for (int lane = 0; lane < 4; lane++) lane_step(lane);
+      -> pins_changed;
     endfunction
 
     // output sampling, 10 ps before the core clock edge
@@ -1333,6 +1373,7 @@ module surigao_rss_tb;
           end
         end
       endcase
+      -> pins_changed;
     endfunction
 
     `include "surigao_rss_tb_tests.svh"
@@ -1465,6 +1506,7 @@ module surigao_rss_tb;
     // start near a wrap of the low 48 bits so that most runs cross it
     rx_time = {16'(rng.range(1, 16'h7FFF)), 48'hFFFF_FFFF_FFFF - 48'(rng.range(2000, 40000))};
     mac_time = rx_time[47:0];
+    -> pins_changed;
 
     $display("run %s seed %0d core period %0.3f ns", test_name, seed, core_period_ns);
     bench.check_published_vectors();

@@ -374,9 +374,11 @@
     set_policy(4'hF, POLICY_UNSURE);
     @(negedge hclk);
     hresetn = 1'b0;
+    -> pins_changed;
     wait_h(8);
     @(negedge hclk);
     hresetn = 1'b1;
+    -> pins_changed;
     @(posedge hclk);
     @(posedge hclk);
     ahb_read(REG_ID, value);

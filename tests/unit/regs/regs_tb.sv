@@ -183,9 +183,14 @@ module regs_tb;
   endfunction
 
   // core-side table: answers each request after a few cycles, and checks
-  // that the request is one cycle long and its data holds until done
+  // that the request is one cycle long and its data holds until done. After
+  // a core reset the table reads ready only once the fill would be done.
+  localparam int FILL_CYCLES = 128;
+
   logic [255:0][31:0] table_words;
   int table_accesses = 0;
+  bit fill_model = 1'b1;
+  int fill_left = 0;
 
   function automatic logic [31:0] table_reset_word(int word);
     logic [31:0] value;
@@ -207,6 +212,15 @@ module regs_tb;
     forever begin
       @(posedge core_clk);
       table_done <= 1'b0;
+      if (!core_reset_n) begin
+        fill_left = FILL_CYCLES;
+        if (fill_model)
+          table_ready = 1'b0;
+      end else if (fill_left > 0) begin
+        fill_left--;
+        if (fill_left == 0 && fill_model)
+          table_ready = 1'b1;
+      end
       if (!core_reset_n) begin
         busy = 1'b0;
         for (int word = 0; word < 256; word++)
@@ -434,6 +448,19 @@ module regs_tb;
     hresetn = 1'b1;
     repeat (4) @(posedge hclk);
     #0.1;
+    wait_table_ready();
+  endtask
+
+  task automatic wait_table_ready();
+    logic [31:0] data;
+    int waits;
+    int polls = 0;
+    do begin
+      read_word(12'h008, data, waits);
+      polls++;
+    end while (!data[18] && polls < 1000);
+    if (!data[18])
+      fail("STATUS bit 18 still clear after 1000 reads");
   endtask
 
   task automatic wait_snapshot();
@@ -516,6 +543,7 @@ module regs_tb;
 
   // status bits follow their domains
   task automatic test_status();
+    fill_model = 1'b0;
     @(posedge core_clk);
     #0.05;
     lane_active = 4'b1010;
@@ -540,6 +568,8 @@ module regs_tb;
     repeat (4) @(posedge hclk);
     #0.1;
     expect_word(12'h008, 32'h0, "STATUS clear");
+    table_ready = 1'b1;
+    fill_model = 1'b1;
   endtask
 
   // table accesses take wait states, and ERROR while the core is in reset
@@ -589,6 +619,15 @@ module regs_tb;
     core_rst_n = 1'b1;
     repeat (4) @(posedge hclk);
     #0.1;
+
+    // out of reset, table not yet filled
+    list.delete();
+    list.push_back(make(1'b0, 12'h404));
+    list.push_back(make(1'b1, 12'h404, 32'h1));
+    run(list);
+    if (!list[0].error || !list[1].error)
+      fail("table access before the fill was not refused");
+    wait_table_ready();
     expect_word(12'h404, table_reset_word(1) & 32'h1f1f_1f1f, "TABLE1 refilled after core reset");
   endtask
 
