@@ -104,16 +104,21 @@ foreach {domain chains} $domains {
     set old [$port getNet]
     $port disconnect
     $port connect $previous
-    if {[llength [$old getBTerms]] == 0} {
-      foreach iterm [$old getITerms] {
-        set tie [$iterm getInst]
-        if {[string match TIE* [[$tie getMaster] getName]]} {
-          odb::dbInst_destroy $tie
-        }
+    # the port's old constant may still tie other pins low; drop its tie only when unloaded
+    set ties {}
+    set loads 0
+    foreach iterm [$old getITerms] {
+      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        lappend ties [$iterm getInst]
+      } else {
+        incr loads
       }
-      if {[llength [$old getITerms]] == 0} {
-        odb::dbNet_destroy $old
+    }
+    if {$loads == 0 && [llength [$old getBTerms]] == 0} {
+      foreach tie $ties {
+        odb::dbInst_destroy $tie
       }
+      odb::dbNet_destroy $old
     }
     puts "scan chain $chain: [llength $insts] flops in $domain"
   }
