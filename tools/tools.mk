@@ -27,15 +27,32 @@ FLOW_RESULTS := $(FLOW_WORK)/results/asap7/surigao_rss/base
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base NUM_CORES=$(THREADS) OPENROAD_EXE=/usr/local/bin/laypnr \
   SYNTH_NETLIST_FILES=$(ROOT)/$(SYNTH_NETLIST) PROJECT_ROOT=$(ROOT)
-PLACED_DEF := $(FLOW_RESULTS)/3_place.def
+PLACED_ODB := $(FLOW_RESULTS)/3_6_place_repair_timing.odb
+PLACED_DEF := $(FLOW_RESULTS)/3_place_repaired.def
+PLACED_NETLIST := $(FLOW_RESULTS)/3_place_repaired.v
+LAYOUT_RUN = /usr/local/bin/laypnr -exit -no_init
 
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(SYNTH_NETLIST) $(BUILD)/stamps/flow.sha
+$(PLACED_ODB): $(SYNTH_NETLIST) $(BUILD)/stamps/flow.sha
 	rm -rf $(FLOW_WORK)
-	$(FLOW_MAKE) do-yosys-canonicalize do-yosys do-synth 2>&1 | tail -5 || true
-	$(FLOW_MAKE) floorplan
-	$(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(FLOW_MAKE) synth > $(BUILD)/flow.log 2>&1 || (tail -30 $(BUILD)/flow.log; exit 1)
+	$(FLOW_MAKE) floorplan >> $(BUILD)/flow.log 2>&1 || (tail -30 $(BUILD)/flow.log; exit 1)
+	$(FLOW_MAKE) place place_repair_timing >> $(BUILD)/flow.log 2>&1 || (tail -30 $(BUILD)/flow.log; exit 1)
+	grep -E "^scan|Design area" $(BUILD)/flow.log | tail -10
 
-$(PLACED_DEF): $(FLOW_RESULTS)/3_3_place_gp.odb
-	cd $(FLOW_RESULTS) && /usr/local/bin/laypnr -exit -no_init $(ROOT)/flow/write_def.tcl
+$(PLACED_DEF) $(PLACED_NETLIST): $(PLACED_ODB)
+	LAYOUT_ODB=$(PLACED_ODB) LAYOUT_DEF=$(PLACED_DEF) LAYOUT_NETLIST=$(PLACED_NETLIST) $(LAYOUT_RUN) flow/write_def.tcl > $(BUILD)/write_def.log 2>&1
 
 place: $(PLACED_DEF)
+
+# equivalence of the placed netlist with the RTL, scan held off
+EQUIV_DIR := $(BUILD)/equivalence
+EQUIV_MACRO_LIBS := $(foreach m,fakeram_256x128 fakeregfile_128x64 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
+EQUIV_LIBS := $(foreach vt,R L SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)))
+
+equivalence: $(PLACED_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	TMPDIR=/tmp gatesyn ref --top surigao_rss --lib $(word 5,$(EQUIV_LIBS)) $(foreach lib,$(EQUIV_MACRO_LIBS),--lib $(lib)) \
+	  --remove-port scan_out --findings $(EQUIV_DIR)/reference.findings -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
+	python3 tools/equivalence_job.py --netlist $(PLACED_NETLIST) --stages $(SYNTH_DIR) --out $(EQUIV_DIR) --libs $(EQUIV_LIBS) $(EQUIV_MACRO_LIBS)
+	cd $(EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
