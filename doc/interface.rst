@@ -271,11 +271,14 @@ segment boundary while the host holds ``m_axis_tready`` low, and a record
 longer than both segments is written intact as they are sent.
 
 A segment closes when its last word is written, or when the flush timeout
-expires. A segment whose last word is written in the cycle in which its
-timeout expires counts as closed on fill. The timeout counts ``TIMEOUT`` core cycles from the reservation of
+expires. The timeout counts ``TIMEOUT`` core cycles from the reservation of
 the segment's first word, and closes the segment once no record is being
 written to the queue. The queue's next record then starts at word 0 of its
-other segment.
+other segment. A segment whose last word is written in the cycle in which its
+timeout expires counts as closed on fill. ``TIMEOUT`` is taken when the first
+word is reserved, so a new value applies to segments opened after it reaches
+the core domain, and a segment opened while ``TIMEOUT`` is 0 closes only when
+it is full.
 
 Closed segments are sent in the order in which they closed. A segment of
 ``n`` words is sent as ``ceil(n / 4)`` beats with ``m_axis_tdest`` set to the
