@@ -189,6 +189,12 @@ empty holds back the other lanes only until its watermark, ``mac_time``
 minus 32 cycles, passes their head frames. A record is released only after
 every word of the previous record of the same queue has been written.
 
+A head frame whose timestamp equals another lane's watermark counts as the
+later one when that lane is the lower, so ties against a watermark also go to
+the lower lane. A lane that is disabled, in reset or flushing holds back no
+other lane. Frames dropped by the flush that follows a core reset are not
+counted, because the counters of the core domain are cleared by that reset.
+
 So within each queue, records appear in the order of their timestamps.
 Across queues, the order of segments on the stream is the order in which they
 close.
