@@ -189,9 +189,9 @@ empty holds back the other lanes only until its watermark, ``mac_time``
 minus 32 cycles, passes their head frames. A record is released only after
 every word of the previous record of the same queue has been written.
 
-A head frame whose timestamp equals another lane's watermark counts as the
-later one when that lane is the lower, so ties against a watermark also go to
-the lower lane. A lane that is disabled, in reset or flushing holds back no
+When a head's timestamp equals the watermark of an empty lane, the head is
+released only if its own lane is the lower of the two, as for ties between
+heads. A lane that is disabled, in reset or flushing holds back no
 other lane. Frames dropped by the flush that follows a core reset are not
 counted, because the counters of the core domain are cleared by that reset.
 
