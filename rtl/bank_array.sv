@@ -1,8 +1,9 @@
 module bank_array
   import surigao_pkg::*;
 #(
-  // one-word posted-write register in each bank
-  parameter bit POSTED_WRITE = 1'b1
+  // One-word posted-write register in each bank. It stays off: it costs about 5,000 cells, and it
+  // lets bank 7 accept two words 31 in one cycle, which queue_state does not take.
+  parameter bit POSTED_WRITE = 1'b0
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -13,6 +14,13 @@ module bank_array
   input  logic [LANES-1:0][4:0] write_word,
   input  logic [LANES-1:0][127:0] write_data,
   output logic [LANES-1:0] write_grant,
+
+  // second word of each writer's pair, granted only with its first word
+  input  logic [LANES-1:0] second_valid,
+  input  logic [LANES-1:0][5:0] second_segment,
+  input  logic [LANES-1:0][4:0] second_word,
+  input  logic [LANES-1:0][127:0] second_data,
+  output logic [LANES-1:0] second_grant,
 
   // flush beats, beat_data_valid three cycles after beat_valid
   input  logic beat_valid,
@@ -30,7 +38,12 @@ module bank_array
   logic [READ_LATENCY:1] valid_delay;
   logic [READ_LATENCY:1] half_delay;
   logic [BANKS-1:0][LANES-1:0] bank_grant;
+  logic [BANKS-1:0][LANES-1:0] bank_second_grant;
+  logic [BANKS-1:0][LANES-1:0] first_pick;
+  logic [BANKS-1:0][1:0] first_pick_lane;
+  logic [BANKS-1:0] first_accepted;
   logic [BANKS-1:0][127:0] read_data;
+  logic reset_seen;
 
   assign beat_half = beat_index[0];
   assign beat_row = {beat_segment, beat_index[2:1]};
@@ -48,7 +61,7 @@ module bank_array
     end
   end
 
-  // banks
+  // banks, each told the first-word winner of the bank below
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     bank_port #(
       .BANK(bank),
@@ -61,6 +74,17 @@ module bank_array
       .write_word(write_word),
       .write_data(write_data),
       .write_grant(bank_grant[bank]),
+      .second_valid(second_valid),
+      .second_segment(second_segment),
+      .second_word(second_word),
+      .second_data(second_data),
+      .second_grant(bank_second_grant[bank]),
+      .first_pick(first_pick[bank]),
+      .first_pick_lane(first_pick_lane[bank]),
+      .first_accepted(first_accepted[bank]),
+      .previous_pick(first_pick[(bank + BANKS - 1) % BANKS]),
+      .previous_pick_lane(first_pick_lane[(bank + BANKS - 1) % BANKS]),
+      .previous_accepted(first_accepted[(bank + BANKS - 1) % BANKS]),
       .beat_valid(beat_valid),
       .beat_half(beat_half),
       .beat_row(beat_row),
@@ -69,11 +93,13 @@ module bank_array
     );
   end
 
-  // each writer asks one bank
+  // each writer asks one bank per port
   always_comb begin
     write_grant = '0;
+    second_grant = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
       write_grant |= bank_grant[bank];
+      second_grant |= bank_second_grant[bank];
     end
   end
 
@@ -84,11 +110,22 @@ module bank_array
 
   assign beat_data_valid = valid_delay[READ_LATENCY];
 
-  // two requests in a row must alternate halves
+  // checks, from the first reset on
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && beat_valid && valid_delay[1]) begin
-      assert (beat_half != half_delay[1]);
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
     end
   end
+
+  // two requests in a row must alternate halves
+  halves_alternate: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    beat_valid && valid_delay[1] |-> beat_half != half_delay[1]);
+
+  second_with_first: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (second_grant & ~(write_grant & write_valid)) == '0);
 
 endmodule

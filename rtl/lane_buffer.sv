@@ -24,13 +24,16 @@ module lane_buffer
   output logic [WATERMARK_BITS-1:0] watermark,
   output logic head_valid,
   output logic head_complete,
+  output logic head_described,
   output logic [63:0] head_timestamp,
   output descriptor_t head_descriptor,
   output logic [6:0] head_base,
-  output logic [255:0] head_beats,
+  output logic [511:0] head_beats,
   output logic next_valid,
   output logic next_complete,
-  output logic [31:0] next_hash,
+  output logic next_described,
+  output logic [63:0] next_timestamp,
+  output descriptor_t next_descriptor,
   input  logic head_release,
   input  logic head_discard,
   input  logic read_valid,
@@ -40,7 +43,8 @@ module lane_buffer
   input  logic frame_done,
   input  logic writer_busy,
   output logic flushed_valid,
-  output logic [7:0] flushed_frames
+  output logic [7:0] flushed_frames,
+  output logic lane_flushing
 );
 
   logic rx_clear;
@@ -193,13 +197,16 @@ module lane_buffer
     .lane_empty(lane_empty),
     .head_valid(head_valid),
     .head_complete(head_complete),
+    .head_described(head_described),
     .head_timestamp(head_timestamp),
     .head_descriptor(head_descriptor),
     .head_base(head_base),
     .head_beats(head_beats),
     .next_valid(next_valid),
     .next_complete(next_complete),
-    .next_hash(next_hash),
+    .next_described(next_described),
+    .next_timestamp(next_timestamp),
+    .next_descriptor(next_descriptor),
     .head_release(head_release),
     .head_discard(head_discard),
     .read_valid(read_valid),
@@ -210,7 +217,8 @@ module lane_buffer
     .writer_busy(writer_busy),
     .drained(core_drained),
     .flushed_valid(flushed_valid),
-    .flushed_frames(flushed_frames)
+    .flushed_frames(flushed_frames),
+    .lane_flushing(lane_flushing)
   );
 
 endmodule

@@ -22,13 +22,16 @@ module lane_buffer_core
   output logic lane_empty,
   output logic head_valid,
   output logic head_complete,
+  output logic head_described,
   output logic [63:0] head_timestamp,
   output descriptor_t head_descriptor,
   output logic [6:0] head_base,
-  output logic [255:0] head_beats,
+  output logic [511:0] head_beats,
   output logic next_valid,
   output logic next_complete,
-  output logic [31:0] next_hash,
+  output logic next_described,
+  output logic [63:0] next_timestamp,
+  output descriptor_t next_descriptor,
   input  logic head_release,
   input  logic head_discard,
 
@@ -43,10 +46,13 @@ module lane_buffer_core
   // flush
   output logic drained,
   output logic flushed_valid,
-  output logic [7:0] flushed_frames
+  output logic [7:0] flushed_frames,
+  output logic lane_flushing
 );
 
   localparam int PENDING_DEPTH = 4;
+  localparam int SLOT_ENTRIES = 4;
+  localparam int CLEAR_SETTLE = 8;
 
   // the entry after a frame, which takes max(2, ceil(length / 16)) entries
   function automatic logic [7:0] frame_end(input logic [7:0] base, input logic [11:0] length);
@@ -59,6 +65,8 @@ module lane_buffer_core
     return span != 8'd0 && span <= 8'd128;
   endfunction
 
+  typedef logic [SLOT_ENTRIES-1:0] entries_t;
+
   logic [7:0] write_pointer;
   logic [7:0] start_count;
   logic [7:0] frame_count;
@@ -66,25 +74,26 @@ module lane_buffer_core
   logic [7:0] start_count_binary;
   logic [7:0] frame_count_binary;
 
-  // head slots, 0 is the head
+  // head slots, 0 is the head, each with the first four entries of its frame
   logic [1:0] slot_assigned;
-  logic [1:0] slot_valid;
-  logic [1:0] slot_complete;
-  logic [1:0] slot_requested;
+  entries_t slot_requested [2];
+  entries_t slot_returned [2];
   logic [7:0] slot_sequence [2];
   logic [7:0] slot_base [2];
   logic [63:0] slot_timestamp [2];
   descriptor_t slot_descriptor [2];
-  logic [127:0] slot_first_beat [2];
-  logic [127:0] slot_second_beat [2];
+  logic [SLOT_ENTRIES-1:0][127:0] slot_beat [2];
   logic [1:0] assigned_next;
-  logic [1:0] valid_next;
-  logic [1:0] complete_next;
-  logic [1:0] requested_next;
+  entries_t requested_next [2];
+  entries_t returned_next [2];
+  entries_t slot_wanted [2];
+  logic [1:0] slot_entry [2];
+  logic [7:0] slot_base_next [2];
+  logic [1:0] slot_written [2];
 
   logic [7:0] load_base;
   logic load_known;
-  logic load_moved;
+  logic [7:0] load_base_next;
   logic [7:0] load_count;
   logic load_visible;
 
@@ -95,27 +104,21 @@ module lane_buffer_core
   logic load_due;
   logic next_due;
   logic load_first;
-  logic next_second;
+  logic next_fetch;
   logic prefetch;
   logic [7:0] issue_base;
+  logic [1:0] issue_entry;
   logic load_slot;
 
-  logic request_valid;
-  logic request_second;
-  logic [7:0] request_base;
-  logic [6:0] request_address;
   logic issued;
   logic tag_valid;
-  logic tag_second;
-  logic [7:0] tag_base;
-  logic returned;
-  logic return_second;
+  logic [1:0] return_entry;
   logic [7:0] return_base;
-  logic return_first_valid;
-  logic return_second_valid;
+  logic return_valid;
+  logic return_descriptor;
   logic return_slot;
+  descriptor_t return_side;
   logic [127:0] word_data;
-  descriptor_t word_side;
 
   logic [6:0] pending_end [PENDING_DEPTH];
   logic [PENDING_DEPTH-1:0] pending_discard;
@@ -130,6 +133,9 @@ module lane_buffer_core
   logic step_allowed;
   logic [7:0] consumed;
   logic count_valid;
+  logic run_before;
+  logic [2:0] clear_age;
+  logic reset_seen;
 
   // crossings
   gray_decode #(
@@ -157,134 +163,168 @@ module lane_buffer_core
     write_pointer <= write_pointer_binary;
     start_count <= start_count_binary;
     frame_count <= frame_count_binary;
-    load_visible <= in_span(write_pointer - load_base);
+    load_visible <= in_span(write_pointer - load_base_next);
   end
 
   // prefetch requests, ahead of the writer
-  // a second entry is read only once the frame count shows the frame
-  // complete, so its beat and descriptor arrive together. Frames complete in
-  // order and every frame before slot 0 is complete, so a slot's frame is
-  // complete once the count has moved past the sequence numbers held.
-  assign leave = run && (head_release || head_discard);
+  // Entry 0 is read when the frame becomes visible. Entry 1 is read only
+  // once the frame count shows the frame complete, so its beat and
+  // descriptor arrive together. Frames complete in order and every frame
+  // before slot 0 is complete, so a slot's frame is complete once the count
+  // has moved past the sequence numbers held. Entries 2 and 3 are read as
+  // soon as the write pointer has passed them, mostly before the descriptor
+  // is written, and at the latest with entry 1. For a frame of fewer entries
+  // they hold the next frame's beats or stale data, which the writer never
+  // sends. A slot counts as complete only when all four reads have returned,
+  // so no read is left in flight when the frame leaves.
+  // A release is chosen while the lane runs and comes a cycle later, when the
+  // lane may have stopped. It is still taken, and the flush waits for the
+  // record as for any record already released.
+  assign leave = head_release || head_discard;
   assign head_done = frame_count != slot_sequence[0];
   assign next_done = head_done && frame_count != slot_sequence[1];
-  assign head_due = run && slot_assigned[0] && !slot_requested[0] && head_done;
-  assign load_due = run && load_known && !load_moved && !slot_assigned[1] && load_visible;
-  assign next_due = run && slot_assigned[1] && !slot_requested[1] && next_done;
-  assign load_first = load_due && !head_due;
-  assign next_second = next_due && !head_due && !load_due;
-  assign prefetch = head_due || load_due || next_due;
-  assign issue_base = head_due ? slot_base[0] : (load_due ? load_base : slot_base[1]);
-  assign load_slot = leave ? 1'b0 : slot_assigned[0];
 
-  // read pipeline: request, macro, word register
-  // prefetch requests are registered, so the writer sees read_ready and the
-  // macro its address straight from flip-flops
-  assign read_ready = !request_valid;
-  assign read_enable = request_valid || read_valid;
-  assign read_address = request_valid ? request_address : read_index;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request_valid <= 1'b0;
-      issued <= 1'b0;
-      tag_valid <= 1'b0;
-      returned <= 1'b0;
-    end else begin
-      request_valid <= prefetch;
-      issued <= read_enable;
-      tag_valid <= request_valid;
-      returned <= tag_valid;
+  // Entries 2 and 3 seen written by the pointer of the cycle before, taken
+  // against the slot bases after this cycle's shift and load. The extra cycle
+  // keeps the pointer arithmetic off the path to the macro address.
+  always_comb begin
+    slot_base_next = slot_base;
+    if (leave) begin
+      slot_base_next[0] = slot_base[1];
+    end
+    if (load_first) begin
+      slot_base_next[load_slot] = load_base;
     end
   end
 
   always_ff @(posedge clk) begin
-    request_second <= !load_first;
-    request_base <= issue_base;
-    request_address <= issue_base[6:0] + {6'd0, !load_first};
-    tag_second <= request_second;
-    tag_base <= request_base;
-    return_second <= tag_second;
-    return_base <= tag_base;
+    for (int slot = 0; slot < 2; slot++) begin
+      logic [7:0] span;
+      span = write_pointer - slot_base_next[slot];
+      slot_written[slot] <= {span > 8'd3, span > 8'd2};
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      logic done;
+      done = slot == 0 ? head_done : next_done;
+      slot_wanted[slot][0] = 1'b0;
+      slot_wanted[slot][1] = done;
+      slot_wanted[slot][2] = done || slot_written[slot][0];
+      slot_wanted[slot][3] = done || slot_written[slot][1];
+      slot_wanted[slot] = slot_wanted[slot] & ~slot_requested[slot];
+      if (!slot_assigned[slot]) begin
+        slot_wanted[slot] = '0;
+      end
+      slot_entry[slot] = slot_wanted[slot][1] ? 2'd1 : (slot_wanted[slot][2] ? 2'd2 : 2'd3);
+    end
+  end
+
+  assign head_due = run && slot_wanted[0] != '0;
+  assign load_due = run && load_known && (!slot_assigned[1] || leave) && load_visible;
+  assign next_due = run && slot_wanted[1] != '0;
+  assign load_first = load_due && !head_due;
+  assign next_fetch = next_due && !head_due && !load_due;
+  assign prefetch = head_due || load_due || next_due;
+  assign issue_base = head_due ? slot_base[0] : (load_due ? load_base : slot_base[1]);
+  assign issue_entry = head_due ? slot_entry[0] : (load_due ? 2'd0 : slot_entry[1]);
+  assign load_slot = leave ? slot_assigned[1] : slot_assigned[0];
+
+  // read pipeline
+  // A prefetch goes to the macro in the cycle it is chosen, and the slots
+  // load from the macro outputs in the next cycle, so a head read takes two
+  // cycles like a writer read. The macro gives its data 218 ps after the
+  // clock, which leaves most of the cycle for the slot and base logic.
+  assign read_ready = !prefetch;
+  assign read_enable = prefetch || read_valid;
+  assign read_address = prefetch ? issue_base[6:0] + {5'd0, issue_entry} : read_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issued <= 1'b0;
+      tag_valid <= 1'b0;
+    end else begin
+      issued <= read_enable;
+      tag_valid <= prefetch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_entry <= issue_entry;
+    return_base <= issue_base;
     if (issued) begin
       word_data <= regfile_data;
-      word_side <= regfile_side;
     end
   end
 
   assign read_data = word_data;
+  assign return_side = regfile_side;
 
   // returns land after the shift, so a frame moving up is found in slot 0
-  assign return_first_valid = run && returned && !return_second;
-  assign return_second_valid = run && returned && return_second;
+  assign return_valid = run && tag_valid;
+  assign return_descriptor = return_valid && return_entry == 2'd1;
   assign return_slot = !leave && !(slot_assigned[0] && slot_base[0] == return_base);
 
   // slots
   always_comb begin
     assigned_next = slot_assigned;
-    valid_next = slot_valid;
-    complete_next = slot_complete;
     requested_next = slot_requested;
+    returned_next = slot_returned;
     if (leave) begin
       assigned_next = {1'b0, slot_assigned[1]};
-      valid_next = {1'b0, slot_valid[1]};
-      complete_next = {1'b0, slot_complete[1]};
-      requested_next = {1'b0, slot_requested[1]};
+      requested_next[0] = slot_requested[1];
+      requested_next[1] = '0;
+      returned_next[0] = slot_returned[1];
+      returned_next[1] = '0;
     end
     if (head_due) begin
-      requested_next[0] = 1'b1;
+      requested_next[0][slot_entry[0]] = 1'b1;
     end
-    if (next_second) begin
-      requested_next[!leave] = 1'b1;
+    if (next_fetch) begin
+      requested_next[!leave][slot_entry[1]] = 1'b1;
     end
     if (load_first) begin
       assigned_next[load_slot] = 1'b1;
-      valid_next[load_slot] = 1'b0;
-      complete_next[load_slot] = 1'b0;
-      requested_next[load_slot] = 1'b0;
+      requested_next[load_slot] = 4'b0001;
+      returned_next[load_slot] = '0;
     end
-    if (return_first_valid) begin
-      valid_next[return_slot] = 1'b1;
-    end
-    if (return_second_valid) begin
-      complete_next[return_slot] = 1'b1;
+    if (return_valid) begin
+      returned_next[return_slot][return_entry] = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       slot_assigned <= '0;
-      slot_valid <= '0;
-      slot_complete <= '0;
-      slot_requested <= '0;
+      slot_requested <= '{default: '0};
+      slot_returned <= '{default: '0};
     end else begin
       slot_assigned <= assigned_next;
-      slot_valid <= valid_next;
-      slot_complete <= complete_next;
       slot_requested <= requested_next;
+      slot_returned <= returned_next;
     end
   end
 
   always_ff @(posedge clk) begin
+    slot_base <= slot_base_next;
     if (leave) begin
       slot_sequence[0] <= slot_sequence[1];
-      slot_base[0] <= slot_base[1];
       slot_timestamp[0] <= slot_timestamp[1];
       slot_descriptor[0] <= slot_descriptor[1];
-      slot_first_beat[0] <= slot_first_beat[1];
-      slot_second_beat[0] <= slot_second_beat[1];
+      slot_beat[0] <= slot_beat[1];
     end
     if (load_first) begin
       slot_sequence[load_slot] <= load_count;
-      slot_base[load_slot] <= load_base;
     end
-    if (return_first_valid) begin
-      slot_timestamp[return_slot] <= word_side;
-      slot_first_beat[return_slot] <= word_data;
-    end
-    if (return_second_valid) begin
-      slot_descriptor[return_slot] <= word_side;
-      slot_second_beat[return_slot] <= word_data;
+    if (return_valid) begin
+      slot_beat[return_slot][return_entry] <= regfile_data;
+      if (return_entry == 2'd0) begin
+        slot_timestamp[return_slot] <= return_side;
+      end
+      if (return_entry == 2'd1) begin
+        slot_descriptor[return_slot] <= return_side;
+      end
     end
   end
 
@@ -293,43 +333,54 @@ module lane_buffer_core
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_known <= 1'b0;
-    end else if (clear || return_second_valid) begin
+    end else if (clear || return_descriptor) begin
       load_known <= 1'b1;
     end else if (load_first) begin
       load_known <= 1'b0;
     end
   end
 
-  // load_visible lags load_base by a cycle, so a new base waits one cycle
-  always_ff @(posedge clk) begin
-    load_moved <= clear || return_second_valid;
-  end
-
-  always_ff @(posedge clk) begin
+  // load_visible is taken against the base of the next cycle, so a frame
+  // found behind a new base can load in the cycle after the descriptor
+  always_comb begin
+    load_base_next = load_base;
     if (clear) begin
-      load_base <= '0;
-      load_count <= '0;
-    end else begin
-      if (return_second_valid) begin
-        load_base <= frame_end(return_base, word_side.length[11:0]);
-      end
-      if (load_first) begin
-        load_count <= load_count + 8'd1;
-      end
+      load_base_next = '0;
+    end else if (return_descriptor) begin
+      load_base_next = frame_end(return_base, return_side.length[11:0]);
     end
   end
 
-  assign lane_empty = !slot_assigned[0] && load_known && !load_moved && !load_visible;
+  always_ff @(posedge clk) begin
+    load_base <= load_base_next;
+    if (clear) begin
+      load_count <= '0;
+    end else if (load_first) begin
+      load_count <= load_count + 8'd1;
+    end
+  end
 
-  assign head_valid = slot_valid[0];
-  assign head_complete = slot_complete[0];
+  // no frame of the lane is visible behind the head, counting a head that
+  // leaves in this cycle as gone, so the ordering stage can go by the
+  // watermark of a lane that has just released its last frame
+  assign lane_empty = !slot_assigned[leave] && load_known && !load_visible;
+
+  // a slot is complete with all four entries and described once its
+  // descriptor is in, which is all the table lookup needs
+  assign head_valid = slot_returned[0][0];
+  assign head_complete = &slot_returned[0];
+  assign head_described = slot_returned[0][1];
   assign head_timestamp = slot_timestamp[0];
   assign head_descriptor = slot_descriptor[0];
-  assign head_base = slot_base[0][6:0];
-  assign head_beats = {slot_second_beat[0], slot_first_beat[0]};
-  assign next_valid = slot_valid[1];
-  assign next_complete = slot_complete[1];
-  assign next_hash = slot_descriptor[1].hash;
+  // base and beats of the head as it stands after a leave in this cycle,
+  // which is what the writer copies for a release in this cycle
+  assign head_base = slot_base[leave][6:0];
+  assign head_beats = slot_beat[leave];
+  assign next_valid = slot_returned[1][0];
+  assign next_complete = &slot_returned[1];
+  assign next_described = slot_returned[1][1];
+  assign next_timestamp = slot_timestamp[1];
+  assign next_descriptor = slot_descriptor[1];
 
   // frames left but not yet freed, in release order
   // a discarded frame is freed as soon as it reaches the front, a released
@@ -415,11 +466,55 @@ module lane_buffer_core
     end
   end
 
-  // ordering stage and writer limits
-  release_active: assert property (@(posedge clk) disable iff (!rst_n) (head_release || head_discard) |-> run);
-  release_single: assert property (@(posedge clk) disable iff (!rst_n) !(head_release && head_discard));
-  release_complete: assert property (@(posedge clk) disable iff (!rst_n) leave |-> head_valid && head_complete);
-  pending_space: assert property (@(posedge clk) disable iff (!rst_n) leave |-> pending_count != 3'(PENDING_DEPTH) || pop);
-  done_owner: assert property (@(posedge clk) disable iff (!rst_n) frame_done |-> pending_count != 3'd0);
+  // flush status, from a reset or the end of a run until both sides have
+  // cleared. The rx side clears a few of its cycles after the core side, so
+  // the flag is held for the same eight cycles that the handshake waits
+  // before it lets the rx side run.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_before <= 1'b0;
+      clear_age <= '0;
+      lane_flushing <= 1'b1;
+    end else begin
+      run_before <= run;
+      if (clear) begin
+        clear_age <= 3'd1;
+      end else if (clear_age == 3'(CLEAR_SETTLE - 1)) begin
+        clear_age <= '0;
+      end else if (clear_age != '0) begin
+        clear_age <= clear_age + 3'd1;
+      end
+      if ((run_before && !run) || clear) begin
+        lane_flushing <= 1'b1;
+      end else if (clear_age == 3'(CLEAR_SETTLE - 1)) begin
+        lane_flushing <= 1'b0;
+      end
+    end
+  end
+
+  // checks, from the first reset on
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  release_active: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (head_release || head_discard) |-> run || run_before);
+  release_single: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(head_release && head_discard));
+  release_complete: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    leave |-> head_valid && head_complete);
+  pending_space: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    leave |-> pending_count != 3'(PENDING_DEPTH) || pop);
+  done_owner: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    frame_done |-> pending_count != 3'd0);
+  return_owner: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    return_valid && return_entry != 2'd0 |->
+      (slot_assigned[0] && slot_base[0] == return_base) || (slot_assigned[1] && slot_base[1] == return_base));
 
 endmodule

@@ -7,14 +7,16 @@ module order_lookup
   // lane slots
   input  logic [LANES-1:0] lane_active,
   input  logic [LANES-1:0] head_valid,
-  input  logic [LANES-1:0] head_complete,
+  input  logic [LANES-1:0] head_described,
   input  logic [LANES-1:0][9:0] head_hash,
   input  logic [LANES-1:0] next_valid,
-  input  logic [LANES-1:0] next_complete,
+  input  logic [LANES-1:0] next_described,
   input  logic [LANES-1:0][9:0] next_hash,
   input  logic [LANES-1:0] head_leaving,
   output logic [LANES-1:0][4:0] head_queue,
   output logic [LANES-1:0] head_known,
+  output logic [LANES-1:0][4:0] next_queue,
+  output logic [LANES-1:0] next_known,
 
   // register access
   input  logic table_request,
@@ -32,9 +34,6 @@ module order_lookup
     ACCESS_CAPTURE,
     ACCESS_WRITE
   } access_state_t;
-
-  logic [LANES-1:0][4:0] next_queue;
-  logic [LANES-1:0] next_known;
 
   logic filling;
   logic [6:0] fill_address;
@@ -94,7 +93,7 @@ module order_lookup
     lookup_lane = '0;
     lookup_hash = '0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (lane_active[lane] && next_valid[lane] && next_complete[lane] && !next_known[lane] && !head_leaving[lane]
+      if (lane_active[lane] && next_valid[lane] && next_described[lane] && !next_known[lane] && !head_leaving[lane]
           && !(result_valid && result_lane == 2'(lane) && result_slot)) begin
         lookup_go = 1'b1;
         lookup_slot = 1'b1;
@@ -103,7 +102,7 @@ module order_lookup
       end
     end
     for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (lane_active[lane] && head_valid[lane] && head_complete[lane] && !head_known[lane] && !head_leaving[lane]
+      if (lane_active[lane] && head_valid[lane] && head_described[lane] && !head_known[lane] && !head_leaving[lane]
           && !(result_valid && result_lane == 2'(lane) && !result_slot)) begin
         lookup_go = 1'b1;
         lookup_slot = 1'b0;

@@ -12,30 +12,32 @@ module order_stage
   input  logic [LANES-1:0][WATERMARK_BITS-1:0] watermark,
   input  logic [LANES-1:0] head_valid,
   input  logic [LANES-1:0] head_complete,
+  input  logic [LANES-1:0] head_described,
   input  logic [LANES-1:0][63:0] head_timestamp,
   input  descriptor_t [LANES-1:0] head_descriptor,
   input  logic [LANES-1:0] next_valid,
   input  logic [LANES-1:0] next_complete,
-  input  logic [LANES-1:0][31:0] next_hash,
+  input  logic [LANES-1:0] next_described,
+  input  logic [LANES-1:0][63:0] next_timestamp,
+  input  descriptor_t [LANES-1:0] next_descriptor,
   output logic [LANES-1:0] head_release,
   output logic [LANES-1:0] head_discard,
 
   // lane writers
   input  logic [LANES-1:0] writer_ready,
   output logic [LANES-1:0] writer_start,
-  output header_t writer_header,
+  output header_t [LANES-1:0] lane_header,
+  output logic [LANES-1:0][5:0] lane_pointer,
 
   // queue state
   input  logic [QUEUES-1:0] queue_busy,
   input  logic [QUEUES-1:0][5:0] queue_pointer,
-  input  logic [SEGMENTS-1:0] segment_open,
   input  logic close_pending,
   input  logic [4:0] close_pending_queue,
   output logic reserve_valid,
   output logic [4:0] reserve_queue,
   output logic [6:0] reserve_words,
   output logic [5:0] reserve_pointer,
-  output logic reserve_open,
 
   // indirection table access from the register port
   input  logic table_request,
@@ -61,16 +63,28 @@ module order_stage
   logic [LANES-1:0][9:0] slot_hash;
   logic [LANES-1:0][4:0] head_queue;
   logic [LANES-1:0] head_known;
+  logic [LANES-1:0][4:0] next_queue;
+  logic [LANES-1:0] next_known;
   logic [LANES-1:0][6:0] head_words;
-  logic [LANES-1:0][5:0] lane_pointer;
-  logic [LANES-1:0] lane_open;
+  logic [63:0] released_timestamp;
 
   logic [LANES-1:0][ORDER_BITS-1:0] head_order;
+  logic [LANES-1:0][ORDER_BITS-1:0] next_order;
+  logic [LANES-1:0] front_busy;
+  logic [LANES-1:0] front_reserved;
+  logic [LANES-1:0] front_closing;
   logic [LANES-1:0][ORDER_BITS-1:0] watermark_order;
   logic [LANES-1:0][LANES-1:0] head_after;
   logic [LANES-1:0][LANES-1:0] watermark_past;
   logic [LANES-1:0][LANES-1:0] settled;
   logic [LANES-1:0][LANES-1:0] goes_before;
+
+  logic [LANES-1:0] front_valid;
+  logic [LANES-1:0] front_complete;
+  logic [LANES-1:0] front_known;
+  logic [LANES-1:0][4:0] front_queue;
+  logic [LANES-1:0][63:0] front_timestamp;
+  descriptor_t [LANES-1:0] front_descriptor;
 
   logic [LANES-1:0] visible;
   logic [LANES-1:0] drained;
@@ -80,6 +94,7 @@ module order_stage
   logic [LANES-1:0] later_than_last;
   logic [LANES-1:0] compare_current;
   logic [63:0] last_released;
+  logic reset_seen;
 
   assign leaving = release_lane | discard_lane;
 
@@ -87,7 +102,7 @@ module order_stage
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       head_hash[lane] = head_descriptor[lane].hash[9:0];
-      slot_hash[lane] = next_hash[lane][9:0];
+      slot_hash[lane] = next_descriptor[lane].hash[9:0];
     end
   end
 
@@ -96,14 +111,16 @@ module order_stage
     .rst_n(rst_n),
     .lane_active(lane_active),
     .head_valid(head_valid),
-    .head_complete(head_complete),
+    .head_described(head_described),
     .head_hash(head_hash),
     .next_valid(next_valid),
-    .next_complete(next_complete),
+    .next_described(next_described),
     .next_hash(slot_hash),
     .head_leaving(leaving),
     .head_queue(head_queue),
     .head_known(head_known),
+    .next_queue(next_queue),
+    .next_known(next_known),
     .table_request(table_request),
     .table_write(table_write),
     .table_index(table_index),
@@ -113,21 +130,33 @@ module order_stage
     .table_ready(table_ready)
   );
 
+  // front of each lane: the head, or the next frame while the head leaves, so a lane can be released
+  // in the cycle after its last release and the other lanes compare against its next frame
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      front_valid[lane] = leaving[lane] ? next_valid[lane] : head_valid[lane];
+      front_complete[lane] = leaving[lane] ? next_complete[lane] : head_complete[lane];
+      front_known[lane] = leaving[lane] ? next_known[lane] : head_known[lane];
+      front_queue[lane] = leaving[lane] ? next_queue[lane] : head_queue[lane];
+      front_timestamp[lane] = leaving[lane] ? next_timestamp[lane] : head_timestamp[lane];
+      front_descriptor[lane] = leaving[lane] ? next_descriptor[lane] : head_descriptor[lane];
+    end
+  end
+
   // the watermark is registered here, which is safe because an older watermark is still a lower bound
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       watermark_order[lane] <= watermark[lane][ORDER_BITS-1:0];
-      head_words[lane] <= 7'd1 + head_descriptor[lane].length[10:4] + 7'(|head_descriptor[lane].length[3:0]);
+      head_words[lane] <= 7'd1 + front_descriptor[lane].length[10:4] + 7'(|front_descriptor[lane].length[3:0]);
     end
   end
 
-  // start pointer and segment state of each head's queue, read while the head waits so that the release
-  // path does not pass the queue muxes. They hold because no head is released in the cycle after its
-  // queue was reserved or closed.
+  // start pointer of each front's queue, read while the frame waits so that the release path does not
+  // pass the queue muxes. It holds because no frame is released in the cycle after its queue was
+  // reserved or closed.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_pointer[lane] <= queue_pointer[head_queue[lane]];
-      lane_open[lane] <= segment_open[{head_queue[lane], queue_pointer[head_queue[lane]][5]}];
+      lane_pointer[lane] <= queue_pointer[front_queue[lane]];
     end
   end
 
@@ -135,31 +164,56 @@ module order_stage
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       head_order[lane] = head_timestamp[lane][ORDER_BITS-1:0];
+      next_order[lane] = next_timestamp[lane][ORDER_BITS-1:0];
       visible[lane] = head_valid[lane] && !leaving[lane];
       drained[lane] = lane_empty[lane] && !next_valid[lane] && (!head_valid[lane] || leaving[lane]);
     end
   end
 
-  // pairwise compares modulo 2^ORDER_BITS, with one subtraction per pair so that both directions agree
+  // Pairwise compares modulo 2^ORDER_BITS. Both directions of a pair come from one subtraction, so they
+  // agree. Each pair is compared head to head and with either side's next frame, and the leave picks
+  // the result, so that the leave reaches no timestamp bit. Two lanes leave together only when one of
+  // them discards, and a discarding lane takes no part in the compare.
   always_comb begin
     head_after = '0;
     watermark_past = '0;
     for (int first = 0; first < LANES; first++) begin
       for (int second = first + 1; second < LANES; second++) begin
-        logic [ORDER_BITS-1:0] difference;
-        difference = head_order[second] - head_order[first];
-        head_after[second][first] = !difference[ORDER_BITS-1];
-        head_after[first][second] = difference[ORDER_BITS-1];
+        logic [ORDER_BITS-1:0] heads;
+        logic [ORDER_BITS-1:0] second_next;
+        logic [ORDER_BITS-1:0] first_next;
+        logic sign;
+        heads = head_order[second] - head_order[first];
+        second_next = next_order[second] - head_order[first];
+        first_next = head_order[second] - next_order[first];
+        sign = leaving[second] ? second_next[ORDER_BITS-1]
+                               : (leaving[first] ? first_next[ORDER_BITS-1] : heads[ORDER_BITS-1]);
+        head_after[second][first] = !sign;
+        head_after[first][second] = sign;
       end
     end
     for (int other = 0; other < LANES; other++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (other != lane) begin
           logic [ORDER_BITS-1:0] margin;
+          logic [ORDER_BITS-1:0] next_margin;
           margin = watermark_order[other] - head_order[lane];
-          watermark_past[other][lane] = !margin[ORDER_BITS-1] && margin != '0;
+          next_margin = watermark_order[other] - next_order[lane];
+          watermark_past[other][lane] = leaving[lane] ? !next_margin[ORDER_BITS-1] && next_margin != '0
+                                                      : !margin[ORDER_BITS-1] && margin != '0;
         end
       end
+    end
+  end
+
+  // queue state of each front, read for the head and the next frame and picked by the leave
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      front_busy[lane] = leaving[lane] ? queue_busy[next_queue[lane]] : queue_busy[head_queue[lane]];
+      front_reserved[lane] = reserve_valid && (leaving[lane] ? reserve_queue == next_queue[lane]
+                                                             : reserve_queue == head_queue[lane]);
+      front_closing[lane] = close_pending && (leaving[lane] ? close_pending_queue == next_queue[lane]
+                                                            : close_pending_queue == head_queue[lane]);
     end
   end
 
@@ -180,21 +234,20 @@ module order_stage
   end
 
   // release rule
+  // settled belongs to the head, so it does not speak for the next frame of a lane whose head leaves
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int other = 0; other < LANES; other++) begin
         goes_before[lane][other] = other == lane
                                    || !lane_active[other]
-                                   || settled[other][lane]
-                                   || (visible[other] && !rejoining[other] && !settled[lane][other]
+                                   || (settled[other][lane] && !leaving[lane])
+                                   || (front_valid[other] && !rejoining[other] && !settled[lane][other]
                                        && head_after[other][lane])
                                    || (drained[other] && watermark_past[other][lane]);
       end
-      candidate[lane] = table_ready && lane_active[lane] && !rejoining[lane] && visible[lane]
-                        && head_complete[lane] && head_known[lane] && writer_ready[lane]
-                        && !queue_busy[head_queue[lane]]
-                        && !(reserve_valid && reserve_queue == head_queue[lane])
-                        && !(close_pending && close_pending_queue == head_queue[lane]);
+      candidate[lane] = table_ready && lane_active[lane] && !rejoining[lane] && front_valid[lane]
+                        && front_complete[lane] && front_known[lane] && writer_ready[lane]
+                        && !front_busy[lane] && !front_reserved[lane] && !front_closing[lane];
       release_next[lane] = candidate[lane] && &goes_before[lane];
     end
   end
@@ -234,30 +287,36 @@ module order_stage
       release_lane <= release_next;
       discard_lane <= discard_next;
       if (reserve_valid) begin
-        last_released <= writer_header.timestamp;
+        last_released <= released_timestamp;
       end
+    end
+  end
+
+  // record header of each lane's front, which its writer copies while it waits
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_header[lane].timestamp = front_timestamp[lane];
+      lane_header[lane].hash = front_descriptor[lane].hash;
+      lane_header[lane].length = front_descriptor[lane].length;
+      lane_header[lane].queue = front_queue[lane];
+      lane_header[lane].reserved = 1'b0;
+      lane_header[lane].lane = 2'(lane);
+      lane_header[lane].status = front_descriptor[lane].status;
     end
   end
 
   // release outputs
   always_comb begin
-    writer_header = '0;
+    released_timestamp = '0;
     reserve_queue = '0;
     reserve_words = '0;
     reserve_pointer = '0;
-    reserve_open = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (release_lane[lane]) begin
-        writer_header.timestamp = head_timestamp[lane];
-        writer_header.hash = head_descriptor[lane].hash;
-        writer_header.length = head_descriptor[lane].length;
-        writer_header.queue = head_queue[lane];
-        writer_header.lane = 2'(lane);
-        writer_header.status = head_descriptor[lane].status;
+        released_timestamp = head_timestamp[lane];
         reserve_queue = head_queue[lane];
         reserve_words = head_words[lane];
         reserve_pointer = lane_pointer[lane];
-        reserve_open = lane_open[lane];
       end
     end
   end
@@ -269,10 +328,21 @@ module order_stage
   assign head_discard = discard_lane;
   assign stale_discarded = discard_lane;
 
-  // checks
-  release_single: assert property (@(posedge clk) disable iff (!rst_n) (release_next & (release_next - 1'b1)) == '0);
+  // checks, from the first reset on
+  initial begin
+    reset_seen = 1'b0;
+  end
 
-  release_in_order: assert property (@(posedge clk) disable iff (!rst_n)
-    reserve_valid |-> writer_header.timestamp >= last_released);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  release_single: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (release_next & (release_next - 1'b1)) == '0);
+
+  release_in_order: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    reserve_valid |-> released_timestamp >= last_released);
 
 endmodule

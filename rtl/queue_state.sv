@@ -61,6 +61,7 @@ module queue_state
   logic list_empty;
   logic front_load;
   logic front_bypass;
+  logic reset_seen;
 
   // reservation from the pointer that the ordering stage read ahead. The timer starts when a record
   // takes word 0 of the segment it ends in, and stops when a record ends on a segment boundary.
@@ -186,8 +187,9 @@ module queue_state
   end
 
   // closed segments in close order. A segment is listed at most once, so 64 entries never overflow.
-  // Word 31 of every segment lies in bank 7, which grants one write per cycle, so at most one writer
-  // reports a full segment in a cycle.
+  // Word 31 of every segment lies in bank 7, which grants one write per cycle to either write port, so
+  // at most one writer reports a full segment in a cycle. The bank's posted-write register would let a
+  // second word 31 in, which this list does not take.
   always_comb begin
     done_index = '0;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -251,10 +253,21 @@ module queue_state
     end
   end
 
-  // checks
-  pointer_current: assert property (@(posedge clk) disable iff (!rst_n)
+  // checks, from the first reset on
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  pointer_current: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     reserve_valid |-> reserve_pointer == pointer[reserve_queue]);
 
-  close_single: assert property (@(posedge clk) disable iff (!rst_n) (segment_done & (segment_done - 1'b1)) == '0);
+  close_single: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    (segment_done & (segment_done - 1'b1)) == '0);
 
 endmodule

@@ -146,17 +146,21 @@ module surigao_core
   logic [LANES-1:0][WATERMARK_BITS-1:0] watermark;
   logic [LANES-1:0] head_valid;
   logic [LANES-1:0] head_complete;
+  logic [LANES-1:0] head_described;
   logic [LANES-1:0][63:0] head_timestamp;
   descriptor_t [LANES-1:0] head_descriptor;
   logic [LANES-1:0][6:0] head_base;
-  logic [LANES-1:0][255:0] head_beats;
+  logic [LANES-1:0][511:0] head_beats;
   logic [LANES-1:0] next_valid;
   logic [LANES-1:0] next_complete;
-  logic [LANES-1:0][31:0] next_hash;
+  logic [LANES-1:0] next_described;
+  logic [LANES-1:0][63:0] next_timestamp;
+  descriptor_t [LANES-1:0] next_descriptor;
   logic [LANES-1:0] head_release;
   logic [LANES-1:0] head_discard;
   logic [LANES-1:0] flushed_valid;
   logic [LANES-1:0][7:0] flushed_frames;
+  logic [LANES-1:0] lane_flushing;
 
   logic [LANES-1:0] lane_read_valid;
   logic [LANES-1:0][6:0] lane_read_index;
@@ -168,12 +172,18 @@ module surigao_core
   logic [LANES-1:0] writer_ready;
   logic [LANES-1:0] writer_busy;
   logic [LANES-1:0] writer_start;
-  header_t writer_header;
+  header_t [LANES-1:0] lane_header;
+  logic [LANES-1:0][5:0] lane_pointer;
   logic [LANES-1:0] write_valid;
   logic [LANES-1:0][5:0] write_segment;
   logic [LANES-1:0][4:0] write_word;
   logic [LANES-1:0][127:0] write_data;
   logic [LANES-1:0] write_grant;
+  logic [LANES-1:0] second_valid;
+  logic [LANES-1:0][5:0] second_segment;
+  logic [LANES-1:0][4:0] second_word;
+  logic [LANES-1:0][127:0] second_data;
+  logic [LANES-1:0] second_grant;
   logic [LANES-1:0] segment_done;
   logic [LANES-1:0][5:0] segment_done_index;
   logic [LANES-1:0] record_done;
@@ -188,7 +198,6 @@ module surigao_core
   logic [4:0] reserve_queue;
   logic [6:0] reserve_words;
   logic [5:0] reserve_pointer;
-  logic reserve_open;
   logic table_request;
   logic table_write;
   logic [7:0] table_index;
@@ -256,13 +265,16 @@ module surigao_core
       .watermark(watermark[lane]),
       .head_valid(head_valid[lane]),
       .head_complete(head_complete[lane]),
+      .head_described(head_described[lane]),
       .head_timestamp(head_timestamp[lane]),
       .head_descriptor(head_descriptor[lane]),
       .head_base(head_base[lane]),
       .head_beats(head_beats[lane]),
       .next_valid(next_valid[lane]),
       .next_complete(next_complete[lane]),
-      .next_hash(next_hash[lane]),
+      .next_described(next_described[lane]),
+      .next_timestamp(next_timestamp[lane]),
+      .next_descriptor(next_descriptor[lane]),
       .head_release(head_release[lane]),
       .head_discard(head_discard[lane]),
       .read_valid(lane_read_valid[lane]),
@@ -272,18 +284,18 @@ module surigao_core
       .frame_done(frame_done[lane]),
       .writer_busy(writer_busy[lane]),
       .flushed_valid(flushed_valid[lane]),
-      .flushed_frames(flushed_frames[lane])
+      .flushed_frames(flushed_frames[lane]),
+      .lane_flushing(lane_flushing[lane])
     );
 
     lane_writer writer (
       .clk(core_clock),
       .rst_n(core_reset_n),
       .start(writer_start[lane]),
-      .header(writer_header),
-      .start_pointer(reserve_pointer),
-      .start_open(reserve_open),
+      .head_header(lane_header[lane]),
       .head_beats(head_beats[lane]),
       .head_base(head_base[lane]),
+      .start_pointer(lane_pointer[lane]),
       .ready(writer_ready[lane]),
       .busy(writer_busy[lane]),
       .read_valid(lane_read_valid[lane]),
@@ -296,6 +308,11 @@ module surigao_core
       .write_word(write_word[lane]),
       .write_data(write_data[lane]),
       .write_grant(write_grant[lane]),
+      .second_valid(second_valid[lane]),
+      .second_segment(second_segment[lane]),
+      .second_word(second_word[lane]),
+      .second_data(second_data[lane]),
+      .second_grant(second_grant[lane]),
       .segment_open(segment_open),
       .segment_done(segment_done[lane]),
       .segment_done_index(segment_done_index[lane]),
@@ -313,26 +330,28 @@ module surigao_core
     .watermark(watermark),
     .head_valid(head_valid),
     .head_complete(head_complete),
+    .head_described(head_described),
     .head_timestamp(head_timestamp),
     .head_descriptor(head_descriptor),
     .next_valid(next_valid),
     .next_complete(next_complete),
-    .next_hash(next_hash),
+    .next_described(next_described),
+    .next_timestamp(next_timestamp),
+    .next_descriptor(next_descriptor),
     .head_release(head_release),
     .head_discard(head_discard),
     .writer_ready(writer_ready),
     .writer_start(writer_start),
-    .writer_header(writer_header),
+    .lane_header(lane_header),
+    .lane_pointer(lane_pointer),
     .queue_busy(queue_busy),
     .queue_pointer(queue_pointer),
-    .segment_open(segment_open),
     .close_pending(close_pending),
     .close_pending_queue(close_pending_queue),
     .reserve_valid(reserve_valid),
     .reserve_queue(reserve_queue),
     .reserve_words(reserve_words),
     .reserve_pointer(reserve_pointer),
-    .reserve_open(reserve_open),
     .table_request(table_request),
     .table_write(table_write),
     .table_index(table_index),
@@ -379,6 +398,11 @@ module surigao_core
     .write_word(write_word),
     .write_data(write_data),
     .write_grant(write_grant),
+    .second_valid(second_valid),
+    .second_segment(second_segment),
+    .second_word(second_word),
+    .second_data(second_data),
+    .second_grant(second_grant),
     .beat_valid(flush_beat_valid),
     .beat_segment(flush_beat_segment),
     .beat_index(flush_beat_index),
@@ -472,16 +496,17 @@ module surigao_core
 
   // status into the register domain
   logic [LANES-1:0] status_lane_active;
+  logic [LANES-1:0] status_lane_flushing;
   logic status_core_reset_n;
   logic status_rx_reset_n;
   logic status_table_ready;
 
   status_sync #(
-    .WIDTH(LANES + 3)
+    .WIDTH(2 * LANES + 3)
   ) status (
     .clk(register_clock),
-    .status_in({table_ready, rx_reset_n, core_reset_n, lane_active}),
-    .status_out({status_table_ready, status_rx_reset_n, status_core_reset_n, status_lane_active})
+    .status_in({table_ready, rx_reset_n, core_reset_n, lane_flushing, lane_active}),
+    .status_out({status_table_ready, status_rx_reset_n, status_core_reset_n, status_lane_flushing, status_lane_active})
   );
 
   // register port
@@ -509,8 +534,7 @@ module surigao_core
     .key_next(key_next),
     .timeout_next(timeout_next),
     .lane_active(status_lane_active),
-    // lane_buffer has no flushing output yet
-    .lane_flushing('0),
+    .lane_flushing(status_lane_flushing),
     .core_in_reset(!status_core_reset_n),
     .rx_in_reset(!status_rx_reset_n),
     .table_ready(status_table_ready),

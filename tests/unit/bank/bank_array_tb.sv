@@ -16,6 +16,11 @@ module bank_array_tb #(
   logic [LANES-1:0][4:0] write_word = '0;
   logic [LANES-1:0][127:0] write_data = '0;
   logic [LANES-1:0] write_grant;
+  logic [LANES-1:0] second_valid = '0;
+  logic [LANES-1:0][5:0] second_segment = '0;
+  logic [LANES-1:0][4:0] second_word = '0;
+  logic [LANES-1:0][127:0] second_data = '0;
+  logic [LANES-1:0] second_grant;
   logic beat_valid = 1'b0;
   logic [5:0] beat_segment = '0;
   logic [2:0] beat_index = '0;
@@ -32,6 +37,11 @@ module bank_array_tb #(
     .write_word(write_word),
     .write_data(write_data),
     .write_grant(write_grant),
+    .second_valid(second_valid),
+    .second_segment(second_segment),
+    .second_word(second_word),
+    .second_data(second_data),
+    .second_grant(second_grant),
     .beat_valid(beat_valid),
     .beat_segment(beat_segment),
     .beat_index(beat_index),
@@ -56,6 +66,8 @@ module bank_array_tb #(
   int job_word [LANES];
   int job_end [LANES];
   logic [127:0] job_data [LANES];
+  logic [127:0] job_second_data [LANES];
+  logic job_pair [LANES];
   int waiting [LANES];
 
   // flush driver
@@ -81,6 +93,7 @@ module bank_array_tb #(
   int busy_percent = 70;
   int gap_percent = 25;
   int partial_percent = 30;
+  int pair_percent = 0;
   logic writers_random = 1'b1;
   logic flush_random = 1'b1;
   logic flush_continuous = 1'b0;
@@ -91,6 +104,8 @@ module bank_array_tb #(
   longint grants = 0;
   longint beats_read = 0;
   longint lost_cycles = 0;
+  longint pairs_written = 0;
+  longint pairs_split = 0;
 
   function automatic logic [127:0] random_word();
     return {$urandom, $urandom, $urandom, $urandom};
@@ -121,6 +136,7 @@ module bank_array_tb #(
     job_word[lane] = first;
     job_end[lane] = last;
     job_data[lane] = random_word();
+    job_second_data[lane] = random_word();
     state[segment] = WRITING;
   endtask
 
@@ -135,8 +151,13 @@ module bank_array_tb #(
   // sample the cycle that ends at this edge, then drive the next one
   always @(posedge clk) begin
     logic [LANES-1:0] expected_grant;
+    logic [LANES-1:0] expected_second;
     logic [BANKS-1:0][LANES-1:0] bank_request;
+    logic [BANKS-1:0][LANES-1:0] second_request;
     logic [BANKS-1:0] next_urgent;
+    logic [BANKS-1:0] urgent_before;
+    logic [BANKS-1:0] posted_before;
+    int pick [BANKS];
     logic [511:0] snapshot;
     int bank;
     int row_word;
@@ -146,13 +167,20 @@ module bank_array_tb #(
     if (rst_n) begin
       // reference grants
       bank_request = '0;
+      second_request = '0;
       for (int lane = 0; lane < LANES; lane++) begin
         if (write_valid[lane]) begin
           bank_request[write_word[lane] % BANKS][lane] = 1'b1;
         end
+        if (second_valid[lane]) begin
+          second_request[second_word[lane] % BANKS][lane] = 1'b1;
+        end
       end
       expected_grant = '0;
+      expected_second = '0;
       next_urgent = '0;
+      urgent_before = urgent_model;
+      posted_before = posted_model;
       for (bank = 0; bank < BANKS; bank++) begin
         int slots;
         int taken;
@@ -170,10 +198,14 @@ module bank_array_tb #(
         end
         taken = 0;
         start = pointer[bank];
+        pick[bank] = -1;
         for (int offset = 0; offset < LANES; offset++) begin
           if (bank_request[bank][(start + offset) % LANES] && taken < slots) begin
             expected_grant[(start + offset) % LANES] = 1'b1;
             pointer[bank] = (start + offset + 1) % LANES;
+            if (taken == 0) begin
+              pick[bank] = (start + offset) % LANES;
+            end
             taken++;
           end
         end
@@ -188,19 +220,52 @@ module bank_array_tb #(
           next_urgent[bank] = 1'b1;
         end
       end
+
+      // second words: a free bank takes the second word of the writer whose first word won the bank below
+      for (bank = 0; bank < BANKS; bank++) begin
+        int lane;
+        lane = pick[(bank + BANKS - 1) % BANKS];
+        if (lane >= 0 && second_request[bank][lane] && !urgent_before[bank] && !posted_before[bank]
+            && bank_request[bank] == '0) begin
+          expected_second[lane] = 1'b1;
+          pointer[bank] = (lane + 1) % LANES;
+          if (beat_valid && beat_index[0] == bank / 4) begin
+            next_urgent[bank] = 1'b1;
+          end
+        end
+      end
       urgent_model = next_urgent;
       if (write_grant !== expected_grant) begin
         fail($sformatf("grant %b, expected %b", write_grant, expected_grant));
       end
+      if (second_grant !== expected_second) begin
+        fail($sformatf("second grant %b, expected %b", second_grant, expected_second));
+      end
 
       // granted words enter the reference
       for (int lane = 0; lane < LANES; lane++) begin
+        if (second_valid[lane] && second_grant[lane] && !(write_valid[lane] && write_grant[lane])) begin
+          fail($sformatf("writer %0d: second word granted without its first", lane));
+        end
+        if (second_valid[lane] && write_valid[lane] && write_grant[lane]) begin
+          if (second_grant[lane]) begin
+            pairs_written++;
+          end else begin
+            pairs_split++;
+          end
+        end
         if (write_valid[lane] && write_grant[lane]) begin
           memory[write_segment[lane]][write_word[lane]] = write_data[lane];
           grants++;
           waiting[lane] = 0;
           job_word[lane]++;
+          if (second_valid[lane] && second_grant[lane]) begin
+            memory[second_segment[lane]][second_word[lane]] = second_data[lane];
+            grants++;
+            job_word[lane]++;
+          end
           job_data[lane] = random_word();
+          job_second_data[lane] = random_word();
           if (job_word[lane] > job_end[lane]) begin
             job_active[lane] = 1'b0;
             state[job_segment[lane]] = CLOSED;
@@ -279,10 +344,15 @@ module bank_array_tb #(
       end
     end
     for (int lane = 0; lane < LANES; lane++) begin
+      job_pair[lane] = job_active[lane] && job_word[lane] < job_end[lane] && $urandom_range(99) < pair_percent;
       write_valid[lane] <= job_active[lane];
       write_segment[lane] <= 6'(job_segment[lane]);
       write_word[lane] <= 5'(job_word[lane]);
       write_data[lane] <= job_data[lane];
+      second_valid[lane] <= job_pair[lane];
+      second_segment[lane] <= 6'(job_segment[lane]);
+      second_word[lane] <= 5'(job_word[lane] + 1);
+      second_data[lane] <= job_second_data[lane];
     end
 
     // flush beats for the next cycle
@@ -404,6 +474,34 @@ module bank_array_tb #(
           end
         end
         wait_idle();
+      end
+
+      // pairs offered on every word but a job's last, with random flushes
+      "pairs": begin
+        pair_percent = 100;
+        writers_random = 1'b1;
+        flush_random = 1'b1;
+        wait_cycles(20000);
+        writers_random = 1'b0;
+        flush_random = 1'b0;
+        while (closed.size() > 0) begin
+          start_flush(closed.pop_front(), SEGMENT_WORDS);
+          while (flush_active) begin
+            @(posedge clk);
+          end
+        end
+        wait_idle();
+        $display("pairs: %0d written whole, %0d split", pairs_written, pairs_split);
+        if (pairs_written == 0 || pairs_split == 0) begin
+          fail("pairs: no whole or no split pair seen");
+        end
+        total_lost = 0;
+        for (int offset = 0; offset < 8; offset++) begin
+          convoy(offset, 1'b1, lost);
+          total_lost += lost;
+        end
+        $display("pairs: convoy of four pair writers, lost first-word cycles per flush: mean %0.2f",
+                 real'(total_lost) / 8.0);
       end
 
       "convoy": begin

@@ -14,6 +14,7 @@ module flush_gather_tb;
   logic [LANES-1:0][4:0] write_word = '0;
   logic [LANES-1:0][127:0] write_data = '0;
   logic [LANES-1:0] write_grant;
+  logic [LANES-1:0] second_grant;
 
   logic flush_valid = 1'b0;
   logic [5:0] flush_segment = '0;
@@ -67,6 +68,11 @@ module flush_gather_tb;
     .write_word(write_word),
     .write_data(write_data),
     .write_grant(write_grant),
+    .second_valid('0),
+    .second_segment('0),
+    .second_word('0),
+    .second_data('0),
+    .second_grant(second_grant),
     .beat_valid(beat_valid),
     .beat_segment(beat_segment),
     .beat_index(beat_index),
@@ -110,6 +116,7 @@ module flush_gather_tb;
 
   // previous cycle, for the stability rule
   logic last_valid = 1'b0;
+  logic reset_before = 1'b0;
   logic last_ready = 1'b0;
   beat_t last_beat;
 
@@ -219,9 +226,10 @@ module flush_gather_tb;
 
     cycle++;
 
+    // tvalid comes from a flop that the reset clears at its first edge
     if (!rst_n) begin
-      if (m_axis_tvalid !== 1'b0) begin
-        fail("tvalid high in reset");
+      if (reset_before && m_axis_tvalid !== 1'b0) begin
+        fail("tvalid high after the first cycle of reset");
       end
     end else begin
       // stability while the host holds tready low
@@ -361,6 +369,7 @@ module flush_gather_tb;
       "bursts": m_axis_tready <= (cycle / 40) % 2 == 0 ? $urandom_range(99) < 80 : $urandom_range(99) < 5;
       default: m_axis_tready <= 1'b0;
     endcase
+    reset_before = !rst_n;
   end
 
   // a tready change inside the cycle must not reach the requests

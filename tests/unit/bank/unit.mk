@@ -12,8 +12,8 @@ BANK_DIRECT_FILES := $(BANK_FILES) $(BANK_UNIT)/bank_array_direct_tb.sv
 FLUSH_FILES := $(FLUSH_RTL) $(BANK_UNIT)/flush_gather_tb.sv
 
 # bench.test
-BANK_RUNS := bank_array_tb.random bank_array_tb.convoy bank_array_tb.continuous \
-  bank_array_direct_tb.random bank_array_direct_tb.convoy \
+BANK_RUNS := bank_array_tb.random bank_array_tb.convoy bank_array_tb.continuous bank_array_tb.pairs \
+  bank_array_direct_tb.random bank_array_direct_tb.convoy bank_array_direct_tb.pairs \
   flush_gather_tb.full flush_gather_tb.random flush_gather_tb.bursts flush_gather_tb.reset
 
 .PHONY: unit-bank
@@ -34,7 +34,7 @@ unit-bank:
 	  log=$(BUILD)/unit/bank/$$run.log; \
 	  echo "$$bench +test=$$test"; \
 	  $(call simulate,$$files,$$bench,+test=$$test) > $$log 2>&1 || status=1; \
-	  grep -E "^(ERROR|BENCH|convoy|four|backlog|[0-9]+ (writes|beats))" $$log | head -20 || tail -n 5 $$log; \
+	  grep -E "^(ERROR|BENCH|convoy|four|backlog|pairs|[0-9]+ (writes|beats))" $$log | head -20 || tail -n 5 $$log; \
 	  tail -n 1 $$log | grep -qx "BENCH PASS" || status=1; \
 	done; \
 	exit $$status

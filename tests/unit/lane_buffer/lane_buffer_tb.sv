@@ -17,6 +17,10 @@ module lane_buffer_tb;
   localparam int WATERMARK_SLACK = 12;
   localparam int REJOIN_LIMIT = 64;
 
+  // the lane front admits a frame only while fewer than this many frames
+  // wait for their descriptors in the lane buffer
+  localparam int FRAME_LIMIT = 4;
+
   logic rx_clk = 1'b0;
   logic core_clk = 1'b0;
   logic rx_rst_n = 1'b0;
@@ -37,13 +41,16 @@ module lane_buffer_tb;
   logic [WATERMARK_BITS-1:0] watermark;
   logic head_valid;
   logic head_complete;
+  logic head_described;
   logic [63:0] head_timestamp;
   descriptor_t head_descriptor;
   logic [6:0] head_base;
-  logic [255:0] head_beats;
+  logic [511:0] head_beats;
   logic next_valid;
   logic next_complete;
-  logic [31:0] next_hash;
+  logic next_described;
+  logic [63:0] next_timestamp;
+  descriptor_t next_descriptor;
   logic head_release = 1'b0;
   logic head_discard = 1'b0;
   logic read_valid = 1'b0;
@@ -54,6 +61,7 @@ module lane_buffer_tb;
   logic writer_busy = 1'b0;
   logic flushed_valid;
   logic [7:0] flushed_frames;
+  logic lane_flushing;
 
   lane_buffer dut (
     .rx_clk(rx_clk),
@@ -76,13 +84,16 @@ module lane_buffer_tb;
     .watermark(watermark),
     .head_valid(head_valid),
     .head_complete(head_complete),
+    .head_described(head_described),
     .head_timestamp(head_timestamp),
     .head_descriptor(head_descriptor),
     .head_base(head_base),
     .head_beats(head_beats),
     .next_valid(next_valid),
     .next_complete(next_complete),
-    .next_hash(next_hash),
+    .next_described(next_described),
+    .next_timestamp(next_timestamp),
+    .next_descriptor(next_descriptor),
     .head_release(head_release),
     .head_discard(head_discard),
     .read_valid(read_valid),
@@ -92,7 +103,8 @@ module lane_buffer_tb;
     .frame_done(frame_done),
     .writer_busy(writer_busy),
     .flushed_valid(flushed_valid),
-    .flushed_frames(flushed_frames)
+    .flushed_frames(flushed_frames),
+    .lane_flushing(lane_flushing)
   );
 
   // frames
@@ -193,6 +205,9 @@ module lane_buffer_tb;
   logic accept_during = 1'b0;
   logic accept_before = 1'b0;
   logic clear_during = 1'b0;
+  logic descriptor_during = 1'b0;
+  int frames_waiting = 0;
+  int descriptors_held = 0;
   logic core_cleared = 1'b0;
   longint last_due = 0;
   int first_written_id = 0;
@@ -213,6 +228,12 @@ module lane_buffer_tb;
   logic active_once = 1'b0;
   int rx_down_cycles = 0;
   int done_count = 0;
+  logic flushing_due = 1'b0;
+  logic flushing_before = 1'b0;
+  longint clear_cycle = -1;
+  logic rx_clear_pending = 1'b0;
+  int flushing_checks = 0;
+  int next_shown = 0;
 
   logic [31:0] random_state = 32'h1;
 
@@ -316,6 +337,24 @@ module lane_buffer_tb;
 
     rx_cycle++;
 
+    // frames without a written descriptor, counted as the rx side does: a
+    // held descriptor goes into the first accepted cycle without a first beat
+    if (clear_during) begin
+      frames_waiting = 0;
+      descriptors_held = 0;
+    end else begin
+      if (accept_during && !(presented && presented_first) && descriptors_held != 0) begin
+        frames_waiting--;
+        descriptors_held--;
+      end
+      if (accept_during && presented && presented_first) begin
+        frames_waiting++;
+      end
+      if (accept_during && descriptor_during) begin
+        descriptors_held++;
+      end
+    end
+
     // beat presented in the last cycle
     if (presented && accept_during) begin
       if (presented_first) begin
@@ -413,7 +452,7 @@ module lane_buffer_tb;
       if (first) begin
         front_active = 1'b0;
         if (accept_during && rx_rst_n) begin
-          if (available >= 2) begin
+          if (available >= 2 && frames_waiting < FRAME_LIMIT) begin
             front_active = 1'b1;
             front_stored = 0;
             front_bytes = 0;
@@ -468,6 +507,10 @@ module lane_buffer_tb;
     accept_before = accept_during;
     accept_during = rx_accept;
     clear_during = dut.rx_clear;
+    descriptor_during = descriptor_valid;
+    if (dut.rx_clear) begin
+      rx_clear_pending = 1'b0;
+    end
     free_last = free_entries;
 
     // a lane that has rejoined holds no frame of the last flush
@@ -496,11 +539,10 @@ module lane_buffer_tb;
     if (head_descriptor !== frames[id].descriptor) begin
       fail($sformatf("frame %0d descriptor %h, expected %h", id, head_descriptor, frames[id].descriptor));
     end
-    if (head_beats[127:0] !== frame_beat(id, 0)) begin
-      fail($sformatf("frame %0d beat 0 wrong in the head slot", id));
-    end
-    if (frames[id].beats > 1 && head_beats[255:128] !== frame_beat(id, 1)) begin
-      fail($sformatf("frame %0d beat 1 wrong in the head slot", id));
+    for (int beat = 0; beat < 4 && beat < frames[id].beats; beat++) begin
+      if (head_beats[128*beat +: 128] !== frame_beat(id, beat)) begin
+        fail($sformatf("frame %0d beat %0d wrong in the head slot", id, beat));
+      end
     end
     if (entries_of(frames[id].beats) != entries_of((int'(head_descriptor.length) + 15) / 16)) begin
       fail($sformatf("frame %0d has %0d beats for length %0d", id, frames[id].beats, head_descriptor.length));
@@ -515,6 +557,10 @@ module lane_buffer_tb;
     int id;
 
     core_cycle++;
+
+    // the last release has been taken, and head_beats and head_base show slot 0 again without it
+    head_release = 1'b0;
+    head_discard = 1'b0;
     core_rst_n = !core_reset_request;
     core_enable = core_enable_request;
     #0.01;
@@ -602,6 +648,13 @@ module lane_buffer_tb;
     end
     frame_done = done_now;
 
+    // the descriptor that the queue lookup takes
+    if (lane_active && !lenient && head_valid && head_described && expected.size() != 0
+        && head_descriptor !== frames[expected[0]].descriptor) begin
+      fail($sformatf("frame %0d described with %h, expected %h", expected[0], head_descriptor,
+                     frames[expected[0]].descriptor));
+    end
+
     // ordering stage
     release_now = 1'b0;
     discard_now = 1'b0;
@@ -615,11 +668,19 @@ module lane_buffer_tb;
     if (release_now || discard_now) begin
       id = expected.pop_front();
       check_head(id);
-      if (expected.size() != 0 && next_valid && next_complete && next_hash !== frames[expected[0]].descriptor.hash) begin
-        fail($sformatf("frame %0d hash wrong in the next slot", expected[0]));
+      if (expected.size() != 0 && next_valid && next_described && next_descriptor !== frames[expected[0]].descriptor) begin
+        fail($sformatf("frame %0d descriptor %h in the next slot, expected %h", expected[0], next_descriptor,
+                       frames[expected[0]].descriptor));
+      end
+      if (next_complete && !next_described) begin
+        fail("next slot complete without its descriptor");
+      end
+      if (expected.size() != 0 && next_valid && next_timestamp !== frames[expected[0]].timestamp) begin
+        fail($sformatf("frame %0d timestamp %h in the next slot, expected %h", expected[0], next_timestamp,
+                       frames[expected[0]].timestamp));
       end
       if (release_now) begin
-        jobs.push_back('{id: id, base: int'(head_base), entries: entries_of(frames[id].beats), offset: 2});
+        jobs.push_back('{id: id, base: int'(head_base), entries: entries_of(frames[id].beats), offset: 4});
         released++;
         if (released_before) begin
           consecutive++;
@@ -639,14 +700,27 @@ module lane_buffer_tb;
       fail("lane active while the rx side is disabled or in reset");
     end
 
-    // buffered frames must show, and the watermark must not pass them
+    // buffered frames must show, and the watermark must not pass them. lane_empty counts a head that
+    // leaves in this cycle as gone, so it is read after the release above has settled.
+    #0.01;
+    if (release_now && expected.size() != 0 && next_complete) begin
+      for (int beat = 0; beat < 4 && beat < frames[expected[0]].beats; beat++) begin
+        if (head_beats[128*beat +: 128] !== frame_beat(expected[0], beat)) begin
+          fail($sformatf("frame %0d beat %0d not shown while the head before it leaves", expected[0], beat));
+        end
+      end
+      next_shown++;
+    end
     if (lane_active) begin
       lag = mac_time - 48'(WATERMARK_LAG) - watermark;
       if (lag > 48'(WATERMARK_SLACK)) begin
         fail($sformatf("watermark %h is %0d behind mac_time - %0d", watermark, lag, WATERMARK_LAG));
       end
-      if (head_valid && lane_empty) begin
+      if (head_valid && lane_empty && !head_release && !head_discard) begin
         fail("lane empty with a head frame");
+      end
+      if (next_valid && lane_empty) begin
+        fail("lane empty with a frame in the next slot");
       end
       if (!read_ready && lane_empty) begin
         fail("lane empty while a frame is read into the head slots");
@@ -662,6 +736,35 @@ module lane_buffer_tb;
         end
       end
     end
+
+    // Flush status: raised by a core reset or the end of a run, held eight cycles past the core
+    // side's clear and never dropped before the rx side has cleared too
+    if (flushing_due && !lane_flushing) begin
+      fail("lane_flushing low in the cycle after a reset or the end of a run");
+    end
+    if (lane_flushing && lane_active) begin
+      fail("lane_flushing high while the lane runs");
+    end
+    if (!core_rst_n) begin
+      clear_cycle = -1;
+    end else if (dut.core_clear) begin
+      clear_cycle = core_cycle;
+      rx_clear_pending = 1'b1;
+    end
+    if (clear_cycle >= 0 && core_cycle == clear_cycle + 8) begin
+      flushing_checks++;
+      if (lane_flushing) begin
+        fail("lane_flushing still high eight cycles after the clear");
+      end
+    end
+    if (clear_cycle >= 0 && core_cycle > clear_cycle && core_cycle < clear_cycle + 8 && !lane_flushing) begin
+      fail($sformatf("lane_flushing low %0d cycles after the clear", core_cycle - clear_cycle));
+    end
+    if (flushing_before && !lane_flushing && rx_clear_pending) begin
+      fail("lane_flushing fell before the rx side cleared");
+    end
+    flushing_due = !core_rst_n || (active_before && !lane_active);
+    flushing_before = lane_flushing;
 
     // rejoin time, counted from the later of the controls and the writer
     if (lane_active && !active_before && episode) begin
@@ -1029,6 +1132,7 @@ module lane_buffer_tb;
     $display("%s: %0d admitted, %0d refused, %0d truncated, %0d single-entry", test_name, admitted, refused, truncated, single_entry_frames);
     $display("%s: %0d released, %0d discarded, %0d dropped in %0d reports, %0d dropped by core resets", test_name, released, discarded, dropped, reports, uncounted);
     $display("%s: %0d back-to-back releases, fewest free entries %0d, %0d rejoins, slowest %0d core cycles", test_name, consecutive, minimum_free, rejoins, rejoin_max);
+    $display("%s: lane_flushing checked after %0d clears, next frame shown in %0d releases", test_name, flushing_checks, next_shown);
     if (admitted != released + discarded + dropped + uncounted) begin
       fail("frames admitted and frames accounted for differ");
     end

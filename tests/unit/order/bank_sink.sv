@@ -10,6 +10,11 @@ module bank_sink
   input  logic [LANES-1:0][4:0] write_word,
   input  logic [LANES-1:0][127:0] write_data,
   output logic [LANES-1:0] write_grant,
+  input  logic [LANES-1:0] second_valid,
+  input  logic [LANES-1:0][5:0] second_segment,
+  input  logic [LANES-1:0][4:0] second_word,
+  input  logic [LANES-1:0][127:0] second_data,
+  output logic [LANES-1:0] second_grant,
 
   input  logic flush_valid,
   input  logic [5:0] flush_segment,
@@ -29,6 +34,8 @@ module bank_sink
   logic [127:0] stream [QUEUES][$];
   int segments_sent;
   int short_segments;
+  int pairs_written;
+  int pairs_split;
 
   logic [BANKS-1:0] stolen;
   int priority_start [BANKS];
@@ -52,6 +59,8 @@ module bank_sink
     sending = 0;
     segments_sent = 0;
     short_segments = 0;
+    pairs_written = 0;
+    pairs_split = 0;
   endfunction
 
   initial begin
@@ -60,19 +69,36 @@ module bank_sink
     clear();
   end
 
-  // one access per bank and cycle, writers in round-robin; a stolen bank stands for a flush read
+  // One access per bank and cycle: first words in round-robin, then the second word of the writer whose
+  // first word won the bank below. A stolen bank stands for a flush read.
   always_comb begin
+    int winner [BANKS];
+    bit taken [BANKS];
     write_grant = '0;
+    second_grant = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      bit taken;
-      taken = stolen[bank];
+      winner[bank] = -1;
+      taken[bank] = stolen[bank];
       for (int turn = 0; turn < LANES; turn++) begin
         int writer;
         writer = (priority_start[bank] + turn) % LANES;
-        if (!taken && write_valid[writer] && int'(write_word[writer][2:0]) == bank) begin
-          write_grant[writer] = 1'b1;
-          taken = 1;
+        if (write_valid[writer] && int'(write_word[writer][2:0]) == bank && winner[bank] < 0) begin
+          winner[bank] = writer;
         end
+      end
+      if (winner[bank] >= 0 && !taken[bank]) begin
+        write_grant[winner[bank]] = 1'b1;
+        taken[bank] = 1;
+      end else begin
+        winner[bank] = -1;
+      end
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int writer;
+      writer = winner[(bank + BANKS - 1) % BANKS];
+      if (writer >= 0 && !taken[bank] && second_valid[writer] && int'(second_word[writer][2:0]) == bank) begin
+        second_grant[writer] = 1'b1;
+        taken[bank] = 1;
       end
     end
   end
@@ -86,24 +112,44 @@ module bank_sink
       stolen <= '0;
     end else begin
 
-      // bank writes
+      // bank writes, the second word only with its first
       for (int writer = 0; writer < LANES; writer++) begin
-        if (write_valid[writer] && write_grant[writer]) begin
+        if (second_valid[writer] && second_grant[writer]) begin
+          if (!(write_valid[writer] && write_grant[writer])) begin
+            $error("writer %0d: second word granted without its first", writer);
+            errors++;
+          end
+          if (second_word[writer] != write_word[writer] + 5'd1
+              || second_segment[writer] != (write_word[writer] == 5'd31 ? write_segment[writer] ^ 6'd1
+                                                                          : write_segment[writer])) begin
+            $error("writer %0d: second word %0d of segment %0d does not follow word %0d of segment %0d", writer,
+                   second_word[writer], second_segment[writer], write_word[writer], write_segment[writer]);
+            errors++;
+          end
+          pairs_written++;
+        end else if (second_valid[writer] && write_valid[writer] && write_grant[writer]) begin
+          pairs_split++;
+        end
+        for (int port = 0; port < 2; port++) begin
           int segment;
           int word;
-          segment = write_segment[writer];
-          word = write_word[writer];
-          if (closed[segment]) begin
-            $error("writer %0d: word %0d written into segment %0d before it was sent", writer, word, segment);
-            errors++;
+          logic [127:0] data;
+          if (port == 0 ? write_valid[writer] && write_grant[writer] : second_valid[writer] && second_grant[writer]) begin
+            segment = port == 0 ? write_segment[writer] : second_segment[writer];
+            word = port == 0 ? write_word[writer] : second_word[writer];
+            data = port == 0 ? write_data[writer] : second_data[writer];
+            if (closed[segment]) begin
+              $error("writer %0d: word %0d written into segment %0d before it was sent", writer, word, segment);
+              errors++;
+            end
+            if (written[segment][word]) begin
+              $error("writer %0d: word %0d of segment %0d written twice", writer, word, segment);
+              errors++;
+            end
+            memory[segment][word] = data;
+            written[segment][word] = 1;
+            priority_start[word % BANKS] = (writer + 1) % LANES;
           end
-          if (written[segment][word]) begin
-            $error("writer %0d: word %0d of segment %0d written twice", writer, word, segment);
-            errors++;
-          end
-          memory[segment][word] = write_data[writer];
-          written[segment][word] = 1;
-          priority_start[word % BANKS] = (writer + 1) % LANES;
         end
       end
 

@@ -13,13 +13,16 @@ module lane_sources
   output logic [LANES-1:0][WATERMARK_BITS-1:0] watermark,
   output logic [LANES-1:0] head_valid,
   output logic [LANES-1:0] head_complete,
+  output logic [LANES-1:0] head_described,
   output logic [LANES-1:0][63:0] head_timestamp,
   output descriptor_t [LANES-1:0] head_descriptor,
   output logic [LANES-1:0][6:0] head_base,
-  output logic [LANES-1:0][255:0] head_beats,
+  output logic [LANES-1:0][511:0] head_beats,
   output logic [LANES-1:0] next_valid,
   output logic [LANES-1:0] next_complete,
-  output logic [LANES-1:0][31:0] next_hash,
+  output logic [LANES-1:0] next_described,
+  output logic [LANES-1:0][63:0] next_timestamp,
+  output descriptor_t [LANES-1:0] next_descriptor,
   input  logic [LANES-1:0] head_release,
   input  logic [LANES-1:0] head_discard,
 
@@ -42,13 +45,15 @@ module lane_sources
   frame_t slot [LANES][2];
   bit slot_valid [LANES][2];
   frame_t reading [LANES][$];
-  int read_next [LANES];
+  int read_next [LANES][$];
   int fill_left [LANES];
   bit filling [LANES];
   logic [127:0] entry [LANES][128];
   int allocate [LANES];
   int used [LANES];
   logic [LANES-1:0][127:0] read_stage;
+  logic [LANES-1:0][6:0] slot_base_out [2];
+  logic [LANES-1:0][511:0] slot_beats_out [2];
 
   function automatic int entries_of(frame_t frame);
     return data_words(frame.length) < 2 ? 2 : data_words(frame.length);
@@ -79,7 +84,7 @@ module lane_sources
       filling[lane] = 0;
       allocate[lane] = 0;
       used[lane] = 0;
-      read_next[lane] = 2;
+      read_next[lane].delete();
     end
   endfunction
 
@@ -129,6 +134,7 @@ module lane_sources
             errors++;
           end else if (head_release[lane]) begin
             reading[lane].push_back(slot[lane][0]);
+            read_next[lane].push_back(4);
           end else begin
             used[lane] -= entries_of(slot[lane][0]);
           end
@@ -164,27 +170,36 @@ module lane_sources
           errors++;
         end else begin
           frame = reading[lane].pop_front();
-          if (read_next[lane] < data_words(frame.length)) begin
+          if (read_next[lane].pop_front() < data_words(frame.length)) begin
             $error("lane %0d: frame_done for frame %0d before its last read", lane, frame.id);
             errors++;
           end
           used[lane] -= entries_of(frame);
-          read_next[lane] = 2;
         end
       end
 
       // read port, the prefetch has priority in the first two cycles of a fill
       port_busy = filling[lane] && fill_left[lane] + 2 > fill_cycles[lane];
+      // reads go to the oldest released frame with entries left to read, from entry 4 on
       if (read_valid[lane] && read_ready[lane]) begin
-        if (reading[lane].size() == 0) begin
-          $error("lane %0d: read with no released frame", lane);
+        int owner;
+        owner = -1;
+        foreach (reading[lane][index]) begin
+          if (owner < 0 && read_next[lane][index] < data_words(reading[lane][index].length)) begin
+            owner = index;
+          end
+        end
+        if (owner < 0) begin
+          $error("lane %0d: read with no released frame left to read", lane);
           errors++;
-        end else if (read_index[lane] != 7'((reading[lane][0].base + read_next[lane]) % 128)
-                     || read_next[lane] >= data_words(reading[lane][0].length)) begin
-          $error("lane %0d: read of entry %0d out of turn for frame %0d", lane, read_index[lane], reading[lane][0].id);
+        end else if (read_index[lane] != 7'((reading[lane][owner].base + read_next[lane][owner]) % 128)) begin
+          $error("lane %0d: read of entry %0d out of turn for frame %0d", lane, read_index[lane],
+                 reading[lane][owner].id);
           errors++;
         end
-        read_next[lane]++;
+        if (owner >= 0) begin
+          read_next[lane][owner]++;
+        end
       end
       read_stage[lane] <= read_valid[lane] && read_ready[lane] ? entry[lane][read_index[lane]] : 'x;
       read_data[lane] <= read_stage[lane];
@@ -196,15 +211,30 @@ module lane_sources
       watermark[lane] <= watermark_in[lane];
       head_valid[lane] <= slot_valid[lane][0];
       head_complete[lane] <= complete;
+      head_described[lane] <= complete;
       head_timestamp[lane] <= slot[lane][0].timestamp;
       head_descriptor[lane] <= describe(slot[lane][0], complete);
-      head_base[lane] <= 7'(slot[lane][0].base);
-      head_beats[lane] <= {entry[lane][(slot[lane][0].base + 1) % 128], entry[lane][slot[lane][0].base % 128]};
+      for (int index = 0; index < 2; index++) begin
+        slot_base_out[index][lane] <= 7'(slot[lane][index].base);
+        for (int beat = 0; beat < 4; beat++) begin
+          slot_beats_out[index][lane][128*beat +: 128] <= entry[lane][(slot[lane][index].base + beat) % 128];
+        end
+      end
       head_id[lane] <= slot_valid[lane][0] ? slot[lane][0].id : -1;
       next_valid[lane] <= slot_valid[lane][1];
       next_complete[lane] <= slot_valid[lane][1] && slot[lane][1].complete_at <= now + 1;
-      next_hash[lane] <= slot[lane][1].complete_at <= now + 1 ? slot[lane][1].hash : ~slot[lane][1].hash;
+      next_described[lane] <= slot_valid[lane][1] && slot[lane][1].complete_at <= now + 1;
+      next_timestamp[lane] <= slot[lane][1].timestamp;
+      next_descriptor[lane] <= describe(slot[lane][1], slot[lane][1].complete_at <= now + 1);
       lane_empty[lane] <= waiting[lane].size() == 0 || waiting[lane][0].visible_at > now + 1;
+    end
+  end
+
+  // base and beats of the head as it stands after a leave in this cycle
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      head_base[lane] = slot_base_out[head_release[lane] || head_discard[lane]][lane];
+      head_beats[lane] = slot_beats_out[head_release[lane] || head_discard[lane]][lane];
     end
   end
 

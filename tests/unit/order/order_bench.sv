@@ -17,13 +17,16 @@ module order_bench
   logic [LANES-1:0][WATERMARK_BITS-1:0] watermark;
   logic [LANES-1:0] head_valid;
   logic [LANES-1:0] head_complete;
+  logic [LANES-1:0] head_described;
   logic [LANES-1:0][63:0] head_timestamp;
   descriptor_t [LANES-1:0] head_descriptor;
   logic [LANES-1:0][6:0] head_base;
-  logic [LANES-1:0][255:0] head_beats;
+  logic [LANES-1:0][511:0] head_beats;
   logic [LANES-1:0] next_valid;
   logic [LANES-1:0] next_complete;
-  logic [LANES-1:0][31:0] next_hash;
+  logic [LANES-1:0] next_described;
+  logic [LANES-1:0][63:0] next_timestamp;
+  descriptor_t [LANES-1:0] next_descriptor;
   logic [LANES-1:0] head_release;
   logic [LANES-1:0] head_discard;
   logic [LANES-1:0] read_valid;
@@ -37,13 +40,14 @@ module order_bench
   // ordering, writers, queues
   logic [LANES-1:0] writer_ready;
   logic [LANES-1:0] writer_start;
-  header_t writer_header;
+  header_t [LANES-1:0] lane_header;
+  logic [LANES-1:0][5:0] lane_pointer;
+  logic [LANES-1:0] writer_idle;
   logic [QUEUES-1:0] queue_busy;
   logic reserve_valid;
   logic [4:0] reserve_queue;
   logic [6:0] reserve_words;
   logic [5:0] reserve_pointer;
-  logic reserve_open;
   logic [QUEUES-1:0][5:0] queue_pointer;
   logic close_pending;
   logic [4:0] close_pending_queue;
@@ -52,6 +56,11 @@ module order_bench
   logic [LANES-1:0][4:0] write_word;
   logic [LANES-1:0][127:0] write_data;
   logic [LANES-1:0] write_grant;
+  logic [LANES-1:0] second_valid;
+  logic [LANES-1:0][5:0] second_segment;
+  logic [LANES-1:0][4:0] second_word;
+  logic [LANES-1:0][127:0] second_data;
+  logic [LANES-1:0] second_grant;
   logic [SEGMENTS-1:0] segment_open;
   logic [LANES-1:0] segment_done;
   logic [LANES-1:0][5:0] segment_done_index;
@@ -89,26 +98,28 @@ module order_bench
     .watermark(watermark),
     .head_valid(head_valid),
     .head_complete(head_complete),
+    .head_described(head_described),
     .head_timestamp(head_timestamp),
     .head_descriptor(head_descriptor),
     .next_valid(next_valid),
     .next_complete(next_complete),
-    .next_hash(next_hash),
+    .next_described(next_described),
+    .next_timestamp(next_timestamp),
+    .next_descriptor(next_descriptor),
     .head_release(head_release),
     .head_discard(head_discard),
     .writer_ready(writer_ready),
     .writer_start(writer_start),
-    .writer_header(writer_header),
+    .lane_header(lane_header),
+    .lane_pointer(lane_pointer),
     .queue_busy(queue_busy),
     .queue_pointer(queue_pointer),
-    .segment_open(segment_open),
     .close_pending(close_pending),
     .close_pending_queue(close_pending_queue),
     .reserve_valid(reserve_valid),
     .reserve_queue(reserve_queue),
     .reserve_words(reserve_words),
     .reserve_pointer(reserve_pointer),
-    .reserve_open(reserve_open),
     .table_request(table_request),
     .table_write(table_write),
     .table_index(table_index),
@@ -151,11 +162,10 @@ module order_bench
       .clk(clk),
       .rst_n(rst_n),
       .start(writer_start[lane]),
-      .header(writer_header),
-      .start_pointer(reserve_pointer),
-      .start_open(reserve_open),
+      .head_header(lane_header[lane]),
       .head_beats(head_beats[lane]),
       .head_base(head_base[lane]),
+      .start_pointer(lane_pointer[lane]),
       .ready(writer_ready[lane]),
       .busy(writer_busy[lane]),
       .read_valid(read_valid[lane]),
@@ -168,12 +178,20 @@ module order_bench
       .write_word(write_word[lane]),
       .write_data(write_data[lane]),
       .write_grant(write_grant[lane]),
+      .second_valid(second_valid[lane]),
+      .second_segment(second_segment[lane]),
+      .second_word(second_word[lane]),
+      .second_data(second_data[lane]),
+      .second_grant(second_grant[lane]),
       .segment_open(segment_open),
       .segment_done(segment_done[lane]),
       .segment_done_index(segment_done_index[lane]),
       .record_done(record_done[lane]),
       .record_done_queue(record_done_queue[lane])
     );
+
+    // nothing left of earlier records, and the output words free after this cycle
+    assign writer_idle[lane] = writer.words_left == 7'd0 && writer.load_pair;
   end
 
   lane_sources sources (
@@ -187,13 +205,16 @@ module order_bench
     .watermark(watermark),
     .head_valid(head_valid),
     .head_complete(head_complete),
+    .head_described(head_described),
     .head_timestamp(head_timestamp),
     .head_descriptor(head_descriptor),
     .head_base(head_base),
     .head_beats(head_beats),
     .next_valid(next_valid),
     .next_complete(next_complete),
-    .next_hash(next_hash),
+    .next_described(next_described),
+    .next_timestamp(next_timestamp),
+    .next_descriptor(next_descriptor),
     .head_release(head_release),
     .head_discard(head_discard),
     .read_valid(read_valid),
@@ -214,6 +235,11 @@ module order_bench
     .write_word(write_word),
     .write_data(write_data),
     .write_grant(write_grant),
+    .second_valid(second_valid),
+    .second_segment(second_segment),
+    .second_word(second_word),
+    .second_data(second_data),
+    .second_grant(second_grant),
     .flush_valid(flush_valid),
     .flush_segment(flush_segment),
     .flush_words(flush_words),
@@ -243,8 +269,19 @@ module order_bench
   longint first_timeout_cycle;
   int staged_starts;
   bit expect_write [LANES];
-  longint started_at [LANES];
+  longint started_at [LANES][$];
   longint in_flight [$];
+  int straddles_seen;
+  header_t [LANES-1:0] header_before;
+
+  // granted words of lane 0, for the exact timing cases
+  typedef struct {
+    longint cycle;
+    int port;
+    int word;
+  } write_t;
+
+  write_t lane0_writes [$];
   int errors;
   bit follow_watermark [LANES];
   longint fixed_watermark [LANES];
@@ -266,10 +303,10 @@ module order_bench
       $error("frame %0d released twice", id);
       errors++;
     end
-    if (writer_header.timestamp != frame.timestamp || writer_header.hash != frame.hash
-        || int'(writer_header.length) != frame.length || int'(writer_header.queue) != frame.queue
-        || int'(writer_header.lane) != lane || int'(writer_header.status) != frame.status) begin
-      $error("frame %0d: header %h does not match the frame (queue %0d)", id, writer_header, frame.queue);
+    if (header_before[lane].timestamp != frame.timestamp || header_before[lane].hash != frame.hash
+        || int'(header_before[lane].length) != frame.length || int'(header_before[lane].queue) != frame.queue
+        || int'(header_before[lane].lane) != lane || int'(header_before[lane].status) != frame.status) begin
+      $error("frame %0d: header %h does not match the frame (queue %0d)", id, header_before[lane], frame.queue);
       errors++;
     end
     foreach (frames[other]) begin
@@ -321,7 +358,7 @@ module order_bench
         table_done_count++;
       end
       for (int lane = 0; lane < LANES; lane++) begin
-        if (writer_start[lane] && write_valid[lane] && !write_grant[lane]) begin
+        if (writer_start[lane] && !writer_idle[lane]) begin
           staged_starts++;
         end
 
@@ -330,13 +367,34 @@ module order_bench
           $error("lane %0d: no bank write in the cycle after the release", lane);
           errors++;
         end
-        expect_write[lane] = writer_start[lane] && reserve_open && (!write_valid[lane] || write_grant[lane]);
+        expect_write[lane] = writer_start[lane] && writer_idle[lane]
+                             && segment_open[{lane_header[lane].queue, reserve_pointer[5]}];
         if (writer_start[lane]) begin
-          started_at[lane] = cycle;
+          started_at[lane].push_back(cycle);
         end
         if (record_done[lane]) begin
-          in_flight.push_back(cycle - started_at[lane]);
+          if (started_at[lane].size() == 0) begin
+            $error("lane %0d: record done with no record started", lane);
+            errors++;
+          end else begin
+            in_flight.push_back(cycle - started_at[lane].pop_front());
+          end
         end
+      end
+      if (write_valid[0] && write_grant[0]) begin
+        lane0_writes.push_back('{cycle: cycle, port: 0, word: int'(write_word[0])});
+      end
+      if (second_valid[0] && second_grant[0]) begin
+        lane0_writes.push_back('{cycle: cycle, port: 1, word: int'(second_word[0])});
+      end
+
+      // the front's header in the release decision, which is what the writer copies
+      header_before = lane_header;
+
+      // a pair across a segment boundary whose second segment is still closed
+      if (write_valid[0] && write_grant[0] && write_word[0] == 5'd31 && writers[0].writer.second_full
+          && !second_valid[0]) begin
+        straddles_seen++;
       end
       if (timeout_closed) begin
         if (timeouts_seen == 0) begin
@@ -411,9 +469,12 @@ module order_bench
     table_done_count = 0;
     timeouts_seen = 0;
     staged_starts = 0;
+    straddles_seen = 0;
     in_flight.delete();
+    lane0_writes.delete();
     for (int lane = 0; lane < LANES; lane++) begin
       expect_write[lane] = 0;
+      started_at[lane].delete();
     end
     for (int entry = 0; entry < 1024; entry++) begin
       table_entry[entry] = entry % 32;
@@ -576,13 +637,19 @@ module order_bench
       void'(add_frame(lane, 10 + order, 64, 2 * lane, 20, lane == 3 ? 170 : 20));
       void'(add_frame(lane, 14 + order, 64, 2 * lane + 1, 20, 20));
     end
-    while (release_cycles.size() < LANES && cycle < 400) begin
+    while (release_cycles.size() < 2 * LANES && cycle < 400) begin
       @(posedge clk);
     end
-    if (release_cycles.size() >= LANES) begin
-      $display("preload: first releases at cycles %0d %0d %0d %0d", release_cycles[0], release_cycles[1],
-               release_cycles[2], release_cycles[3]);
-      for (int rank = 1; rank < LANES; rank++) begin
+    if (release_cycles.size() < 2 * LANES) begin
+      $error("preload: %0d of %0d releases by cycle %0d", release_cycles.size(), 2 * LANES, cycle);
+      errors++;
+    end else begin
+      $write("preload: releases at cycles");
+      foreach (release_cycles[rank]) begin
+        $write(" %0d", release_cycles[rank]);
+      end
+      $display("");
+      for (int rank = 1; rank < 2 * LANES; rank++) begin
         if (release_cycles[rank] - release_cycles[rank - 1] != 1) begin
           $error("preload: release %0d came %0d cycles after the one before, one per cycle expected", rank,
                  release_cycles[rank] - release_cycles[rank - 1]);
@@ -596,6 +663,124 @@ module order_bench
       $write(" %0d", in_flight[record]);
     end
     $display("");
+  endtask
+
+  // one minimum record: header and data 0 one cycle after writer_start, data 1 and 2 a cycle later and
+  // data 3 alone in the third, so 4 cycles from the release decision to the last word
+  task automatic run_single();
+    longint start;
+    write_t expected [$];
+    begin_scenario(4'b0001, 64);
+    void'(add_frame(0, 100, 64, 12, 110, 110));
+    while (release_cycles.size() == 0 && cycle < 400) begin
+      @(posedge clk);
+    end
+    start = release_cycles.size() != 0 ? release_cycles[0] : 0;
+    end_scenario(1000);
+    expected = '{'{cycle: start + 1, port: 0, word: 0}, '{cycle: start + 1, port: 1, word: 1},
+                 '{cycle: start + 2, port: 0, word: 2}, '{cycle: start + 2, port: 1, word: 3},
+                 '{cycle: start + 3, port: 0, word: 4}};
+    $write("single: writer_start at %0d, words (cycle after start, port, word):", start);
+    foreach (lane0_writes[index]) begin
+      $write(" (%0d %0d %0d)", lane0_writes[index].cycle - start, lane0_writes[index].port, lane0_writes[index].word);
+    end
+    $display("");
+    if (lane0_writes.size() != expected.size()) begin
+      $error("single: %0d words written, %0d expected", lane0_writes.size(), expected.size());
+      errors++;
+    end else begin
+      foreach (expected[index]) begin
+        if (lane0_writes[index] != expected[index]) begin
+          $error("single: write %0d at cycle %0d on port %0d word %0d, expected cycle %0d port %0d word %0d", index,
+                 lane0_writes[index].cycle - start, lane0_writes[index].port, lane0_writes[index].word,
+                 expected[index].cycle - start, expected[index].port, expected[index].word);
+          errors++;
+        end
+      end
+    end
+    if (in_flight.size() != 1 || in_flight[0] != 3) begin
+      $error("single: record done %0d cycles after writer_start, 3 expected", in_flight.size() != 0 ? in_flight[0] : -1);
+      errors++;
+    end
+  endtask
+
+  // Two complete frames of one lane go out on consecutive cycles, the second from the next slot while the
+  // head leaves, and the writer takes it into its second record set.
+  task automatic run_same_lane();
+    begin_scenario(4'b0001, 64);
+    void'(add_frame(0, 100, 64, 4, cycle + 2, cycle + 30));
+    void'(add_frame(0, 101, 64, 5, cycle + 2, cycle + 30));
+    void'(add_frame(0, 102, 64, 6, cycle + 2, cycle + 30));
+    while (release_cycles.size() < 3 && cycle < 400) begin
+      @(posedge clk);
+    end
+    if (release_cycles.size() < 3) begin
+      $error("same_lane: %0d of 3 releases", release_cycles.size());
+      errors++;
+    end else begin
+      $display("same_lane: releases at cycles %0d %0d %0d", release_cycles[0], release_cycles[1], release_cycles[2]);
+      if (release_cycles[1] - release_cycles[0] != 1) begin
+        $error("same_lane: second release %0d cycles after the first, 1 expected", release_cycles[1] - release_cycles[0]);
+        errors++;
+      end
+    end
+    end_scenario(1000);
+  endtask
+
+  // Queue 1 starts at word 3, so lane 1's first word (bank 3) meets lane 0's second word of the pair 2 and 3
+  // and wins the bank. Lane 0 must write word 2 alone and word 3 in the next cycle.
+  task automatic run_pairs();
+    int split;
+    begin_scenario(4'b0011, 300);
+    void'(add_frame(1, 50, 32, 1, 60, 60));
+    while (released.size() == 0 && cycle < 400) begin
+      @(posedge clk);
+    end
+    wait_cycles(20);
+    if (queue_pointer[1] != 6'd3) begin
+      $error("pairs: queue 1 pointer %0d, 3 expected", queue_pointer[1]);
+      errors++;
+    end
+    void'(add_frame(0, 200, 64, 0, cycle + 2, cycle + 2));
+    void'(add_frame(1, 200, 64, 1, cycle + 2, cycle + 2));
+    void'(add_frame(0, 201, 64, 2, cycle + 2, cycle + 2));
+    void'(add_frame(1, 201, 64, 3, cycle + 2, cycle + 2));
+    end_scenario(1000);
+    split = sink.pairs_split;
+    $display("pairs: %0d pairs written, %0d split by a first word on the second bank", sink.pairs_written, split);
+    if (split == 0) begin
+      $error("pairs: no pair was split");
+      errors++;
+    end
+  endtask
+
+  // 63 words fill segment 0 and all but the last word of segment 1 while the host is stalled. The next
+  // record's header is word 31 of segment 1 and its data 0 would be word 0 of segment 0, which is not
+  // sent yet, so the header must go alone.
+  task automatic run_straddle();
+    longint unsigned timestamp;
+    begin_scenario(4'b0001, 300);
+    host_ready <= 1'b0;
+    timestamp = 100;
+    for (int count = 0; count < 11; count++) begin
+      void'(add_frame(0, timestamp, 64, 7, timestamp + 10, timestamp + 10));
+      timestamp += 2;
+    end
+    void'(add_frame(0, timestamp, 112, 7, timestamp + 10, timestamp + 10));
+    timestamp += 2;
+    void'(add_frame(0, timestamp, 64, 7, timestamp + 10, timestamp + 10));
+    while (released.size() < 13 && cycle < 800) begin
+      @(posedge clk);
+    end
+    wait_cycles(100);
+    $display("straddle: %0d of 13 released, %0d segments sent, header at word 31 went alone %0d times",
+             released.size(), sink.segments_sent, straddles_seen);
+    if (straddles_seen != 1) begin
+      $error("straddle: the header at word 31 went alone %0d times, once expected", straddles_seen);
+      errors++;
+    end
+    host_ready <= 1'b1;
+    end_scenario(2000);
   endtask
 
   task automatic run_visible();
@@ -620,7 +805,7 @@ module order_bench
     waited = 0;
     repeat (400) begin
       @(posedge clk);
-      if (writers[0].writer.loaded && !write_valid[0]) begin
+      if (writers[0].writer.write_full && !write_valid[0]) begin
         waited++;
       end
     end
@@ -795,7 +980,7 @@ module order_bench
       @(posedge clk);
     end
     end_scenario(20000);
-    $display("%s: %0d starts behind an ungranted last word", case_name, staged_starts);
+    $display("%s: %0d starts while the writer still held an earlier record", case_name, staged_starts);
   endtask
 
   initial begin
@@ -814,6 +999,10 @@ module order_bench
     end
     case (case_name)
       "preload": run_preload();
+      "single": run_single();
+      "pairs": run_pairs();
+      "same_lane": run_same_lane();
+      "straddle": run_straddle();
       "visible": run_visible();
       "long": run_long();
       "rejoin": run_rejoin();
@@ -834,6 +1023,13 @@ module order_bench
     if (errors != 0) begin
       $error("%s failed", case_name);
     end
+    $finish;
+  end
+
+  // a deadlocked design would leave the random cases waiting for buffer space
+  initial begin
+    #1000000;
+    $error("%s: watchdog after %0d cycles", case_name, cycle);
     $finish;
   end
 
