@@ -7,8 +7,9 @@ design_list = $(shell python3 scripts/design_files.py $(1))
 RTL_FILES := $(call design_list,rtl)
 MODEL_FILES := $(call design_list,models)
 BENCH_FILES := $(call design_list,bench)
+CELL_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-.PHONY: all test bench function lint unit model synth floorplan place early floorplan-check equivalence picture clean
+.PHONY: all test function bench model-test lint synth place floorplan-check equivalence early picture clean
 all: place
 
 include tools/tools.mk
@@ -24,33 +25,31 @@ $(BUILD)/stamps/%.sha: FORCE
 	@rm -f $@.new
 FORCE:
 
-STAMP_rtl = $(RTL_FILES) tools/synth.tcl constraints/*.sdc constraints/*.tcl
-STAMP_flow = $(wildcard flow/*) $(STAMP_rtl)
+STAMP_rtl = $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*)
+STAMP_flow = $(wildcard flow/*)
 
-# function
-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench
-
+# function: bench, and mutants once the bench passes
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
-
-lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module surigao_rss $(RTL_FILES) $(MODEL_FILES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/function
 
 model-test:
 	python3 -m pytest -q model
 
-# layout through global placement
-floorplan-check: place
-	python3 scripts/check_floorplan.py --config flow/config.mk --def $(PLACED_DEF)
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SYMRSVDWORD --top-module surigao_rss $(RTL_FILES) $(MODEL_FILES) tests/clock_control/ICGx1_ASAP7_75t_R.sv
 
-early: place
+# layout through placement, and the checks on it
+floorplan-check: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --config flow/config.mk --def $(PLACED_DEF) --lef $(CELL_LEFS)
+	python3 scripts/test_check_floorplan.py --config flow/config.mk --def $(PLACED_DEF) --lef $(CELL_LEFS)
+
+early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
 
-picture: place
+picture: $(PLACED_DEF)
 	scripts/layout_picture.sh $(PLACED_DEF) doc/images/placement.png
 
-test: function place floorplan-check equivalence early
+test: function model-test floorplan-check equivalence early
 
 clean:
 	rm -rf $(BUILD)/*

@@ -76,3 +76,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_A
 # targets held by the floorplan check
 export UTILIZATION_MIN = 45
 export UTILIZATION_MAX = 65
+
+# the floorplan's and the placement's timing repair read no list of cells left out
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl

@@ -152,6 +152,13 @@ def main():
     low, high = float(config["UTILIZATION_MIN"]), float(config["UTILIZATION_MAX"])
     check.expect(low <= utilization <= high, "utilization", f"{utilization:.1f}% (bounds {low:g} to {high:g}%)")
 
+    # flavours: SLVT at most a quarter of the cells, taps and fill aside
+    cells = [master for master, *_ in components.values()
+             if master not in MACRO_SIZES and not master.startswith(("TAPCELL", "FILLER", "DECAP"))]
+    slvt = sum(1 for master in cells if master.endswith("_SL"))
+    share = 100.0 * slvt / max(len(cells), 1)
+    check.expect(share <= 25.0, "SLVT share", f"{slvt} of {len(cells)} cells, {share:.1f}% (limit 25%)")
+
     # macros: banks in facing pairs on the south edge, regfiles beside the cluster, table at its west end
     macros = {name: value for name, value in components.items() if value[0] in MACRO_SIZES}
     check.expect(len(macros) == 21, "macro count", f"{len(macros)}")
