@@ -1,6 +1,7 @@
 # gatesyn script; words: PART OUT_DIR THREADS RTL_FILES...
 # part core: the functional logic, whose clocks are its ports, so enables become clock gates
 # part top: the clock controllers around the core, which stays a black box
+# part units: the core with its units kept apart, for their cell counts only
 set part [lindex $argv 0]
 set out_dir [lindex $argv 1]
 set threads [lindex $argv 2]
@@ -35,7 +36,11 @@ set_design_rules -same_polarity -keep_macros
 # joined to scan_en when the chains are stitched
 set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 8
 
-if {$part eq "core"} {
+if {$part eq "units"} {
+  set_keep_hierarchy lane_front lane_buffer order_stage lane_writer queue_state bank_array flush_gather \
+    ahb_regs config_mirror config_table_crossing event_bank event_snapshot status_sync reset_sync
+}
+if {$part in {core units}} {
   read_rtl -top surigao_core -ignore_assertions {*}$sources
 } else {
   read_rtl -top surigao_rss -blackbox surigao_core -ignore_assertions {*}$sources

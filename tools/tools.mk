@@ -21,6 +21,11 @@ $(SYNTH_NETLIST): $(BUILD)/stamps/rtl.sha
 
 synth: $(SYNTH_NETLIST)
 
+unit-counts:
+	mkdir -p $(BUILD)/units
+	$(SYNTH_RUN) units $(BUILD)/units $(THREADS) $(RTL_FILES) > $(BUILD)/units/units.log 2>&1 || (tail -20 $(BUILD)/units/units.log; exit 1)
+	python3 scripts/unit_counts.py $(BUILD)/units/cells_units.txt
+
 # place and route: the flow's makefile with the router as its OpenROAD
 FLOW_WORK := $(ROOT)/$(BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/surigao_rss/base
