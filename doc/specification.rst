@@ -325,11 +325,11 @@ Floorplan
 The die is a strip of about 4.5 to 1, squeezed between the MAC complex on the north long edge and
 the DMA engine on the south. Utilization is the area of cells, taps and macros over the core area.
 At RTL freeze the outline is fixed at 53% utilization. Until then the outline is set for the
-trial netlist. The planned 460 by 102 um would hold a 50,000-cell design, but the first synthesis
-gave about 105,000 cells and 16,600 um2 of cells beside 14,650 um2 of macros, which would fill
-that core to 70% before scan, repair and the clock trees. The trial outline is therefore 520 by
-115.02 um (a core of 517.84 by 112.86 um, 418 rows of 0.27 um), where the placed trial netlist
-fills 60%.
+trial netlist. The planned 460 by 102 um would hold a 50,000-cell design, but the trial netlist
+with dual-issue writers has about 120,500 cells and 20,100 um2 of cells beside 14,650 um2 of
+macros, which would fill that core to 76% before scan, repair and the clock trees. The trial
+outline is therefore 545 by 122.04 um (a core of 542.84 by 119.88 um, 444 rows of 0.27 um), where
+the placed trial netlist fills 60.5%.
 
 .. list-table:: Placement
    :header-rows: 1

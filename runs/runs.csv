@@ -1,0 +1,13 @@
+run,commit,netlist,outline_um,stage,wns_core_ps,wns_rx_ps,wns_hclk_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2,utilization_pct,note
+s1,f45967c,first full RTL,,synthesis,-166,-179,-385,,,,,133639,18963,,no clock gating; crossings unconstrained
+s2,c0ee225,first full RTL,,synthesis,-55,,,,,,,134385,18996,,crossings bounded; reset to m_axis_tvalid worst
+s3,3c1706f,core apart,,synthesis,-25,,,,,,,104753,16638,,1954 clock gates over 22135 register bits
+p1,3c1706f,s3,460 x 102.06,global placement,-140,,,-6937,,0.099,,104753,,70,before repair; release_lane to write_data
+p2,3c1706f,s3,460 x 102.06,detailed placement,,,,,,,,,,77,failed DPL-0033: endcaps under the regfile gap blockages
+p3,76f148f,s3,520 x 115.02,placement repair,33,121,461,0,,0.099,,,,60,chains cut by x; scan_out[3] at -168 before repair
+s4,d014a44,lane buffer and fixes,,synthesis,-19,,,,,,,112589,18454,,hash slice 64; posted writes on
+p4,d014a44,s4,520 x 115.02,detailed placement,-303,-27,692,-58710,,0.099,,,,63,before repair; writer word to words_left
+p5,d014a44,s4,520 x 115.02,placement repair,30,124,571,0,,0.099,,128939,,63,ideal clocks; scan and clock gates in; SLVT 6.2%
+s5,d1b074f,dual-issue writers,,synthesis,-2,,,,,,,120498,20105,,2234 clock gates over 25526 register bits
+p6,20177fc,s5,520 x 115.02,placement repair,-205,101,508,-1329,,,,,,67,over the 65% bound; rejoin compare last_released to later_than_last
+p7,20177fc,s5,545 x 122.04,placement repair,-191,49,550,,,,,137441,,60.5,same path; SLVT 0% with every repair step reading the cells left out
