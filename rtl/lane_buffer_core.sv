@@ -32,6 +32,8 @@ module lane_buffer_core
   output logic next_described,
   output logic [63:0] next_timestamp,
   output descriptor_t next_descriptor,
+  output logic last_described,
+  output descriptor_t last_descriptor,
   input  logic head_release,
   input  logic head_discard,
 
@@ -52,6 +54,7 @@ module lane_buffer_core
 
   localparam int PENDING_DEPTH = 4;
   localparam int SLOT_ENTRIES = 4;
+  localparam int SLOTS = 3;
   localparam int CLEAR_SETTLE = 8;
 
   // the entry after a frame, which takes max(2, ceil(length / 16)) entries
@@ -75,21 +78,33 @@ module lane_buffer_core
   logic [7:0] frame_count_binary;
 
   // head slots, 0 is the head, each with the first four entries of its frame
-  logic [1:0] slot_assigned;
-  entries_t slot_requested [2];
-  entries_t slot_returned [2];
-  logic [7:0] slot_sequence [2];
-  logic [7:0] slot_base [2];
-  logic [63:0] slot_timestamp [2];
-  descriptor_t slot_descriptor [2];
-  logic [SLOT_ENTRIES-1:0][127:0] slot_beat [2];
-  logic [1:0] assigned_next;
-  entries_t requested_next [2];
-  entries_t returned_next [2];
-  entries_t slot_wanted [2];
-  logic [1:0] slot_entry [2];
-  logic [7:0] slot_base_next [2];
-  logic [1:0] slot_written [2];
+  // Three slots let a lane release frames on consecutive cycles while the
+  // frame behind them is read. Frames of one lane often share a timestamp and
+  // then leave back to back, and with two slots the third frame is often
+  // still being read when its turn comes.
+  logic [SLOTS-1:0] slot_assigned;
+  entries_t slot_requested [SLOTS];
+  entries_t slot_returned [SLOTS];
+  logic [7:0] slot_sequence [SLOTS];
+  logic [7:0] slot_base [SLOTS];
+  logic [63:0] slot_timestamp [SLOTS];
+  descriptor_t slot_descriptor [SLOTS];
+  logic [SLOT_ENTRIES-1:0][127:0] slot_beat [SLOTS];
+  logic [SLOTS-1:0] assigned_next;
+  logic [SLOTS-1:0] assigned_shift;
+  logic [SLOTS-1:0] slot_done;
+  logic [1:0] load_slot;
+  logic [1:0] return_slot;
+  logic last_due;
+  logic last_fetch;
+  entries_t requested_next [SLOTS];
+  entries_t returned_next [SLOTS];
+  entries_t slot_wanted [SLOTS];
+  logic [1:0] slot_entry [SLOTS];
+  logic [7:0] slot_base_next [SLOTS];
+  logic [1:0] slot_written [SLOTS];
+  logic [1:0] written_held [SLOTS];
+  logic [1:0] written_load;
 
   logic [7:0] load_base;
   logic load_known;
@@ -98,8 +113,6 @@ module lane_buffer_core
   logic load_visible;
 
   logic leave;
-  logic head_done;
-  logic next_done;
   logic head_due;
   logic load_due;
   logic next_due;
@@ -108,7 +121,6 @@ module lane_buffer_core
   logic prefetch;
   logic [7:0] issue_base;
   logic [1:0] issue_entry;
-  logic load_slot;
 
   logic issued;
   logic tag_valid;
@@ -116,7 +128,6 @@ module lane_buffer_core
   logic [7:0] return_base;
   logic return_valid;
   logic return_descriptor;
-  logic return_slot;
   descriptor_t return_side;
   logic [127:0] word_data;
 
@@ -181,34 +192,59 @@ module lane_buffer_core
   // lane may have stopped. It is still taken, and the flush waits for the
   // record as for any record already released.
   assign leave = head_release || head_discard;
-  assign head_done = frame_count != slot_sequence[0];
-  assign next_done = head_done && frame_count != slot_sequence[1];
+
+  always_comb begin
+    logic done;
+    done = 1'b1;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      done = done && frame_count != slot_sequence[slot];
+      slot_done[slot] = done;
+    end
+  end
 
   // Entries 2 and 3 seen written by the pointer of the cycle before, taken
   // against the slot bases after this cycle's shift and load. The extra cycle
-  // keeps the pointer arithmetic off the path to the macro address.
+  // keeps the pointer arithmetic off the path to the macro address. The spans
+  // are formed for every base a slot can take and picked afterwards, so the
+  // release and the load choice reach only a 2-bit mux.
   always_comb begin
     slot_base_next = slot_base;
     if (leave) begin
-      slot_base_next[0] = slot_base[1];
+      for (int slot = 0; slot < SLOTS - 1; slot++) begin
+        slot_base_next[slot] = slot_base[slot + 1];
+      end
     end
     if (load_first) begin
       slot_base_next[load_slot] = load_base;
     end
   end
 
+  always_comb begin
+    logic [7:0] span;
+    span = write_pointer - load_base;
+    written_load = {span > 8'd3, span > 8'd2};
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      span = write_pointer - slot_base[slot];
+      written_held[slot] = {span > 8'd3, span > 8'd2};
+    end
+  end
+
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 2; slot++) begin
-      logic [7:0] span;
-      span = write_pointer - slot_base_next[slot];
-      slot_written[slot] <= {span > 8'd3, span > 8'd2};
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (load_first && load_slot == 2'(slot)) begin
+        slot_written[slot] <= written_load;
+      end else if (leave && slot < SLOTS - 1) begin
+        slot_written[slot] <= written_held[(slot + 1) % SLOTS];
+      end else begin
+        slot_written[slot] <= written_held[slot];
+      end
     end
   end
 
   always_comb begin
-    for (int slot = 0; slot < 2; slot++) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
       logic done;
-      done = slot == 0 ? head_done : next_done;
+      done = slot_done[slot];
       slot_wanted[slot][0] = 1'b0;
       slot_wanted[slot][1] = done;
       slot_wanted[slot][2] = done || slot_written[slot][0];
@@ -221,15 +257,27 @@ module lane_buffer_core
     end
   end
 
+  // Reads for the third slot go after the writer's reads, because a record
+  // waiting for its data keeps its queue busy for every lane.
   assign head_due = run && slot_wanted[0] != '0;
-  assign load_due = run && load_known && (!slot_assigned[1] || leave) && load_visible;
+  assign load_due = run && load_known && (!slot_assigned[SLOTS-1] || leave) && load_visible;
   assign next_due = run && slot_wanted[1] != '0;
+  assign last_due = run && slot_wanted[2] != '0;
   assign load_first = load_due && !head_due;
   assign next_fetch = next_due && !head_due && !load_due;
-  assign prefetch = head_due || load_due || next_due;
-  assign issue_base = head_due ? slot_base[0] : (load_due ? load_base : slot_base[1]);
-  assign issue_entry = head_due ? slot_entry[0] : (load_due ? 2'd0 : slot_entry[1]);
-  assign load_slot = leave ? slot_assigned[1] : slot_assigned[0];
+  assign last_fetch = last_due && !head_due && !load_due && !next_due && !read_valid;
+  assign prefetch = head_due || load_due || next_due || last_fetch;
+  assign issue_base = head_due ? slot_base[0] : (load_due ? load_base : (next_due ? slot_base[1] : slot_base[2]));
+  assign issue_entry = head_due ? slot_entry[0] : (load_due ? 2'd0 : (next_due ? slot_entry[1] : slot_entry[2]));
+
+  always_comb begin
+    load_slot = 2'd0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (!assigned_shift[slot]) begin
+        load_slot = 2'(slot);
+      end
+    end
+  end
 
   // read pipeline
   // A prefetch goes to the macro in the cycle it is chosen, and the slots
@@ -261,28 +309,44 @@ module lane_buffer_core
   assign read_data = word_data;
   assign return_side = regfile_side;
 
-  // returns land after the shift, so a frame moving up is found in slot 0
+  // returns land after the shift, so a frame moving up is found one slot lower
   assign return_valid = run && tag_valid;
   assign return_descriptor = return_valid && return_entry == 2'd1;
-  assign return_slot = !leave && !(slot_assigned[0] && slot_base[0] == return_base);
+  always_comb begin
+    logic [1:0] held;
+    held = 2'd2;
+    for (int slot = SLOTS - 2; slot >= 0; slot--) begin
+      if (slot_assigned[slot] && slot_base[slot] == return_base) begin
+        held = 2'(slot);
+      end
+    end
+    return_slot = held - 2'(leave);
+  end
 
   // slots
+  assign assigned_shift = leave ? slot_assigned >> 1 : slot_assigned;
+
   always_comb begin
     assigned_next = slot_assigned;
     requested_next = slot_requested;
     returned_next = slot_returned;
     if (leave) begin
-      assigned_next = {1'b0, slot_assigned[1]};
-      requested_next[0] = slot_requested[1];
-      requested_next[1] = '0;
-      returned_next[0] = slot_returned[1];
-      returned_next[1] = '0;
+      for (int slot = 0; slot < SLOTS - 1; slot++) begin
+        requested_next[slot] = slot_requested[slot + 1];
+        returned_next[slot] = slot_returned[slot + 1];
+      end
+      requested_next[SLOTS-1] = '0;
+      returned_next[SLOTS-1] = '0;
     end
+    assigned_next = assigned_shift;
     if (head_due) begin
       requested_next[0][slot_entry[0]] = 1'b1;
     end
     if (next_fetch) begin
-      requested_next[!leave][slot_entry[1]] = 1'b1;
+      requested_next[2'(!leave)][slot_entry[1]] = 1'b1;
+    end
+    if (last_fetch) begin
+      requested_next[leave ? 1 : 2][slot_entry[2]] = 1'b1;
     end
     if (load_first) begin
       assigned_next[load_slot] = 1'b1;
@@ -309,10 +373,12 @@ module lane_buffer_core
   always_ff @(posedge clk) begin
     slot_base <= slot_base_next;
     if (leave) begin
-      slot_sequence[0] <= slot_sequence[1];
-      slot_timestamp[0] <= slot_timestamp[1];
-      slot_descriptor[0] <= slot_descriptor[1];
-      slot_beat[0] <= slot_beat[1];
+      for (int slot = 0; slot < SLOTS - 1; slot++) begin
+        slot_sequence[slot] <= slot_sequence[slot + 1];
+        slot_timestamp[slot] <= slot_timestamp[slot + 1];
+        slot_descriptor[slot] <= slot_descriptor[slot + 1];
+        slot_beat[slot] <= slot_beat[slot + 1];
+      end
     end
     if (load_first) begin
       slot_sequence[load_slot] <= load_count;
@@ -363,7 +429,7 @@ module lane_buffer_core
   // no frame of the lane is visible behind the head, counting a head that
   // leaves in this cycle as gone, so the ordering stage can go by the
   // watermark of a lane that has just released its last frame
-  assign lane_empty = !slot_assigned[leave] && load_known && !load_visible;
+  assign lane_empty = !slot_assigned[2'(leave)] && load_known && !load_visible;
 
   // a slot is complete with all four entries and described once its
   // descriptor is in, which is all the table lookup needs
@@ -374,13 +440,15 @@ module lane_buffer_core
   assign head_descriptor = slot_descriptor[0];
   // base and beats of the head as it stands after a leave in this cycle,
   // which is what the writer copies for a release in this cycle
-  assign head_base = slot_base[leave][6:0];
-  assign head_beats = slot_beat[leave];
+  assign head_base = slot_base[2'(leave)][6:0];
+  assign head_beats = slot_beat[2'(leave)];
   assign next_valid = slot_returned[1][0];
   assign next_complete = &slot_returned[1];
   assign next_described = slot_returned[1][1];
   assign next_timestamp = slot_timestamp[1];
   assign next_descriptor = slot_descriptor[1];
+  assign last_described = slot_returned[2][1];
+  assign last_descriptor = slot_descriptor[2];
 
   // frames left but not yet freed, in release order
   // a discarded frame is freed as soon as it reaches the front, a released
@@ -515,6 +583,7 @@ module lane_buffer_core
     frame_done |-> pending_count != 3'd0);
   return_owner: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     return_valid && return_entry != 2'd0 |->
-      (slot_assigned[0] && slot_base[0] == return_base) || (slot_assigned[1] && slot_base[1] == return_base));
+      (slot_assigned[0] && slot_base[0] == return_base) || (slot_assigned[1] && slot_base[1] == return_base)
+      || (slot_assigned[2] && slot_base[2] == return_base));
 
 endmodule

@@ -40,7 +40,7 @@ module lane_writer
   output logic [4:0] record_done_queue
 );
 
-  localparam int SETS = 2;
+  localparam int SETS = 3;
   localparam int SET_WORDS = 5;
   localparam int STAGE_DEPTH = 4;
 
@@ -51,17 +51,18 @@ module lane_writer
   logic [5:0] set_pointer [SETS];
   logic [SETS-1:0] set_taken;
   logic [SETS-1:0] set_read_pending;
-  logic fill_set;
-  logic fill_next;
-  logic issue_set;
-  logic read_set;
+  logic [1:0] fill_set;
+  logic [1:0] fill_next;
+  logic [1:0] issue_set;
+  logic [1:0] read_set;
   logic set_started;
   logic [2:0] set_next;
 
   // the set being issued and the set of the next read job
-  logic [10:0] issue_length;
   logic [SET_WORDS-1:0][127:0] set_word [SETS];
-  logic [6:0] set_data_words;
+  logic [6:0] fill_words;
+  logic [6:0] record_words [SETS];
+  logic [2:0] held_words [SETS];
   logic [6:0] set_total;
   logic [2:0] set_count;
   logic [10:0] job_length;
@@ -145,39 +146,46 @@ module lane_writer
   logic arriving;
   logic reset_seen;
 
+  function automatic logic [1:0] set_after(input logic [1:0] set);
+    return set == 2'(SETS - 1) ? 2'd0 : set + 2'd1;
+  endfunction
+
   // record sets
-  // Releases fill the two sets in turn and records are issued in the same
-  // order, so the writer can take a record while it writes the one before.
+  // Releases fill the three sets in turn and records are issued in the same
+  // order, so the writer can take two records while it writes the one before,
+  // as a lane that releases three frames in a row needs.
   // While free, the set that the next release fills copies the lane's front
   // every cycle, so in the cycle after a release it already holds the record
   // and the output words load from flip-flops. Only a few control bits and
   // the choice of set see the release itself.
-  assign fill_next = start ? !fill_set : fill_set;
+  assign fill_next = start ? set_after(fill_set) : fill_set;
   assign ready = !set_taken[fill_next];
+  assign fill_words = head_header.length[10:4] + 7'(|head_header.length[3:0]) + 7'd1;
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < SETS; index++) begin
-      if (!set_taken[index] && fill_next == 1'(index)) begin
+      if (!set_taken[index] && fill_next == 2'(index)) begin
         set_header[index] <= head_header;
         set_beat[index] <= head_beats;
         set_base[index] <= head_base;
+        record_words[index] <= fill_words;
+        held_words[index] <= fill_words >= 7'(SET_WORDS) ? 3'(SET_WORDS) : fill_words[2:0];
       end
-      if (start && fill_set == 1'(index)) begin
+      if (start && fill_set == 2'(index)) begin
         set_pointer[index] <= start_pointer;
       end
     end
   end
-
-  assign issue_length = set_header[issue_set].length[10:0];
 
   always_comb begin
     for (int index = 0; index < SETS; index++) begin
       set_word[index] = {set_beat[index], set_header[index]};
     end
   end
-  assign set_data_words = issue_length[10:4] + 7'(|issue_length[3:0]);
-  assign set_total = set_data_words + 7'd1;
-  assign set_count = set_total >= 7'(SET_WORDS) ? 3'(SET_WORDS) : set_total[2:0];
+
+  // word counts are kept per set from the fill, so that the grant loop sees no adder
+  assign set_total = record_words[issue_set];
+  assign set_count = held_words[issue_set];
 
   assign job_length = set_header[read_set].length[10:0];
   assign job_data_words = job_length[10:4] + 7'(|job_length[3:0]);
@@ -209,10 +217,10 @@ module lane_writer
     after_data = stage_front;
     for (int set = 0; set < SETS; set++) begin
       for (int index = 0; index < SET_WORDS; index++) begin
-        if (from_set && issue_set == 1'(set) && set_next == 3'(index)) begin
+        if (from_set && issue_set == 2'(set) && set_next == 3'(index)) begin
           next_data = set_word[set][index];
         end
-        if (after_from_set && issue_set == 1'(set) && set_next + 3'd1 == 3'(index)) begin
+        if (after_from_set && issue_set == 2'(set) && set_next + 3'd1 == 3'(index)) begin
           after_data = set_word[set][index];
         end
       end
@@ -331,8 +339,8 @@ module lane_writer
     if (!rst_n) begin
       words_left <= '0;
       set_taken <= '0;
-      fill_set <= 1'b0;
-      issue_set <= 1'b0;
+      fill_set <= '0;
+      issue_set <= '0;
       set_started <= 1'b0;
       set_next <= '0;
     end else begin
@@ -340,17 +348,17 @@ module lane_writer
         words_left <= take_after ? left_two : left_one;
       end
       if (start) begin
-        fill_set <= !fill_set;
+        fill_set <= set_after(fill_set);
       end
       for (int index = 0; index < SETS; index++) begin
-        if (set_empty && issue_set == 1'(index)) begin
+        if (set_empty && issue_set == 2'(index)) begin
           set_taken[index] <= 1'b0;
-        end else if (start && fill_set == 1'(index)) begin
+        end else if (start && fill_set == 2'(index)) begin
           set_taken[index] <= 1'b1;
         end
       end
       if (set_empty) begin
-        issue_set <= !issue_set;
+        issue_set <= set_after(issue_set);
         set_started <= 1'b0;
         set_next <= '0;
       end else if (from_set && take_next) begin
@@ -410,20 +418,20 @@ module lane_writer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       set_read_pending <= '0;
-      read_set <= 1'b0;
+      read_set <= '0;
       reads_left <= '0;
       read_pending <= '0;
       done_pending <= '0;
     end else begin
       for (int index = 0; index < SETS; index++) begin
-        if (job_take && read_set == 1'(index)) begin
+        if (job_take && read_set == 2'(index)) begin
           set_read_pending[index] <= 1'b0;
-        end else if (start && fill_set == 1'(index)) begin
+        end else if (start && fill_set == 2'(index)) begin
           set_read_pending[index] <= 1'b1;
         end
       end
       if (job_take) begin
-        read_set <= !read_set;
+        read_set <= set_after(read_set);
       end
       reads_left <= job_reads - 7'(read_fire);
       read_pending <= {read_pending[0], read_fire};

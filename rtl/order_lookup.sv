@@ -12,6 +12,8 @@ module order_lookup
   input  logic [LANES-1:0] next_valid,
   input  logic [LANES-1:0] next_described,
   input  logic [LANES-1:0][9:0] next_hash,
+  input  logic [LANES-1:0] last_described,
+  input  logic [LANES-1:0][9:0] last_hash,
   input  logic [LANES-1:0] head_leaving,
   output logic [LANES-1:0][4:0] head_queue,
   output logic [LANES-1:0] head_known,
@@ -40,12 +42,14 @@ module order_lookup
   logic [63:0] fill_data;
 
   logic lookup_go;
-  logic lookup_slot;
+  logic [1:0] lookup_slot;
   logic [1:0] lookup_lane;
   logic [9:0] lookup_hash;
 
   logic result_valid;
-  logic result_slot;
+  logic [1:0] result_slot;
+  logic [LANES-1:0][4:0] last_queue;
+  logic [LANES-1:0] last_known;
   logic [1:0] result_lane;
   logic [2:0] result_byte;
   logic [4:0] result_queue;
@@ -86,26 +90,35 @@ module order_lookup
     end
   end
 
-  // lookup choice, head slots before next slots
+  // lookup choice, head slots first and the third slot last
   always_comb begin
     lookup_go = 1'b0;
-    lookup_slot = 1'b0;
+    lookup_slot = '0;
     lookup_lane = '0;
     lookup_hash = '0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (lane_active[lane] && next_valid[lane] && next_described[lane] && !next_known[lane] && !head_leaving[lane]
-          && !(result_valid && result_lane == 2'(lane) && result_slot)) begin
+      if (lane_active[lane] && last_described[lane] && !last_known[lane]
+          && !(result_valid && result_lane == 2'(lane) && result_slot == 2'd2)) begin
         lookup_go = 1'b1;
-        lookup_slot = 1'b1;
+        lookup_slot = 2'd2;
+        lookup_lane = 2'(lane);
+        lookup_hash = last_hash[lane];
+      end
+    end
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (lane_active[lane] && next_valid[lane] && next_described[lane] && !next_known[lane]
+          && !(result_valid && result_lane == 2'(lane) && result_slot == 2'd1)) begin
+        lookup_go = 1'b1;
+        lookup_slot = 2'd1;
         lookup_lane = 2'(lane);
         lookup_hash = next_hash[lane];
       end
     end
     for (int lane = LANES - 1; lane >= 0; lane--) begin
       if (lane_active[lane] && head_valid[lane] && head_described[lane] && !head_known[lane] && !head_leaving[lane]
-          && !(result_valid && result_lane == 2'(lane) && !result_slot)) begin
+          && !(result_valid && result_lane == 2'(lane) && result_slot == 2'd0)) begin
         lookup_go = 1'b1;
-        lookup_slot = 1'b0;
+        lookup_slot = 2'd0;
         lookup_lane = 2'(lane);
         lookup_hash = head_hash[lane];
       end
@@ -145,40 +158,61 @@ module order_lookup
     end else begin
       result_valid <= lookup_go;
     end
-    result_slot <= lookup_slot;
+    result_slot <= lookup_slot - 2'(head_leaving[lookup_lane] && lookup_slot != 2'd0);
     result_lane <= lookup_lane;
     result_byte <= lookup_hash[2:0];
   end
 
   assign result_queue = ram_read_data[8*result_byte +: 5];
 
-  // slot queues. A result for slot 1 follows its frame into slot 0 when the head leaves.
+  // slot queues. A result names the slot its frame is in when it arrives, and follows the frame up
+  // when the head leaves in that cycle.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
+      logic arrived_head;
+      logic arrived_next;
+      logic arrived_last;
+      arrived_head = result_valid && result_lane == 2'(lane) && result_slot == 2'd0;
+      arrived_next = result_valid && result_lane == 2'(lane) && result_slot == 2'd1;
+      arrived_last = result_valid && result_lane == 2'(lane) && result_slot == 2'd2;
       if (!rst_n || !lane_active[lane]) begin
         head_known[lane] <= 1'b0;
         next_known[lane] <= 1'b0;
+        last_known[lane] <= 1'b0;
       end else if (head_leaving[lane]) begin
-        next_known[lane] <= 1'b0;
-        if (result_valid && result_lane == 2'(lane) && result_slot) begin
+        last_known[lane] <= 1'b0;
+        if (arrived_next) begin
           head_known[lane] <= next_valid[lane];
           head_queue[lane] <= result_queue;
         end else begin
           head_known[lane] <= next_valid[lane] && next_known[lane];
           head_queue[lane] <= next_queue[lane];
         end
+        if (arrived_last) begin
+          next_known[lane] <= last_described[lane];
+          next_queue[lane] <= result_queue;
+        end else begin
+          next_known[lane] <= last_described[lane] && last_known[lane];
+          next_queue[lane] <= last_queue[lane];
+        end
       end else begin
         if (!head_valid[lane]) begin
           head_known[lane] <= 1'b0;
-        end else if (result_valid && result_lane == 2'(lane) && !result_slot) begin
+        end else if (arrived_head) begin
           head_known[lane] <= 1'b1;
           head_queue[lane] <= result_queue;
         end
         if (!next_valid[lane]) begin
           next_known[lane] <= 1'b0;
-        end else if (result_valid && result_lane == 2'(lane) && result_slot) begin
+        end else if (arrived_next) begin
           next_known[lane] <= 1'b1;
           next_queue[lane] <= result_queue;
+        end
+        if (!last_described[lane]) begin
+          last_known[lane] <= 1'b0;
+        end else if (arrived_last) begin
+          last_known[lane] <= 1'b1;
+          last_queue[lane] <= result_queue;
         end
       end
     end

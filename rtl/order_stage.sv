@@ -20,6 +20,8 @@ module order_stage
   input  logic [LANES-1:0] next_described,
   input  logic [LANES-1:0][63:0] next_timestamp,
   input  descriptor_t [LANES-1:0] next_descriptor,
+  input  logic [LANES-1:0] last_described,
+  input  descriptor_t [LANES-1:0] last_descriptor,
   output logic [LANES-1:0] head_release,
   output logic [LANES-1:0] head_discard,
 
@@ -61,6 +63,7 @@ module order_stage
 
   logic [LANES-1:0][9:0] head_hash;
   logic [LANES-1:0][9:0] slot_hash;
+  logic [LANES-1:0][9:0] last_hash;
   logic [LANES-1:0][4:0] head_queue;
   logic [LANES-1:0] head_known;
   logic [LANES-1:0][4:0] next_queue;
@@ -93,6 +96,9 @@ module order_stage
   logic [LANES-1:0] classify;
   logic [LANES-1:0] later_than_last;
   logic [LANES-1:0] compare_current;
+  logic [LANES-1:0][63:0] compared_timestamp;
+  logic [63:0] compared_last;
+  logic [LANES-1:0] operands_current;
   logic [63:0] last_released;
   logic reset_seen;
 
@@ -103,6 +109,7 @@ module order_stage
     for (int lane = 0; lane < LANES; lane++) begin
       head_hash[lane] = head_descriptor[lane].hash[9:0];
       slot_hash[lane] = next_descriptor[lane].hash[9:0];
+      last_hash[lane] = last_descriptor[lane].hash[9:0];
     end
   end
 
@@ -116,6 +123,8 @@ module order_stage
     .next_valid(next_valid),
     .next_described(next_described),
     .next_hash(slot_hash),
+    .last_described(last_described),
+    .last_hash(last_hash),
     .head_leaving(leaving),
     .head_queue(head_queue),
     .head_known(head_known),
@@ -252,13 +261,17 @@ module order_stage
     end
   end
 
-  // rejoin filter on all 64 bits. The compare is registered and counts only if neither the head nor
-  // the last released timestamp has changed since.
+  // rejoin filter on all 64 bits. The heads' timestamps come from across the strip, so the
+  // operands are registered beside the compare first, and a result counts only if neither the
+  // head nor the last released timestamp changed over the two cycles.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      later_than_last[lane] <= head_timestamp[lane] > last_released;
-      compare_current[lane] <= visible[lane] && !reserve_valid;
+      compared_timestamp[lane] <= head_timestamp[lane];
+      operands_current[lane] <= visible[lane] && !reserve_valid;
+      later_than_last[lane] <= compared_timestamp[lane] > compared_last;
+      compare_current[lane] <= operands_current[lane] && visible[lane] && !reserve_valid;
     end
+    compared_last <= last_released;
   end
 
   always_comb begin

@@ -57,6 +57,7 @@ module stream_buffer
   logic bypass;
   logic push;
   logic pop;
+  logic reset_seen;
 
   // credit for the request logic, from registers only
   assign space = count < COUNT_BITS'(DEPTH);
@@ -122,8 +123,19 @@ module stream_buffer
     assign m_axis_tkeep[16*word +: 16] = {16{head.keep[word]}};
   end
 
+  // checks, from the first reset on
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!reserve || space);
       assert (!push || skid_count < COUNT_BITS'(SKID));
     end

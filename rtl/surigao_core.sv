@@ -156,6 +156,8 @@ module surigao_core
   logic [LANES-1:0] next_described;
   logic [LANES-1:0][63:0] next_timestamp;
   descriptor_t [LANES-1:0] next_descriptor;
+  logic [LANES-1:0] last_described;
+  descriptor_t [LANES-1:0] last_descriptor;
   logic [LANES-1:0] head_release;
   logic [LANES-1:0] head_discard;
   logic [LANES-1:0] flushed_valid;
@@ -275,6 +277,8 @@ module surigao_core
       .next_described(next_described[lane]),
       .next_timestamp(next_timestamp[lane]),
       .next_descriptor(next_descriptor[lane]),
+      .last_described(last_described[lane]),
+      .last_descriptor(last_descriptor[lane]),
       .head_release(head_release[lane]),
       .head_discard(head_discard[lane]),
       .read_valid(lane_read_valid[lane]),
@@ -338,6 +342,8 @@ module surigao_core
     .next_described(next_described),
     .next_timestamp(next_timestamp),
     .next_descriptor(next_descriptor),
+    .last_described(last_described),
+    .last_descriptor(last_descriptor),
     .head_release(head_release),
     .head_discard(head_discard),
     .writer_ready(writer_ready),

@@ -588,7 +588,19 @@
       waited++;
     end
     if (!first_frame.delivered) fail("a full segment was not sent with TIMEOUT 0");
+
+    // a new TIMEOUT applies only to segments opened after it, so the partial segment stays open
     write_timeout(32'h40);
+    wait_core(3000);
+    if (frame.delivered) fail("a segment opened with TIMEOUT 0 was closed by a later TIMEOUT");
+
+    // eight 5-word records left 8 words in the second segment, and five more fill it and open a
+    // third segment, which the new TIMEOUT closes
+    for (int count = 0; count < 5; count++) begin
+      frame = queue_frame(0, queue, 60);
+      queue_directed(0, frame, rx_cycle + 4 + 6 * count);
+    end
+    wait_lanes_idle();
     drain(20000, "after TIMEOUT 0");
 
     take_snapshot(closing);

@@ -51,6 +51,8 @@ module lane_buffer_tb;
   logic next_described;
   logic [63:0] next_timestamp;
   descriptor_t next_descriptor;
+  logic last_described;
+  descriptor_t last_descriptor;
   logic head_release = 1'b0;
   logic head_discard = 1'b0;
   logic read_valid = 1'b0;
@@ -94,6 +96,8 @@ module lane_buffer_tb;
     .next_described(next_described),
     .next_timestamp(next_timestamp),
     .next_descriptor(next_descriptor),
+    .last_described(last_described),
+    .last_descriptor(last_descriptor),
     .head_release(head_release),
     .head_discard(head_discard),
     .read_valid(read_valid),
@@ -653,6 +657,11 @@ module lane_buffer_tb;
         && head_descriptor !== frames[expected[0]].descriptor) begin
       fail($sformatf("frame %0d described with %h, expected %h", expected[0], head_descriptor,
                      frames[expected[0]].descriptor));
+    end
+    if (lane_active && !lenient && last_described && expected.size() > 2
+        && last_descriptor !== frames[expected[2]].descriptor) begin
+      fail($sformatf("frame %0d described with %h in the third slot, expected %h", expected[2], last_descriptor,
+                     frames[expected[2]].descriptor));
     end
 
     // ordering stage

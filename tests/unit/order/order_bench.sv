@@ -27,6 +27,8 @@ module order_bench
   logic [LANES-1:0] next_described;
   logic [LANES-1:0][63:0] next_timestamp;
   descriptor_t [LANES-1:0] next_descriptor;
+  logic [LANES-1:0] last_described;
+  descriptor_t [LANES-1:0] last_descriptor;
   logic [LANES-1:0] head_release;
   logic [LANES-1:0] head_discard;
   logic [LANES-1:0] read_valid;
@@ -88,6 +90,10 @@ module order_bench
   logic [LANES-1:0] stale_discarded;
   logic timeout_closed;
 
+  // the sources show two head slots, so no third-slot lookups are made here
+  assign last_described = '0;
+  assign last_descriptor = '0;
+
   order_stage #(
     .ORDER_BITS(ORDER_BITS)
   ) order (
@@ -106,6 +112,8 @@ module order_bench
     .next_described(next_described),
     .next_timestamp(next_timestamp),
     .next_descriptor(next_descriptor),
+    .last_described(last_described),
+    .last_descriptor(last_descriptor),
     .head_release(head_release),
     .head_discard(head_discard),
     .writer_ready(writer_ready),
