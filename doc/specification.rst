@@ -23,8 +23,9 @@ cut them. Timing is therefore flat, and no timing across a hierarchy is needed.
      - 805.66 MHz (1241 ps), shared by the four lanes
    * - register clock
      - 250 MHz
-   * - cells, planned
-     - about 50,000
+   * - cells
+     - about 50,000 planned, about 135,000 after synthesis (see the run record of the trial
+       netlist)
    * - SRAM macros
      - 21 (12 fakeregfile_128x64, 8 fakeram_256x128, 1 fakeram7_128x64)
    * - host queues
@@ -200,10 +201,12 @@ A four-phase handshake through synchronizers then shows both sides cleared befor
 trusts the other's pointers or watermark again. While the handshake runs, or while a side is in
 reset or the lane is disabled, the lane is left out of ordering.
 
-The core side keeps two head slots per lane with the timestamp, completion, descriptor and queue of
-the two oldest frames, and the first data beats of the head frame. Head prefetch has priority over
-the writer on the regfile read port, so the ordering stage can release from one lane on
-consecutive cycles.
+The core side keeps three head slots per lane, each with the timestamp, completion, descriptor and
+queue of one of the three oldest frames and its first four data beats, so a minimum frame is
+entirely in its slot when it is released. Head prefetch has priority over the writer on the
+regfile read port. One lane often releases on consecutive cycles, because frames of one lane can
+share a timestamp, and the third slot gives its next frame the four read cycles and the lookup
+that it needs before it reaches the front.
 
 Ordering stage
 ~~~~~~~~~~~~~~
@@ -224,7 +227,7 @@ length.
 
 The queue is the indirection table entry at ``hash[9:0]``. The table is 128 words of eight 8-bit
 entries in one fakeram7_128x64, with the queue number in bits 4:0 of each entry. The ordering stage
-looks up the second head slot's hash ahead, so the queue is usually known when the frame reaches
+looks up the hashes of the second and third head slots ahead, so the queue is usually known when the frame reaches
 the first slot. Lookups have priority over register accesses, which take the next free cycle. A
 register write is a read-modify-write of the 64-bit word.
 
@@ -245,8 +248,16 @@ only from that reservation. A writer enters a segment only once the segment's pr
 have been read out, and waits at the boundary otherwise. A segment closes when its last word is
 written, or on the programmed timeout once no record is in flight to its queue.
 
-Each bank grants one access per cycle: to the urgent flush read, else to one writer in round-robin
-order, else to the early flush read. The flush reads each beat within a two-cycle window, taking
+A writer issues up to two consecutive words of its record per cycle, word ``w`` to bank ``w mod 8``
+and word ``w+1`` to the next bank, and the second word is written only in a cycle in which the
+first is. A minimum record (a header and four data words) is therefore written in three cycles and
+is in flight for four, counted from the release decision. Beyond the first four data beats a
+record streams at one word per cycle from the regfile's read port. Each writer holds three records:
+the one it writes and two waiting, so that it can take a release while it finishes the last one.
+
+Each bank grants one access per cycle: to the urgent flush read, else to one writer's first word in
+round-robin order, else to a second word whose first word is granted in the same cycle, else to the
+early flush read. The flush reads each beat within a two-cycle window, taking
 free banks in the first cycle and the rest with priority in the second, so a flush never stalls on
 bank conflicts once it has started. Registers loaded on a grant are not clock-gated, because a
 clock gate's enable setup would not fit in the grant loop.
@@ -274,7 +285,14 @@ derandomizer) asks of a buffer read out faster than it is written.
 That margin is not shared out per unit, because strict timestamp order makes every wait on a busy
 queue stall all four lanes. The cycle model (see the run record of the cycle model) measures the
 release rate, the time a record is in flight, the writer cycles lost per flush and the lane buffer
-occupancy, and decides the writer and bank structure.
+occupancy. It showed that writers issuing one word per cycle, each record in flight for at least 6
+cycles, reach 0.48 releases per cycle against the 0.56 needed, and that a posted-write register
+per bank brings only 0.546. Writers that issue two words per cycle reach 0.56 with zero drops, with
+one record in flight per queue as the requirements state. In the RTL the sustained testbench runs
+then needed the third head slot and the third record set to reach line rate with zero drops,
+because one lane often releases on consecutive cycles. A 1,514-byte record keeps its queue busy
+for at least 94 cycles at one read per cycle, so traffic that mixes such frames with minimum
+frames can still drop frames (see the run record of the cycle model).
 
 Watermark lag
 ~~~~~~~~~~~~~

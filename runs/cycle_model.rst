@@ -472,3 +472,15 @@ the head data holds, was not modelled. The crossing delays, the descriptor write
 lookup latencies and the two-level bank grant are assumptions. They must be compared with the RTL
 of the lane buffer, the ordering stage, the writers and the bank array once those exist. No figure
 here has been compared with RTL simulation.
+
+Comparison with the RTL
+-----------------------
+
+The RTL built to the dual-issue decision, with two head slots and two record sets per writer,
+reached 93.1% of line rate (275 drops) in the testbench's 64-byte IPv4 run and 95.1% (197 drops) in
+its minimum IPv6 run, at about 0.51 releases per cycle. The testbench draws each frame's lag from
+its timestamp at random, so frames of one lane often share a timestamp and one lane releases on
+consecutive cycles; the model's lanes never do. The third frame of such a lane then waited about
+6 cycles for its four slot reads and its lookup. A third head slot, looked up ahead, and a third
+record set per writer brought both runs to 100.0% of line rate with zero drops (commit 3b56185).
+The model has not been changed to three slots, so its figures describe the two-slot design.
