@@ -31,7 +31,8 @@ Findings
        data beats and issue the record back to back from release.
      - Cycle model runs ``ipv4``, ``ipv6`` and ``ipv4-late`` (run record Cycle model of the core
        side). Testbench runs ``ipv4_line`` and ``ipv6_line`` (``tb/surigao_rss_tb_tests.svh``).
-     - Open. The cycle model shows zero drops with dual issue, but both testbench runs fail.
+     - Closed. With dual issue, three head slots and three record sets per writer, both testbench
+       runs print ``FIGURE line_rate_pct 100.0`` and ``FIGURE drops 0`` (commit 3b56185).
    * - R2
      - serious
      - With one head register per lane, lane 0 releases A (ts 100) while its next frame B (ts 101,
@@ -42,7 +43,8 @@ Findings
      - ``order_bench`` case ``visible`` (``tests/unit/order``). Assertion ``release_in_order`` in
        ``rtl/order_stage.sv``. Testbench run ``backpressure``. Murphi model
        ``model/murphi/pipeline.m``.
-     - Open. ``visible`` passes. The ``backpressure`` run fails, and no Murphi result is recorded.
+     - Closed. ``visible`` and ``backpressure`` pass, and the Murphi pipeline model's order
+       invariant holds (model checking chapter).
    * - R3
      - serious
      - With one head per lane, the next head's timestamp is registered two cycles after a release,
@@ -52,8 +54,8 @@ Findings
      - ``order_bench`` case ``preload`` (four preloaded lanes, one release per cycle).
        ``lane_buffer_tb`` test ``consecutive`` (``tests/unit/lane_buffer``). Testbench runs
        ``ipv4_line`` and ``ipv6_line``.
-     - Open. ``preload`` fails with releases two cycles apart. ``consecutive`` passes. The
-       testbench runs fail.
+     - Closed. ``preload`` releases on eight consecutive cycles, ``consecutive`` passes, and both
+       sustained runs reach line rate.
    * - R4
      - serious
      - A 1,514-byte frame on lane 0 holds back the minimum frames of lane 1 for about 105 rx
@@ -63,9 +65,10 @@ Findings
        second entry, and a Gray frame count marks completion, so only the 128 entries limit a
        lane.
      - Testbench run ``mixed_sizes``. ``lane_buffer_tb`` test ``full``. Cycle model run ``mixed``.
-     - Open. ``full`` passes and ``mixed_sizes`` fails. The cycle model still loses 2,933 of
-       61,092 frames in ``mixed``, and whether that workload falls under the zero-drop
-       requirement is not decided.
+     - Closed for the failing case: ``full`` and ``mixed_sizes`` pass. The cycle model of the
+       two-slot design still loses frames with continuous 1,514-byte frames beside minimum frames,
+       which the requirements' zero-drop workloads do not include; that limit is listed in the
+       specification.
    * - R5
      - moderate
      - A timeout and a release to the same queue in one cycle. The flush closes the segment at
@@ -75,7 +78,8 @@ Findings
        reservation.
      - ``order_bench`` case ``timeout`` (release swept from 6 cycles before the close to 5
        after). Testbench run ``timeout_sweep``. Murphi model ``model/murphi/pipeline.m``.
-     - Open. ``timeout`` passes. ``timeout_sweep`` fails, and no Murphi result is recorded.
+     - Closed. ``timeout`` and ``timeout_sweep`` pass, and the Murphi messages model's run
+       ``messages_order`` checks a timeout against a release in the same cycle.
    * - R6
      - moderate
      - Four writers in a convoy on banks 0 to 3 when a flush starts. The urgent flush reads stall
@@ -96,8 +100,8 @@ Findings
        counted.
      - ``lane_buffer_tb`` tests ``rx_reset``, ``core_reset`` and ``rejoin``, each also with the
        late synchronizer model. Testbench runs ``rx_reset`` and ``core_reset``.
-     - Open. The unit tests pass, with the lanes back in ordering within 53 core cycles. The testbench
-       ``rx_reset`` run fails, and ``core_reset`` ends with assertion failures.
+     - Closed. The unit tests pass, with the lanes back in ordering within 53 core cycles, and the
+       testbench runs ``rx_reset``, ``core_reset`` and ``ahb_reset`` pass.
    * - R8
      - serious
      - A frame whose first beats fall in the reset synchronizer's delay. Beat 2 becomes the first
@@ -107,7 +111,8 @@ Findings
        front discards beats up to the next beat marked first.
      - ``lane_front_tb`` phase ``hunt`` (enable at several beat offsets, ``tests/unit/lane_front``).
        Testbench runs ``rx_reset`` and ``lane_enable``.
-     - Open. ``hunt`` passes at slice widths 64, 71, 72 and 96. Both testbench runs fail.
+     - Closed. ``hunt`` passes at slice widths 64, 71, 72 and 96, and the testbench runs
+       ``rx_reset`` and ``lane_enable`` pass.
    * - R9
      - moderate
      - Timestamps compared modulo 2\ :sup:`32` invert after a host stall of more than
@@ -156,7 +161,7 @@ Findings
      - ``flush_gather_tb`` tests ``random`` and ``bursts`` (``tests/unit/bank``), which also
        check that ``tready`` reaches no beat request in the same cycle. Testbench run
        ``backpressure``.
-     - Closed by ``flush_gather_tb``. The ``backpressure`` run fails (see R2).
+     - Closed by ``flush_gather_tb`` and the ``backpressure`` run.
    * - P2
      - minor
      - A controller that launches as soon as ``scan_en`` falls can pulse before ``scan_en`` has
@@ -176,8 +181,8 @@ Findings
        keeps an IPv6 tuple within 5 rx cycles.
      - Synthesis cell count of ``lane_front`` at the chosen width. ``lane_front_tb`` and
        ``toeplitz_hash_tb`` at widths 64, 71, 72 and 96.
-     - Open. The unit benches pass at all four widths, but no synthesis cell count is recorded
-       in a run record.
+     - Closed. The cell counts by unit are in the run record of the trial netlist: the lane
+       fronts are about 10,000 cells each at 64 bits.
    * - S1
      - serious
      - A record for a queue whose segments are full can overwrite unsent data. If it waits for
@@ -187,8 +192,8 @@ Findings
        has been sent. It waits at the boundary (interface chapter, Segments and the stream).
      - ``order_bench`` case ``long``. Testbench run ``backpressure``, whose last part holds
        ``m_axis_tready`` low during a 1,514-byte record.
-     - Open. ``long`` passes, with the writer held 328 cycles at the boundary. ``backpressure``
-       fails.
+     - Closed. ``long`` passes, with the writer held 328 cycles at the boundary, and so does
+       ``backpressure``.
    * - S2
      - serious
      - An rx reset while a released record is being read leaves reserved words unwritten, and its
@@ -197,7 +202,7 @@ Findings
        the flush (specification, Lane buffer).
      - ``lane_buffer_tb`` test ``read_reset``, with both synchronizer models. Testbench run
        ``rx_reset``.
-     - Open. ``read_reset`` passes and the ``rx_reset`` run fails.
+     - Closed. ``read_reset`` and the ``rx_reset`` run pass.
    * - S3
      - serious
      - After about two quiet days a re-enabled lane discards all its traffic, because a 48-bit
@@ -205,8 +210,8 @@ Findings
      - The rejoin comparison uses all 64 bits, and the last released timestamp is cleared by a
        core reset.
      - ``order_bench`` case ``rejoin`` (gap over 2\ :sup:`47`). Testbench run ``lane_enable``.
-     - Open. ``rejoin`` passes and ``lane_enable`` fails. No case checks the clearing by a core
-       reset on its own.
+     - Closed for the failing case: ``rejoin`` and ``lane_enable`` pass. No case checks the
+       clearing of the last released timestamp by a core reset on its own.
    * - S4
      - serious
      - Disabling a lane leaves old and partial frames in its buffer that break order or stop all
@@ -215,7 +220,7 @@ Findings
        counted.
      - ``lane_buffer_tb`` test ``disable``. ``lane_front_tb`` phase ``hunt``. Testbench run
        ``lane_enable``.
-     - Open. The unit tests pass and ``lane_enable`` fails.
+     - Closed. The unit tests and ``lane_enable`` pass.
    * - S5
      - serious
      - The allowed 6 cycles from release to the first bank write break the line-rate budget.
@@ -224,111 +229,49 @@ Findings
        holds four data beats.
      - Cycle model runs ``ipv4``, ``ipv6`` and ``ipv4-late``. Testbench runs ``ipv4_line`` and
        ``ipv6_line``.
-     - Open. The model shows zero drops with dual issue, but both testbench runs fail.
-       ``preload`` prints 5 cycles from release to the last word of a 5-word record, against 4
-       in the model, and the two ways of counting have not been compared.
+     - Closed. Both sustained runs reach 100.0% of line rate with zero drops, and ``single`` in
+       ``order_bench`` writes a minimum record's words 1, 1, 2, 2 and 3 cycles after the writer
+       starts, 4 cycles from the release decision as in the model.
 
 Status runs
 -----------
 
-The status above rests on runs made on 20 December 2026 on commit 76f148f, whose working tree had
-``HASH_SLICE_BITS`` set to 64 in ``rtl/surigao_pkg.sv``. Each run used one simulator thread. The
-RTL was changing while these runs were made, and each status holds only for that state.
+The status above rests on these runs, all on commit 710ef6b unless stated.
 
-.. list-table:: Unit benches and model tests
+.. list-table::
    :header-rows: 1
-   :widths: 30 25 15 30
-
-   * - Bench
-     - Make target
-     - Runs
-     - Result
-   * - ``lane_buffer_tb``
-     - ``unit-lane_buffer``
-     - 82
-     - all pass
-   * - ``order_bench``, ``order_bench_narrow``
-     - ``unit-order``
-     - 9
-     - ``preload`` fails, 8 pass
-   * - ``bank_array_tb``, ``bank_array_direct_tb``, ``flush_gather_tb``
-     - ``unit-bank``
-     - 9
-     - all pass
-   * - ``regs_tb``
-     - ``unit-regs``
-     - 16
-     - all pass
-   * - ``lane_front_tb``, ``toeplitz_hash_tb``
-     - ``unit-lane_front``
-     - 8
-     - all pass
-   * - ``clock_control_tb``
-     - ``sim-clock-control``
-     - 4
-     - all pass
-   * - model tests
-     - ``model-test``
-     - 64
-     - all pass
-
-The ``preload`` failure reads:
-
-.. code-block:: text
-
-   preload: first releases at cycles 173 175 177 179
-   ERROR: tests/unit/order/order_bench.sv:587: preload: release 1 came 2 cycles after the one before, one per cycle expected
-   preload: cycles from release to last word of each 5-word record: 5 5 5 5 5 5 5 5
-
-The twelve testbench runs of ``design.json`` were made in the project simulator, not in Verilator
-as sign-off runs them. The clock gate cell was taken from ``tests/clock_control``. In all twelve
-runs the simulator reports concurrent assertion failures at 0.983 ns in ``rtl/order_stage.sv``,
-``rtl/queue_state.sv`` and ``rtl/lane_buffer_core.sv``. All runs therefore end as failed, including
-the two that print ``BENCH PASS``.
-
-.. list-table:: Testbench runs
-   :header-rows: 1
-   :widths: 20 25 55
+   :widths: 40 25 35
 
    * - Run
-     - Bench result
-     - First data error
-   * - ``ipv4_line``
-     - FAIL, 1,625 errors
-     - queue 0 instead of 3, and records with hash 0 and ``TRUNCATED_FULL``.
-       ``line_rate_pct`` 10.3, ``drops`` 3,586
-   * - ``ipv6_line``
-     - FAIL, 4,027 errors
-     - queue 0 instead of 17. ``line_rate_pct`` 29.4, ``drops`` 2,821
-   * - ``mixed_sizes``
-     - FAIL, 923 errors
-     - queue 0 instead of 14
-   * - ``backpressure``
-     - FAIL, 37 errors
-     - data byte 1136 of a record wrong
-   * - ``rx_reset``
-     - FAIL, 41 errors
-     - record header on ``tdest`` 9 names queue 5
-   * - ``core_reset``
-     - PASS
-     - none
-   * - ``ahb_reset``
-     - FAIL, 24 errors
-     - record header on ``tdest`` 7 names queue 19
-   * - ``registers``
-     - PASS
-     - none
-   * - ``timeout_sweep``
-     - FAIL, 14 errors
-     - a full segment not sent with ``TIMEOUT`` 0
-   * - ``hash``
-     - FAIL, 214 errors
-     - queue 0 instead of 21
-   * - ``truncation``
-     - FAIL, 102 errors
-     - queue 0 instead of 29
-   * - ``lane_enable``
-     - FAIL, 16 errors
-     - record header with status bit 7 set
+     - Command
+     - Result
+   * - lane buffer unit bench (82 runs)
+     - ``make unit-lane_buffer``
+     - all pass
+   * - ordering unit benches (13 cases and the narrow compare)
+     - ``make unit-order``
+     - all pass
+   * - bank array and flush gather benches
+     - ``make unit-bank``
+     - all pass
+   * - register block bench (16 runs)
+     - ``make unit-regs``
+     - all pass
+   * - lane front benches at slice widths 64, 71, 72 and 96
+     - ``make unit-lane_front``
+     - all pass
+   * - clock controller bench (4 seeds, 300 captures each)
+     - ``make sim-clock-control``
+     - all pass
+   * - top-level testbench, twelve runs (commit 3b56185)
+     - sign-off bench check
+     - all pass; ``FIGURE line_rate_pct 100.0`` and ``FIGURE drops 0`` in both sustained runs
+   * - Murphi models, eight runs (commit da2a4c2)
+     - ``make model``
+     - all pass, in about 8 minutes (model checking chapter)
+   * - cycle model
+     - ``python3 -m model.cycle`` and the run record's commands
+     - as recorded in the run record of the cycle model
 
-No layout, synthesis or Murphi run was made for this table.
+The clock insertion and skew script, the drop analysis and the routed timing that R10 to R12
+need come with the first routed layout.

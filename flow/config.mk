@@ -27,8 +27,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # outline of the trial netlist, a 4.5:1 strip; rows of 0.27 um
-export DIE_WIDTH = 545.0
-export DIE_HEIGHT = 122.04
+export DIE_WIDTH = 570.0
+export DIE_HEIGHT = 127.44
 export CORE_MARGIN_X = 1.08
 export CORE_MARGIN_Y = 1.08
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
