@@ -28,9 +28,9 @@ FORCE:
 STAMP_rtl = $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*)
 STAMP_flow = $(wildcard flow/*)
 
-# function: bench, and mutants once the bench passes
+# function: the bench and its mutants
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 model-test:
 	python3 -m pytest -q model
