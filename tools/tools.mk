@@ -49,15 +49,27 @@ $(PLACED_DEF) $(PLACED_NETLIST): $(PLACED_ODB)
 
 place: $(PLACED_DEF)
 
-# equivalence of the placed netlist with the RTL, scan held off
+# equivalence of the placed netlist with the RTL, in three proofs that chain: the RTL of the
+# core and of the top against their synthesized netlists, with synthesis's stages as hints, and
+# the synthesized netlist against the placed one, scan held off
 EQUIV_DIR := $(BUILD)/equivalence
-EQUIV_MACRO_LIBS := $(foreach m,fakeram_256x128 fakeregfile_128x64 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
-EQUIV_LIBS := $(foreach vt,R L SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)))
+KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_MACRO_LIBS := $(foreach m,fakeram_256x128 fakeregfile_128x64 fakeram7_128x64,$(KIT_LIBS)/$(m).lib)
+equiv_libs = $(foreach vt,$(1),$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib,$(KIT_LIBS)/asap7sc7p5t_$(group))) $(EQUIV_MACRO_LIBS)
+REFERENCE = TMPDIR=/tmp gatesyn ref --lib $(KIT_LIBS)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(foreach lib,$(EQUIV_MACRO_LIBS),--lib $(lib))
+EQUIV_RUN = cd $(EQUIV_DIR)/$(1) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; grep -v "search is at work" eqcheck.log | tail -1 | cut -c1-300; exit $$status
 
 equivalence: $(PLACED_NETLIST)
 	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
-	TMPDIR=/tmp gatesyn ref --top surigao_rss --lib $(word 5,$(EQUIV_LIBS)) $(foreach lib,$(EQUIV_MACRO_LIBS),--lib $(lib)) \
-	  --remove-port scan_out --findings $(EQUIV_DIR)/reference.findings -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
-	python3 tools/equivalence_job.py --netlist $(PLACED_NETLIST) --stages $(SYNTH_DIR) --out $(EQUIV_DIR) --libs $(EQUIV_LIBS) $(EQUIV_MACRO_LIBS)
-	cd $(EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+	mkdir -p $(EQUIV_DIR)
+	$(REFERENCE) --top surigao_core --findings $(EQUIV_DIR)/core.findings -o $(EQUIV_DIR)/core.v $(RTL_FILES) > $(EQUIV_DIR)/core_reference.log 2>&1
+	python3 tools/equivalence_job.py --out $(EQUIV_DIR)/core --top surigao_core --golden $(EQUIV_DIR)/core.v --boxes \
+	  --candidate $(SYNTH_DIR)/core.v --clocks core_clk rx_clk hclk --hints $(SYNTH_DIR)/stages_core --libs $(call equiv_libs,R L) --threads $(THREADS)
+	$(call EQUIV_RUN,core)
+	$(REFERENCE) --top surigao_rss --blackbox surigao_core --findings $(EQUIV_DIR)/top.findings -o $(EQUIV_DIR)/top.v $(RTL_FILES) > $(EQUIV_DIR)/top_reference.log 2>&1
+	python3 tools/equivalence_job.py --out $(EQUIV_DIR)/top --top surigao_rss --golden $(EQUIV_DIR)/top.v --boxes \
+	  --candidate $(SYNTH_DIR)/top.v --clocks core_clk rx_clk hclk scan_clk --hints $(SYNTH_DIR)/stages_top --libs $(call equiv_libs,R L) --threads $(THREADS)
+	$(call EQUIV_RUN,top)
+	python3 tools/equivalence_job.py --out $(EQUIV_DIR)/layout --top surigao_rss --golden $(SYNTH_NETLIST) --scan-held \
+	  --candidate $(PLACED_NETLIST) --clocks core_clk rx_clk hclk scan_clk --libs $(call equiv_libs,R L SL) --threads $(THREADS)
+	$(call EQUIV_RUN,layout)
