@@ -58,7 +58,6 @@ module order_stage
   logic [LANES-1:0] release_lane;
   logic [LANES-1:0] discard_lane;
   logic [LANES-1:0] leaving;
-  logic [LANES-1:0] front_leaving;
   logic [LANES-1:0] release_next;
   logic [LANES-1:0] discard_next;
 
@@ -74,25 +73,25 @@ module order_stage
 
   logic [LANES-1:0][ORDER_BITS-1:0] head_order;
   logic [LANES-1:0][ORDER_BITS-1:0] next_order;
+  logic [LANES-1:0] front_busy;
+  logic [LANES-1:0] front_reserved;
+  logic [LANES-1:0] front_closing;
   logic [LANES-1:0][ORDER_BITS-1:0] watermark_order;
+  logic [LANES-1:0][LANES-1:0] head_after;
   logic [LANES-1:0][LANES-1:0] watermark_past;
   logic [LANES-1:0][LANES-1:0] settled;
+  logic [LANES-1:0][LANES-1:0] goes_before;
 
-  // indexed [lane][other][lane leaves][other leaves]
-  logic [LANES-1:0][LANES-1:0][1:0] watermark_past_either;
-  logic [LANES-1:0][LANES-1:0][1:0][1:0] after_either;
-  logic [LANES-1:0][LANES-1:0][1:0][1:0] goes_before_either;
-  logic [LANES-1:0][1:0] drained_either;
-  logic [LANES-1:0][1:0] reserved_either;
-  logic [LANES-1:0][1:0] candidate_either;
-  logic [LANES-1:0][1:0] release_either;
-
+  logic [LANES-1:0] front_valid;
+  logic [LANES-1:0] front_complete;
+  logic [LANES-1:0] front_known;
   logic [LANES-1:0][4:0] front_queue;
   logic [LANES-1:0][63:0] front_timestamp;
   descriptor_t [LANES-1:0] front_descriptor;
 
   logic [LANES-1:0] visible;
   logic [LANES-1:0] drained;
+  logic [LANES-1:0] candidate;
   logic [LANES-1:0] rejoining;
   logic [LANES-1:0] classify;
   logic [LANES-1:0] later_than_last;
@@ -103,8 +102,6 @@ module order_stage
   logic [63:0] last_released;
   logic reset_seen;
 
-  // front_leaving is a copy of leaving from registers of its own. It drives the wide front muxes, so
-  // that leaving keeps a small fanout for the release decision. Keep both registers.
   assign leaving = release_lane | discard_lane;
 
   // queue lookups
@@ -128,7 +125,7 @@ module order_stage
     .next_hash(slot_hash),
     .last_described(last_described),
     .last_hash(last_hash),
-    .head_leaving(front_leaving),
+    .head_leaving(leaving),
     .head_queue(head_queue),
     .head_known(head_known),
     .next_queue(next_queue),
@@ -146,9 +143,12 @@ module order_stage
   // in the cycle after its last release and the other lanes compare against its next frame
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      front_queue[lane] = front_leaving[lane] ? next_queue[lane] : head_queue[lane];
-      front_timestamp[lane] = front_leaving[lane] ? next_timestamp[lane] : head_timestamp[lane];
-      front_descriptor[lane] = front_leaving[lane] ? next_descriptor[lane] : head_descriptor[lane];
+      front_valid[lane] = leaving[lane] ? next_valid[lane] : head_valid[lane];
+      front_complete[lane] = leaving[lane] ? next_complete[lane] : head_complete[lane];
+      front_known[lane] = leaving[lane] ? next_known[lane] : head_known[lane];
+      front_queue[lane] = leaving[lane] ? next_queue[lane] : head_queue[lane];
+      front_timestamp[lane] = leaving[lane] ? next_timestamp[lane] : head_timestamp[lane];
+      front_descriptor[lane] = leaving[lane] ? next_descriptor[lane] : head_descriptor[lane];
     end
   end
 
@@ -174,76 +174,55 @@ module order_stage
     for (int lane = 0; lane < LANES; lane++) begin
       head_order[lane] = head_timestamp[lane][ORDER_BITS-1:0];
       next_order[lane] = next_timestamp[lane][ORDER_BITS-1:0];
-      visible[lane] = head_valid[lane] && !front_leaving[lane];
-      drained[lane] = lane_empty[lane] && !next_valid[lane] && (!head_valid[lane] || front_leaving[lane]);
+      visible[lane] = head_valid[lane] && !leaving[lane];
+      drained[lane] = lane_empty[lane] && !next_valid[lane] && (!head_valid[lane] || leaving[lane]);
     end
   end
 
-  // Every term of the release rule is formed twice for each lane, once with its head in front and once
-  // with its next frame in front, from registered inputs only. The leave picks among them in the last
-  // two levels, because its registers otherwise drive a wide buffer tree ahead of the compares.
-
-  // pairwise order modulo 2^ORDER_BITS
-  // Both directions of a pair come from one subtraction, so they agree. When both lanes leave, the
-  // second lane's next frame is compared with the first lane's head. Two lanes leave together only
-  // when one of them discards, and a discarding lane takes no part in the compare.
-  // The compares with a next frame subtract in the reverse order and correct the sign. With a shared
-  // operand, synthesis merges the subtractions and moves the leave select onto their operands.
-  localparam logic [ORDER_BITS-1:0] HALF_RANGE = {1'b1, {(ORDER_BITS-1){1'b0}}};
-
+  // Pairwise compares modulo 2^ORDER_BITS. Both directions of a pair come from one subtraction, so they
+  // agree. Each pair is compared head to head and with either side's next frame, and the leave picks
+  // the result, so that the leave reaches no timestamp bit. Two lanes leave together only when one of
+  // them discards, and a discarding lane takes no part in the compare.
   always_comb begin
-    after_either = '0;
+    head_after = '0;
+    watermark_past = '0;
     for (int first = 0; first < LANES; first++) begin
       for (int second = first + 1; second < LANES; second++) begin
         logic [ORDER_BITS-1:0] heads;
-        logic [ORDER_BITS-1:0] second_next_reversed;
-        logic [ORDER_BITS-1:0] first_next_reversed;
-        logic heads_sign;
-        logic second_next_sign;
-        logic first_next_sign;
+        logic [ORDER_BITS-1:0] second_next;
+        logic [ORDER_BITS-1:0] first_next;
+        logic sign;
         heads = head_order[second] - head_order[first];
-        second_next_reversed = head_order[first] - next_order[second];
-        first_next_reversed = next_order[first] - head_order[second];
-        heads_sign = heads[ORDER_BITS-1];
-        second_next_sign = (!second_next_reversed[ORDER_BITS-1] && second_next_reversed != '0)
-                           || second_next_reversed == HALF_RANGE;
-        first_next_sign = (!first_next_reversed[ORDER_BITS-1] && first_next_reversed != '0)
-                          || first_next_reversed == HALF_RANGE;
-        for (int first_leaves = 0; first_leaves < 2; first_leaves++) begin
-          for (int second_leaves = 0; second_leaves < 2; second_leaves++) begin
-            logic sign;
-            sign = second_leaves != 0 ? second_next_sign : (first_leaves != 0 ? first_next_sign : heads_sign);
-            after_either[second][first][second_leaves][first_leaves] = !sign;
-            after_either[first][second][first_leaves][second_leaves] = sign;
-          end
-        end
+        second_next = next_order[second] - head_order[first];
+        first_next = head_order[second] - next_order[first];
+        sign = leaving[second] ? second_next[ORDER_BITS-1]
+                               : (leaving[first] ? first_next[ORDER_BITS-1] : heads[ORDER_BITS-1]);
+        head_after[second][first] = !sign;
+        head_after[first][second] = sign;
       end
     end
-  end
-
-  // watermark of lane other past the front of lane
-  always_comb begin
-    watermark_past_either = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int other = 0; other < LANES; other++) begin
-        if (other != lane) begin
-          logic [ORDER_BITS-1:0] margin;
-          logic [ORDER_BITS-1:0] next_margin_reversed;
-          margin = watermark_order[other] - head_order[lane];
-          next_margin_reversed = next_order[lane] - watermark_order[other];
-          watermark_past_either[lane][other][0] = !margin[ORDER_BITS-1] && margin != '0;
-          watermark_past_either[lane][other][1] = next_margin_reversed[ORDER_BITS-1]
-                                                  && next_margin_reversed != HALF_RANGE;
-        end
-      end
-    end
-  end
-
-  always_comb begin
     for (int other = 0; other < LANES; other++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        watermark_past[other][lane] = watermark_past_either[lane][other][front_leaving[lane]];
+        if (other != lane) begin
+          logic [ORDER_BITS-1:0] margin;
+          logic [ORDER_BITS-1:0] next_margin;
+          margin = watermark_order[other] - head_order[lane];
+          next_margin = watermark_order[other] - next_order[lane];
+          watermark_past[other][lane] = leaving[lane] ? !next_margin[ORDER_BITS-1] && next_margin != '0
+                                                      : !margin[ORDER_BITS-1] && margin != '0;
+        end
       end
+    end
+  end
+
+  // queue state of each front, read for the head and the next frame and picked by the leave
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      front_busy[lane] = leaving[lane] ? queue_busy[next_queue[lane]] : queue_busy[head_queue[lane]];
+      front_reserved[lane] = reserve_valid && (leaving[lane] ? reserve_queue == next_queue[lane]
+                                                             : reserve_queue == head_queue[lane]);
+      front_closing[lane] = close_pending && (leaving[lane] ? close_pending_queue == next_queue[lane]
+                                                            : close_pending_queue == head_queue[lane]);
     end
   end
 
@@ -263,70 +242,22 @@ module order_stage
     end
   end
 
-  // queue reserved in this cycle, compared with every releasing lane so that the release reaches no queue mux
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      reserved_either[lane] = '0;
-      for (int source = 0; source < LANES; source++) begin
-        if (release_lane[source]) begin
-          reserved_either[lane][0] = head_queue[lane] == head_queue[source];
-          reserved_either[lane][1] = next_queue[lane] == head_queue[source];
-        end
-      end
-    end
-  end
-
-  // lane can go with either front
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      drained_either[lane][0] = lane_empty[lane] && !next_valid[lane] && !head_valid[lane];
-      drained_either[lane][1] = lane_empty[lane] && !next_valid[lane];
-      candidate_either[lane][0] = table_ready && lane_active[lane] && !rejoining[lane] && writer_ready[lane]
-                                  && head_valid[lane] && head_complete[lane] && head_known[lane]
-                                  && !queue_busy[head_queue[lane]]
-                                  && !reserved_either[lane][0]
-                                  && !(close_pending && close_pending_queue == head_queue[lane]);
-      candidate_either[lane][1] = table_ready && lane_active[lane] && !rejoining[lane] && writer_ready[lane]
-                                  && next_valid[lane] && next_complete[lane] && next_known[lane]
-                                  && !queue_busy[next_queue[lane]]
-                                  && !reserved_either[lane][1]
-                                  && !(close_pending && close_pending_queue == next_queue[lane]);
-    end
-  end
-
   // release rule
   // settled belongs to the head, so it does not speak for the next frame of a lane whose head leaves
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int other = 0; other < LANES; other++) begin
-        for (int lane_leaves = 0; lane_leaves < 2; lane_leaves++) begin
-          for (int other_leaves = 0; other_leaves < 2; other_leaves++) begin
-            logic other_valid;
-            other_valid = other_leaves != 0 ? next_valid[other] : head_valid[other];
-            goes_before_either[lane][other][lane_leaves][other_leaves] =
-                other == lane
-                || !lane_active[other]
-                || (settled[other][lane] && lane_leaves == 0)
-                || (other_valid && !rejoining[other] && !settled[lane][other]
-                    && after_either[other][lane][other_leaves][lane_leaves])
-                || (drained_either[other][other_leaves] && watermark_past_either[lane][other][lane_leaves]);
-          end
-        end
+        goes_before[lane][other] = other == lane
+                                   || !lane_active[other]
+                                   || (settled[other][lane] && !leaving[lane])
+                                   || (front_valid[other] && !rejoining[other] && !settled[lane][other]
+                                       && head_after[other][lane])
+                                   || (drained[other] && watermark_past[other][lane]);
       end
-    end
-  end
-
-  // late select by the leave
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int lane_leaves = 0; lane_leaves < 2; lane_leaves++) begin
-        release_either[lane][lane_leaves] = candidate_either[lane][lane_leaves];
-        for (int other = 0; other < LANES; other++) begin
-          release_either[lane][lane_leaves] = release_either[lane][lane_leaves]
-                                              && goes_before_either[lane][other][lane_leaves][leaving[other]];
-        end
-      end
-      release_next[lane] = release_either[lane][leaving[lane]];
+      candidate[lane] = table_ready && lane_active[lane] && !rejoining[lane] && front_valid[lane]
+                        && front_complete[lane] && front_known[lane] && writer_ready[lane]
+                        && !front_busy[lane] && !front_reserved[lane] && !front_closing[lane];
+      release_next[lane] = candidate[lane] && &goes_before[lane];
     end
   end
 
@@ -364,12 +295,10 @@ module order_stage
     if (!rst_n) begin
       release_lane <= '0;
       discard_lane <= '0;
-      front_leaving <= '0;
       last_released <= '0;
     end else begin
       release_lane <= release_next;
       discard_lane <= discard_next;
-      front_leaving <= release_next | discard_next;
       if (reserve_valid) begin
         last_released <= released_timestamp;
       end
