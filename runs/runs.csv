@@ -11,7 +11,7 @@ p5,d014a44,s4,520 x 115.02,placement repair,30,124,571,0,,0.099,,128939,,63,idea
 s5,d1b074f,dual-issue writers,,synthesis,-2,,,,,,,120498,20105,,2234 clock gates over 25526 register bits
 p6,20177fc,s5,520 x 115.02,placement repair,-205,101,508,-1329,,,,,,67,over the 65% bound; rejoin compare last_released to later_than_last
 p7,20177fc,s5,545 x 122.04,placement repair,-191,49,550,,,,,137441,,60.5,same path; SLVT 0% with every repair step reading the cells left out
-s6,3b56185,three head slots,,synthesis,-21,,,,,,,134901,22663,,third slot and record set; rejoin compare registered
+s6,3b56185,three head slots,,synthesis,-65,,,,,,,134974,22739,,third slot and record set; rejoin compare registered
 p8,3b56185,s6,545 x 122.04,placement repair,-173,26,515,,,,,,,65.5,over the 65% bound; release loop from the registered leave
 s7,a2076ec,late select,,synthesis,-81,-3,,,,,,141777,23417,,release terms computed both ways; backed out
 p9,a2076ec,s7,570 x 127.44,placement repair,-316,98,592,,,,,,,61,worse: release_lane to the front_leaving copy; backed out
