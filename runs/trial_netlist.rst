@@ -191,3 +191,25 @@ last released one:
 The compare runs between registers on both sides, but its operands come from the four lanes'
 head slots across the strip. The rejoin decision can wait a cycle, so the operands are registered
 next to the compare first.
+
+Three head slots and the release loop
+-------------------------------------
+
+The third head slot and third record set per writer (s6) brought the sustained testbench runs to
+line rate, for 134,974 cells. Placed on the 545 by 122 um outline it filled 65.5%, over the
+check's bound, so the strip grew to 570 by 127.44 um. The rejoin compare no longer binds. The
+worst core path after placement repair (p8) is now the release loop itself, from the registered
+leave of one lane through the choice between its head and next slot into the next release
+decision:
+
+.. code-block:: text
+
+   Startpoint: core/order.discard_lane[1]$_DFF_P_
+   Endpoint: core/order.release_lane[3]$_DFF_P_
+                                  -172.60   slack (VIOLATED)
+
+The leave drives about 300 selects through a buffer tree of some 300 ps before the compare logic.
+A version that computed every term of the release rule for both choices and selected late (s7,
+p9) gained 149 ps in synthesis's own path report, but placed worse, -316 ps on the path from the
+release into its new register copy of the leave, and one more mutant survived. It was backed out.
+The release loop is the open timing item of the trial netlist.
