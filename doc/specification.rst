@@ -344,10 +344,10 @@ The die is a strip of about 4.5 to 1, squeezed between the MAC complex on the no
 the DMA engine on the south. Utilization is the area of cells, taps and macros over the core area.
 At RTL freeze the outline is fixed at 53% utilization. Until then the outline is set for the
 trial netlist. The planned 460 by 102 um would hold a 50,000-cell design, but the trial netlist
-with dual-issue writers has about 120,500 cells and 20,100 um2 of cells beside 14,650 um2 of
-macros, which would fill that core to 76% before scan, repair and the clock trees. The trial
-outline is therefore 545 by 122.04 um (a core of 542.84 by 119.88 um, 444 rows of 0.27 um), where
-the placed trial netlist fills 60.5%.
+has about 135,000 cells and 22,700 um2 of cells beside 14,650 um2 of macros, which would fill that
+core to 82% before scan, repair and the clock trees. The trial outline is therefore 570 by 127.44
+um (a core of 567.84 by 125.28 um, 464 rows of 0.27 um), where the placed trial netlist fills
+59.9% (run p10).
 
 .. list-table:: Placement
    :header-rows: 1

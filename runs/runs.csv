@@ -15,3 +15,4 @@ s6,3b56185,three head slots,,synthesis,-65,,,,,,,134974,22739,,third slot and re
 p8,3b56185,s6,545 x 122.04,placement repair,-173,26,515,,,,,,,65.5,over the 65% bound; release loop from the registered leave
 s7,a2076ec,late select,,synthesis,-81,-3,,,,,,141777,23417,,release terms computed both ways; backed out
 p9,a2076ec,s7,570 x 127.44,placement repair,-316,98,592,,,,,,,61,worse: release_lane to the front_leaving copy; backed out
+p10,d7496e3,s6,570 x 127.44,placement repair,-255,39,541,-2559,,,,152695,,59.9,release loop discard_lane to release_lane; SLVT 0%; floorplan check 59 of 59
