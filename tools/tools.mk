@@ -44,6 +44,27 @@ $(PLACED_ODB): $(SYNTH_NETLIST) $(BUILD)/stamps/flow.sha
 	$(FLOW_MAKE) place place_repair_timing >> $(BUILD)/flow.log 2>&1 || (tail -30 $(BUILD)/flow.log; exit 1)
 	grep -E "^scan|Design area" $(BUILD)/flow.log | tail -10
 
+# later stages: the first stage's outputs are held, so the router's makefile starts from the
+# saved database of the stage before
+FLOW_HOLD = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+FINAL_DEF := $(FLOW_RESULTS)/6_final.def
+FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
+FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
+
+$(FINAL_ODB): $(PLACED_ODB) $(BUILD)/stamps/route.sha
+	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(FLOW_MAKE) $(FLOW_HOLD) cts > $(BUILD)/flow_route.log 2>&1 || (tail -30 $(BUILD)/flow_route.log; exit 1)
+	$(FLOW_MAKE) $(FLOW_HOLD) route >> $(BUILD)/flow_route.log 2>&1 || (tail -30 $(BUILD)/flow_route.log; exit 1)
+	$(FLOW_MAKE) $(FLOW_HOLD) finish >> $(BUILD)/flow_route.log 2>&1 || (tail -30 $(BUILD)/flow_route.log; exit 1)
+	grep -E "^cts:|Design area" $(BUILD)/flow_route.log | tail -8
+
+# the final report writes the DEF and the netlist beside the database, and the GDS follows it
+$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS): $(FINAL_ODB)
+	test -s $@
+
+route: $(FINAL_DEF)
+
 $(PLACED_DEF) $(PLACED_NETLIST): $(PLACED_ODB)
 	LAYOUT_ODB=$(PLACED_ODB) LAYOUT_DEF=$(PLACED_DEF) LAYOUT_NETLIST=$(PLACED_NETLIST) $(LAYOUT_RUN) flow/write_def.tcl > $(BUILD)/write_def.log 2>&1
 
