@@ -13,6 +13,7 @@ CELL_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28
 all: place
 
 include tools/tools.mk
+include tools/measure.mk
 -include tests/unit/*/unit.mk
 -include tests/clock_control/unit.mk
 -include model/murphi/model.mk
@@ -26,7 +27,9 @@ $(BUILD)/stamps/%.sha: FORCE
 FORCE:
 
 STAMP_rtl = $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*)
-STAMP_flow = $(wildcard flow/*)
+ROUTE_HOOKS := flow/route.mk flow/cts_macro_clocks.tcl flow/cts_post.tcl flow/final_layers.tcl
+STAMP_flow = $(filter-out $(ROUTE_HOOKS),$(wildcard flow/*))
+STAMP_route = $(ROUTE_HOOKS)
 
 # function: the bench and its mutants
 function:

@@ -26,9 +26,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
-# outline of the trial netlist, a 4.5:1 strip; rows of 0.27 um
-export DIE_WIDTH = 570.0
-export DIE_HEIGHT = 127.44
+# outline at 53% utilization of the routed design, a 4.5:1 strip; rows of 0.27 um
+export DIE_WIDTH = 626.94
+export DIE_HEIGHT = 139.32
 export CORE_MARGIN_X = 1.08
 export CORE_MARGIN_Y = 1.08
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
@@ -80,3 +80,7 @@ export UTILIZATION_MAX = 65
 # the floorplan's and the placement's timing repair read no list of cells left out
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
+
+
+# clock tree, routing and final stages
+include $(FLOW_DIR)/route.mk

@@ -1,0 +1,16 @@
+# clock trees: macro clock pins join the register trees after the tree is built, clock cells
+# go to SLVT, and setup repair runs once the port budgets follow the tree
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_macro_clocks.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# the tree builder spends skew on timing unless bounded: 70 ps leaves 10 ps of the 80 ps target
+# for routing. It builds in SLVT, so the clock tree step alone may use SLVT buffers, and the
+# repair after it leaves SLVT out again.
+export CTS_ARGS = -buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL" -max_skew 70
+do-4_1_cts: override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# routing
+export SKIP_REPORT_METRICS = 1
+
+# final report: M8 and M9 carry the bump straps, and the platform gives them no resistance
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_layers.tcl
