@@ -1,6 +1,8 @@
 ROOT := $(abspath .)
 BUILD := build
 THREADS ?= 8
+# a whole sign-off run of this size needs most of the memory at two jobs
+SIGNOFF_THREADS ?= 2
 SIGNOFF_CONFIG := signoff/surigao_rss.toml
 
 design_list = $(shell python3 scripts/design_files.py $(1))
@@ -9,14 +11,15 @@ MODEL_FILES := $(call design_list,models)
 BENCH_FILES := $(call design_list,bench)
 CELL_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-.PHONY: all test function bench model-test lint synth place floorplan-check equivalence early picture clean
-all: place
+.PHONY: all test function bench model-test lint synth place route floorplan-check equivalence early picture signoff own-checks clean
+all: route
 
 include tools/tools.mk
 include tools/measure.mk
 -include tests/unit/*/unit.mk
 -include tests/clock_control/unit.mk
 -include model/murphi/model.mk
+include tools/netlist_sim.mk
 
 # content stamps: a stage is redone when the content of its inputs changes, not their dates
 $(BUILD)/stamps/%.sha: FORCE
@@ -53,6 +56,28 @@ picture: $(PLACED_DEF)
 	scripts/layout_picture.sh $(PLACED_DEF) doc/images/placement.png
 
 test: function model-test floorplan-check equivalence early
+
+# the routed layout: sign-off whole, then the project's own checks on the final database and netlist;
+# every own check runs, and the target fails if any of them failed
+OWN_CHECKS := measure-area measure-clocks netlist-sim final-floorplan-check
+signoff: $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/full; echo "signoff exit $$?"
+	$(MAKE) --no-print-directory own-checks
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check MEASURE_DB=$(FINAL_ODB) MEASURE_SPEF=$(FINAL_SPEF) NETSIM_NETLIST=$(FINAL_NETLIST) \
+	    > $(BUILD)/own_$$check.log 2>&1 || failed="$$failed $$check"; \
+	  tail -n 12 $(BUILD)/own_$$check.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
+final-floorplan-check: $(FINAL_DEF)
+	python3 scripts/check_floorplan.py --config flow/config.mk --def $(FINAL_DEF) --lef $(CELL_LEFS)
+
+final-picture: $(FINAL_DEF)
+	scripts/layout_picture.sh $(FINAL_DEF) doc/images/layout.png
 
 clean:
 	rm -rf $(BUILD)/*

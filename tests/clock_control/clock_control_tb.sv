@@ -33,27 +33,16 @@ module clock_control_tb;
   int phase_bins[8];
   bit seeded = 1'b0;
 
-  clock_control core_control (
-    .functional_clk(core_clk),
-    .scan_clk(scan_clk),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .clk(core_clock)
-  );
-
-  clock_control rx_control (
-    .functional_clk(rx_clk),
-    .scan_clk(scan_clk),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .clk(rx_clock)
-  );
-
-  test_clock_select register_select (
+  clock_control_dut dut (
+    .core_clk(core_clk),
+    .rx_clk(rx_clk),
     .hclk(hclk),
     .scan_clk(scan_clk),
     .test_mode(test_mode),
-    .clk(register_clock)
+    .scan_en(scan_en),
+    .core_clock(core_clock),
+    .rx_clock(rx_clock),
+    .register_clock(register_clock)
   );
 
   clock_monitor #(
