@@ -58,6 +58,9 @@ module order_stage
   logic [LANES-1:0] release_lane;
   logic [LANES-1:0] discard_lane;
   logic [LANES-1:0] leaving;
+  logic [LANES-1:0] rule_release;
+  logic [LANES-1:0] rule_discard;
+  logic [LANES-1:0] rule_leaving;
   logic [LANES-1:0] release_next;
   logic [LANES-1:0] discard_next;
 
@@ -76,6 +79,11 @@ module order_stage
   logic [LANES-1:0] front_busy;
   logic [LANES-1:0] front_reserved;
   logic [LANES-1:0] front_closing;
+  logic [LANES-1:0] release_source;
+  logic [LANES-1:0][LANES-1:0] head_same_queue;
+  logic [LANES-1:0][LANES-1:0] next_same_queue;
+  logic [LANES-1:0] head_closing;
+  logic [LANES-1:0] next_closing;
   logic [LANES-1:0][ORDER_BITS-1:0] watermark_order;
   logic [LANES-1:0][LANES-1:0] head_after;
   logic [LANES-1:0][LANES-1:0] watermark_past;
@@ -102,7 +110,11 @@ module order_stage
   logic [63:0] last_released;
   logic reset_seen;
 
+  // The one-bit terms of the release rule read their own register copy of the release and the leave.
+  // The leave also selects several hundred front bits, and their buffer tree must stay out of the
+  // release loop. Synthesis keeps equal registers apart.
   assign leaving = release_lane | discard_lane;
+  assign rule_leaving = rule_release | rule_discard;
 
   // queue lookups
   always_comb begin
@@ -143,9 +155,9 @@ module order_stage
   // in the cycle after its last release and the other lanes compare against its next frame
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      front_valid[lane] = leaving[lane] ? next_valid[lane] : head_valid[lane];
-      front_complete[lane] = leaving[lane] ? next_complete[lane] : head_complete[lane];
-      front_known[lane] = leaving[lane] ? next_known[lane] : head_known[lane];
+      front_valid[lane] = rule_leaving[lane] ? next_valid[lane] : head_valid[lane];
+      front_complete[lane] = rule_leaving[lane] ? next_complete[lane] : head_complete[lane];
+      front_known[lane] = rule_leaving[lane] ? next_known[lane] : head_known[lane];
       front_queue[lane] = leaving[lane] ? next_queue[lane] : head_queue[lane];
       front_timestamp[lane] = leaving[lane] ? next_timestamp[lane] : head_timestamp[lane];
       front_descriptor[lane] = leaving[lane] ? next_descriptor[lane] : head_descriptor[lane];
@@ -174,8 +186,8 @@ module order_stage
     for (int lane = 0; lane < LANES; lane++) begin
       head_order[lane] = head_timestamp[lane][ORDER_BITS-1:0];
       next_order[lane] = next_timestamp[lane][ORDER_BITS-1:0];
-      visible[lane] = head_valid[lane] && !leaving[lane];
-      drained[lane] = lane_empty[lane] && !next_valid[lane] && (!head_valid[lane] || leaving[lane]);
+      visible[lane] = head_valid[lane] && !rule_leaving[lane];
+      drained[lane] = lane_empty[lane] && !next_valid[lane] && (!head_valid[lane] || rule_leaving[lane]);
     end
   end
 
@@ -195,8 +207,8 @@ module order_stage
         heads = head_order[second] - head_order[first];
         second_next = next_order[second] - head_order[first];
         first_next = head_order[second] - next_order[first];
-        sign = leaving[second] ? second_next[ORDER_BITS-1]
-                               : (leaving[first] ? first_next[ORDER_BITS-1] : heads[ORDER_BITS-1]);
+        sign = rule_leaving[second] ? second_next[ORDER_BITS-1]
+                                    : (rule_leaving[first] ? first_next[ORDER_BITS-1] : heads[ORDER_BITS-1]);
         head_after[second][first] = !sign;
         head_after[first][second] = sign;
       end
@@ -208,21 +220,44 @@ module order_stage
           logic [ORDER_BITS-1:0] next_margin;
           margin = watermark_order[other] - head_order[lane];
           next_margin = watermark_order[other] - next_order[lane];
-          watermark_past[other][lane] = leaving[lane] ? !next_margin[ORDER_BITS-1] && next_margin != '0
-                                                      : !margin[ORDER_BITS-1] && margin != '0;
+          watermark_past[other][lane] = rule_leaving[lane] ? !next_margin[ORDER_BITS-1] && next_margin != '0
+                                                           : !margin[ORDER_BITS-1] && margin != '0;
         end
       end
     end
   end
 
-  // queue state of each front, read for the head and the next frame and picked by the leave
+  // queue compares for the head and the next frame
+  // The reserved queue is compared with every head and next queue ahead, so that the release and the
+  // leave only select at the end. The highest releasing lane is taken, as in the release outputs.
+  always_comb begin
+    for (int source = 0; source < LANES; source++) begin
+      release_source[source] = rule_release[source];
+      for (int above = source + 1; above < LANES; above++) begin
+        release_source[source] = release_source[source] && !rule_release[above];
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        head_same_queue[source][lane] = head_queue[source] == head_queue[lane];
+        next_same_queue[source][lane] = head_queue[source] == next_queue[lane];
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      head_closing[lane] = close_pending && close_pending_queue == head_queue[lane];
+      next_closing[lane] = close_pending && close_pending_queue == next_queue[lane];
+    end
+  end
+
+  // queue state of each front, picked by the leave
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      front_busy[lane] = leaving[lane] ? queue_busy[next_queue[lane]] : queue_busy[head_queue[lane]];
-      front_reserved[lane] = reserve_valid && (leaving[lane] ? reserve_queue == next_queue[lane]
-                                                             : reserve_queue == head_queue[lane]);
-      front_closing[lane] = close_pending && (leaving[lane] ? close_pending_queue == next_queue[lane]
-                                                            : close_pending_queue == head_queue[lane]);
+      front_busy[lane] = rule_leaving[lane] ? queue_busy[next_queue[lane]] : queue_busy[head_queue[lane]];
+      front_reserved[lane] = 1'b0;
+      for (int source = 0; source < LANES; source++) begin
+        front_reserved[lane] = front_reserved[lane]
+                               || (release_source[source] && (rule_leaving[lane] ? next_same_queue[source][lane]
+                                                                                 : head_same_queue[source][lane]));
+      end
+      front_closing[lane] = rule_leaving[lane] ? next_closing[lane] : head_closing[lane];
     end
   end
 
@@ -249,7 +284,7 @@ module order_stage
       for (int other = 0; other < LANES; other++) begin
         goes_before[lane][other] = other == lane
                                    || !lane_active[other]
-                                   || (settled[other][lane] && !leaving[lane])
+                                   || (settled[other][lane] && !rule_leaving[lane])
                                    || (front_valid[other] && !rejoining[other] && !settled[lane][other]
                                        && head_after[other][lane])
                                    || (drained[other] && watermark_past[other][lane]);
@@ -295,10 +330,14 @@ module order_stage
     if (!rst_n) begin
       release_lane <= '0;
       discard_lane <= '0;
+      rule_release <= '0;
+      rule_discard <= '0;
       last_released <= '0;
     end else begin
       release_lane <= release_next;
       discard_lane <= discard_next;
+      rule_release <= release_next;
+      rule_discard <= discard_next;
       if (reserve_valid) begin
         last_released <= released_timestamp;
       end
@@ -354,6 +393,9 @@ module order_stage
 
   release_single: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (release_next & (release_next - 1'b1)) == '0);
+
+  rule_copy: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    rule_release == release_lane && rule_discard == discard_lane);
 
   release_in_order: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     reserve_valid |-> released_timestamp >= last_released);
