@@ -107,6 +107,12 @@ module stream_buffer
     end else if (bypass) begin
       head <= arriving;
     end
+    // the side fields drive control outputs, which must be known from reset on
+    if (!rst_n) begin
+      head.dest <= '0;
+      head.last <= 1'b0;
+      head.keep <= '0;
+    end
     // written on every fill to keep tready off the wide enables, and kept
     // only when the write pointer moves
     if (fill) begin
