@@ -100,10 +100,20 @@ foreach {domain chains} $domains {
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
     }
+    # the chain's last flop may have no reset, so test_mode gates the port to keep it known in
+    # functional mode
     set port [$block findBTerm "scan_out\[$chain\]"]
     set old [$port getNet]
     $port disconnect
-    $port connect $previous
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain"]
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [[$block findBTerm test_mode] getNet]
+    [$gate findITerm Y] connect $gated
+    $port connect $gated
+    lassign [[lindex [$previous getITerms] 0] getAvgXY] found gate_x gate_y
+    $gate setLocation [expr {int($gate_x)}] [expr {int($gate_y)}]
+    $gate setPlacementStatus PLACED
     # the port's old constant may still tie other pins low; drop its tie only when unloaded
     set ties {}
     set loads 0
@@ -119,6 +129,9 @@ foreach {domain chains} $domains {
         odb::dbInst_destroy $tie
       }
       odb::dbNet_destroy $old
+    } elseif {[$old getName] eq "scan_out\[$chain\]"} {
+      # a kept constant must not share its name with the port, which a flat reader joins to it
+      $old rename "scan_out_tie_$chain"
     }
     puts "scan chain $chain: [llength $insts] flops in $domain"
   }
