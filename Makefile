@@ -11,7 +11,7 @@ MODEL_FILES := $(call design_list,models)
 BENCH_FILES := $(call design_list,bench)
 CELL_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-.PHONY: all test function bench model-test lint synth place route floorplan-check equivalence early picture signoff own-checks clean
+.PHONY: all test function bench model-test lint synth place route floorplan-check equivalence early picture signoff own-checks power-sources clean
 all: route
 
 include tools/tools.mk
@@ -36,7 +36,7 @@ STAMP_route = $(ROUTE_HOOKS)
 
 # function: the bench and its mutants
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 model-test:
 	python3 -m pytest -q model
@@ -72,6 +72,10 @@ own-checks:
 	  tail -n 12 $(BUILD)/own_$$check.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
+# feed points under the bumps, from the routed grid; the file is committed
+power-sources: $(FINAL_DEF)
+	python3 scripts/bump_sources.py --def $(FINAL_DEF) --out signoff/power_sources.toml
 
 final-floorplan-check: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py --config flow/config.mk --def $(FINAL_DEF) --lef $(CELL_LEFS)
