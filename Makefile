@@ -30,7 +30,7 @@ $(BUILD)/stamps/%.sha: FORCE
 FORCE:
 
 STAMP_rtl = $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*)
-ROUTE_HOOKS := flow/route.mk flow/cts_macro_clocks.tcl flow/cts_post.tcl flow/final_layers.tcl
+ROUTE_HOOKS := flow/route.mk flow/cts_macro_clocks.tcl flow/cts_post.tcl flow/route_left.tcl flow/final_report_pre.tcl
 STAMP_flow = $(filter-out $(ROUTE_HOOKS),$(wildcard flow/*))
 STAMP_route = $(ROUTE_HOOKS)
 
@@ -67,7 +67,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS)
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check MEASURE_DB=$(FINAL_ODB) MEASURE_SPEF=$(FINAL_SPEF) NETSIM_NETLIST=$(FINAL_NETLIST) \
+	  $(MAKE) --no-print-directory $$check MEASURE_DB=$(FINAL_ODB) MEASURE_SPEF=$(wildcard $(FINAL_SPEF)) NETSIM_NETLIST=$(FINAL_NETLIST) \
 	    > $(BUILD)/own_$$check.log 2>&1 || failed="$$failed $$check"; \
 	  tail -n 12 $(BUILD)/own_$$check.log; \
 	done; \

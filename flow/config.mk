@@ -27,8 +27,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # outline at 53% utilization of the routed design, a 4.5:1 strip; rows of 0.27 um
-export DIE_WIDTH = 626.94
-export DIE_HEIGHT = 139.32
+export DIE_WIDTH = 623.538
+export DIE_HEIGHT = 138.78
 export CORE_MARGIN_X = 1.08
 export CORE_MARGIN_Y = 1.08
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
@@ -37,15 +37,17 @@ export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(shell echo "$(DIE_WIDTH) 
 # bank cluster: four facing pairs around their channels
 export BANK_CHANNEL = 18.0
 export BANK_PAIR_GAP = 3.0
-export REGFILE_GAP = 3.0
+# each regfile's 150 pins on M4 face the back of its neighbour: a 3 um gap left 1,600 M4
+# violations there, and 18 um holds rows of 14.8 um, long enough for taps
+export REGFILE_GAP = 18.0
 
 # floorplan hooks
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export MACRO_PLACE_HALO = 1 1
-# rows stop 1.6 um short of a macro, so the 3 um pin gaps between regfiles hold no row,
-# and the bank channels keep rows over 14 um long, which get taps
+# rows stop 1.6 um short of a macro, so the rows in the bank channels and in the gaps between
+# regfiles stay over 14 um long, which get taps
 export MACRO_ROWS_HALO_X = 1.6
 export MACRO_ROWS_HALO_Y = 0.54
 
