@@ -51,6 +51,7 @@ FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 FINAL_DEF := $(FLOW_RESULTS)/6_final.def
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
+FINAL_SPEF := $(FLOW_RESULTS)/6_final.spef
 
 $(FINAL_ODB): $(PLACED_ODB) $(BUILD)/stamps/route.sha
 	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
