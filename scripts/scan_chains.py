@@ -28,7 +28,7 @@ def follow(netlist, net, inversions, seen):
             seen.add(name)
             step = 1 if INVERTER.match(master) else 0
             reached += follow(netlist, netlist.pins[name]["Y"], inversions + step, seen)
-        elif pin == "A" and master.startswith("AND2") and netlist.pins[name].get("B") == "test_mode" and name not in seen:
+        elif pin == "A" and master.startswith("AND2") and name.startswith("scan_out_gate_") and name not in seen:
             # the port gate, open in both test modes
             seen.add(name)
             reached += follow(netlist, netlist.pins[name]["Y"], inversions, seen)
