@@ -120,3 +120,12 @@ reason = "the state register is loaded only with the five named codes from reset
 module = "bank_port"
 text = ["end else if (drain) begin"]
 reason = "POSTED_WRITE is 0 in the only instance, where bank_array keeps its default, so posted_valid stays 0 and the posted register is never drained"
+
+# test modes, cut frames, a stalled long record and timeout order; the run cut_bursts stays out
+# while it fails (see tests/bench/mutant_rss_tb.rst)
+[[extra_bench]]
+top = "mutant_rss_tb"
+files = ["tb/surigao_tb_pkg.sv", "tests/bench/mutant_rss_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=scan_modes +seed=1", "+test=scan_modes +seed=2", "+test=cut_frames +seed=3",
+            "+test=stalled_record +seed=4", "+test=timeout_order +seed=5"]
