@@ -286,7 +286,7 @@ def main():
             for instance, pin in nets.get(current, []):
                 if instance == "PIN" and pin.startswith("scan_out"):
                     found.append(("PIN", pin))
-                elif pin == "A" and (components.get(instance, ("",))[0].startswith(("BUF", "HB", "INV"))
+                elif pin == "A" and (components.get(instance, ("",))[0].startswith(("BUF", "HB", "INV", "CKINV", "CKBUF"))
                                      or instance.startswith("scan_out_gate_")):
                     output = pin_net.get((instance, "Y"))
                     if output:
