@@ -11,7 +11,7 @@ MODEL_FILES := $(call design_list,models)
 BENCH_FILES := $(call design_list,bench)
 CELL_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-.PHONY: all test function bench model-test lint synth place route floorplan-check equivalence early picture signoff own-checks power-sources clean
+.PHONY: all test function bench model-test lint synth place route floorplan-check equivalence early picture signoff own-checks power-sources final-picture final-floorplan-check clean
 all: route
 
 include tools/tools.mk
@@ -80,8 +80,10 @@ power-sources: $(FINAL_DEF)
 final-floorplan-check: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py --config flow/config.mk --def $(FINAL_DEF) --lef $(CELL_LEFS)
 
+# the committed picture is scaled to 1,200 pixels
 final-picture: $(FINAL_DEF)
-	scripts/layout_picture.sh $(FINAL_DEF) doc/images/layout.png
+	scripts/layout_picture.sh $(FINAL_DEF) $(BUILD)/layout.png
+	convert $(BUILD)/layout.png -resize 1200x doc/images/layout.png
 
 clean:
 	rm -rf $(BUILD)/*
