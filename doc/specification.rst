@@ -342,12 +342,12 @@ Floorplan
 
 The die is a strip of about 4.5 to 1, squeezed between the MAC complex on the north long edge and
 the DMA engine on the south. Utilization is the area of cells, taps and macros over the core area.
-At RTL freeze the outline is fixed at 53% utilization. Until then the outline is set for the
-trial netlist. The planned 460 by 102 um would hold a 50,000-cell design, but the trial netlist
-has about 135,000 cells and 22,700 um2 of cells beside 14,650 um2 of macros, which would fill that
-core to 82% before scan, repair and the clock trees. The trial outline is therefore 570 by 127.44
-um (a core of 567.84 by 125.28 um, 464 rows of 0.27 um), where the placed trial netlist fills
-59.9% (run p10).
+The planned 460 by 102 um would hold a 50,000-cell design, but the netlist has about 135,000
+cells after synthesis and 175,666 after routing. The outline is the one at which the routed design
+of the frozen RTL fills 53% of the core. That design (run r4) has 29,623 um2 of cells, 329 um2 of
+taps and 14,968 um2 of macros, 44,920 um2 in all. With a core margin of 1.08 um and a 4.5:1 strip,
+53% gives a die of 623.538 by 138.78 um (86,535 um2) and a core of 621.378 by 136.62 um (506 rows
+of 0.27 um).
 
 .. list-table:: Placement
    :header-rows: 1
@@ -362,7 +362,9 @@ um (a core of 567.84 by 125.28 um, 464 rows of 0.27 um), where the placed trial 
      - west end of the bank cluster, on the north core edge, next to the ordering stage
    * - lane regfiles
      - three side by side for each lane between its lane front and the cluster, pins toward the
-       cluster; lanes 0 and 1 west of the cluster, lanes 2 and 3 east
+       cluster; lanes 0 and 1 west of the cluster, lanes 2 and 3 east. They stand 18 um apart,
+       because each faces the back of its neighbour with 150 pins on M4, and the gap then holds
+       rows of 14.8 um, long enough for taps
    * - writers, ordering stage, queue state
      - in the strip north of the banks, the writers over the two middle bank pairs so that every
        channel's arbiter is within about 120 um
@@ -403,4 +405,8 @@ cycle model measures the throughput budget. The release and segment rules are mo
 Murphi (see the model checking chapter). The top-level testbench is written from this
 specification and the interface chapter (see the verification chapter). Sign-off is the installed
 ``signoff`` command on ``signoff/surigao_rss.toml``, which includes the specification's locked
-limits.
+limits. The block is one flat level, so sign-off times it flat and no separate flat-timing script
+is needed.
+
+The RTL is frozen at commit ca431ec. From then on a change to the RTL needs a reason from a
+report, a row of the design review or a failing test, and is recorded in ``runs/``.

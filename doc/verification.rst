@@ -277,3 +277,56 @@ The bench leaves these untested or weakly tested:
   exercised. Counter wrap is not reached.
 * The mixed-size run prints its losses without judging them, because the
   zero-loss requirement covers only minimum-size frames.
+
+Extra benches
+-------------
+
+Two further benches drive ``surigao_rss`` through its ports and count for the coverage and
+mutant checks of sign-off, though not at a release. ``coverage_rss_tb`` (tests/bench, described
+in the coverage chapter) reaches register errors, flush handshakes, cut frames, table traffic,
+table resets and the test modes. ``mutant_rss_tb`` (tests/bench/mutant_rss_tb.rst) runs the
+block in shift and capture mode, holds a long record against back-pressure, cuts frames after
+one and two beats, and sends segments whose timeouts expire close together. Two of their runs
+fail on the RTL as it stands and stay out of the configuration as misses:
+
+* ``coverage_rss_tb +test=cut_runs`` and ``mutant_rss_tb +test=cut_bursts``. A lane front
+  refuses a frame while four earlier frames wait for their descriptor write, although the
+  buffer has room. The Interface chapter refuses a frame only when fewer than two entries are
+  free, so either the chapter must state the limit or the lane front must change.
+
+Netlist checks
+--------------
+
+Three simulations run on the final netlist with the kit's cell models and no delays
+(``make netlist-sim``, tools/netlist_sim.mk). Each is seen to fail on a damaged netlist
+(``make test-netlist-sim``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+   * - ``scan-sim``
+     - Every chain, traced from the netlist, shifts a pattern with both levels, a walking one
+       and an LFSR sequence from ``scan_in`` to ``scan_out`` after exactly its length, with the
+       inversions of the SDFH flops.
+   * - ``xcheck``
+     - In four states, after the three resets, no control output is unknown, and data outputs
+       are known whenever they are valid. It runs on the RTL and on the netlist.
+   * - ``sim-clock-control-netlist``
+     - The clock controllers of the netlist, with randomized source phases, give exactly two
+       functional pulses per capture and no clock edge while a domain changes source.
+
+The simulations check no hold time, because they run without delays.
+
+Layout measurements
+-------------------
+
+``make measure-area`` and ``make measure-clocks`` (tools/measure.mk) read a database in the
+router's timing engine and fail on a figure over its target or a report they cannot read:
+utilization (cells, taps and macros over the core) against the floorplan's bound, the cell
+count against 1.5 times the corrected size, the SLVT share (at most 25% of cells), and for each
+mode and fast clock the insertion delay at the slow corner from the pin through the controller
+(at most 350 ps) and the skew between the domain's registers and macro clock pins (at most
+80 ps). Static IR drop is judged by the ir check of sign-off, fed at the bump points that
+``make power-sources`` writes into signoff/power_sources.toml.
