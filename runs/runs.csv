@@ -16,3 +16,14 @@ p8,3b56185,s6,545 x 122.04,placement repair,-173,26,515,,,,,,,65.5,over the 65% 
 s7,a2076ec,late select,,synthesis,-81,-3,,,,,,141777,23417,,release terms computed both ways; backed out
 p9,a2076ec,s7,570 x 127.44,placement repair,-316,98,592,,,,,,,61,worse: release_lane to the front_leaving copy; backed out
 p10,d7496e3,s6,570 x 127.44,placement repair,-255,39,541,-2559,,,,152695,,59.9,release loop discard_lane to release_lane; SLVT 0%; floorplan check 59 of 59
+p11,d975080,release loop copy,570 x 127.44,placement repair,-22,98,606,-42,,,,135607,,,own copy of the leave for the release rule; pairwise queue compares
+r1,fc221e9,s6,570 x 127.44,detailed route,-183,,,,,13780,859,,,63.7,no skew bound first (618 ps); -max_skew 70 gave 62 ps; overflow M6 7546 M4 3756 M2 2353; extraction refused the faults
+r2,fc221e9,s6,626.94 x 139.32,detailed route,-113,,,,,3598,1853,,,,53% outline; violations on M4 at the regfile pin edges; nets left open
+r3,fc221e9,s6,626.94 x 139.32,detailed route,-27,,,,,1341,3062,,,,regfile gap 3 to 18 um; violations moved to the other side's regfiles
+d1,fc221e9,r3,626.94 x 139.32,detailed route,,,,,,,3191,,,,spread off track: no gain
+d2,fc221e9,r3,626.94 x 139.32,detailed route,,,,,,,3145,,,,vias kept in the M4 pins: no gain; marker repair left 3136
+p12,493eb99,frozen RTL,626.94 x 139.32,placement repair,-9,70,333,-9,12,,,,,,frozen RTL; release loop closed
+r4,493eb99,frozen RTL,626.94 x 139.32,final,-47,,,,,1379,3110,175666,29623,52.4,GRT repair slack; tree 59 ps skew; GDS streamed with the violations left (route and final hooks as committed in c3bc81b)
+p13,d162c08,frozen RTL,623.538 x 138.78,placement repair,-87,58,581,-454,12,,,,,,53% outline of r4; the rejoin compare's 64-bit ripple misses
+r5,d162c08,frozen RTL,623.538 x 138.78,final,-70,,,,,1196,2839,173221,29587,52.9,GRT repair slack; tree skew 63 ps; nets left open at regfile pins; GDS streamed
+p14,d162c08,rejoin compare as byte tree,623.538 x 138.78,placement repair,-124,63,354,-1862,12,,,,,,release loop then misses; backed out
