@@ -27,3 +27,4 @@ r4,493eb99,frozen RTL,626.94 x 139.32,final,-47,,,,,1379,3110,175666,29623,52.4,
 p13,d162c08,frozen RTL,623.538 x 138.78,placement repair,-87,58,581,-454,12,,,,,,53% outline of r4; the rejoin compare's 64-bit ripple misses
 r5,d162c08,frozen RTL,623.538 x 138.78,final,-70,,,,,1196,2839,173221,29587,52.9,GRT repair slack; tree skew 63 ps; nets left open at regfile pins; GDS streamed
 p14,d162c08,rejoin compare as byte tree,623.538 x 138.78,placement repair,-124,63,354,-1862,12,,,,,,release loop then misses; backed out
+r5x,d162c08,frozen RTL,623.538 x 138.78,sign-off timing,-24,,,,6,,,173221,29587,52.9,extracted; func at SS for setup and SS TT FF for hold; 32 slew misses on the scan enable tree
