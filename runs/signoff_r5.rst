@@ -31,6 +31,8 @@ Checks that reported
            note: listed with a reason, and not verified: other/core.core_config.target
    PASS  rtl          6 of 6 items passed, 2774 s
    PASS  coverage     5 of 5 items passed, 3428 s
+   PASS  bench        18 of 18 items passed, 3469 s
+   PASS  macros       15 of 15 items passed, 3751 s
 
 Timing reports written before the run was stopped
 -------------------------------------------------
@@ -62,12 +64,30 @@ SS, most of them scan enable pins in the core side of lanes 2 and 3:
 With extracted parasitics the core clock comes out 46 ps better than the router's global-route
 estimate (-70 ps).
 
+In the shift mode at the slow corner two setup paths and at least fifteen hold paths miss.
+``scan_en`` reaches each controller's falling-edge ``scan_enable`` flop 462 ps late, because its
+input budget of 4 ns leaves less than the half period of ``scan_clk`` before that edge. The hold
+misses run from the register domain's configuration words into their core and rx copies: in
+shift every domain runs on ``scan_clk``, the register domain's tree is some 300 ps shorter than
+the fast domains' trees, and the crossings' hold exceptions of the functional mode are not in the
+shift constraints.
+
+.. code-block:: text
+
+   Startpoint: scan_en (input port clocked by scan_clk)
+   Endpoint: core_clock_control.scan_enable$_DFF_N_
+                                          -0.4616   slack (VIOLATED)
+   Startpoint: core/core_config.hold[14]$_DFFE_PP_
+   Endpoint: core/core_config.target[14]$_DFFE_PP_
+                                          -0.2990   slack (VIOLATED)
+
 Gate-level runs
 ---------------
 
 Of the 96 runs of the gatesim check (twelve runs of the testbench from four starts, on the
-synthesized and on the routed netlist), the six that had finished on the routed netlist all
-passed, among them ``ipv4_line`` from all four starts at line rate 100.0 with no drops.
+synthesized and on the routed netlist), the eleven that had finished on the routed netlist all
+passed (``ipv4_line``, ``ipv6_line`` and ``mixed_sizes``), ``ipv4_line`` from all four starts at
+line rate 100.0 with no drops.
 
 DRC windows of the first run
 ----------------------------

@@ -18,8 +18,8 @@ the lane pins along the north edge and the stream under the bank channels on the
 
 The design is not signed off. The frozen RTL is synthesized, placed, given clock trees, routed and
 streamed to GDS by `make`. The route leaves violations at the regfile pins. The whole sign-off run
-on that layout was started and did not finish in this pass. Ten checks passed, the functional
-timing reports were written, the gate-level, power and LVS checks were still running when the run
+on that layout was started and did not finish in this pass. Twelve checks passed, the functional
+and shift timing reports were written, the gate-level, power and LVS checks were still running when the run
 was stopped, and DRC was left out after a first run showed it would take hours
 (`runs/signoff_r5.rst`). Every miss seen stands in `signoff/pending`. The figures below come from
 the runs named, on the commit given; `runs/runs.csv` lists every run that decided something, and
@@ -51,12 +51,13 @@ needs a reason from a report, a review row or a failing test, and is recorded in
 | Routing | no violation | 2,839 violations left at the regfile pins, open | r5, d162c08 |
 | Setup slack at SS, extracted, func | 0 | -23.9 ps on core_clk (three endpoints), open | r5, sign-off timing report |
 | Hold slack, func, SS, TT and FF | 0 | +6 ps at FF | r5, sign-off timing report |
+| Setup and hold in shift at SS | 0 | setup -462 ps (scan_en into the controllers), hold -299 ps (configuration crossings), open | r5, sign-off timing report |
 | Slew limit at SS | 320 ps | 32 pins over, up to 400 ps on the scan enable tree, open | r5, sign-off timing report |
 | Scan shift through every chain on the routed netlist | pass | 8 chains, 41,600 flops, pass | r5, own simulation |
 | No unknown control output after reset, four states | pass | pass on RTL and routed netlist | r5, own simulation |
 | Clock controllers on the routed netlist | two pulses per capture, no edge on a change of source | pass, 3 seeds | r5, own simulation |
 | Floorplan and scan targets on the routed layout | hold | 59 of 59 items pass | r5, own check |
-| Whole sign-off run, all three modes | SIGNOFF PASS | no verdict: stopped with 11 checks passed, the rest not reported, open | r5, runs/signoff_r5.rst |
+| Whole sign-off run, all three modes | SIGNOFF PASS | no verdict: stopped with 12 checks passed, the rest not reported, open | r5, runs/signoff_r5.rst |
 
 Open items (each sign-off failure is a row of `signoff/pending`):
 
@@ -68,7 +69,9 @@ Open items (each sign-off failure is a row of `signoff/pending`):
 - Clock insertion at SS is 606 ps (core) and 649 ps (rx) against 350 ps, and rx skew 85 ps
   against 80 ps. The placed M7 trunk along the strip's mid-height and the dedicated scan_clk
   route are not built.
-- The scan enable tree leaves 32 pins over the slew limit.
+- The scan enable tree leaves 32 pins over the slew limit. In shift, scan_en's 4 ns budget misses
+  the controllers' falling-edge flops by 462 ps, and the configuration crossings miss hold by up to
+  299 ps because the shift constraints carry no hold exception for them.
 - The core clock misses the 5% placement bound on the frozen outline (-87 ps, p13), while the
   same RTL met it at -9 ps on a 0.5% larger outline (p12); placement moves core slack by up to
   100 ps with small changes.
