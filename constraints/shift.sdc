@@ -27,5 +27,14 @@ set_case_analysis 0 [get_pins {core_clock_control.*_gate.icg/SE rx_clock_control
 # directly, so no functional edge reaches a domain while the chains shift
 set_case_analysis 0 [get_pins {core_clock_control.capture_gate.icg/ENA rx_clock_control.capture_gate.icg/ENA}]
 
+# scan_en is high through the shift, and every scan flop's SE follows it through buffers and
+# inverter pairs, so each scan flop loads SI and never D. The functional paths into D carry
+# nothing that is kept, and are not checked for hold here (they are in func and capture). Among
+# them are the configuration words, whose crossings in func have no hold check, and which here,
+# on the one shift clock, start on a tree some 300 ps shorter than the core and rx trees. The
+# proof is the chain trace on the final netlist, which fails where an SE pin takes anything else.
+set scan_flops [get_cells -filter "ref_name =~ SDFH*" *]
+set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+
 source [file join $constraints_dir variation.tcl]
 source [file join $constraints_dir ports_shift.tcl]

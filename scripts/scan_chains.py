@@ -67,6 +67,28 @@ def trace(netlist, chain):
             raise ValueError(f"chain {chain}: {name} has no QN net")
 
 
+def enable_nets(netlist):
+    """Nets that follow scan_en through buffers and inverters alone, each with its polarity, so
+    that an even one is high whenever scan_en is. A net reached in both polarities is odd."""
+    reached = {"scan_en": 0}
+    pending = ["scan_en"]
+    while pending:
+        net = pending.pop()
+        for name, pin in netlist.loads.get(net, []):
+            if name is None or pin != "A":
+                continue
+            master = netlist.masters[name]
+            if not (BUFFER.match(master) or INVERTER.match(master)):
+                continue
+            output = netlist.pins[name].get("Y")
+            polarity = 2 if reached[net] == 2 else reached[net] ^ (1 if INVERTER.match(master) else 0)
+            if output is None or reached.get(output) in (polarity, 2):
+                continue
+            reached[output] = polarity if output not in reached else 2
+            pending.append(output)
+    return {net for net, polarity in reached.items() if polarity == 0}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", type=Path)
@@ -98,6 +120,15 @@ def main():
     print(f"{len(scan_flops)} scan flops, {len(placed)} on the chains")
     if left and not failed:
         print(f"ERROR {len(left)} scan flops on no chain, such as {sorted(left)[0]}")
+        failed = True
+
+    # the shift constraints leave the scan flops' D inputs out of hold: each SE must then be
+    # scan_en itself, through buffers only
+    enabled = enable_nets(netlist)
+    unheld = sorted(name for name in scan_flops if netlist.pins[name].get("SE") not in enabled)
+    print(f"{len(scan_flops) - len(unheld)} of {len(scan_flops)} scan enables follow scan_en through buffers and inverter pairs")
+    if unheld:
+        print(f"ERROR {len(unheld)} scan flops take SE from elsewhere, such as {unheld[0]}")
         failed = True
 
     args.plusargs.write_text(" ".join(plusargs) + "\n")
