@@ -64,6 +64,11 @@ test-scan-sim:
 	@grep -q "^chain 2: .*FAIL$$" $(SCAN_CUT_DIR)/shift.log
 	@test $$(grep -c "^chain [0-7]: .*pass$$" $(SCAN_CUT_DIR)/shift.log) -eq 7
 	@echo "test-scan-sim: the cut in chain 2 was found, the other chains passed"
+	@python3 scripts/scan_chains.py $(SCAN_CUT_DIR)/original.v --plusargs $(SCAN_CUT_DIR)/chains.args --list $(SCAN_CUT_DIR)/chains.txt > /dev/null
+	@python3 scripts/netlist_damage.py $(SCAN_CUT_DIR)/original.v --tie "$$(awk '$$1 == 3 && $$2 == 0 {print $$3}' $(SCAN_CUT_DIR)/chains.txt)" SE 0 --out $(SCAN_CUT_DIR)/enable.v
+	@if python3 scripts/scan_chains.py $(SCAN_CUT_DIR)/enable.v --plusargs $(SCAN_CUT_DIR)/enable.args; then \
+	  echo "ERROR the trace took a scan enable tied low"; exit 1; fi
+	@echo "test-scan-sim: the scan enable tied low was found"
 
 # four states from power-up: the reset sequence, traffic, then each reset alone
 XCHECK_DIR = $(NETSIM_DIR)/xcheck
