@@ -29,13 +29,19 @@ $(BUILD)/stamps/%.sha: FORCE
 	@rm -f $@.new
 FORCE:
 
+# run-time copy of the register file's view, with its supply straps clear of its pins
+MACRO_LEF_COPY := $(BUILD)/macros/fakeregfile_128x64.lef
+$(MACRO_LEF_COPY): scripts/macro_lef.py
+	python3 scripts/macro_lef.py $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef --out $@
+$(PLACED_ODB): $(MACRO_LEF_COPY)
+
 STAMP_rtl = $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*)
 ROUTE_HOOKS := flow/route.mk flow/cts_macro_clocks.tcl flow/cts_post.tcl flow/route_left.tcl flow/final_report_pre.tcl
-STAMP_flow = $(filter-out $(ROUTE_HOOKS),$(wildcard flow/*))
+STAMP_flow = $(filter-out $(ROUTE_HOOKS),$(wildcard flow/*)) scripts/macro_lef.py
 STAMP_route = $(ROUTE_HOOKS)
 
 # function: the bench and its mutants
-function:
+function: $(MACRO_LEF_COPY)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 model-test:

@@ -16,7 +16,10 @@ export ASAP7_USE_VT = RVT LVT SLVT
 # macros, typical views only
 MACROS = fakeram_256x128 fakeregfile_128x64 fakeram7_128x64
 MACRO_LIBS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
-export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+# the register file's view comes as a run-time copy whose M4 supply straps end at its own
+# obstruction, clear of the pins (scripts/macro_lef.py, made by the Makefile)
+MACRO_LEF_COPIES = fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(if $(filter $(m),$(MACRO_LEF_COPIES)),$(PROJECT_ROOT)/build/macros/$(m).lef,$(PLATFORM_DIR)/lef/$(m).lef))
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 

@@ -23,8 +23,10 @@ sdc = ["constraints/capture.sdc"]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
 
+# the register file's view is a run-time copy whose supply straps end at its own M4 obstruction
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/macros/fakeregfile_128x64.lef"
 model = ["models/fakeregfile_128x64.sv"]
 
 [[macro]]
