@@ -70,6 +70,9 @@ export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 export SKIP_LAST_GASP = 1
 
+# clock controllers under the clock pins, their scan_en flops by the scan_en pin
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/clock_control_place.tcl
+
 # scan: flops swapped after the floorplan, chains stitched by location after global placement
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_insert.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl

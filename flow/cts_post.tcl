@@ -56,6 +56,23 @@ foreach pin $::macro_clock_pins {
 }
 puts "cts: $hung macro clock pins hung on register leaf nets"
 
+# the controllers' falling-edge scan_en flops stand beside the scan_en pin and take the port's
+# own net: a leaf of the enable's buffer tree comes too late for their half period of scan_clk
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set sampled 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(core|rx)_clock_control[./]scan_enable} [$inst getName]]} {
+    set data [$inst findITerm D]
+    $data disconnect
+    $data connect $scan_en_net
+    incr sampled
+  }
+}
+if {$sampled != 2} {
+  error "cts: $sampled scan_en sampling flops, expected 2"
+}
+puts "cts: $sampled scan_en sampling flops on [$scan_en_net getName]"
+
 # clock buffers, clock gates and the clock controllers in SLVT
 set swapped 0
 set db [ord::get_db]
@@ -63,7 +80,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
   set master_name [$master getName]
-  if {![regexp {^(clkbuf|clkload|core_clock_control/|rx_clock_control/|register_clock_select/)} $name]
+  if {![regexp {^(clkbuf|clkload|core_clock_control[./]|rx_clock_control[./]|register_clock_select[./])} $name]
       && ![regexp {^ICG} $master_name]} {
     continue
   }
