@@ -13,5 +13,8 @@ do-4_1_cts: override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_left.tcl
 
+# timing ECO on the routed design ahead of the fill cells: extracted wires, repair, routing again
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/timing_eco.tcl
+
 # final report: M8 and M9 carry the bump straps, and the platform gives them no resistance
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_pre.tcl
