@@ -64,7 +64,8 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# repair
+# repair: its price of area, read by each stage that repairs timing
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/repair_settings.tcl
 export HOLD_SLACK_MARGIN = 0.0
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100

@@ -102,6 +102,7 @@ source $::env(PROJECT_SDC_DIR)/flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
+source [file join [file dirname [info script]] repair_settings.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

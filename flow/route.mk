@@ -9,7 +9,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL" -max_skew 70
 do-4_1_cts: override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# routing
+# routing; the repair after global routing takes the same price of area as placement's
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/repair_settings.tcl
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_left.tcl
 
