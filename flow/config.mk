@@ -64,8 +64,7 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# repair: its price of area, read by each stage that repairs timing
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/repair_settings.tcl
+# repair
 export HOLD_SLACK_MARGIN = 0.0
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
@@ -86,9 +85,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_A
 export UTILIZATION_MIN = 45
 export UTILIZATION_MAX = 65
 
-# the floorplan's and the placement's timing repair read no list of cells left out
+# the floorplan's and the placement's timing repair read no list of cells left out; the latter
+# also takes the repair's price of area (repair_settings.tcl)
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 
 # clock tree, routing and final stages
