@@ -77,18 +77,18 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/clock_control_place.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_insert.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
-# cells left out: the platform's own list, DFFHQx4 (no scan twin), and SLVT, which is kept
-# for the clock trees and controllers to hold it under a quarter of the cells
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
+# cells left out: the platform's own list and DFFHQx4 (no scan twin). LVT and SLVT serve timing
+# repair, as the plan has it: held to RVT and LVT, placement's repair stopped at -50 ps on the
+# release loop; with SLVT it reached +44 ps with 8.6% of the cells in SLVT (runs/closure.rst)
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # targets held by the floorplan check
 export UTILIZATION_MIN = 45
 export UTILIZATION_MAX = 65
 
-# the floorplan's and the placement's timing repair read no list of cells left out; the latter
-# also takes the repair's price of area (repair_settings.tcl)
+# the floorplan's and the placement's timing repair read no list of cells left out
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 
 
 # clock tree, routing and final stages

@@ -96,13 +96,11 @@ foreach inst [$block getInsts] {
 puts "cts: $swapped clock cells in SLVT"
 
 # port budgets count from the built tree's mean arrival, so the constraints are read again
-set_dont_use {*_ASAP7_75t_SL}
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC_DIR)/flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
-source [file join [file dirname [info script]] repair_settings.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

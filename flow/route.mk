@@ -4,13 +4,10 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_macro_clocks.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # the tree builder spends skew on timing unless bounded: 70 ps leaves 10 ps of the 80 ps target
-# for routing. It builds in SLVT, so the clock tree step alone may use SLVT buffers, and the
-# repair after it leaves SLVT out again.
+# for routing. It builds in SLVT.
 export CTS_ARGS = -buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL" -max_skew 70
-do-4_1_cts: override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# routing; the repair after global routing takes the same price of area as placement's
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/repair_settings.tcl
+# routing
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_left.tcl
 

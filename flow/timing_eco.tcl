@@ -17,7 +17,6 @@ if {$violations > 0 || ![design_is_routed]} {
 }
 
 set_propagated_clock [all_clocks]
-source [file join [file dirname [info script]] repair_settings.tcl]
 
 # margins in ps over the flow's own extraction, which sign-off's may read a little worse
 set eco_setup_margin 10
