@@ -31,7 +31,7 @@ FLOW_WORK := $(ROOT)/$(BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/surigao_rss/base
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base NUM_CORES=$(THREADS) OPENROAD_EXE=/usr/local/bin/laypnr \
-  SYNTH_NETLIST_FILES=$(ROOT)/$(SYNTH_NETLIST) PROJECT_ROOT=$(ROOT)
+  SYNTH_NETLIST_FILES=$(ROOT)/$(SYNTH_NETLIST) PROJECT_ROOT=$(ROOT) PRE_FILLCELL_TCL=$(ROOT)/tools/timing_eco.tcl
 PLACED_ODB := $(FLOW_RESULTS)/3_6_place_repair_timing.odb
 PLACED_DEF := $(FLOW_RESULTS)/3_place_repaired.def
 PLACED_NETLIST := $(FLOW_RESULTS)/3_place_repaired.v
