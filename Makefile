@@ -36,7 +36,7 @@ $(MACRO_LEF_COPY): scripts/macro_lef.py
 $(PLACED_ODB): $(MACRO_LEF_COPY)
 
 STAMP_rtl = $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*)
-ROUTE_HOOKS := flow/route.mk flow/cts_macro_clocks.tcl flow/cts_post.tcl flow/route_left.tcl flow/timing_eco.tcl flow/final_report_pre.tcl
+ROUTE_HOOKS := flow/route.mk flow/cts_macro_clocks.tcl flow/cts_post.tcl flow/route_left.tcl tools/timing_eco.tcl flow/final_report_pre.tcl
 STAMP_flow = $(filter-out $(ROUTE_HOOKS),$(wildcard flow/*)) scripts/macro_lef.py
 STAMP_route = $(ROUTE_HOOKS)
 

@@ -11,8 +11,7 @@ export CTS_ARGS = -buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_left.tcl
 
-# timing ECO on the routed design ahead of the fill cells: extracted wires, repair, routing again
-export PRE_FILLCELL_TCL = $(FLOW_DIR)/timing_eco.tcl
+# the timing ECO on the routed design ahead of the fill cells is set with the tools (tools/)
 
 # final report: M8 and M9 carry the bump straps, and the platform gives them no resistance
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_pre.tcl
