@@ -2,8 +2,9 @@
 #
 # laypnr's repair_routed_timing (a command of its own, not OpenROAD's) extracts the routed
 # wires, repairs setup, hold, slew and capacitance on them, routes the changed nets again,
-# extracts once more, and keeps a round only where it gains. The placement and route stages judged their repairs on estimated wires, which left
-# three core paths a few ps short and the scan enable tree over the slew limit once extracted.
+# extracts once more, and keeps a round only where it gains. The placement and route stages
+# judged their repairs on estimated wires, which left three core paths a few ps short and the
+# scan enable tree over the slew limit once extracted.
 # Extraction refuses shorts and opens, so the ECO needs a clean route; without one it is not
 # run, and says so.
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
