@@ -26,11 +26,12 @@ set_case_analysis 0 [get_pins {core_clock_control.*_gate.icg/SE rx_clock_control
 # scan_en is high through the shift, and it closes each controller's capture gate
 # directly, so no functional edge reaches a domain while the chains shift
 set_case_analysis 0 [get_pins {core_clock_control.capture_gate.icg/ENA rx_clock_control.capture_gate.icg/ENA}]
-# the timer clocks stop at the gates that scan_en holds shut: the gate's latch hides the constant
-# enable from the timer, which would otherwise launch from scan_clk and capture on core_clk or
-# rx_clk at the same flops
-set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] [get_pins core_clock_control.capture_gate.icg/GCLK]
-set_sense -type clock -stop_propagation -clocks [get_clocks rx_clk] [get_pins rx_clock_control.capture_gate.icg/GCLK]
+# the timer clocks run only the controllers' own timers, which take scan_en through their own
+# synchronizers and exchange no data with the chains. No timer edge reaches a domain in shift (the
+# clock controllers' netlist simulation shows it), but the timer cannot see that through the
+# capture gates' latches and the controllers' output gates, and launched on one clock and
+# captured on the other at the same flops (SI hold misses of up to 432 ps on run r7)
+set_clock_groups -asynchronous -group [get_clocks core_clk] -group [get_clocks rx_clk] -group [get_clocks scan_clk]
 
 # scan_en is high through the shift, and every scan flop's SE follows it through buffers and
 # inverter pairs, so each scan flop loads SI and never D. The functional paths into D carry
@@ -38,8 +39,9 @@ set_sense -type clock -stop_propagation -clocks [get_clocks rx_clk] [get_pins rx
 # them are the configuration words, whose crossings in func have no hold check, and which here,
 # on the one shift clock, start on a tree some 300 ps shorter than the core and rx trees. The
 # proof is the chain trace on the final netlist, which fails where an SE pin takes anything else.
+# Paths from the held input ports keep their hold check.
 set scan_flops [get_cells -filter "ref_name =~ SDFH*" *]
-set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+set_false_path -hold -from [all_registers] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
 
 source [file join $constraints_dir variation.tcl]
 source [file join $constraints_dir ports_shift.tcl]
