@@ -391,6 +391,13 @@ signals, so they are mostly supply: straps of 1.6 um at 5.2 um per rail. Each ma
 M5 and M6 grid joined to its M4 supply straps. Static IR drop is at most 3% per rail, taking 8 mW
 per bank and 4 mW per 128x64 macro.
 
+The layout reads the register file through a run-time copy of its LEF view. The kit's view starts
+its 0.096 um M4 supply straps 0.024 um from its M4 signal pins, under the 0.072 um that wide M4
+needs, so every pin beside a strap end breaks spacing inside the view itself; the copy starts the
+straps at the view's own M4 obstruction (0.100 um from the edge) and changes nothing else. The
+register file has no drawn layout, so its GDS, and what the decks see, are the same with either
+view.
+
 SLVT is at most 25% of the cells. RVT is the main flavour (flops and most logic), LVT and SLVT
 serve timing repair, and the clock controllers and clock buffers are SLVT. Each fast clock tree
 has a placed trunk on M7 along the strip's mid-height, and ``scan_clk`` runs from its west-edge pin

@@ -28,3 +28,12 @@ p13,d162c08,frozen RTL,623.538 x 138.78,placement repair,-87,58,581,-454,12,,,,,
 r5,d162c08,frozen RTL,623.538 x 138.78,final,-70,,,,,1196,2839,173221,29587,52.9,GRT repair slack; tree skew 63 ps; nets left open at regfile pins; GDS streamed
 p14,d162c08,rejoin compare as byte tree,623.538 x 138.78,placement repair,-124,63,354,-1862,12,,,,,,release loop then misses; backed out
 r5x,d162c08,frozen RTL,623.538 x 138.78,sign-off timing,-24,,,,6,,,173221,29587,52.9,extracted; func at SS for setup and SS TT FF for hold; 32 slew misses on the scan enable tree
+p15,5768b59,frozen RTL,623.538 x 138.78,placement repair,-50,,,-428,,,,,,,controllers under the clock pins; SI paths timed in the flow; RVT and LVT repair stops on the release loop
+r6,5768b59,frozen RTL,623.538 x 138.78,final,3,,,0,2,1463,0,,,53,regfile view copy: route closes with no violation; flow extraction; tree builder's latest sink 381 ps core and 392 ps rx (593 and 600 in r5)
+r6b,fea5dc2,frozen RTL,623.538 x 138.78,final,11,,,0,11,1463,0,178222,29741,53.05,timing ECO on the routed design (one round); flow extraction; 4595 hold buffers for the 5 ps margin
+c1,fea5dc2,r6b,623.538 x 138.78,clock tree,,,,,,,,,,,clock wires estimated as M5: tree unchanged; repair_clock_tree on the route: skew 157 to 143 ps by its count and hold -4 ps; not taken
+c2,fea5dc2,r6b,623.538 x 138.78,clock tree,,,,,,,,,,,sink clusters of 30 within 40 um: latest sink 401 ps against 381; not taken
+c3,fea5dc2,r6b,623.538 x 138.78,clock tree,,,,,,,,,,,BUFx8 to BUFx16f and a 80 ps slew aim: latest sink 361 ps against 381 with 74 ps at registers; not taken
+p16,6ed9a41,frozen RTL,623.538 x 138.78,placement repair,-51,,,-537,,,,,,,repair price of area ten times the default: no gain; taken back
+p17,59d3701,frozen RTL,623.538 x 138.78,placement repair,44,,,0,,,,165143,,,SLVT in the repair: 40445 cells resized; 8.6% SLVT
+r7,59d3701,frozen RTL,623.538 x 138.78,final,23,,,0,10,1427,0,177748,29454,52.71,SLVT in repair; placement +29.9 ps; ECO one round; flow extraction; 11.23% SLVT

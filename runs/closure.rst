@@ -1,0 +1,114 @@
+Closure pass: regfile view, clock controllers, scan timing and the timing ECO
+============================================================================
+
+The table of runs is ``runs/runs.csv``. This record covers the runs after the first whole sign-off
+attempt on r5 (``runs/signoff_r5.rst``): p15 to p17, r6, r6b, r7 and the clock tree trials c1 to
+c3. All use the frozen RTL (commit ca431ec) on the 623.538 x 138.78 um outline.
+
+What r5's reports showed
+------------------------
+
+* The route kept 2,839 violations. Classified by place, every one but one lay on M4 inside a
+  regfile's pin column, between the pins at the macro edge and the ends of the macro's own M4
+  supply straps (1,384 metal spacing, 724 end-of-line, 351 end-of-line keep-out, 318 corner
+  spacing, 59 shorts to a strap). The kit's view starts its 0.096 um straps 0.024 um from the
+  pins, while wide M4 needs 0.072 um, so the view breaks the rule by itself. Extraction refuses
+  a layout with shorts and opens, so neither the flow nor an ECO could time r5 on its wires.
+* The clock controllers sat at x = 39 um by the west test pins. core_clk and rx_clk enter
+  mid-north at x = 311 um, so each ran some 370 um to its controller before the tree began, at
+  one end of the strip. The plan places the controllers under the clock pins.
+* In shift, scan_en reached each controller's falling-edge scan_en flop through eight levels of
+  the enable tree, 462 ps late.
+* In shift, the configuration crossings missed hold by up to 299 ps into D pins that SE keeps
+  unselected. With those left out (own timing run on r5's database and sign-off's SS parasitics),
+  SI paths showed misses of up to -187 ps in the core_clk and rx_clk groups: the capture gates'
+  latches hid their constant enable, so the timer clocks reached the flops beside scan_clk, and
+  paths launched on one clock and captured on the other. The flow itself never timed an SI pin,
+  because its constraints held scan_en low.
+
+Changes
+-------
+
+Each is its own commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Commit
+     - Reason
+   * - shift constraints: no hold check into scan flops' D pins; the chain trace proves that every
+       SE follows scan_en through buffers and inverter pairs, and fails on a scan enable tied low
+     - 2e58620, d32e13c
+     - D misses of up to 299 ps in shift (r5)
+   * - run-time copy of the register file's view with its supply straps at its own obstruction
+     - a53224a
+     - route violations inside the view (r5)
+   * - clock controllers in a region under the clock pins; their scan_en flops by the scan_en pin,
+       on the port's own net after the tree; the controllers' flops in SLVT
+     - 229b01a
+     - long clock approach and the 462 ps shift miss (r5)
+   * - flow constraints leave scan_en free (its own paths false), so SI pins get hold repair; shift
+       stops the timer clocks at the closed capture gates
+     - 5768b59
+     - SI misses of up to 187 ps in shift (r5)
+   * - timing ECO on the routed design ahead of the fill cells
+     - fea5dc2
+     - extracted wires differ from the route's estimate
+   * - SLVT in timing repair (the plan's LVT and SLVT for repair)
+     - 59d3701
+     - placement repair stopped at -50 ps with RVT and LVT (p15)
+
+Two trials were taken back: a repair price of area ten times the default (6ed9a41, p16: -51 ps,
+no gain) and three clock tree settings (c1 to c3 below).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - p15 (placement, 5768b59)
+     - core_clk -50 ps after placement repair, TNS -428 ps on 16 ends, all on the release loop;
+       the repair stopped because each further step cost more area than it gained
+   * - r6 (final, same commit)
+     - the route closes with no violation; global route overflow 1,463 tracks; extraction now
+       runs: setup +2.8 ps and hold +2.3 ps at the flow's extraction, no pin over a limit. The
+       tree builder's latest sink: 381 ps for core_clk and 392 ps for rx_clk (593 and 600 ps in
+       r5). The clock tree stage's hold repair inserted 10,708 buffers (12,704 in r5)
+   * - r6b (final, fea5dc2)
+     - the ECO's one round took a minute: setup +10.7 ps, hold +10.9 ps at the flow's extraction,
+       4,595 hold buffers for the 5 ps margin. 178,222 cells, 53.05% utilization, 3.85% SLVT.
+       Own measurement on its extraction: insertion 442 ps (core) and 445 ps (rx) in func, skew
+       97.8 ps (core) and 62.9 ps (rx); the core skew runs from the controller's own timer flops
+       at the root (344 ps) to the latest writer registers (442 ps). Shift: 758 ps (core) and
+       775 ps (rx) from the scan_clk pin, which is 424 um from the controllers with no dedicated
+       route. Scan shift, four-state and controller simulations and the floorplan check pass
+   * - c1 (trial on r6b's placement)
+     - the tree builder with clock wires estimated as M5 built the same tree; repair_clock_tree on
+       the route with a 60 ps bound took core skew from 157 to 143 ps by its own count and broke
+       hold by 4 ps. Not taken
+   * - c2
+     - sink clusters of 30 within 40 um: latest sink 401 ps against 381. Not taken
+   * - c3
+     - BUFx8 to BUFx16f and an 80 ps slew aim: latest sink 361 ps against 381, with 74 ps slews at
+       the registers. Not taken
+   * - p16 (6ed9a41)
+     - repair price of area ten times the default: -51 ps. Taken back
+   * - p17 (59d3701)
+     - SLVT allowed in the repair: +44 ps, TNS 0, 40,445 cells resized, 8.6% of 165,143 cells in
+       SLVT
+   * - r7 (final, 59d3701)
+     - placement repair +29.9 ps over all clocks, TNS 0 (the 5% bound is -47 ps for core_clk and
+       -62 ps for rx_clk); the tree builder's latest sink 377 ps (core) and 415 ps (rx); global
+       route overflow 1,427 tracks; no router violation. At the flow's extraction setup was
+       +33.6 ps and hold +1.7 ps before the ECO, +22.6 ps and +10.3 ps after its one round.
+       177,748 cells, 52.71% utilization, 11.23% SLVT. Own measurement: insertion 433 ps (core)
+       and 457 ps (rx) in func, skew 108.4 ps and 89.3 ps; shift on scan_clk 808 and 838 ps.
+       Scan shift (with the SE trace), four-state and controller simulations and the floorplan
+       check pass; so does the tests' cut chain and tied scan enable on this netlist
+
+Later commits moved the timing ECO hook to ``tools/`` (its commands unchanged), so the layout that
+``make`` builds from them is r7's.
