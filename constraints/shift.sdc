@@ -26,12 +26,12 @@ set_case_analysis 0 [get_pins {core_clock_control.*_gate.icg/SE rx_clock_control
 # scan_en is high through the shift, and it closes each controller's capture gate
 # directly, so no functional edge reaches a domain while the chains shift
 set_case_analysis 0 [get_pins {core_clock_control.capture_gate.icg/ENA rx_clock_control.capture_gate.icg/ENA}]
-# the timer clocks run only the controllers' own timers, which take scan_en through their own
-# synchronizers and exchange no data with the chains. No timer edge reaches a domain in shift (the
-# clock controllers' netlist simulation shows it), but the timer cannot see that through the
-# capture gates' latches and the controllers' output gates, and launched on one clock and
-# captured on the other at the same flops (SI hold misses of up to 432 ps on run r7)
-set_clock_groups -asynchronous -group [get_clocks core_clk] -group [get_clocks rx_clk] -group [get_clocks scan_clk]
+# the timer clocks stop at the gates that scan_en holds shut: the gate's latch hides the constant
+# enable from the timer, which would otherwise launch from scan_clk and capture on core_clk or
+# rx_clk at the same flops. They still reach the domains through the controllers' output gates,
+# which case analysis does not close (SI hold misses of up to 433 ps on run r7, an open item)
+set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] [get_pins core_clock_control.capture_gate.icg/GCLK]
+set_sense -type clock -stop_propagation -clocks [get_clocks rx_clk] [get_pins rx_clock_control.capture_gate.icg/GCLK]
 
 # scan_en is high through the shift, and every scan flop's SE follows it through buffers and
 # inverter pairs, so each scan flop loads SI and never D. The functional paths into D carry
