@@ -9,26 +9,27 @@ AHB-Lite register port, in three modes (functional, scan shift, at-speed capture
 
 ![Routed layout](doc/images/layout.png)
 
-The picture shows the routed layout of run r5 (layout commit d162c08, RTL frozen at ca431ec) on
+The picture shows the routed layout of run r7 (layout commit 59d3701, RTL frozen at ca431ec) on
 its 623.538 by 138.78 um strip: the eight banks in facing pairs in the middle on the south edge,
 each lane's three regfiles beside the cluster, the indirection table at the cluster's west end,
 the lane pins along the north edge and the stream under the bank channels on the south.
 
 ## Status
 
-The design is not signed off. The frozen RTL is synthesized, placed, given clock trees, routed and
-streamed to GDS by `make`. The route leaves violations at the regfile pins. The whole sign-off run
-on that layout was started and did not finish in this pass. Twelve checks passed, the functional
-and shift timing reports were written, the gate-level, power and LVS checks were still running when the run
-was stopped, and DRC was left out after a first run showed it would take hours
-(`runs/signoff_r5.rst`). Every miss seen stands in `signoff/pending`. The figures below come from
-the runs named, on the commit given; `runs/runs.csv` lists every run that decided something, and
+The design is not signed off. The frozen RTL is synthesized, placed, given clock trees, routed with
+no router violation, repaired on its extracted wires and streamed to GDS by `make` (run r7). The
+whole sign-off ran on that layout in all three modes for 3 hours 20 minutes without reaching its
+verdict: 23 checks reported (17 passed, 3 had nothing to judge; drc failed only on a stale open-item
+row; slack failed in shift and capture; electrical is open), and ir, clocks, the constraint audits
+and the last checks had not. Every sign-off failure seen stands in `signoff/pending`, and
+`runs/signoff_r7.rst` holds the excerpts of the reports. The figures below come from the runs named,
+on the commit given; `runs/runs.csv` lists every run that decided something, and `runs/closure.rst`,
 `runs/first_pass.rst` and `runs/trial_netlist.rst` explain them.
 
 RTL freeze: the RTL is frozen at commit ca431ec. The routed design of the frozen RTL (run r4) has
 29,623 um2 of cells, 329 um2 of taps and 14,968 um2 of macros. At 53% utilization that area gives
 a 4.5:1 strip with a die of 623.538 by 138.78 um (86,535 um2) and a core of 621.378 by 136.62 um,
-which the floorplan uses. On it the routed design (r5) fills 52.9%. From now on an RTL change
+which the floorplan uses. On it the routed design (r7) fills 52.71%. From now on an RTL change
 needs a reason from a report, a review row or a failing test, and is recorded in `runs/`.
 
 | Target | Required | Measured | Run, commit |
@@ -39,47 +40,50 @@ needs a reason from a report, a review row or a failing test, and is recorded in
 | Coverage, lines and branches | 90% | 99.75% of lines, 99.86% of branches | sign-off coverage check, 5a26161 |
 | Mutants caught, all modules | 85% of 30 | 96.7% (29 of 30) | sign-off mutants check, 5a26161 |
 | Mutants caught, control logic | 70% of 20 | 95% (19 of 20) | sign-off mutants check, 5a26161 |
-| Cells | about 50,000 planned | 136,101 after synthesis, 173,221 routed | r5, d162c08 |
+| Cells | about 50,000 planned | 136,101 after synthesis, 177,748 routed | r7, 59d3701, own measurement |
 | Hash slice | 64 to 96 bits | 64 | runs/trial_netlist.rst |
-| Placed setup slack at SS, core_clk | within 5% (-47 ps) | -9 ps on 626.94 x 139.32 um (p12); -87 ps on the frozen outline (p13), open | p12, p13 |
-| Placed setup slack at SS, rx_clk | within 5% (-62 ps) | +58 ps | p13, d162c08 |
-| Placed setup slack at SS, hclk | within 5% (-200 ps) | +581 ps | p13, d162c08 |
-| Utilization | 53% at RTL freeze | 52.9% routed | r5, d162c08 |
-| SLVT share | at most 25% | 4.0% of cells | r5, d162c08 |
-| Clock skew, core_clk and rx_clk, all modes | at most 80 ps | 76 ps core, 85 ps rx (func), open | r5, own measurement |
-| Clock insertion at SS from the pin, all modes | at most 350 ps | 606 ps core, 649 ps rx, open | r5, own measurement |
-| Routing | no violation | 2,839 violations left at the regfile pins, open | r5, d162c08 |
-| Setup slack at SS, extracted, func | 0 | -23.9 ps on core_clk (three endpoints), open | r5, sign-off timing report |
-| Hold slack, func, SS, TT and FF | 0 | +6 ps at FF | r5, sign-off timing report |
-| Setup and hold in shift at SS | 0 | setup -462 ps (scan_en into the controllers), hold -299 ps (configuration crossings), open | r5, sign-off timing report |
-| Slew limit at SS | 320 ps | 32 pins over, up to 400 ps on the scan enable tree, open | r5, sign-off timing report |
-| Scan shift through every chain on the routed netlist | pass | 8 chains, 41,600 flops, pass | r5, own simulation |
-| No unknown control output after reset, four states | pass | pass on RTL and routed netlist | r5, own simulation |
-| Clock controllers on the routed netlist | two pulses per capture, no edge on a change of source | pass, 3 seeds | r5, own simulation |
-| Floorplan and scan targets on the routed layout | hold | 59 of 59 items pass | r5, own check |
-| Whole sign-off run, all three modes | SIGNOFF PASS | no verdict: stopped with 12 checks passed, the rest not reported, open | r5, runs/signoff_r5.rst |
+| Placed setup slack at SS, every clock | within 5% (core -47 ps, rx -62 ps) | +29.9 ps, worst over all clocks | r7 placement repair, 59d3701 |
+| Utilization | 53% at RTL freeze | 52.71% routed | r7, 59d3701, own measurement |
+| SLVT share | at most 25% | 11.23% of cells | r7, 59d3701, own measurement |
+| Clock skew, core_clk and rx_clk, all modes | at most 80 ps | func: 108.4 ps core, 89.3 ps rx; shift 73.7 and 54.4 ps; capture 109.4 and 90.3 ps; open | r7, own measurement |
+| Clock insertion at SS from the pin, all modes | at most 350 ps | func: 433 ps core, 457 ps rx; shift on scan_clk 808 and 838 ps; open | r7, own measurement |
+| Routing | no violation | 0 violations | r7, 59d3701 |
+| Setup slack at SS, extracted, func | 0 | +23.1 ps core_clk, +127.9 ps rx_clk, +562.2 ps hclk | r7, sign-off |
+| Hold slack, func, SS, TT and FF | 0 | +32.1, +23.2 and +12.5 ps | r7, sign-off |
+| Setup and hold in shift | 0 | setup -78 ps (scan_en into the controllers' samplers); hold -433 ps on 45,080 SI pins and -275 ps at the 625 held outputs (timer clocks reach the domains), open | r7, sign-off |
+| Hold in capture | 0 | -15.4 ps at FF, register port inputs into the hclk domain, open | r7, sign-off |
+| Slew limit at SS | 320 ps | 2 pins over (the controllers' output gates, 335.6 ps), open | r7, sign-off |
+| DRC, LVS, power | pass | pass (DRC's only failure was a stale open-item row, since removed); IR drop not reported | r7, sign-off |
+| Scan shift through every chain on the routed netlist | pass | 8 chains, 41,600 flops, pass | r7, own simulation |
+| Every scan enable follows scan_en | all | 41,600 of 41,600 | r7, own chain trace |
+| No unknown control output after reset, four states | pass | pass on RTL and routed netlist | r7, own simulation |
+| Clock controllers on the routed netlist | two pulses per capture, no edge on a change of source | pass, 3 seeds | r7, own simulation |
+| Floorplan and scan targets on the routed layout | hold | 59 of 59 items pass | r7, own check |
+| Whole sign-off run, all three modes | SIGNOFF PASS | no verdict: 23 checks reported, functional timing met, shift and capture hold open; ir, clocks and the constraint audits had not reported, open | r7, runs/signoff_r7.rst |
 
 Open items (each sign-off failure is a row of `signoff/pending`):
 
-- Setup at SS misses by 23.9 ps on the rejoin compare and by a few ps on two other core paths
-  after extraction; a timing ECO on the routed database is not written yet.
-- The detailed route leaves about 2,800 violations at the regfile pins, which stand 24 nm from the
-  ends of the macro's own M4 supply straps (runs/first_pass.rst). The route stage saves the
-  database with them so that the GDS and sign-off report them.
-- Clock insertion at SS is 606 ps (core) and 649 ps (rx) against 350 ps, and rx skew 85 ps
-  against 80 ps. The placed M7 trunk along the strip's mid-height and the dedicated scan_clk
-  route are not built.
-- The scan enable tree leaves 32 pins over the slew limit. In shift, scan_en's 4 ns budget misses
-  the controllers' falling-edge flops by 462 ps, and the configuration crossings miss hold by up to
-  299 ps because the shift constraints carry no hold exception for them.
-- The core clock misses the 5% placement bound on the frozen outline (-87 ps, p13), while the
-  same RTL met it at -9 ps on a 0.5% larger outline (p12); placement moves core slack by up to
-  100 ps with small changes.
-- The whole sign-off run has not finished; DRC takes hours at one job on this die and was left
-  out of the second run.
+- In shift, the timer clocks core_clk and rx_clk reach the domains through the controllers'
+  output gates, which case analysis does not close, so SI pins and held outputs show hold misses
+  of up to 433 ps that launch on a timer clock and capture on scan_clk. Making the clocks
+  asynchronous there removed them but left the crossings unbounded, which the sign-off's
+  constraint check fails, so it was taken back; the timer clocks need stopping at the output gates
+  by name. With them gone, scan_in to the rx chains' first flops misses hold by up to 124 ps in an
+  own timing run without parasitics, and the scan_en samplers miss setup by 78 ps: both budgets
+  count from scan_clk's mean arrival (770 ps, after 424 um without the dedicated route), while
+  the samplers and chain inputs sit at the pins.
+- In capture, the register port's inputs reach the hclk domain on scan_clk up to 15 ps early, and
+  the flow does not time that mode. The controllers' output gates have two inputs at 335.6 ps
+  against the 320 ps slew limit, and the scan ports drive logic with no buffer.
+- Clock insertion at SS is 433 ps (core) and 457 ps (rx) against 350 ps, and skew is 108 ps (core)
+  and 89 ps (rx) against 80 ps in the functional mode. The controllers now sit under the clock
+  pins (insertion was 606 and 649 ps with them at the west edge), but the placed M7 trunk along
+  the strip's mid-height is not built; three tree settings tried on the way did not help
+  (runs/closure.rst). In shift, scan_clk runs 424 um from its west-edge pin to the controllers
+  without the dedicated M7 route, and insertion there is 808 and 838 ps.
 - Two extra bench runs fail on the RTL as it stands: a lane front refuses frames while four wait
   for their descriptor write, a limit the interface chapter does not state (doc/verification.rst).
-- The size is 3.5 times the planned 50,000 cells after routing; the lane fronts, the writers'
+- The size is 3.6 times the planned 50,000 cells after routing; the lane fronts, the writers'
   record sets and the head slots dominate (runs/trial_netlist.rst).
 - Mutants 8 and 100 survive: each changes a register only in the first cycle of an rx reset,
   which the ports do not show.
@@ -120,10 +124,10 @@ sign-off command's early run on the placed design.
 
     make signoff
 
-rebuilds the layout from the committed files to GDS (`make route`, about 20 minutes on eight
-threads) and runs the whole sign-off (several hours at this size, most of them in the gate-level
-and DRC checks, with about 25 GB in use) and then the project's own checks: the area and clock measurements, the scan,
-four-state and clock controller simulations on the routed netlist, and the floorplan check on the
-routed layout. `make place` stops after placement, `make unit-<name>` runs a unit bench, `make
+rebuilds the layout from the committed files to GDS (`make route`, about 25 minutes on eight
+threads) and runs the whole sign-off at eight jobs (over three hours at this size, most of them in
+the DRC windows, the gate-level runs and the timing audits, with up to about 38 GB in use) and then
+the project's own checks: the area and clock measurements, the scan, four-state and clock
+controller simulations on the routed netlist, and the floorplan check on the routed layout. `make place` stops after placement, `make unit-<name>` runs a unit bench, `make
 test-measure` and `make test-netlist-sim` show the own checks failing on damaged inputs, and `make
 model` runs the Murphi models.
