@@ -26,6 +26,10 @@ and the last checks had not. Every sign-off failure seen stands in `signoff/pend
 on the commit given; `runs/runs.csv` lists every run that decided something, and `runs/closure.rst`,
 `runs/first_pass.rst` and `runs/trial_netlist.rst` explain them.
 
+Commits after 59d3701 changed the shift constraints (the sign-off's early check passes on them),
+moved the timing ECO hook into `tools/` without changing its commands, and updated the documents;
+the layout that `make` builds from them is r7's.
+
 RTL freeze: the RTL is frozen at commit ca431ec. The routed design of the frozen RTL (run r4) has
 29,623 um2 of cells, 329 um2 of taps and 14,968 um2 of macros. At 53% utilization that area gives
 a 4.5:1 strip with a die of 623.538 by 138.78 um (86,535 um2) and a core of 621.378 by 136.62 um,
@@ -72,6 +76,8 @@ Open items (each sign-off failure is a row of `signoff/pending`):
   own timing run without parasitics, and the scan_en samplers miss setup by 78 ps: both budgets
   count from scan_clk's mean arrival (770 ps, after 424 um without the dedicated route), while
   the samplers and chain inputs sit at the pins.
+- The whole sign-off run on r7 gave no verdict in this pass (3 hours 20 minutes at eight jobs):
+  ir, clocks, the constraint audits and the last checks had not reported (runs/signoff_r7.rst).
 - In capture, the register port's inputs reach the hclk domain on scan_clk up to 15 ps early, and
   the flow does not time that mode. The controllers' output gates have two inputs at 335.6 ps
   against the 320 ps slew limit, and the scan ports drive logic with no buffer.
