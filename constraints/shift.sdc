@@ -28,10 +28,10 @@ set_case_analysis 0 [get_pins {core_clock_control.*_gate.icg/SE rx_clock_control
 set_case_analysis 0 [get_pins {core_clock_control.capture_gate.icg/ENA rx_clock_control.capture_gate.icg/ENA}]
 # the timer clocks stop at the gates that scan_en holds shut: the gate's latch hides the constant
 # enable from the timer, which would otherwise launch from scan_clk and capture on core_clk or
-# rx_clk at the same flops. They still reach the domains through the controllers' output gates,
-# which case analysis does not close (SI hold misses of up to 433 ps on run r7, an open item)
+# rx_clk at the same flops
 set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] [get_pins core_clock_control.capture_gate.icg/GCLK]
 set_sense -type clock -stop_propagation -clocks [get_clocks rx_clk] [get_pins rx_clock_control.capture_gate.icg/GCLK]
+source [file join $constraints_dir timer_stop.tcl]
 
 # scan_en is high through the shift, and every scan flop's SE follows it through buffers and
 # inverter pairs, so each scan flop loads SI and never D. The functional paths into D carry
