@@ -95,3 +95,30 @@ equivalence: $(PLACED_NETLIST)
 	python3 tools/equivalence_job.py --out $(EQUIV_DIR)/layout --top surigao_rss --golden $(SYNTH_NETLIST) --scan-held \
 	  --candidate $(PLACED_NETLIST) --clocks core_clk rx_clk hclk scan_clk --libs $(call equiv_libs,R L SL) --threads $(THREADS)
 	$(call EQUIV_RUN,layout)
+
+# test-mode timing rounds on the routed design, a trial that the layout built by make does not
+# take: one round under the shift constraints with the test-mode edits, one under the capture
+# constraints, then the own timing of the result in every mode at SS and FF
+TEST_ECO_RESULTS := $(FLOW_WORK)/results/asap7/surigao_rss/testeco
+TEST_ECO_HOLD_MARGIN ?= 10
+TEST_ECO_ROUND = env TEST_ECO_HOLD_MARGIN=$(TEST_ECO_HOLD_MARGIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=testeco NUM_CORES=$(THREADS) \
+  OPENROAD_EXE=/usr/local/bin/laypnr SYNTH_NETLIST_FILES=$(ROOT)/$(SYNTH_NETLIST) PROJECT_ROOT=$(ROOT) \
+  RUN_SCRIPT=$(ROOT)/tools/test_mode_eco.tcl run
+TRIAL_TIMING = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_ROOT=$(ROOT) /usr/local/bin/laypnr -exit -no_init -no_splash -threads $(THREADS)
+
+test-mode-eco: $(FINAL_ODB)
+	mkdir -p $(TEST_ECO_RESULTS) $(BUILD)/testeco
+	cp $(FLOW_RESULTS)/5_3_fillcell.odb $(TEST_ECO_RESULTS)/5_3_fillcell.odb
+	TEST_ECO_IN=5_3_fillcell.odb TEST_ECO_OUT=7_1_shift.odb TEST_ECO_SDC=$(ROOT)/constraints/shift.sdc TEST_ECO_EDITS=1 \
+	  $(TEST_ECO_ROUND) RUN_LOG_NAME_STEM=7_1_shift > $(BUILD)/testeco/7_1_shift.log 2>&1 || (tail -30 $(BUILD)/testeco/7_1_shift.log; exit 1)
+	TEST_ECO_IN=7_1_shift.odb TEST_ECO_OUT=7_2_capture.odb TEST_ECO_SDC=$(ROOT)/constraints/capture.sdc TEST_ECO_EDITS=0 \
+	  $(TEST_ECO_ROUND) RUN_LOG_NAME_STEM=7_2_capture > $(BUILD)/testeco/7_2_capture.log 2>&1 || (tail -30 $(BUILD)/testeco/7_2_capture.log; exit 1)
+	grep -h -E "test edits:|test eco:|RSZ-0032|DRT-9905" $(BUILD)/testeco/7_1_shift.log $(BUILD)/testeco/7_2_capture.log
+	rm -f $(BUILD)/testeco/7_2_capture.spef
+	for run in func:SS func:FF shift:SS shift:FF capture:SS capture:FF; do \
+	  TRIAL_DB=$(TEST_ECO_RESULTS)/7_2_capture.odb TRIAL_SPEF=$(BUILD)/testeco/7_2_capture.spef \
+	  TRIAL_MODE=$${run%:*} TRIAL_CORNER=$${run#*:} $(TRIAL_TIMING) tools/trial_timing.tcl \
+	    > $(BUILD)/testeco/timing_$${run%:*}_$${run#*:}.log 2>&1 || exit 1; \
+	  grep -A4 "^trial timing:" $(BUILD)/testeco/timing_$${run%:*}_$${run#*:}.log; \
+	done
