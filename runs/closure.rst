@@ -112,3 +112,59 @@ Runs
 
 Later commits moved the timing ECO hook to ``tools/`` (its commands unchanged), so the layout that
 ``make`` builds from them is r7's.
+
+After the first whole run on r7
+-------------------------------
+
+The whole run on r7 (``runs/signoff_r7.rst``) showed 45,080 SI hold misses in shift, all
+launched on core_clk or rx_clk. Reading the netlist: synthesis builds each controller's output
+select, ``test_mode ? (capture_pulses | scan_pulses) : functional_clk``, as one OA222,
+``Y = (!test_mode | p) & (test_mode | clk) & (p | clk)``. With test_mode at 1 this is p, yet the
+timer traces the functional clock through the third term, which case analysis does not close
+(its pins read 0 on A1, 1 on B1, unknown on the rest). Commit 5c11ada stops the timer clocks at
+the select's inputs in shift and capture (``constraints/timer_stop.tcl``). Own timing of r7's
+database with the sign-off run's SS extraction then showed, in shift at SS: no miss from the timer
+clocks; 35 held outputs of the hclk domain (hrdata, hresp, hreadyout) and scan_out[7] short by up
+to 208 ps, because that domain's scan_clk tree is some 300 ps shorter than the others' and the
+output budget counts from scan_clk's mean arrival; scan_in to three chains' first flops short by
+up to 143 ps; four SI pins short by 19 to 97 ps; and the two scan_en samplers 78 ps late, as
+before. Capture was unchanged (-10.8 ps at SS, haddr into the hclk domain). The sign-off early
+check passed on these constraints (exceptions 3 of 3, constrained 26 of 26, sdc 35 of 35), and
+the whole runs on r7 at these constraints are in ``runs/signoff_r7_whole.rst``.
+
+Test-mode trials on r7's routed design
+--------------------------------------
+
+The flow repairs the functional constraints only. Two trials took r7's routed database after the
+functional ECO (``5_3_fillcell.odb``) through one router round under the shift constraints, with
+buffers on the 13 unbuffered scan ports and five buffers on each scan_en sampler's clock pin, and
+then one round under the capture constraints. Their own timing (one corner a session, the kit's
+extraction rules, tools/trial_timing.tcl) is not sign-off's, and the layout that ``make`` builds
+does not take them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - e1 (scratch scripts equal to the committed ones, hold margin 5 ps, 4 threads)
+     - the shift round inserted 4,591 hold buffers, the capture round 3,489; the route closed with
+       no violation. Own timing: func at SS +10.3 ps (core_clk), against +9.9 ps for r7 itself on
+       the same extraction; hold met in func and capture at SS and FF; shift at FF still -3.4 ps on
+       mac inputs into the lane fronts' in_data registers, which the router's round had judged met
+       on its selective extraction. Hence a 10 ps margin for e2
+   * - e2 (``make test-mode-eco`` at c640926, hold margin 10 ps, 4 threads)
+     - 13 port buffers, 10 sampler delay buffers; 5,358 hold buffers in the shift round and 3,761
+       in the capture round; the route closed with no violation after both rounds. Own timing,
+       worst slack by group: func at SS +11.3 ps (core_clk), +72.3 ps (rx_clk), +397.0 ps (hclk),
+       hold +33.1 ps at SS and +16.9 ps at FF; shift at SS setup +18.6 ps (the samplers), hold
+       +33.1 ps, at FF hold +0.15 ps; capture at SS setup +32.0 ps, hold +33.1 ps, at FF hold
+       +11.4 ps. No slew or capacitance violator at SS. 186,890 cells (+9,142), cell area
+       30,173.5 um2, utilization 53.56%, SLVT 10.68% (own measurement)
+
+What e2 shows: the shift and capture misses of r7 close by ECO rounds on the routed design, at
+the price of some 9,100 hold buffers, most of them for the hclk domain's held outputs (about
+330 ps each) and for the mac inputs at FF in shift, where the budget counts from a mean arrival
+that the hclk domain's short tree pulls early. A balanced scan_clk tree (the dedicated scan_clk
+route of the plan) would take most of that away. The clock insertion and skew targets are not
+touched by these rounds.

@@ -37,3 +37,5 @@ c3,fea5dc2,r6b,623.538 x 138.78,clock tree,,,,,,,,,,,BUFx8 to BUFx16f and a 80 p
 p16,6ed9a41,frozen RTL,623.538 x 138.78,placement repair,-51,,,-537,,,,,,,repair price of area ten times the default: no gain; taken back
 p17,59d3701,frozen RTL,623.538 x 138.78,placement repair,44,,,0,,,,165143,,,SLVT in the repair: 40445 cells resized; 8.6% SLVT
 r7,59d3701,frozen RTL,623.538 x 138.78,final,23,,,0,10,1427,0,177748,29454,52.71,SLVT in repair; placement +29.9 ps; ECO one round; flow extraction; 11.23% SLVT
+e1,5c11ada,r7,623.538 x 138.78,test-mode ECO,10,,,,-3.4,,0,,,,trial: shift and capture rounds on r7's routed design at a 5 ps hold margin; 8080 hold buffers; own timing; shift FF hold -3.4 ps left
+e2,c640926,r7,623.538 x 138.78,test-mode ECO,11,72,397,0,0.15,,0,186890,30173.5,53.56,trial (make test-mode-eco): 10 ps hold margin; 9119 hold buffers; own timing meets every mode at SS and FF; not in the layout make builds
