@@ -73,6 +73,12 @@ if {$sampled != 2} {
 }
 puts "cts: $sampled scan_en sampling flops on [$scan_en_net getName]"
 
+# the clock trial's own edits (flow/route.mk)
+if {[info exists ::env(CLOCK_TRIAL)] && $::env(CLOCK_TRIAL) == 1} {
+  source $::env(PROJECT_FLOW_DIR)/scan_clk_route.tcl
+  source $::env(PROJECT_FLOW_DIR)/clock_select_edits.tcl
+}
+
 # clock buffers, clock gates and the clock controllers in SLVT
 set swapped 0
 set db [ord::get_db]
