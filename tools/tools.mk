@@ -99,26 +99,53 @@ equivalence: $(PLACED_NETLIST)
 # test-mode timing rounds on the routed design, a trial that the layout built by make does not
 # take: one round under the shift constraints with the test-mode edits, one under the capture
 # constraints, then the own timing of the result in every mode at SS and FF
-TEST_ECO_RESULTS := $(FLOW_WORK)/results/asap7/surigao_rss/testeco
+TEST_ECO_VARIANT ?= testeco
+TEST_ECO_RESULTS := $(FLOW_WORK)/results/asap7/surigao_rss/$(TEST_ECO_VARIANT)
+TEST_ECO_SOURCE ?= $(FLOW_RESULTS)
 TEST_ECO_HOLD_MARGIN ?= 10
+# the test-mode edits ahead of the shift round; the clock trial makes its own at the tree
+TEST_ECO_SHIFT_EDITS ?= 1
 TEST_ECO_ROUND = env TEST_ECO_HOLD_MARGIN=$(TEST_ECO_HOLD_MARGIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=testeco NUM_CORES=$(THREADS) \
+  DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(TEST_ECO_VARIANT) NUM_CORES=$(THREADS) \
   OPENROAD_EXE=/usr/local/bin/laypnr SYNTH_NETLIST_FILES=$(ROOT)/$(SYNTH_NETLIST) PROJECT_ROOT=$(ROOT) \
   RUN_SCRIPT=$(ROOT)/tools/test_mode_eco.tcl run
 TRIAL_TIMING = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_ROOT=$(ROOT) /usr/local/bin/laypnr -exit -no_init -no_splash -threads $(THREADS)
 
-test-mode-eco: $(FINAL_ODB)
-	mkdir -p $(TEST_ECO_RESULTS) $(BUILD)/testeco
-	cp $(FLOW_RESULTS)/5_3_fillcell.odb $(TEST_ECO_RESULTS)/5_3_fillcell.odb
-	TEST_ECO_IN=5_3_fillcell.odb TEST_ECO_OUT=7_1_shift.odb TEST_ECO_SDC=$(ROOT)/constraints/shift.sdc TEST_ECO_EDITS=1 \
-	  $(TEST_ECO_ROUND) RUN_LOG_NAME_STEM=7_1_shift > $(BUILD)/testeco/7_1_shift.log 2>&1 || (tail -30 $(BUILD)/testeco/7_1_shift.log; exit 1)
+test-mode-eco: $(TEST_ECO_SOURCE)/6_final.odb
+	mkdir -p $(TEST_ECO_RESULTS) $(BUILD)/$(TEST_ECO_VARIANT)
+	cp $(TEST_ECO_SOURCE)/5_3_fillcell.odb $(TEST_ECO_RESULTS)/5_3_fillcell.odb
+	TEST_ECO_IN=5_3_fillcell.odb TEST_ECO_OUT=7_1_shift.odb TEST_ECO_SDC=$(ROOT)/constraints/shift.sdc TEST_ECO_EDITS=$(TEST_ECO_SHIFT_EDITS) \
+	  $(TEST_ECO_ROUND) RUN_LOG_NAME_STEM=7_1_shift > $(BUILD)/$(TEST_ECO_VARIANT)/7_1_shift.log 2>&1 || (tail -30 $(BUILD)/$(TEST_ECO_VARIANT)/7_1_shift.log; exit 1)
 	TEST_ECO_IN=7_1_shift.odb TEST_ECO_OUT=7_2_capture.odb TEST_ECO_SDC=$(ROOT)/constraints/capture.sdc TEST_ECO_EDITS=0 \
-	  $(TEST_ECO_ROUND) RUN_LOG_NAME_STEM=7_2_capture > $(BUILD)/testeco/7_2_capture.log 2>&1 || (tail -30 $(BUILD)/testeco/7_2_capture.log; exit 1)
-	grep -h -E "test edits:|test eco:|RSZ-0032|DRT-9905" $(BUILD)/testeco/7_1_shift.log $(BUILD)/testeco/7_2_capture.log
-	rm -f $(BUILD)/testeco/7_2_capture.spef
+	  $(TEST_ECO_ROUND) RUN_LOG_NAME_STEM=7_2_capture > $(BUILD)/$(TEST_ECO_VARIANT)/7_2_capture.log 2>&1 || (tail -30 $(BUILD)/$(TEST_ECO_VARIANT)/7_2_capture.log; exit 1)
+	grep -h -E "test edits:|test eco:|RSZ-0032|DRT-9905" $(BUILD)/$(TEST_ECO_VARIANT)/7_1_shift.log $(BUILD)/$(TEST_ECO_VARIANT)/7_2_capture.log
+	rm -f $(BUILD)/$(TEST_ECO_VARIANT)/7_2_capture.spef
 	for run in func:SS func:FF shift:SS shift:FF capture:SS capture:FF; do \
-	  TRIAL_DB=$(TEST_ECO_RESULTS)/7_2_capture.odb TRIAL_SPEF=$(BUILD)/testeco/7_2_capture.spef \
+	  TRIAL_DB=$(TEST_ECO_RESULTS)/7_2_capture.odb TRIAL_SPEF=$(BUILD)/$(TEST_ECO_VARIANT)/7_2_capture.spef \
 	  TRIAL_MODE=$${run%:*} TRIAL_CORNER=$${run#*:} $(TRIAL_TIMING) tools/trial_timing.tcl \
-	    > $(BUILD)/testeco/timing_$${run%:*}_$${run#*:}.log 2>&1 || exit 1; \
-	  grep -A4 "^trial timing:" $(BUILD)/testeco/timing_$${run%:*}_$${run#*:}.log; \
+	    > $(BUILD)/$(TEST_ECO_VARIANT)/timing_$${run%:*}_$${run#*:}.log 2>&1 || exit 1; \
+	  grep -A4 "^trial timing:" $(BUILD)/$(TEST_ECO_VARIANT)/timing_$${run%:*}_$${run#*:}.log; \
 	done
+
+# the clock trial (flow/route.mk): the flow's later stages again from the placed design, as a
+# variant, with the trial's clock settings; then the clock measurement and the test-mode rounds
+# on its result, without the test-mode edits, which the trial makes at the tree
+CLOCK_TRIAL_RESULTS := $(FLOW_WORK)/results/asap7/surigao_rss/clocktrial
+CLOCK_TRIAL_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=clocktrial NUM_CORES=$(THREADS) OPENROAD_EXE=/usr/local/bin/laypnr \
+  SYNTH_NETLIST_FILES=$(ROOT)/$(SYNTH_NETLIST) PROJECT_ROOT=$(ROOT) PRE_FILLCELL_TCL=$(ROOT)/tools/timing_eco.tcl CLOCK_TRIAL=1 \
+  -o $(CLOCK_TRIAL_RESULTS)/1_2_yosys.v -o $(CLOCK_TRIAL_RESULTS)/1_2_yosys.sdc
+
+clock-trial: $(PLACED_ODB) $(BUILD)/stamps/route.sha
+	rm -rf $(foreach kind,results logs reports objects,$(FLOW_WORK)/$(kind)/asap7/surigao_rss/clocktrial) $(BUILD)/clocktrial
+	mkdir -p $(CLOCK_TRIAL_RESULTS) $(BUILD)/clocktrial
+	cp -rp $(FLOW_WORK)/objects/asap7/surigao_rss/base $(FLOW_WORK)/objects/asap7/surigao_rss/clocktrial
+	cp -p $(FLOW_RESULTS)/1_* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_* $(CLOCK_TRIAL_RESULTS)/
+	$(CLOCK_TRIAL_MAKE) cts > $(BUILD)/clocktrial/flow.log 2>&1 || (tail -30 $(BUILD)/clocktrial/flow.log; exit 1)
+	$(CLOCK_TRIAL_MAKE) route >> $(BUILD)/clocktrial/flow.log 2>&1 || (tail -30 $(BUILD)/clocktrial/flow.log; exit 1)
+	$(CLOCK_TRIAL_MAKE) finish >> $(BUILD)/clocktrial/flow.log 2>&1 || (tail -30 $(BUILD)/clocktrial/flow.log; exit 1)
+	grep -E "^cts:|^scan_clk route:|^select edits:|^route layers:|Design area" $(BUILD)/clocktrial/flow.log
+	-$(MAKE) --no-print-directory measure-clocks MEASURE_DIR=$(BUILD)/clocktrial/measure \
+	  MEASURE_DB=$(CLOCK_TRIAL_RESULTS)/6_final.odb MEASURE_SPEF=$(CLOCK_TRIAL_RESULTS)/6_final.spef
+	$(MAKE) --no-print-directory test-mode-eco TEST_ECO_SOURCE=$(CLOCK_TRIAL_RESULTS) TEST_ECO_VARIANT=clocktrial_testeco \
+	  TEST_ECO_SHIFT_EDITS=0
