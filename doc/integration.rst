@@ -50,7 +50,13 @@ must deliver the lanes on that one clock.
 Port budgets count from the mean arrival of the clock at the block's registers, not from the clock
 pin. The chip must therefore balance the neighbouring logic to that arrival. The block's targets
 are an insertion delay of at most 350 ps at SS from each pin through its clock controller, in all
-three modes, and a skew of at most 80 ps inside each fast domain. Neither has been measured yet.
+three modes, and a skew of at most 80 ps inside each fast domain. Neither is met yet: the routed
+layout of run r7 has 433 ps (core_clk) and 457 ps (rx_clk) of insertion and 108 and 89 ps of skew
+in the functional mode, and 808 and 838 ps of insertion from the scan_clk pin in shift (own
+measurement at SS on the flow's extraction; the README keeps the current figures).
+
+The block is one flat level: sign-off times it whole, with no partition views and no separate
+flat timing of a hierarchy.
 
 Resets
 ------

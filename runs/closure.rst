@@ -168,3 +168,80 @@ the price of some 9,100 hold buffers, most of them for the hclk domain's held ou
 that the hclk domain's short tree pulls early. A balanced scan_clk tree (the dedicated scan_clk
 route of the plan) would take most of that away. The clock insertion and skew targets are not
 touched by these rounds.
+
+Clock trial on r7's placement
+-----------------------------
+
+What r7's own clock measurement and paths showed (6_final with the flow's extraction, SS):
+
+* In shift, scan_clk reaches the controllers' scan gates 404 ps after its pin. The functional
+  constraints have no scan_clk, so placement's repair buffered its net as data: four BUFx3 cells
+  in RVT on 424 um of wire, with slews of up to 292 ps. Every domain on scan_clk then starts some
+  375 ps after its functional clock does, hence 808 ps (core) and 838 ps (rx) of insertion,
+  the scan_en samplers' 78 ps setup miss (the input budget counts from scan_clk's mean arrival)
+  and the held outputs' hold misses (the hclk domain taps scan_clk early, at its own select).
+* From the core_clk pin, the tree's root (the controller's output select) is reached at 137 ps:
+  the pin's buffer 31 ps, the capture gate 13 ps, an OR2 left in RVT 27.5 ps, the OA222 select
+  49.5 ps. From there the latest register (429 ps) is eight buffer levels away; the last two are
+  BUFx4 cells, the leaf driving 12 sinks at 101 ps of slew (60 ps), and one upper level with a
+  single load takes 50 ps, most of it in wire. The tree builder reports 14 levels for core_clk and 16 for rx_clk.
+* The slew misses at the selects' A1 pins come from one inverter of test_mode by the hclk select
+  that drives the controllers' selects 170 um away.
+
+The clock trial (``make clock-trial``; settings in ``flow/route.mk`` under CLOCK_TRIAL) takes r7's
+placed design through the tree, routing and the final stages again. Its steps were tried one at a
+time from a scratch copy of the flow on r7's placement; each row names what it adds. Figures are
+own measurements (``scripts/measure_clocks.tcl`` on the final database with the flow's extraction,
+and ``tools/trial_timing.tcl``), not sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Adds
+     - Insertion and skew at SS (func core, rx; shift core, rx on scan_clk)
+     - Own timing
+   * - r7
+     - (the layout that ``make`` builds)
+     - 433.1 / 108.4, 456.8 / 89.3; 807.7, 838.0
+     - func met; shift setup -78 ps and hold misses as in sign-off
+   * - k1
+     - scan_clk's own route: the repair buffers removed, four BUFx12f SLVT buffers along the way
+       on M6 and M7, kept from repair (``flow/scan_clk_route.tcl``), 8 threads
+     - 425.5 / 99.8, 454.7 / 87.6; 583.8, 619.9 (scan_clk's mean 755.6 to 539.6 ps)
+     - func met; shift setup +148.7 ps at the samplers; shift hold -147.2 ps at SS and -134.5 ps
+       at FF (hrdata, held outputs of the hclk domain); capture met at SS and FF
+   * - k2
+     - the select gates in SLVT, a buffer halfway on the selects' far test_mode pins, one buffer
+       on each scan port (``flow/clock_select_edits.tcl``), and the tree built from BUFx8, BUFx12f
+       and BUFx16f (no BUFx4); 4 threads
+     - 399.8 / 85.1, 431.5 / 103.2; 545.6, 582.3
+     - func met at SS and FF; shift hold -126.0 ps at SS (hrdata[17]; scan_in[4] into its chain's
+       first flop -111.4 ps), -122.2 ps at FF; capture met
+   * - k3
+     - the tree from BUFx12f, BUFx16f and BUFx24; 8 threads: the clock trial's settings. It
+       also set MIN_CLK_ROUTING_LAYER to M6, which the flow reads only when the floorplan sets
+       the routing layers, so with r7's placement it changed nothing; the setting is gone, and
+       ``make clock-trial`` without it gives the same netlist
+     - 405.8 / 103.3, 418.1 / 53.6; 566.2, 581.6 (the rx timer flops 364.6 in shift)
+     - func met at SS and FF; shift hold -127.0 ps at SS, -130.0 ps at FF; capture met.
+       180,720 cells, 53.51%, SLVT 10.38%
+   * - k4
+     - k3, then the test-mode rounds (shift, then capture, hold margin 10 ps) without the
+       test-mode edits; 8 threads
+     - as k3
+     - every mode met at SS and FF: func setup +47.6 ps (core), +122.1 (rx), +466.3 (hclk), hold
+       +33.0 at SS and +14.2 at FF; shift setup +131.8, hold +42.8 at SS and +8.5 at FF; capture
+       setup +47.6, hold +27.3 at SS and +11.9 at FF. 3,833 and 3,673 hold buffers (9,119 in
+       e2); 188,226 cells, 54.20%, SLVT 9.97%
+
+What the trial shows: scan_clk's own route removes about 290 ps from every domain's insertion in
+shift, closes the samplers' setup with 149 ps to spare and takes the held outputs' hold misses
+from 208 to 147 ps; the select and tree edits take the functional core insertion from 433 ps to
+400 ps (k2) and 406 ps (k3), and rx skew to 53.6 ps in k3, but core skew stays over 80 ps, because the
+controller's timer flops sit at the domain's early end (302 to 325 ps) while the tree's latest
+register is 100 ps later, and no step brings insertion near 350 ps: the tree keeps 13 to 16
+levels, whatever the buffers. The targets need the placed trunk of the plan, with fewer and
+wider levels under it, and the hclk domain's branch of scan_clk balanced against the others in
+shift. The layout that ``make`` builds does not take the trial; its default build at commit
+15973e6 gave the same netlist and DEF as r7.

@@ -39,3 +39,7 @@ p17,59d3701,frozen RTL,623.538 x 138.78,placement repair,44,,,0,,,,165143,,,SLVT
 r7,59d3701,frozen RTL,623.538 x 138.78,final,23,,,0,10,1427,0,177748,29454,52.71,SLVT in repair; placement +29.9 ps; ECO one round; flow extraction; 11.23% SLVT
 e1,5c11ada,r7,623.538 x 138.78,test-mode ECO,10,,,,-3.4,,0,,,,trial: shift and capture rounds on r7's routed design at a 5 ps hold margin; 8080 hold buffers; own timing; shift FF hold -3.4 ps left
 e2,c640926,r7,623.538 x 138.78,test-mode ECO,11,72,397,0,0.15,,0,186890,30173.5,53.56,trial (make test-mode-eco): 10 ps hold margin; 9119 hold buffers; own timing meets every mode at SS and FF; not in the layout make builds
+k1,dce2fd9,frozen RTL,623.538 x 138.78,clock trial,26,120,542,0,-147,,0,,,,trial (scratch flow copy; r7's placement): scan_clk's own route; own timing; shift insertion 584 and 620 ps; shift hold -147 ps at the hclk domain's held outputs
+k2,dce2fd9,frozen RTL,623.538 x 138.78,clock trial,39,122,526,0,-126,,0,,,,trial (scratch; 4 threads): k1 with the select gates in SLVT; far test_mode pins and scan ports buffered; tree without BUFx4; func core insertion 400 ps
+k3,6bf00b7,frozen RTL,623.538 x 138.78,clock trial,49,121,466,0,-127,,0,180720,30134.7,53.51,make clock-trial: k2 with the tree from BUFx12f to BUFx24; insertion 406 and 418 ps; skew 103 and 54 ps; own timing
+k4,6bf00b7,frozen RTL,623.538 x 138.78,test-mode rounds,48,122,466,0,8.5,,0,188226,30720.4,54.20,make clock-trial: k3 then the shift and capture rounds (10 ps hold margin; 7506 hold buffers); own timing meets every mode at SS and FF
