@@ -245,3 +245,12 @@ levels, whatever the buffers. The targets need the placed trunk of the plan, wit
 wider levels under it, and the hclk domain's branch of scan_clk balanced against the others in
 shift. The layout that ``make`` builds does not take the trial; its default build at commit
 15973e6 gave the same netlist and DEF as r7.
+
+Two more tree settings on the clock trial, judged at the tree step with the placement's wire
+estimate (k3 there: core_clk 401.4 ps of insertion and 98.1 ps of skew, rx_clk 430.4 and 62.8):
+sink clusters of 40 within 60 um (c4) gave 444.9 and 108.7 ps for core_clk; 100 um between
+buffers (c5) gave 416.7 and 79.6 ps for core_clk and 436.0 and 92.8 ps for rx_clk. Both kept 14
+levels. The tree builder's depth does not follow these settings, so the next pass builds the
+trunk itself: a few large buffers on M6 and M7 from the controllers to taps along the strip's
+mid-height, placed by script, with the tree builder given only the tap nets (``-clk_nets``), and
+the controllers' timer flops moved to the middle of the domain's arrivals.

@@ -43,3 +43,5 @@ k1,dce2fd9,frozen RTL,623.538 x 138.78,clock trial,26,120,542,0,-147,,0,,,,trial
 k2,dce2fd9,frozen RTL,623.538 x 138.78,clock trial,39,122,526,0,-126,,0,,,,trial (scratch; 4 threads): k1 with the select gates in SLVT; far test_mode pins and scan ports buffered; tree without BUFx4; func core insertion 400 ps
 k3,6bf00b7,frozen RTL,623.538 x 138.78,clock trial,49,121,466,0,-127,,0,180720,30134.7,53.51,make clock-trial: k2 with the tree from BUFx12f to BUFx24; insertion 406 and 418 ps; skew 103 and 54 ps; own timing
 k4,6bf00b7,frozen RTL,623.538 x 138.78,test-mode rounds,48,122,466,0,8.5,,0,188226,30720.4,54.20,make clock-trial: k3 then the shift and capture rounds (10 ps hold margin; 7506 hold buffers); own timing meets every mode at SS and FF
+c4,6bf00b7,frozen RTL,623.538 x 138.78,clock tree,,,,,,,,,,,clock trial's tree step with sink clusters of 40 within 60 um (CTS_ARGS on the command line): 14 levels; core 445 ps and 109 ps of skew at the tree against 401 and 98 for k3; not taken
+c5,6bf00b7,frozen RTL,623.538 x 138.78,clock tree,,,,,,,,,,,clock trial's tree step with 100 um between buffers: 14 levels; core 417 and 80 ps; rx 436 and 93 ps against 430 and 63 for k3; not taken
