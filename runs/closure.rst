@@ -254,3 +254,14 @@ levels. The tree builder's depth does not follow these settings, so the next pas
 trunk itself: a few large buffers on M6 and M7 from the controllers to taps along the strip's
 mid-height, placed by script, with the tree builder given only the tap nets (``-clk_nets``), and
 the controllers' timer flops moved to the middle of the domain's arrivals.
+
+A slew aim at the registers does change the depth. With ``-max_slew 80`` added to the clock
+trial's tree step (c6), the core_clk tree has 11 levels instead of 13 to 14, and its insertion at
+the tree step falls from 401.4 to 367.6 ps, with 65 ps of slew at the worst register; 120 ps (c7)
+gains nothing more. In c6 the core registers span 308.8 to 367.6 ps (58.8 ps) and the
+controller's timer flops sit at 274 to 278 ps, so the domain's skew of 93.9 ps is the timer
+flops' alone; rx_clk stays at 14 levels and 417.3 ps, its latest sinks being the lane buffers'
+crossing flops at the far ends of the strip, behind leaves of up to 49 sinks with 20 ps of wire
+to the last one. The next pass therefore takes the slew aim, delays the timer flops' clock into
+the registers' span, and builds the rx trunk toward the lane buffers; none of this is in the
+layout that ``make`` builds.

@@ -45,3 +45,5 @@ k3,6bf00b7,frozen RTL,623.538 x 138.78,clock trial,49,121,466,0,-127,,0,180720,3
 k4,6bf00b7,frozen RTL,623.538 x 138.78,test-mode rounds,48,122,466,0,8.5,,0,188226,30720.4,54.20,make clock-trial: k3 then the shift and capture rounds (10 ps hold margin; 7506 hold buffers); own timing meets every mode at SS and FF
 c4,6bf00b7,frozen RTL,623.538 x 138.78,clock tree,,,,,,,,,,,clock trial's tree step with sink clusters of 40 within 60 um (CTS_ARGS on the command line): 14 levels; core 445 ps and 109 ps of skew at the tree against 401 and 98 for k3; not taken
 c5,6bf00b7,frozen RTL,623.538 x 138.78,clock tree,,,,,,,,,,,clock trial's tree step with 100 um between buffers: 14 levels; core 417 and 80 ps; rx 436 and 93 ps against 430 and 63 for k3; not taken
+c6,6bf00b7,frozen RTL,623.538 x 138.78,clock tree,,,,,,,,,,,clock trial's tree step with a slew aim of 80 ps at the registers: core_clk 11 levels; 367.6 ps of insertion and 93.9 ps of skew (registers 308.8 to 367.6 ps; timer flops 274 to 278 ps); rx_clk 417.3 and 81.5 ps; 65 ps of slew at a register; a lead for the next pass
+c7,6bf00b7,frozen RTL,623.538 x 138.78,clock tree,,,,,,,,,,,as c6 with a slew aim of 120 ps: core_clk 369.6 and 95.5 ps; rx_clk 422.8 and 86.0 ps; no gain over c6
