@@ -36,7 +36,7 @@ $(MACRO_LEF_COPY): scripts/macro_lef.py
 $(PLACED_ODB): $(MACRO_LEF_COPY)
 
 STAMP_rtl = $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*)
-ROUTE_HOOKS := flow/route.mk flow/cts_macro_clocks.tcl flow/cts_post.tcl flow/scan_clk_route.tcl flow/clock_select_edits.tcl flow/route_layers.tcl flow/route_left.tcl tools/timing_eco.tcl flow/final_report_pre.tcl
+ROUTE_HOOKS := flow/route.mk flow/cts_macro_clocks.tcl flow/cts_post.tcl flow/scan_clk_route.tcl flow/clock_select_edits.tcl flow/route_layers.tcl flow/timer_flop_delay.tcl flow/route_left.tcl tools/timing_eco.tcl flow/final_report_pre.tcl
 # the test-mode edits serve only the trial rounds on the routed design (make test-mode-eco)
 TRIAL_FLOW_FILES := flow/test_mode_edits.tcl
 STAMP_flow = $(filter-out $(ROUTE_HOOKS) $(TRIAL_FLOW_FILES),$(wildcard flow/*)) scripts/macro_lef.py

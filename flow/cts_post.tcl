@@ -106,6 +106,9 @@ set ::clock_tree_built 1
 source $::env(PROJECT_SDC_DIR)/flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {[info exists ::env(CLOCK_TRIAL)] && $::env(CLOCK_TRIAL) == 1} {
+  source $::env(PROJECT_FLOW_DIR)/timer_flop_delay.tcl
+}
 report_clock_skew
 repair_timing_helper
 detailed_placement

@@ -9,12 +9,14 @@ export CTS_ARGS = -buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7
 
 # the clock trial (make clock-trial, a variant that the layout built by make does not take):
 # scan_clk's own route on M6 and M7 (scan_clk_route.tcl), the edits at the controllers' output
-# selects and the scan ports (clock_select_edits.tcl), and a tree of stronger buffers, with no
-# BUFx4 or BUFx8 leaf at 60 to 100 ps of slew (runs/closure.rst)
+# selects and the scan ports (clock_select_edits.tcl), a tree of stronger buffers, with no
+# BUFx4 or BUFx8 leaf at 60 to 100 ps of slew and a slew aim of 80 ps at the registers, which
+# takes the core_clk tree from 13 to 11 levels, and the controllers' timer flops delayed into
+# their domain's span (timer_flop_delay.tcl) (runs/closure.rst)
 export PROJECT_FLOW_DIR = $(FLOW_DIR)
 ifeq ($(CLOCK_TRIAL),1)
 export CLOCK_TRIAL
-export CTS_ARGS = -buf_list "BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL" -max_skew 70
+export CTS_ARGS = -buf_list "BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL" -max_skew 70 -max_slew 80
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 endif
 
