@@ -265,3 +265,24 @@ crossing flops at the far ends of the strip, behind leaves of up to 49 sinks wit
 to the last one. The next pass therefore takes the slew aim, delays the timer flops' clock into
 the registers' span, and builds the rx trunk toward the lane buffers; none of this is in the
 layout that ``make`` builds.
+
+The clock trial then took both (commit 204bc7a, run k5): the tree step aims at 80 ps of slew,
+and a hook (``flow/timer_flop_delay.tcl``) puts buffers in front of each controller's timer flops
+until their latest arrival reaches the earliest register of the domain (two BUFx4 for core_clk,
+one for rx_clk). A first run named those buffers apart from the clock buffers, and the test-mode
+constraints, which stop the timer clocks at every other input on the timer clocks' nets, then
+left the timer flops unclocked in shift and capture (the clock measurement failed on "9 sinks
+reached by no clock"); the buffers now carry clock buffer names. Own figures of k5, the final
+database of the trial with the flow's extraction and the test-mode rounds after it:
+
+* insertion at SS 383.9 ps (core_clk) and 409.2 ps (rx_clk) in func, 545.7 and 572.1 ps on
+  scan_clk in shift; skew 80.2 ps (core_clk) and 69.4 ps (rx_clk), against 80 ps;
+* own timing meets every mode at SS and FF: func setup +16.4 ps (core_clk), +120.4 (rx_clk),
+  +408.1 (hclk), hold +43.9 at SS and +15.4 at FF; shift setup +149.6, hold +43.9 at SS and
+  +7.5 at FF; capture hold +38.0 at SS and +12.2 at FF;
+* the shift round inserted 4,373 hold buffers and the capture round none; the route closed with
+  no violation; 182,839 cells, 30,347.5 um2, 53.76% utilization, 9.27% SLVT.
+
+k5 is the best layout so far by every own figure but the core setup slack (16.4 ps against
+47.6 ps in k4), and it still misses insertion by 34 ps (core) and 59 ps (rx) in func and by about
+200 ps in shift, where scan_clk reaches the controllers some 160 ps after the functional clocks.
