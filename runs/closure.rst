@@ -1,5 +1,5 @@
 Closure pass: regfile view, clock controllers, scan timing and the timing ECO
-============================================================================
+=============================================================================
 
 The table of runs is ``runs/runs.csv``. This record covers the runs after the first whole sign-off
 attempt on r5 (``runs/signoff_r5.rst``): p15 to p17, r6, r6b, r7 and the clock tree trials c1 to

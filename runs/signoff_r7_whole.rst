@@ -1,5 +1,5 @@
 Whole sign-off runs on run r7 with the timer clocks stopped
-==========================================================
+===========================================================
 
 The layout is run r7 (``make route`` at commit 59d3701: RTL frozen at ca431ec, outline 623.538 by
 138.78 um); the constraints are those of commit 5c11ada, which stop core_clk and rx_clk at the
