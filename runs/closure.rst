@@ -286,3 +286,19 @@ database of the trial with the flow's extraction and the test-mode rounds after 
 k5 is the best layout so far by every own figure but the core setup slack (16.4 ps against
 47.6 ps in k4), and it still misses insertion by 34 ps (core) and 59 ps (rx) in func and by about
 200 ps in shift, where scan_clk reaches the controllers some 160 ps after the functional clocks.
+
+In k5 the rx tree's stages toward the lane buffers took 40 to 54 ps each, most of it in wire on
+M4 and M5, the layers that the floorplan gives clock nets. Run k6 adds ``set_routing_layers
+-clock M6-M7`` ahead of global routing (``flow/route_layers.tcl``), which puts the trees' upper
+nets, those that reach no register, on M6 and M7. Own figures of k6:
+
+* insertion at SS 371.8 ps (core_clk) and 412.7 ps (rx_clk) in func, 534.5 and 578.7 ps in shift;
+  skew 65.3 ps and 67.8 ps in every mode, both within 80 ps for the first time;
+* the route closed with no violation; the shift round inserted 4,979 hold buffers and the capture
+  round 3,656; 180,165 cells, 30,262.9 um2, 53.66%, 9.13% SLVT;
+* own timing meets every mode at SS and at FF but shift at FF, where three mac inputs into the
+  lane fronts' in_data registers are up to 2.04 ps short (as in e1: the round judges them met on
+  its own extraction); func setup +27.1 ps (core_clk), +104.5 ps (rx_clk).
+
+So the skew target is met by the trial, and insertion is 22 ps (core) and 63 ps (rx) short in
+func; the rx trunk toward the lane buffers and scan_clk's arrival at the controllers remain.
