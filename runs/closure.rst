@@ -288,7 +288,7 @@ k5 is the best layout so far by every own figure but the core setup slack (16.4 
 200 ps in shift, where scan_clk reaches the controllers some 160 ps after the functional clocks.
 
 In k5 the rx tree's stages toward the lane buffers took 40 to 54 ps each, most of it in wire on
-M4 and M5, the layers that the floorplan gives clock nets. Run k6 adds ``set_routing_layers
+M4 and M5, the layers that the floorplan gives clock nets. Run k6 (commit ea414a5) adds ``set_routing_layers
 -clock M6-M7`` ahead of global routing (``flow/route_layers.tcl``), which puts the trees' upper
 nets, those that reach no register, on M6 and M7. Own figures of k6:
 
