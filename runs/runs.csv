@@ -49,3 +49,4 @@ c6,6bf00b7,frozen RTL,623.538 x 138.78,clock tree,,,,,,,,,,,clock trial's tree s
 c7,6bf00b7,frozen RTL,623.538 x 138.78,clock tree,,,,,,,,,,,as c6 with a slew aim of 120 ps: core_clk 369.6 and 95.5 ps; rx_clk 422.8 and 86.0 ps; no gain over c6
 k5,204bc7a,frozen RTL,623.538 x 138.78,test-mode rounds,16,120,408,0,7.45,,0,182839,30347.5,53.76,make clock-trial: k3 with a slew aim of 80 ps and the timer flops delayed (two and one BUFx4); insertion 384 and 409 ps; skew 80.2 and 69.4 ps; shift 546 and 572 ps; 4373 hold buffers; own timing meets every mode at SS and FF
 k6,ea414a5,frozen RTL,623.538 x 138.78,test-mode rounds,27,105,418,-5.82,-2.04,,0,180165,30262.9,53.66,make clock-trial with the trees' upper nets on M6 and M7 (set_routing_layers -clock): insertion 372 and 413 ps; skew 65.3 and 67.8 ps; shift 535 and 579 ps; 8635 hold buffers; own timing meets every mode but shift at FF (mac inputs into lane fronts' in_data; -2.04 ps on 3 ends)
+w2,dce2fd9,frozen RTL,623.538 x 138.78,sign-off,23,128,562,,-208,,0,177748,29454,52.71,whole sign-off on r7 with the constraints of 5c11ada (-j 12; 6 h 9 min): SIGNOFF FAIL; ir (VDD 10.83% at the data_high regfiles) and clocks (78.6 ps clock slew at TT; scan_en samplers) failed; slack and electrical open

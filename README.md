@@ -17,18 +17,30 @@ the lane pins along the north edge and the stream under the bank channels on the
 ## Status
 
 The design is not signed off. The frozen RTL is synthesized, placed, given clock trees, routed with
-no router violation, repaired on its extracted wires and streamed to GDS by `make` (run r7). The
-whole sign-off ran on that layout in all three modes for 3 hours 20 minutes without reaching its
-verdict: 23 checks reported (17 passed, 3 had nothing to judge; drc failed only on a stale open-item
-row; slack failed in shift and capture; electrical is open), and ir, clocks, the constraint audits
-and the last checks had not. Every sign-off failure seen stands in `signoff/pending`, and
-`runs/signoff_r7.rst` holds the excerpts of the reports. The figures below come from the runs named,
-on the commit given; `runs/runs.csv` lists every run that decided something, and `runs/closure.rst`,
-`runs/first_pass.rst` and `runs/trial_netlist.rst` explain them.
+no router violation, repaired on its extracted wires and streamed to GDS by `make` (run r7, layout
+commit 59d3701; rebuilt at commits c640926, 15973e6 and 204bc7a from the committed files with the
+same netlist and DEF). The whole sign-off ran on that layout in all three modes, with the
+constraints of commit 5c11ada, which stop the timer clocks at the controllers' output selects in
+the test modes (run w2, `runs/signoff_r7_whole.rst`), and ended SIGNOFF FAIL after 6 hours 9
+minutes: 24 checks passed; ir (VDD drop at four regfiles) and clocks (clock slew at TT, the
+scan_en samplers) failed on misses that were not yet open items; slack (shift and capture) and
+electrical were open. Every sign-off failure now stands in `signoff/pending`. The
+figures below come from the runs named, on the commit given; `runs/runs.csv` lists every run that
+decided something, and `runs/closure.rst`, `runs/first_pass.rst` and `runs/trial_netlist.rst`
+explain them.
 
-Commits after 59d3701 changed the shift constraints (the sign-off's early check passes on them),
-moved the timing ECO hook into `tools/` without changing its commands, and updated the documents;
-the layout that `make` builds from them is r7's.
+Commits after 59d3701 changed the test-mode constraints (commit 5c11ada), added two trials that the
+layout built by `make` does not take, and updated the documents. `make test-mode-eco` runs timing
+rounds on the routed design under the shift and then the capture constraints (trial e2);
+`make clock-trial` takes r7's placement through the tree and routing again with scan_clk's own
+route, edits at the controllers' output selects and the scan ports, a tree of stronger buffers
+with a slew aim, and the controllers' timer flops delayed into their domains, then through those
+rounds (trials k1 to k6). In our own timing k5 meets setup and hold in every mode at SS and FF,
+and k6, whose trees' upper nets run on M6 and M7, meets the skew target in both fast domains and
+every mode but shift at FF (2 ps short on three ends); clock insertion stays open in both.
+
+Timing is flat: the block is one level, so the sign-off times it whole and no separate flat
+timing of a hierarchy is needed.
 
 RTL freeze: the RTL is frozen at commit ca431ec. The routed design of the frozen RTL (run r4) has
 29,623 um2 of cells, 329 um2 of taps and 14,968 um2 of macros. At 53% utilization that area gives
@@ -49,44 +61,53 @@ needs a reason from a report, a review row or a failing test, and is recorded in
 | Placed setup slack at SS, every clock | within 5% (core -47 ps, rx -62 ps) | +29.9 ps, worst over all clocks | r7 placement repair, 59d3701 |
 | Utilization | 53% at RTL freeze | 52.71% routed | r7, 59d3701, own measurement |
 | SLVT share | at most 25% | 11.23% of cells | r7, 59d3701, own measurement |
-| Clock skew, core_clk and rx_clk, all modes | at most 80 ps | func: 108.4 ps core, 89.3 ps rx; shift 73.7 and 54.4 ps; capture 109.4 and 90.3 ps; open | r7, own measurement |
-| Clock insertion at SS from the pin, all modes | at most 350 ps | func: 433 ps core, 457 ps rx; shift on scan_clk 808 and 838 ps; open | r7, own measurement |
+| Clock skew, core_clk and rx_clk, all modes | at most 80 ps | func: 108.4 ps core, 89.3 ps rx; shift 73.7 and 54.4 ps; capture 109.4 and 90.3 ps; open. Trial k6: 65.3 and 67.8 ps in every mode | r7 (59d3701), k6 (ea414a5), own measurement |
+| Clock insertion at SS from the pin, all modes | at most 350 ps | func: 433 ps core, 457 ps rx; shift on scan_clk 808 and 838 ps; open. Trial k6: func 372 and 413 ps, shift 535 and 579 ps | r7 (59d3701), k6 (ea414a5), own measurement |
 | Routing | no violation | 0 violations | r7, 59d3701 |
 | Setup slack at SS, extracted, func | 0 | +23.1 ps core_clk, +127.9 ps rx_clk, +562.2 ps hclk | r7, sign-off |
 | Hold slack, func, SS, TT and FF | 0 | +32.1, +23.2 and +12.5 ps | r7, sign-off |
-| Setup and hold in shift | 0 | setup -78 ps (scan_en into the controllers' samplers); hold -433 ps on 45,080 SI pins and -275 ps at the 625 held outputs (timer clocks reach the domains), open | r7, sign-off |
-| Hold in capture | 0 | -15.4 ps at FF, register port inputs into the hclk domain, open | r7, sign-off |
-| Slew limit at SS | 320 ps | 2 pins over (the controllers' output gates, 335.6 ps), open | r7, sign-off |
-| DRC, LVS, power | pass | pass (DRC's only failure was a stale open-item row, since removed); IR drop not reported | r7, sign-off |
+| Setup and hold in shift | 0 | setup -78.2 ps (scan_en into the controllers' samplers, 2 ends); hold -143.4 ps at SS (scan_in into three chains' first flops and four SI pins, 7 ends; 538 ends at FF, -99.9 ps) and -208.1 ps at 35 held outputs of the hclk domain; open. Trials k4 and k5: met at SS and FF in own timing | r7 with the constraints of 5c11ada, sign-off run w2 |
+| Hold in capture | 0 | -10.8 ps at SS, -15.4 ps at FF (16 ends), register port inputs into the hclk domain, open. Trials k4 and k5: met in own timing | r7, sign-off run w2 |
+| Clock slew at the registers at TT | 60 ps | 78.6 ps, 271 pins over; open | r7, sign-off run w2 |
+| Slew limit at SS | 320 ps | 2 pins over (the controllers' output selects' test_mode inputs, 335.6 ps), open; the clock trial buffers them | r7, sign-off run w2 |
+| DRC, LVS, power | pass | pass: DRC 3 of 3 (177 of 882 windows), LVS 7 of 7 with the macros as their LEF pins, power 6 of 6 | r7, sign-off run w2 |
+| Static IR drop, M9 bump points as sources | at most 3% per rail | VSS 1.42%; VDD 10.83% at one node of each lane's data_high regfile (9.69 to 10.83%), 1.4% or less elsewhere; open | r7, sign-off run w2 |
 | Scan shift through every chain on the routed netlist | pass | 8 chains, 41,600 flops, pass | r7, own simulation |
 | Every scan enable follows scan_en | all | 41,600 of 41,600 | r7, own chain trace |
 | No unknown control output after reset, four states | pass | pass on RTL and routed netlist | r7, own simulation |
 | Clock controllers on the routed netlist | two pulses per capture, no edge on a change of source | pass, 3 seeds | r7, own simulation |
 | Floorplan and scan targets on the routed layout | hold | 59 of 59 items pass | r7, own check |
-| Whole sign-off run, all three modes | SIGNOFF PASS | no verdict: 23 checks reported, functional timing met, shift and capture hold open; ir, clocks and the constraint audits had not reported, open | r7, runs/signoff_r7.rst |
+| Whole sign-off run, all three modes | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; ir and clocks failed, slack and electrical open; every miss now in the open items | r7 with the constraints of 5c11ada, run w2, runs/signoff_r7_whole.rst |
 
 Open items (each sign-off failure is a row of `signoff/pending`):
 
-- In shift, the timer clocks core_clk and rx_clk reach the domains through the controllers'
-  output gates, which case analysis does not close, so SI pins and held outputs show hold misses
-  of up to 433 ps that launch on a timer clock and capture on scan_clk. Making the clocks
-  asynchronous there removed them but left the crossings unbounded, which the sign-off's
-  constraint check fails, so it was taken back; the timer clocks need stopping at the output gates
-  by name. With them gone, scan_in to the rx chains' first flops misses hold by up to 124 ps in an
-  own timing run without parasitics, and the scan_en samplers miss setup by 78 ps: both budgets
-  count from scan_clk's mean arrival (770 ps, after 424 um without the dedicated route), while
-  the samplers and chain inputs sit at the pins.
-- The whole sign-off run on r7 gave no verdict in this pass (3 hours 20 minutes at eight jobs):
-  ir, clocks, the constraint audits and the last checks had not reported (runs/signoff_r7.rst).
-- In capture, the register port's inputs reach the hclk domain on scan_clk up to 15 ps early, and
-  the flow does not time that mode. The controllers' output gates have two inputs at 335.6 ps
-  against the 320 ps slew limit, and the scan ports drive logic with no buffer.
+- In shift, the held outputs of the hclk domain miss hold by up to 208 ps and scan inputs into
+  three chains' first flops by up to 143 ps, and scan_en reaches the controllers' samplers 78 ps
+  late; in capture, the register port's inputs reach the hclk domain up to 15 ps early (run w2).
+  All come from scan_clk: placement's repair buffered it as data on the 424 um from its west pin
+  to the controllers (404 ps), so the domains behind the controllers take it some 350 ps after
+  the hclk domain, while the budgets count from its mean arrival; and the flow repairs only the
+  functional mode. The clock trial (scan_clk's own route and timing rounds under the shift and
+  capture constraints, runs k4 and k5) meets every mode at SS and FF in our own timing; the
+  layout that `make` builds does not take it yet, and sign-off has not judged it.
+- The controllers' output selects have two test_mode inputs at 335.6 ps against the 320 ps slew
+  limit, and 13 scan ports meet logic with no buffer (run w2); the clock trial buffers both.
 - Clock insertion at SS is 433 ps (core) and 457 ps (rx) against 350 ps, and skew is 108 ps (core)
-  and 89 ps (rx) against 80 ps in the functional mode. The controllers now sit under the clock
-  pins (insertion was 606 and 649 ps with them at the west edge), but the placed M7 trunk along
-  the strip's mid-height is not built; three tree settings tried on the way did not help
-  (runs/closure.rst). In shift, scan_clk runs 424 um from its west-edge pin to the controllers
-  without the dedicated M7 route, and insertion there is 808 and 838 ps.
+  and 89 ps (rx) against 80 ps in the functional mode; 808 and 838 ps on scan_clk in shift. The
+  clock trial k6 reaches 372 and 413 ps, 65.3 and 67.8 ps of skew, and 535 and 579 ps in shift,
+  with a slew aim that takes the core tree from 13 to 11 levels, the timer flops delayed into
+  their domains and the trees' upper nets on M6 and M7; the rx tree keeps 14 levels to the lane
+  buffers at the strip's ends. The placed M7 trunk of the plan is not built (runs/closure.rst).
+- The clock check (run w2) fails on 271 register clock pins over its 60 ps slew limit at TT
+  (78.6 ps at a lane synchronizer; r7's tree has BUFx4 leaves), on scan_clk driving the two scan_en
+  samplers with no tree between, and on those samplers taking scan_clk 700 ps ahead of its mean
+  arrival (500 ps allowed). The clock trial's slew aim of 80 ps would break the 60 ps limit; the
+  next tree aims below it.
+- Static IR drop on VDD reaches 10.83% (75.8 mV) against 3% at one node of each lane's data_high
+  regfile, while the three other regfiles of each lane, the other macros and every standard cell
+  stay at or under 1.4% and VSS at 1.42% (run w2). Over each data_high regfile only the VSS strap
+  of the M7 pair (10.8 um pitch) crosses the 8.4 um wide macro, so its VDD has no via up to M7
+  there; the M7 straps' pitch or offset, or an M7 stripe in the macro grid, is the fix.
 - Two extra bench runs fail on the RTL as it stands: a lane front refuses frames while four wait
   for their descriptor write, a limit the interface chapter does not state (doc/verification.rst).
 - The size is 3.6 times the planned 50,000 cells after routing; the lane fronts, the writers'
@@ -130,10 +151,12 @@ sign-off command's early run on the placed design.
 
     make signoff
 
-rebuilds the layout from the committed files to GDS (`make route`, about 25 minutes on eight
-threads) and runs the whole sign-off at eight jobs (over three hours at this size, most of them in
-the DRC windows, the gate-level runs and the timing audits, with up to about 38 GB in use) and then
+rebuilds the layout from the committed files to GDS (`make route`, about 15 minutes on eight
+threads from a clean build) and runs the whole sign-off at eight jobs (run w2 took 6 hours 9
+minutes at twelve jobs, most of it in the timing audits, which run two at a time on one core
+each; up to about 41 GB in use) and then
 the project's own checks: the area and clock measurements, the scan, four-state and clock
 controller simulations on the routed netlist, and the floorplan check on the routed layout. `make place` stops after placement, `make unit-<name>` runs a unit bench, `make
 test-measure` and `make test-netlist-sim` show the own checks failing on damaged inputs, and `make
-model` runs the Murphi models.
+model` runs the Murphi models. `make test-mode-eco` and `make clock-trial` run the two trials that
+the layout built by `make` does not take (runs/closure.rst).
