@@ -9,6 +9,8 @@ design_list = $(shell python3 scripts/design_files.py $(1))
 RTL_FILES := $(call design_list,rtl)
 MODEL_FILES := $(call design_list,models)
 BENCH_FILES := $(call design_list,bench)
+# models of the kit cells that the RTL instantiates, for the project's own simulations
+KIT_CELL_MODELS := $(foreach cell,ICGx1 AO222x2 INVx1,tests/clock_control/$(cell)_ASAP7_75t_R.sv)
 CELL_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 .PHONY: all test function bench model-test lint synth place route floorplan-check equivalence early picture signoff own-checks power-sources final-picture final-floorplan-check clean test-mode-eco clock-trial
@@ -50,7 +52,7 @@ model-test:
 	python3 -m pytest -q model
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SYMRSVDWORD --top-module surigao_rss $(RTL_FILES) $(MODEL_FILES) tests/clock_control/ICGx1_ASAP7_75t_R.sv
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SYMRSVDWORD --top-module surigao_rss $(RTL_FILES) $(wildcard models/*.sv) $(KIT_CELL_MODELS)
 
 # layout through placement, and the checks on it
 floorplan-check: $(PLACED_DEF)

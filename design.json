@@ -35,7 +35,7 @@
     "rtl/surigao_core.sv",
     "rtl/sync_cell.sv",
     "rtl/table_ram.sv",
-    "rtl/test_clock_select.sv",
+    "rtl/clock_select.sv",
     "rtl/toeplitz_hash.sv",
     "rtl/tuple_order.sv",
     "rtl/surigao_rss.sv"

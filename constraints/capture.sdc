@@ -26,10 +26,6 @@ set_case_analysis 0 [get_ports hclk]
 set_case_analysis 0 [get_pins {core_clock_control.*_gate.icg/SE rx_clock_control.*_gate.icg/SE}]
 set_case_analysis 0 [get_ports scan_en]
 
-# with test_mode at 1, the functional clock reaches a domain only through the controller's
-# capture gate, not through the output select's other terms
-source [file join $constraints_dir timer_stop.tcl]
-
 # scan inputs carry no data while the chains capture
 set_case_analysis 0 [get_ports scan_in*]
 

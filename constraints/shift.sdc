@@ -31,7 +31,6 @@ set_case_analysis 0 [get_pins {core_clock_control.capture_gate.icg/ENA rx_clock_
 # rx_clk at the same flops
 set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] [get_pins core_clock_control.capture_gate.icg/GCLK]
 set_sense -type clock -stop_propagation -clocks [get_clocks rx_clk] [get_pins rx_clock_control.capture_gate.icg/GCLK]
-source [file join $constraints_dir timer_stop.tcl]
 
 # scan_en is high through the shift, and every scan flop's SE follows it through buffers and
 # inverter pairs, so each scan flop loads SI and never D. The functional paths into D carry

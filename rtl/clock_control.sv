@@ -93,8 +93,13 @@ module clock_control #(
     .gated_clk(scan_pulses)
   );
 
-  // test_mode is static, and the timer takes the functional clock through
-  // the mux by case analysis
-  assign clk = test_mode ? (capture_pulses | scan_pulses) : functional_clk;
+  // test_mode is static in every mode
+  clock_select output_select (
+    .functional_clk(functional_clk),
+    .capture_clk(capture_pulses),
+    .scan_clk(scan_pulses),
+    .test_mode(test_mode),
+    .clk(clk)
+  );
 
 endmodule

@@ -79,8 +79,10 @@ module surigao_rss
     .clk(rx_clock)
   );
 
-  test_clock_select register_clock_select (
-    .hclk(hclk),
+  // the register domain takes scan_clk in shift and capture alike
+  clock_select register_clock_select (
+    .functional_clk(hclk),
+    .capture_clk(1'b0),
     .scan_clk(scan_clk),
     .test_mode(test_mode),
     .clk(register_clock)

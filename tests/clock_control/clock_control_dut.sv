@@ -26,8 +26,9 @@ module clock_control_dut (
     .clk(rx_clock)
   );
 
-  test_clock_select register_select (
-    .hclk(hclk),
+  clock_select register_select (
+    .functional_clk(hclk),
+    .capture_clk(1'b0),
     .scan_clk(scan_clk),
     .test_mode(test_mode),
     .clk(register_clock)

@@ -2,8 +2,8 @@ CLOCK_CONTROL_DIR := tests/clock_control
 
 # the netlist run (sim-clock-control-netlist) puts a DUT made around the whole netlist in place
 # of clock_control_dut.sv and the RTL
-CLOCK_CONTROL_FILES ?= rtl/sync_cell.sv rtl/clock_gate.sv rtl/clock_control.sv rtl/test_clock_select.sv \
-  $(CLOCK_CONTROL_DIR)/ICGx1_ASAP7_75t_R.sv $(CLOCK_CONTROL_DIR)/clock_control_dut.sv
+CLOCK_CONTROL_FILES ?= rtl/sync_cell.sv rtl/clock_gate.sv rtl/clock_control.sv rtl/clock_select.sv \
+  $(KIT_CELL_MODELS) $(CLOCK_CONTROL_DIR)/clock_control_dut.sv
 CLOCK_CONTROL_BENCH := $(CLOCK_CONTROL_DIR)/clock_monitor.sv $(CLOCK_CONTROL_DIR)/clock_control_tb.sv
 CLOCK_CONTROL_SEEDS ?= 1 2 3 4
 CLOCK_CONTROL_TRIALS ?= 300
