@@ -72,7 +72,7 @@ test-scan-sim:
 
 # four states from power-up: the reset sequence, traffic, then each reset alone
 XCHECK_DIR = $(NETSIM_DIR)/xcheck
-XCHECK_RTL = $(RTL_FILES) $(NETSIM_MACROS) tests/clock_control/ICGx1_ASAP7_75t_R.sv
+XCHECK_RTL = $(RTL_FILES) $(NETSIM_MACROS) $(KIT_CELL_MODELS)
 
 # $(call xcheck_run,LOG,FILES)
 xcheck_run = $(call simulate,$(2) tests/xcheck/xcheck_tb.sv,xcheck_tb,) > $(1) 2>&1 || status=1; \
