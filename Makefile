@@ -13,7 +13,7 @@ BENCH_FILES := $(call design_list,bench)
 KIT_CELL_MODELS := $(foreach cell,ICGx1 AO222x2 INVx1,tests/clock_control/$(cell)_ASAP7_75t_R.sv)
 CELL_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-.PHONY: all test function bench model-test lint synth place route floorplan-check equivalence early picture signoff own-checks power-sources final-picture final-floorplan-check clean test-mode-eco clock-trial
+.PHONY: all test function bench model-test lint synth place route floorplan-check equivalence early picture signoff own-checks power-sources final-picture final-floorplan-check clean
 all: route
 
 include tools/tools.mk
@@ -38,10 +38,8 @@ $(MACRO_LEF_COPY): scripts/macro_lef.py
 $(PLACED_ODB): $(MACRO_LEF_COPY)
 
 STAMP_rtl = $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*)
-ROUTE_HOOKS := flow/route.mk flow/cts_macro_clocks.tcl flow/cts_post.tcl flow/scan_clk_route.tcl flow/clock_select_edits.tcl flow/route_layers.tcl flow/timer_flop_delay.tcl flow/route_left.tcl tools/timing_eco.tcl flow/final_report_pre.tcl
-# the test-mode edits serve only the trial rounds on the routed design (make test-mode-eco)
-TRIAL_FLOW_FILES := flow/test_mode_edits.tcl
-STAMP_flow = $(filter-out $(ROUTE_HOOKS) $(TRIAL_FLOW_FILES),$(wildcard flow/*)) scripts/macro_lef.py
+ROUTE_HOOKS := flow/route.mk flow/cts_macro_clocks.tcl flow/cts_post.tcl flow/test_clock_routes.tcl flow/clock_select_edits.tcl flow/route_layers.tcl flow/timer_flop_delay.tcl flow/route_left.tcl tools/timing_eco.tcl tools/test_mode_eco.tcl flow/final_report_pre.tcl
+STAMP_flow = $(filter-out $(ROUTE_HOOKS),$(wildcard flow/*)) scripts/macro_lef.py
 STAMP_route = $(ROUTE_HOOKS)
 
 # function: the bench and its mutants

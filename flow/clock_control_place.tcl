@@ -1,11 +1,9 @@
-# Clock controllers under the clock pins, mid-north, as the plan places them; their scan_en
-# sampling flops by the west test pins.
+# Clock controllers under the clock pins, mid-north, as the plan places them, with their scan_en
+# samplers and the register domain's select: together they form the test clock point.
 #
 # Left to the placer, the controllers follow the test pins to the west edge, and core_clk and
 # rx_clk then run some 370 um from their pins to the controllers before the tree starts there,
-# at one end of the strip. Each controller's falling-edge scan_en flop stays beside the scan_en
-# pin instead: its input has the 5 ns half period of scan_clk less the tester's 4 ns budget, and
-# its output the next half period to reach the controller.
+# at one end of the strip.
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -41,6 +39,10 @@ proc ::clock_control_members {block} {
   set samplers {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[regexp {^register_clock_select[./]} $name]} {
+      lappend members $inst
+      continue
+    }
     if {![regexp {^(core|rx)_clock_control[./]} $name]} {
       continue
     }
@@ -91,18 +93,12 @@ if {[llength $samplers] != 2} {
   error "clock controllers: [llength $samplers] scan_en sampling flops, expected 2"
 }
 
-# 24 by 12 um under the clock pins, against the core's north edge
+# 30 by 12 um under the clock pins, against the core's north edge
 lassign [::clock_control_pin_xy $block core_clk] core_x core_y
 lassign [::clock_control_pin_xy $block rx_clk] rx_x rx_y
 set centre [expr {($core_x + $rx_x) / 2}]
-set box [list [expr {$centre - 12 * $units}] [expr {[$core yMax] - 12 * $units}] \
-  [expr {$centre + 12 * $units}] [$core yMax]]
-set placed [::clock_control_region $block clock_controllers $box $members]
-puts "clock controllers: $placed cells in [lmap v $box {expr {$v / double($units)}}] um"
-
-# 8 by 10 um beside the scan_en pin, against the core's west edge
-lassign [::clock_control_pin_xy $block scan_en] pin_x pin_y
-set box [list [$core xMin] [expr {$pin_y - 5 * $units}] [expr {[$core xMin] + 8 * $units}] \
-  [expr {$pin_y + 5 * $units}]]
-::clock_control_region $block scan_en_samplers $box $samplers
-puts "clock controllers: scan_en samplers [lmap inst $samplers {$inst getName}] in [lmap v $box {expr {$v / double($units)}}] um"
+set box [list [expr {$centre - 15 * $units}] [expr {[$core yMax] - 12 * $units}] \
+  [expr {$centre + 15 * $units}] [$core yMax]]
+set placed [::clock_control_region $block clock_controllers $box [concat $members $samplers]]
+puts "clock controllers: $placed cells, samplers [lmap inst $samplers {$inst getName}] among them,\
+  in [lmap v $box {expr {$v / double($units)}}] um"

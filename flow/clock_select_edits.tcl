@@ -1,66 +1,27 @@
-# Edits at the clock controllers' output selects and at the scan ports, after the tree is built.
+# Edits at the clock selects and at the scan ports, after the tree is built.
 #
-# Select gates in SLVT: each controller's capture and scan gates feed an OR2 and the output
-# select (one OA222) ahead of the domain's tree; in run r7 the OR2 stayed in RVT (27.5 ps of the
-# 137 ps from the core_clk pin to the tree's root).
+# The selects' test_mode inputs: the port's net spans the three selects and the scan gates. In run
+# r7 one inverter drove the select pins of all three domains, 170 um apart, and the far pins saw
+# 335.6 ps of slew against the 320 ps limit. Any select pin whose driver stands more than 100 um
+# away gets a buffer halfway.
 #
-# The selects' test_mode input: one inverter near the hclk select drives the selects of all three
-# domains, 170 um apart, and the two far A1 pins saw 335.6 ps of slew in run r7 against the
-# 320 ps limit (sign-off, electrical). A buffer halfway takes the far pins.
-#
-# Scan ports: scan insertion adds them after the flow has buffered the ports, so scan_en meets
-# its samplers and each scan_in its chain's first flop with no buffer between (sign-off,
-# port_buffers), and scan_out ports take their gate's output directly. Each gets one buffer.
+# Scan ports: scan insertion adds them after the flow has buffered the ports, so scan_en and each
+# scan_in meet logic with no buffer between, and scan_out ports take their gate's output
+# directly. Each gets one buffer.
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set db [ord::get_db]
-
-# the combinational cells from a gate's output up to the first clock buffer
-proc ::select_cells {net} {
-  set cells {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|DFF|SDF|ICG)} $master] || [regexp {^clkbuf} [$inst getName]]} {
-      continue
-    }
-    lappend cells $inst
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        set cells [concat $cells [::select_cells [$output getNet]]]
-      }
-    }
-  }
-  return [lsort -unique $cells]
-}
 
 set selects {}
-foreach gate {core_clock_control.capture_gate.icg core_clock_control.scan_gate.icg
-              rx_clock_control.capture_gate.icg rx_clock_control.scan_gate.icg} {
-  set inst [$block findInst $gate]
+foreach name {core_clock_control.output_select.select rx_clock_control.output_select.select
+              register_clock_select.select core_clock_control.output_select.mode_inverter
+              rx_clock_control.output_select.mode_inverter register_clock_select.mode_inverter} {
+  set inst [$block findInst $name]
   if {$inst eq "NULL"} {
-    error "select edits: no $gate"
+    error "select edits: no $name"
   }
-  set selects [concat $selects [::select_cells [[$inst findITerm GCLK] getNet]]]
+  lappend selects $inst
 }
-set selects [lsort -unique $selects]
-set swapped 0
-foreach inst $selects {
-  set master_name [[$inst getMaster] getName]
-  if {[regsub {_ASAP7_75t_[RL]$} $master_name {_ASAP7_75t_SL} fast_name]} {
-    $inst swapMaster [$db findMaster $fast_name]
-    incr swapped
-  }
-}
-if {[llength $selects] != 4} {
-  error "select edits: [llength $selects] cells behind the controllers' gates, expected 4\
-    (two OR2, two OA222)"
-}
-puts "select edits: $swapped of [llength $selects] select cells to SLVT"
 
 # the selects' pins on a net whose driver stands more than 100 um away
 set far_buffered 0
@@ -97,9 +58,7 @@ foreach net_name [array names far_pins] {
     at $far_mid($net_name)"
   incr far_buffered
 }
-if {$far_buffered == 0} {
-  error "select edits: no select pin far from its driver"
-}
+puts "select edits: $far_buffered select nets buffered halfway"
 
 # scan ports
 proc ::only_buffers_load {net} {

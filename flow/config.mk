@@ -70,7 +70,7 @@ export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 export SKIP_LAST_GASP = 1
 
-# clock controllers under the clock pins, their scan_en flops by the scan_en pin
+# clock controllers under the clock pins, with their scan_en samplers and the register select
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/clock_control_place.tcl
 
 # scan: flops swapped after the floorplan, chains stitched by location after global placement

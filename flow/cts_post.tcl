@@ -56,28 +56,9 @@ foreach pin $::macro_clock_pins {
 }
 puts "cts: $hung macro clock pins hung on register leaf nets"
 
-# the controllers' falling-edge scan_en flops stand beside the scan_en pin and take the port's
-# own net: a leaf of the enable's buffer tree comes too late for their half period of scan_clk
-set scan_en_net [[$block findBTerm scan_en] getNet]
-set sampled 0
-foreach inst [$block getInsts] {
-  if {[regexp {^(core|rx)_clock_control[./]scan_enable} [$inst getName]]} {
-    set data [$inst findITerm D]
-    $data disconnect
-    $data connect $scan_en_net
-    incr sampled
-  }
-}
-if {$sampled != 2} {
-  error "cts: $sampled scan_en sampling flops, expected 2"
-}
-puts "cts: $sampled scan_en sampling flops on [$scan_en_net getName]"
-
-# the clock trial's own edits (flow/route.mk)
-if {[info exists ::env(CLOCK_TRIAL)] && $::env(CLOCK_TRIAL) == 1} {
-  source $::env(PROJECT_FLOW_DIR)/scan_clk_route.tcl
-  source $::env(PROJECT_FLOW_DIR)/clock_select_edits.tcl
-}
+# scan_clk and hclk to the test clock point, then the edits at the selects and the scan ports
+source $::env(PROJECT_FLOW_DIR)/test_clock_routes.tcl
+source $::env(PROJECT_FLOW_DIR)/clock_select_edits.tcl
 
 # clock buffers, clock gates and the clock controllers in SLVT
 set swapped 0
@@ -106,9 +87,7 @@ set ::clock_tree_built 1
 source $::env(PROJECT_SDC_DIR)/flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-if {[info exists ::env(CLOCK_TRIAL)] && $::env(CLOCK_TRIAL) == 1} {
-  source $::env(PROJECT_FLOW_DIR)/timer_flop_delay.tcl
-}
+source $::env(PROJECT_FLOW_DIR)/timer_flop_delay.tcl
 report_clock_skew
 repair_timing_helper
 detailed_placement

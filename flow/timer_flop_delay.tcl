@@ -1,12 +1,10 @@
-# The clock controllers' own timer flops into the span of their domain's registers (clock trial).
+# The clock controllers' own timer flops into the span of their domain's registers.
 #
 # Each controller's timer flops (count, state, pulse_enable, the scan_en synchronizer) take the
 # clock pin's net ahead of the output select, and the tree builder balances them some 35 ps
 # ahead of the earliest register of the domain (run c6: 274 to 278 ps against 308.8 ps for
 # core_clk). The domain's skew then counts from them. Buffers in front of their clock pins,
-# added one at a time, bring their latest arrival to the earliest register's. They are named as
-# clock buffers, since the test-mode constraints stop the timer clocks at every other cell input
-# on those nets (constraints/timer_stop.tcl).
+# added one at a time, bring their latest arrival to the earliest register's.
 
 set timer_delay_cell BUFx4_ASAP7_75t_SL
 set timer_delay_most 6
