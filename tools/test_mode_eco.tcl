@@ -1,11 +1,10 @@
-# One timing round of the routed design under a test mode's constraints (trial stage).
+# One timing round of the routed design under one mode's constraints (TEST_ECO_SDC).
 #
-# The flow repairs the functional constraints only. This round reads the routed database, the
-# constraints of one test mode (TEST_ECO_SDC), optionally makes the test-mode edits
-# (flow/test_mode_edits.tcl), and runs laypnr's repair_routed_timing, which extracts the
-# routed wires, repairs setup, hold, slew and capacitance, routes the changed nets again and
-# keeps a round only where it gains. A later round under another mode's constraints, or the
-# own timing (tools/trial_timing.tcl), shows what the round cost elsewhere.
+# The flow's stages repair the functional constraints only. This round reads the routed
+# database and runs laypnr's repair_routed_timing, which extracts the routed wires, repairs
+# setup, hold, slew and capacitance, routes the changed nets again and keeps a round only where
+# it gains. Each round is a session of its own, since a second SDC read on top of the first
+# would keep the first one's case analysis.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -21,9 +20,6 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 remove_fillers
-if {$::env(TEST_ECO_EDITS) == 1} {
-  source $::env(PROJECT_ROOT)/flow/test_mode_edits.tcl
-}
 repair_routed_timing -setup_margin 0 -hold_margin $::env(TEST_ECO_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -route_args [list -droute_end_iter 64 -verbose 1]

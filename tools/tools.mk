@@ -53,12 +53,28 @@ FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 FINAL_NETLIST := $(FLOW_RESULTS)/6_final.v
 FINAL_SPEF := $(FLOW_RESULTS)/6_final.spef
 
+# after routing, one timing round on the routed design under each test mode's constraints and a
+# last one under the functional constraints; the last round's database becomes the routed one
+LAYOUT_ROUND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base NUM_CORES=$(THREADS) OPENROAD_EXE=/usr/local/bin/laypnr \
+  SYNTH_NETLIST_FILES=$(ROOT)/$(SYNTH_NETLIST) PROJECT_ROOT=$(ROOT) RUN_SCRIPT=$(ROOT)/tools/test_mode_eco.tcl run
+ROUND_HOLD_MARGIN_shift = 10
+ROUND_HOLD_MARGIN_capture = 10
+ROUND_HOLD_MARGIN_func = 5
+layout_round = TEST_ECO_IN=$(2) TEST_ECO_OUT=$(3) TEST_ECO_SDC=$(ROOT)/constraints/$(1).sdc \
+  TEST_ECO_HOLD_MARGIN=$(ROUND_HOLD_MARGIN_$(1)) $(LAYOUT_ROUND) RUN_LOG_NAME_STEM=$(basename $(3)) \
+  >> $(BUILD)/flow_route.log 2>&1 || (tail -30 $(BUILD)/flow_route.log; exit 1)
+
 $(FINAL_ODB): $(PLACED_ODB) $(BUILD)/stamps/route.sha
 	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	$(FLOW_MAKE) $(FLOW_HOLD) cts > $(BUILD)/flow_route.log 2>&1 || (tail -30 $(BUILD)/flow_route.log; exit 1)
 	$(FLOW_MAKE) $(FLOW_HOLD) route >> $(BUILD)/flow_route.log 2>&1 || (tail -30 $(BUILD)/flow_route.log; exit 1)
+	$(call layout_round,shift,5_3_fillcell.odb,5_4_shift.odb)
+	$(call layout_round,capture,5_4_shift.odb,5_5_capture.odb)
+	$(call layout_round,func,5_5_capture.odb,5_6_func.odb)
+	cp $(FLOW_RESULTS)/5_6_func.odb $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_MAKE) $(FLOW_HOLD) finish >> $(BUILD)/flow_route.log 2>&1 || (tail -30 $(BUILD)/flow_route.log; exit 1)
-	grep -E "^cts:|Design area" $(BUILD)/flow_route.log | tail -8
+	grep -E "^cts:|^test clock routes:|^select edits:|^timer delay:|^route layers:|^test eco:|RSZ-0032|Design area" $(BUILD)/flow_route.log | tail -24
 
 # the final report writes the DEF and the netlist beside the database, and the GDS follows it
 $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS): $(FINAL_ODB)
@@ -96,56 +112,16 @@ equivalence: $(PLACED_NETLIST)
 	  --candidate $(PLACED_NETLIST) --clocks core_clk rx_clk hclk scan_clk --libs $(call equiv_libs,R L SL) --threads $(THREADS)
 	$(call EQUIV_RUN,layout)
 
-# test-mode timing rounds on the routed design, a trial that the layout built by make does not
-# take: one round under the shift constraints with the test-mode edits, one under the capture
-# constraints, then the own timing of the result in every mode at SS and FF
-TEST_ECO_VARIANT ?= testeco
-TEST_ECO_RESULTS := $(FLOW_WORK)/results/asap7/surigao_rss/$(TEST_ECO_VARIANT)
-TEST_ECO_SOURCE ?= $(FLOW_RESULTS)
-TEST_ECO_HOLD_MARGIN ?= 10
-# the test-mode edits ahead of the shift round; the clock trial makes its own at the tree
-TEST_ECO_SHIFT_EDITS ?= 1
-TEST_ECO_ROUND = env TEST_ECO_HOLD_MARGIN=$(TEST_ECO_HOLD_MARGIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(TEST_ECO_VARIANT) NUM_CORES=$(THREADS) \
-  OPENROAD_EXE=/usr/local/bin/laypnr SYNTH_NETLIST_FILES=$(ROOT)/$(SYNTH_NETLIST) PROJECT_ROOT=$(ROOT) \
-  RUN_SCRIPT=$(ROOT)/tools/test_mode_eco.tcl run
+# own timing of the routed design in every mode at SS and FF, on the flow's extraction
 TRIAL_TIMING = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_ROOT=$(ROOT) /usr/local/bin/laypnr -exit -no_init -no_splash -threads $(THREADS)
+OWN_TIMING_DIR := $(BUILD)/own_timing
 
-test-mode-eco: $(TEST_ECO_SOURCE)/6_final.odb
-	mkdir -p $(TEST_ECO_RESULTS) $(BUILD)/$(TEST_ECO_VARIANT)
-	cp $(TEST_ECO_SOURCE)/5_3_fillcell.odb $(TEST_ECO_RESULTS)/5_3_fillcell.odb
-	TEST_ECO_IN=5_3_fillcell.odb TEST_ECO_OUT=7_1_shift.odb TEST_ECO_SDC=$(ROOT)/constraints/shift.sdc TEST_ECO_EDITS=$(TEST_ECO_SHIFT_EDITS) \
-	  $(TEST_ECO_ROUND) RUN_LOG_NAME_STEM=7_1_shift > $(BUILD)/$(TEST_ECO_VARIANT)/7_1_shift.log 2>&1 || (tail -30 $(BUILD)/$(TEST_ECO_VARIANT)/7_1_shift.log; exit 1)
-	TEST_ECO_IN=7_1_shift.odb TEST_ECO_OUT=7_2_capture.odb TEST_ECO_SDC=$(ROOT)/constraints/capture.sdc TEST_ECO_EDITS=0 \
-	  $(TEST_ECO_ROUND) RUN_LOG_NAME_STEM=7_2_capture > $(BUILD)/$(TEST_ECO_VARIANT)/7_2_capture.log 2>&1 || (tail -30 $(BUILD)/$(TEST_ECO_VARIANT)/7_2_capture.log; exit 1)
-	grep -h -E "test edits:|test eco:|RSZ-0032|DRT-9905" $(BUILD)/$(TEST_ECO_VARIANT)/7_1_shift.log $(BUILD)/$(TEST_ECO_VARIANT)/7_2_capture.log
-	rm -f $(BUILD)/$(TEST_ECO_VARIANT)/7_2_capture.spef
+own-timing: $(FINAL_ODB)
+	mkdir -p $(OWN_TIMING_DIR)
+	rm -f $(OWN_TIMING_DIR)/final.spef
 	for run in func:SS func:FF shift:SS shift:FF capture:SS capture:FF; do \
-	  TRIAL_DB=$(TEST_ECO_RESULTS)/7_2_capture.odb TRIAL_SPEF=$(BUILD)/$(TEST_ECO_VARIANT)/7_2_capture.spef \
+	  TRIAL_DB=$(FINAL_ODB) TRIAL_SPEF=$(OWN_TIMING_DIR)/final.spef \
 	  TRIAL_MODE=$${run%:*} TRIAL_CORNER=$${run#*:} $(TRIAL_TIMING) tools/trial_timing.tcl \
-	    > $(BUILD)/$(TEST_ECO_VARIANT)/timing_$${run%:*}_$${run#*:}.log 2>&1 || exit 1; \
-	  grep -A4 "^trial timing:" $(BUILD)/$(TEST_ECO_VARIANT)/timing_$${run%:*}_$${run#*:}.log; \
+	    > $(OWN_TIMING_DIR)/timing_$${run%:*}_$${run#*:}.log 2>&1 || exit 1; \
+	  grep -A4 "^trial timing:" $(OWN_TIMING_DIR)/timing_$${run%:*}_$${run#*:}.log; \
 	done
-
-# the clock trial (flow/route.mk): the flow's later stages again from the placed design, as a
-# variant, with the trial's clock settings; then the clock measurement and the test-mode rounds
-# on its result, without the test-mode edits, which the trial makes at the tree
-CLOCK_TRIAL_RESULTS := $(FLOW_WORK)/results/asap7/surigao_rss/clocktrial
-CLOCK_TRIAL_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
-  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=clocktrial NUM_CORES=$(THREADS) OPENROAD_EXE=/usr/local/bin/laypnr \
-  SYNTH_NETLIST_FILES=$(ROOT)/$(SYNTH_NETLIST) PROJECT_ROOT=$(ROOT) PRE_FILLCELL_TCL=$(ROOT)/tools/timing_eco.tcl CLOCK_TRIAL=1 \
-  -o $(CLOCK_TRIAL_RESULTS)/1_2_yosys.v -o $(CLOCK_TRIAL_RESULTS)/1_2_yosys.sdc
-
-clock-trial: $(PLACED_ODB) $(BUILD)/stamps/route.sha
-	rm -rf $(foreach kind,results logs reports objects,$(FLOW_WORK)/$(kind)/asap7/surigao_rss/clocktrial) $(BUILD)/clocktrial
-	mkdir -p $(CLOCK_TRIAL_RESULTS) $(BUILD)/clocktrial
-	cp -rp $(FLOW_WORK)/objects/asap7/surigao_rss/base $(FLOW_WORK)/objects/asap7/surigao_rss/clocktrial
-	cp -p $(FLOW_RESULTS)/1_* $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_* $(CLOCK_TRIAL_RESULTS)/
-	$(CLOCK_TRIAL_MAKE) cts > $(BUILD)/clocktrial/flow.log 2>&1 || (tail -30 $(BUILD)/clocktrial/flow.log; exit 1)
-	$(CLOCK_TRIAL_MAKE) route >> $(BUILD)/clocktrial/flow.log 2>&1 || (tail -30 $(BUILD)/clocktrial/flow.log; exit 1)
-	$(CLOCK_TRIAL_MAKE) finish >> $(BUILD)/clocktrial/flow.log 2>&1 || (tail -30 $(BUILD)/clocktrial/flow.log; exit 1)
-	grep -E "^cts:|^scan_clk route:|^select edits:|^route layers:|Design area" $(BUILD)/clocktrial/flow.log
-	-$(MAKE) --no-print-directory measure-clocks MEASURE_DIR=$(BUILD)/clocktrial/measure \
-	  MEASURE_DB=$(CLOCK_TRIAL_RESULTS)/6_final.odb MEASURE_SPEF=$(CLOCK_TRIAL_RESULTS)/6_final.spef
-	$(MAKE) --no-print-directory test-mode-eco TEST_ECO_SOURCE=$(CLOCK_TRIAL_RESULTS) TEST_ECO_VARIANT=clocktrial_testeco \
-	  TEST_ECO_SHIFT_EDITS=0
