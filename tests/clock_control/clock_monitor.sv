@@ -29,6 +29,14 @@ module clock_monitor #(
   real last_fall = -100.0;
   bit rise_from_scan = 1'b0;
 
+  // launch delay and edge number after the fall of scan_en
+  int window_edges = 0;
+  int launches = 0;
+  int first_launch_edge = 0;
+  int last_launch_edge = 0;
+  real first_launch = 0.0;
+  real last_launch = 0.0;
+
   function automatic bit same_time(real first, real second);
     return (first - second) < TOLERANCE && (second - first) < TOLERANCE;
   endfunction
@@ -48,6 +56,8 @@ module clock_monitor #(
   always @(posedge functional_edge) begin
     if (!test_mode)
       functional_edges_expected++;
+    else if (!scan_en)
+      window_edges++;
   end
 
   // capture windows
@@ -55,6 +65,7 @@ module clock_monitor #(
     if (test_mode) begin
       window_start = $realtime;
       window_pulses = 0;
+      window_edges = 0;
     end
   end
 
@@ -92,6 +103,8 @@ module clock_monitor #(
         fail($sformatf("launch %0.3f ns after scan_en fell", now - window_start));
       else if (window_pulses == 1 && !same_time(now - last_pulse, FUNCTIONAL_PERIOD))
         fail($sformatf("capture %0.3f ns after launch", now - last_pulse));
+      if (from_functional && window_pulses == 0)
+        note_launch(now - window_start);
       window_pulses++;
       last_pulse = now;
     end
@@ -109,6 +122,18 @@ module clock_monitor #(
     last_fall = $realtime;
   end
 
+  function automatic void note_launch(real delay);
+    if (launches == 0 || delay < first_launch)
+      first_launch = delay;
+    if (launches == 0 || delay > last_launch)
+      last_launch = delay;
+    if (launches == 0 || window_edges < first_launch_edge)
+      first_launch_edge = window_edges;
+    if (launches == 0 || window_edges > last_launch_edge)
+      last_launch_edge = window_edges;
+    launches++;
+  endfunction
+
   function automatic int report();
     if (shift_edges_seen != shift_edges_expected)
       fail($sformatf("%0d of %0d scan_clk edges passed", shift_edges_seen, shift_edges_expected));
@@ -116,6 +141,9 @@ module clock_monitor #(
       fail($sformatf("%0d of %0d functional edges passed", functional_edges_seen, functional_edges_expected));
     $display("%s: %0d captures, %0d scan edges, %0d functional edges, %0d errors",
              NAME, captures, shift_edges_seen, functional_edges_seen, errors);
+    if (launches > 0)
+      $display("%s launch: %0.3f to %0.3f ns after scan_en fell, on functional edge %0d to %0d of the window",
+               NAME, first_launch, last_launch, first_launch_edge, last_launch_edge);
     return errors;
   endfunction
 
