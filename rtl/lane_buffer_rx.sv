@@ -31,7 +31,7 @@ module lane_buffer_rx
   output logic [WATERMARK_BITS-1:0] watermark_gray
 );
 
-  localparam int BASE_DEPTH = 4;
+  localparam int BASE_DEPTH = 8;
   localparam int DESCRIPTOR_DEPTH = 4;
 
   logic [7:0] write_pointer;
@@ -48,11 +48,11 @@ module lane_buffer_rx
   logic single_entry_next;
 
   logic [6:0] base_queue [BASE_DEPTH];
-  logic [1:0] base_head;
-  logic [1:0] base_tail;
-  logic [2:0] base_count;
+  logic [2:0] base_head;
+  logic [2:0] base_tail;
+  logic [3:0] base_count;
 
-  logic [2:0] base_count_next;
+  logic [3:0] base_count_next;
 
   descriptor_t descriptor_queue [DESCRIPTOR_DEPTH];
   logic [1:0] descriptor_head;
@@ -87,7 +87,7 @@ module lane_buffer_rx
   assign descriptor_address = base_queue[base_head] + 7'd1;
 
   assign write_pointer_next = write_pointer + {7'd0, beat_write} + {7'd0, beat_write && skip};
-  assign base_count_next = base_count + {2'd0, first_write} - {2'd0, descriptor_write};
+  assign base_count_next = base_count + {3'd0, first_write} - {3'd0, descriptor_write};
   assign single_entry_next = beat_write ? beat_first : single_entry;
 
   always_ff @(posedge clk) begin
@@ -107,8 +107,8 @@ module lane_buffer_rx
       start_count <= start_count + {7'd0, first_write};
       frame_count <= frame_count + {7'd0, descriptor_write};
       single_entry <= single_entry_next;
-      base_tail <= base_tail + {1'b0, first_write};
-      base_head <= base_head + {1'b0, descriptor_write};
+      base_tail <= base_tail + {2'd0, first_write};
+      base_head <= base_head + {2'd0, descriptor_write};
       base_count <= base_count_next;
       descriptor_tail <= descriptor_tail + {1'b0, descriptor_take};
       descriptor_head <= descriptor_head + {1'b0, descriptor_write};
@@ -144,7 +144,7 @@ module lane_buffer_rx
 
   // counts every write up to this clock edge and the entry kept after a
   // single-entry frame, but not a beat presented in this cycle. The base
-  // queue is kept from overflowing by the lane front, which refuses a fifth
+  // queue is kept from overflowing by the lane front, which refuses a ninth
   // frame without a descriptor at its first beat. Later beats of an admitted
   // frame must never see that limit here, or every line-rate frame is cut.
   assign free_now = 8'd128 - (write_pointer - read_pointer);
@@ -191,8 +191,8 @@ module lane_buffer_rx
   end
 
   // lane front limits
-  base_space: assert property (@(posedge clk) first_write |-> base_count != 3'(BASE_DEPTH));
-  descriptor_owner: assert property (@(posedge clk) descriptor_take |-> descriptor_count < base_count);
+  base_space: assert property (@(posedge clk) first_write |-> base_count != 4'(BASE_DEPTH));
+  descriptor_owner: assert property (@(posedge clk) descriptor_take |-> {1'b0, descriptor_count} < base_count);
   descriptor_space: assert property (@(posedge clk) descriptor_take |-> descriptor_count != 3'(DESCRIPTOR_DEPTH) || descriptor_write);
   beat_space: assert property (@(posedge clk) beat_write |-> {1'b0, free_now} >= {7'd0, free_taken});
 

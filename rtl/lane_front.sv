@@ -2,8 +2,9 @@ module lane_front
   import surigao_pkg::*;
 #(
   parameter int SLICE_BITS = HASH_SLICE_BITS,
-  parameter int DESCRIPTOR_QUEUE = 2,
-  parameter int FRAME_QUEUE = 4
+  parameter int DESCRIPTOR_QUEUE = 4,
+  parameter int FRAME_QUEUE = 8,
+  parameter int SKIP_LIMIT = 7
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -25,7 +26,7 @@ module lane_front
   output logic frame_truncated
 );
 
-  localparam int TAG_BITS = 2;
+  localparam int TAG_BITS = 3;
   localparam logic [6:0] MAX_BEATS = 7'(MAX_FRAME_BYTES / 16);
 
   // input register
@@ -61,21 +62,23 @@ module lane_front
   logic [TAG_BITS-1:0] frame_tag;
   logic [6:0] stored;
   logic frame_error;
-  logic held_valid;
   logic slot_free;
   logic [2:0] queued;
   logic queue_room;
   logic buffer_write;
-  logic [2:0] waiting;
+  logic [3:0] waiting;
   logic [3:0] frames_ahead;
   logic frame_room;
+  logic last_first;
+  logic [2:0] skip_delay;
   logic [TAG_BITS-1:0] open_tag;
 
   logic arriving;
   logic start;
   logic more;
   logic cut;
-  logic pad;
+  logic skip;
+  logic delay_room;
   logic [2:0] committed;
   logic [2:0] first_need;
   logic [2:0] more_need;
@@ -91,17 +94,22 @@ module lane_front
   assign start = arriving && in_first;
   assign more = arriving && !in_first && frame_open;
   assign cut = start && frame_open;
-  assign pad = cut && stored == 7'd1;
 
-  // free_entries does not yet count the beat on the outputs or the held beat
-  assign committed = {2'd0, beat_valid} + {2'd0, held_valid};
-  assign first_need = 3'd2 + committed + {2'd0, pad};
+  // a first beat right behind a one-beat frame makes the lane buffer skip the
+  // entry kept for that frame's descriptor
+  assign skip = start && last_first;
+
+  // free_entries does not yet count the beat on the outputs
+  assign first_need = 3'd2 + committed;
   assign more_need = 3'd1 + committed;
 
-  // a second pad while one beat is already held would need a third slot, so
-  // the cutting frame is refused instead. only a run of one-beat frames cut
-  // by first beats leads here.
-  assign admit = start && slot_free && frame_room && !(pad && held_valid) && free_entries >= {5'd0, first_need};
+  // each skip moves the write pointer two entries in one cycle, while its Gray
+  // copy follows one entry a cycle, so the frames behind become visible a cycle
+  // later until a cycle without a beat. skip_delay counts that lag, and a
+  // frame that would take it past SKIP_LIMIT is refused to keep the watermark
+  // a lower bound.
+  assign delay_room = !skip || skip_delay != 3'(SKIP_LIMIT);
+  assign admit = start && slot_free && frame_room && delay_room && free_entries >= {5'd0, first_need};
   assign refuse = start && !admit;
 
   // the second entry was reserved at admission
@@ -136,6 +144,38 @@ module lane_front
     end
   end
 
+  // entries taken by the beat on the outputs: a first beat keeps the next entry
+  // as well, and a second beat goes into that entry
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      committed <= '0;
+    end else if (admit) begin
+      committed <= 3'd2;
+    end else if (store && stored != 7'd1) begin
+      committed <= 3'd1;
+    end else begin
+      committed <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      last_first <= 1'b0;
+    end else if (take) begin
+      last_first <= admit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      skip_delay <= '0;
+    end else if (admit && skip) begin
+      skip_delay <= skip_delay + 3'd1;
+    end else if (!take && skip_delay != '0) begin
+      skip_delay <= skip_delay - 3'd1;
+    end
+  end
+
   // frame end
   logic frame_close;
   logic [4:0] last_bytes;
@@ -149,57 +189,23 @@ module lane_front
   assign close_status[STATUS_TRUNCATED_LONG] = truncate && too_long;
   assign close_status[STATUS_TRUNCATED_FULL] = truncate && !too_long;
 
-  // output beat and the held beat behind it
-  // a frame cut after one beat gets an empty second entry, which delays the
-  // cutting beat by one cycle. later beats pass through the held register
-  // until an idle input cycle.
-  logic held_first;
-  logic [127:0] held_data;
-  logic [63:0] held_side;
-
+  // output beat
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       beat_valid <= 1'b0;
-      held_valid <= 1'b0;
     end else begin
-      beat_valid <= held_valid || pad || take;
-      held_valid <= held_valid ? (pad || take) : (pad && take);
+      beat_valid <= take;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (held_valid) begin
-      beat_first <= held_first;
-      beat_data <= held_data;
-      beat_side <= held_side;
-    end else if (pad) begin
-      beat_first <= 1'b0;
-      beat_data <= '0;
-      beat_side <= '0;
-    end else begin
-      beat_first <= in_first;
-      beat_data <= in_data;
-      beat_side <= in_side;
-    end
+    beat_first <= in_first;
+    beat_data <= in_data;
+    beat_side <= in_side;
   end
 
-  always_ff @(posedge clk) begin
-    if (held_valid && pad) begin
-      held_first <= 1'b0;
-      held_data <= '0;
-      held_side <= '0;
-    end else if (take && (held_valid || pad)) begin
-      held_first <= in_first;
-      held_data <= in_data;
-      held_side <= in_side;
-    end
-  end
-
-  // descriptors queued in the lane buffer, written in cycles without a beat
-  // a ready descriptor waits in the tracker while the lane buffer holds
-  // DESCRIPTOR_QUEUE of them. frames cut by first beats leave no idle write
-  // cycles, and line-rate frames need only two.
-  assign buffer_write = !beat_valid && queued != 3'd0;
+  // descriptors queued in the lane buffer, one written in every cycle without a first beat
+  assign buffer_write = !(beat_valid && beat_first) && queued != 3'd0;
   assign queue_room = queued + {2'd0, descriptor_valid} < 3'(DESCRIPTOR_QUEUE);
 
   always_ff @(posedge clk) begin
@@ -211,20 +217,17 @@ module lane_front
   end
 
   // frames in the lane buffer still waiting for their descriptor write
-  // the lane buffer keeps the base address of each, FRAME_QUEUE at most. a
-  // frame that would exceed it is refused. line-rate frames stay within four,
-  // and only bursts of frames cut by first beats reach the limit.
+  // the lane buffer keeps the base address of each, FRAME_QUEUE at most
+  assign frames_ahead = waiting + {3'd0, beat_valid && beat_first} - {3'd0, buffer_write};
+  assign frame_room = frames_ahead < 4'(FRAME_QUEUE);
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       waiting <= '0;
     end else begin
-      waiting <= waiting + {2'd0, beat_valid && beat_first} - {2'd0, buffer_write};
+      waiting <= frames_ahead;
     end
   end
-
-  assign frames_ahead = {1'b0, waiting} + {3'd0, beat_valid && beat_first} + {3'd0, held_valid && held_first}
-                        - {3'd0, buffer_write};
-  assign frame_room = frames_ahead < 4'(FRAME_QUEUE);
 
   // counter events
   always_ff @(posedge clk) begin

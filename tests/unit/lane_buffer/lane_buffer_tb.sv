@@ -19,7 +19,8 @@ module lane_buffer_tb;
 
   // the lane front admits a frame only while fewer than this many frames
   // wait for their descriptors in the lane buffer
-  localparam int FRAME_LIMIT = 4;
+  localparam int FRAME_LIMIT = 8;
+  localparam int DESCRIPTOR_LIMIT = 4;
 
   logic rx_clk = 1'b0;
   logic core_clk = 1'b0;
@@ -498,7 +499,8 @@ module lane_buffer_tb;
     beat_side = side;
 
     descriptor_valid = 1'b0;
-    if (descriptors.size() != 0 && descriptors[0].due <= rx_cycle && accept_during) begin
+    if (descriptors.size() != 0 && descriptors[0].due <= rx_cycle && accept_during
+        && descriptors_held < DESCRIPTOR_LIMIT) begin
       descriptor_valid = 1'b1;
       descriptor = frames[descriptors[0].id].descriptor;
       void'(descriptors.pop_front());

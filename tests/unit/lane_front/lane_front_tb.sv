@@ -3,9 +3,11 @@ module lane_front_tb;
   import lane_front_ref_pkg::*;
 
   parameter int SLICE_BITS = HASH_SLICE_BITS;
-  parameter int DESCRIPTOR_QUEUE = 2;
+  parameter int DESCRIPTOR_QUEUE = 4;
+  parameter int SKIP_LIMIT = 7;
 
   localparam int CAPACITY = 128;
+  localparam int BASE_DEPTH = 8;
   localparam int MAX_BEATS = MAX_FRAME_BYTES / 16;
 
   logic clk = 1'b0;
@@ -31,7 +33,8 @@ module lane_front_tb;
 
   lane_front #(
     .SLICE_BITS(SLICE_BITS),
-    .DESCRIPTOR_QUEUE(DESCRIPTOR_QUEUE)
+    .DESCRIPTOR_QUEUE(DESCRIPTOR_QUEUE),
+    .SKIP_LIMIT(SKIP_LIMIT)
   ) dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -119,9 +122,14 @@ module lane_front_tb;
 
   // lane buffer model
   // reads become visible to the lane front only after free_lag cycles, which
-  // is the direction in which free_entries may lag.
+  // is the direction in which free_entries may lag. a first beat keeps the
+  // next entry for its descriptor, and skips it if no other beat followed.
   int occupied = 0;
   int seen_used = 0;
+  bit single = 1'b0;
+  int backlog = 0;
+  int max_backlog = 0;
+  int total_backlog = 0;
   bit drain = 1'b1;
   int drain_period = 1;
   int free_lag = 3;
@@ -153,24 +161,38 @@ module lane_front_tb;
     if (!enable) begin
       occupied = 0;
       seen_used = 0;
+      single = 1'b0;
+      backlog = 0;
       frees.delete();
       outstanding = 0;
       open_frames = 0;
     end else begin
-      if (!beat_valid && outstanding > 0) begin
+      if (!(beat_valid && beat_first) && outstanding > 0) begin
         outstanding--;
         open_frames--;
       end
+
+      // the Gray write pointer follows one entry a cycle
+      if (backlog > 0) begin
+        backlog--;
+      end
       if (beat_valid) begin
-        if (occupied >= CAPACITY) begin
+        int taken;
+        taken = beat_first ? 1 + int'(single) : 1;
+        if (occupied + taken + int'(beat_first) > CAPACITY) begin
           $error("beat written into a full lane buffer");
           errors++;
         end
-        occupied++;
-        seen_used++;
+        occupied += taken;
+        seen_used += taken;
+        backlog += taken;
+        single = beat_first;
         if (beat_first) begin
           open_frames++;
         end
+      end
+      if (backlog > max_backlog) begin
+        max_backlog = backlog;
       end
       if (descriptor_valid) begin
         outstanding++;
@@ -190,7 +212,7 @@ module lane_front_tb;
         seen_used--;
       end
     end
-    free_entries <= 8'(CAPACITY - seen_used);
+    free_entries <= 8'(CAPACITY - seen_used - int'(single));
   end
 
   // output monitor
@@ -379,12 +401,7 @@ module lane_front_tb;
       end
 
       sent = frame.sent();
-      stored = frame.cut_beats == 1 ? 1 : record.data.size();
-      if (record.data.size() < 2) begin
-        $error("%s: frame %0d has %0d entries", name, i, record.data.size());
-        errors++;
-        continue;
-      end
+      stored = record.data.size();
       if (exact) begin
         int predicted;
         predicted = sent;
@@ -404,12 +421,6 @@ module lane_front_tb;
       for (int b = 0; b < stored; b++) begin
         if (!same_beat(record, b, frame, b)) begin
           $error("%s: frame %0d beat %0d differs", name, i, b);
-          errors++;
-        end
-      end
-      if (stored == 1) begin
-        if (record.data.size() != 2 || record.first[1] || record.data[1] != '0 || record.side[1] != '0) begin
-          $error("%s: frame %0d cut after one beat has no empty second entry", name, i);
           errors++;
         end
       end
@@ -456,8 +467,8 @@ module lane_front_tb;
           end
           flow_hash[frame.flow] = got.hash;
         end
-        if (descriptor_at[descriptor_index] <= record.at[1]) begin
-          $error("%s: frame %0d descriptor before its second entry", name, i);
+        if (descriptor_at[descriptor_index] <= record.at[stored - 1]) begin
+          $error("%s: frame %0d descriptor before its last beat", name, i);
           errors++;
         end
         latency = descriptor_at[descriptor_index] - frame.last_at;
@@ -487,17 +498,19 @@ module lane_front_tb;
 
     $write("%s: frames %0d, descriptors %0d, refused %0d, truncated %0d, ", name, phase.size(), descriptors.size(),
            admissions.size() - record_index, truncations);
-    $display("latency max %0d, outstanding max %0d, open max %0d, errors %0d", max_latency, max_outstanding,
-             max_open_frames, errors - phase_errors);
-    if (max_outstanding > DESCRIPTOR_QUEUE || max_open_frames > 4) begin
-      $error("%s: lane buffer limits exceeded, %0d descriptors and %0d frames waiting", name, max_outstanding,
-             max_open_frames);
+    $display("latency max %0d, outstanding max %0d, open max %0d, pointer lag max %0d, errors %0d", max_latency,
+             max_outstanding, max_open_frames, max_backlog, errors - phase_errors);
+    if (max_outstanding > DESCRIPTOR_QUEUE || max_open_frames > BASE_DEPTH || max_backlog > SKIP_LIMIT + 1) begin
+      $error("%s: lane buffer limits exceeded, %0d descriptors and %0d frames waiting, pointer lag %0d", name,
+             max_outstanding, max_open_frames, max_backlog);
       errors++;
     end
     total_outstanding = max_outstanding > total_outstanding ? max_outstanding : total_outstanding;
     total_open_frames = max_open_frames > total_open_frames ? max_open_frames : total_open_frames;
+    total_backlog = max_backlog > total_backlog ? max_backlog : total_backlog;
     max_outstanding = 0;
     max_open_frames = 0;
+    max_backlog = 0;
 
     phase.delete();
     records.delete();
@@ -730,6 +743,24 @@ module lane_front_tb;
     add(make(ipv4_frame(0, 5, 8'd17, 32'h0a000001, 32'h0a000002, 16'd1000, 16'd80, 16'h0000, 1521)));
     add(make(minimum));
     run_phase("length", 1'b0, 0);
+
+    // the second beat goes into the entry kept at admission
+    set_free(3);
+    add(make(minimum));
+    run_phase("three free", 1'b1, 3);
+
+    set_free(4);
+    add(make(minimum, 2));
+    add(make(minimum));
+    run_phase("two-beat frame with 4 free", 1'b1, 4);
+
+    // the skipped entry counts against a nearly full buffer
+    for (int free = 6; free >= 3; free--) begin
+      set_free(free);
+      add(make(minimum, 1));
+      add(make(minimum));
+      run_phase($sformatf("one-beat frame with %0d free", free), 1'b1, free);
+    end
   endtask
 
   task automatic cuts();
@@ -738,16 +769,13 @@ module lane_front_tb;
     minimum = ipv4_frame(0, 5, 8'd1, 32'h0a000001, 32'h0a000002, 16'd1000, 16'd80, 16'h0000, 64);
 
     set_drain(1);
-    strict = 1'b0;
     add(make(minimum, 3));
     add(make(minimum));
     add(make(minimum, 1));
     add(make(minimum));
     add(make(minimum, 1));
     add(make(minimum, 1));
-    frame = make(minimum);
-    frame.refuse_expected = 1'b1;
-    add(frame);
+    add(make(minimum));
     add(make(minimum));
     frame = make(ipv6_frame(0, 8'd6, 128'h5, 128'h2, 16'd1, 16'd2, 100));
     frame.error_beat = 2;
@@ -760,7 +788,122 @@ module lane_front_tb;
     add(make(ipv6_frame(0, 8'd17, 128'h5, 128'h2, 16'd1, 16'd2, 64), 2));
     add(make(minimum));
     run_phase("cuts", 1'b0, 0);
+  endtask
+
+  // runs of one-beat frames, each cut by the next first beat. a run and the
+  // frame after it hold one undescribed frame each, eight at most, and every
+  // skip in the lane buffer adds a cycle of pointer lag, seven at most.
+  task automatic cut_runs();
+    test_frame frame;
+    bytes_t minimum;
+    bytes_t late;
+    minimum = ipv4_frame(0, 5, 8'd6, 32'h0a000001, 32'h0a000002, 16'd1000, 16'd80, 16'h0000, 64);
+    late = ipv6_frame(2, 8'd6, 128'h5, 128'h2, 16'd1, 16'd2, 80);
+
+    set_drain(1);
+    for (int length = 1; length <= 7; length++) begin
+      add(make(minimum, 0, 16));
+      for (int index = 0; index < length; index++) begin
+        add(make(minimum, 1));
+      end
+    end
+    add(make(minimum, 0, 16));
+    for (int index = 0; index < 8; index++) begin
+      add(make(minimum, 1));
+    end
+    frame = make(minimum, 0, 16);
+    frame.refuse_expected = 1'b1;
+    add(frame);
+    add(make(minimum));
+    run_phase("cut runs", 1'b0, 0);
+
+    // two one-beat frames right behind frames whose hashes are still running
+    for (int count = 1; count <= 4; count++) begin
+      for (int index = 0; index < count; index++) begin
+        add(make(late));
+      end
+      add(make(minimum, 1));
+      add(make(minimum, 1));
+      add(make(minimum, 0, 16));
+    end
+    for (int count = 1; count <= 8; count++) begin
+      for (int index = 0; index < count; index++) begin
+        add(make(ipv4_frame(0, 5, 8'd6, $urandom, $urandom, 16'($urandom), 16'($urandom), 16'h0000, 160), 3));
+      end
+      add(make(minimum, 1));
+      add(make(minimum, 1));
+      add(make(minimum, 0, 16));
+    end
+    for (int count = 1; count <= 8; count++) begin
+      for (int index = 0; index < count; index++) begin
+        add(make(ipv6_frame(0, 8'd6, random_address(1'b1), random_address(1'b1), 16'($urandom), 16'($urandom), 160), 5));
+      end
+      add(make(minimum, 1));
+      add(make(minimum, 1));
+      add(make(minimum, 0, 16));
+    end
+    run_phase("runs behind hashes", 1'b0, 0);
+
+    // one-beat frames between frames cut later leave no idle cycle, so the lag
+    // grows by one per pair and the eighth skip is refused
+    for (int pair = 0; pair < 9; pair++) begin
+      add(make(minimum, 1));
+      frame = make(ipv6_frame(0, 8'd17, 128'h5, 128'h2, 16'd1, 16'd2, 160), 6);
+      frame.refuse_expected = pair == 7;
+      add(frame);
+    end
+    add(make(minimum));
+    run_phase("skip lag", 1'b0, 0);
+
+    // longer runs there find eight frames undescribed and are cut short
+    strict = 1'b0;
+    for (int count = 4; count <= 7; count++) begin
+      for (int index = 0; index < count; index++) begin
+        add(make(ipv4_frame(0, 5, 8'd6, $urandom, $urandom, 16'($urandom), 16'($urandom), 16'h0000, 160), 3));
+      end
+      for (int index = 0; index < 6; index++) begin
+        add(make(minimum, 1));
+      end
+      add(make(minimum, 0, 16));
+    end
+    add(make(minimum));
+    run_phase("long runs behind hashes", 1'b0, 0);
     strict = 1'b1;
+  endtask
+
+  // random traffic within the limits of the interface chapter: runs of at
+  // most two one-beat frames, or seven after 16 idle cycles, and at least as
+  // many idle cycles between two runs as frames in the first
+  task automatic cut_rule(input int count);
+    int owed;
+    int length;
+    set_drain(1);
+    owed = 0;
+    for (int i = 0; i < count; i++) begin
+      test_frame frame;
+      int choice;
+      choice = $urandom_range(0, 9);
+      if (choice < 3 && owed == 0) begin
+        length = $urandom_range(1, 2);
+        if ($urandom_range(0, 3) == 0) begin
+          add(make(random_data(200), 0, 16));
+          length = $urandom_range(3, 7);
+        end
+        for (int index = 0; index < length; index++) begin
+          add(make(random_data(100), 1));
+        end
+        owed = length;
+      end
+      frame = make(random_data(300), 0, $urandom_range(1, 3));
+      if (choice >= 7) begin
+        frame.cut_beats = $urandom_range(2, frame.beats() - 1);
+      end else begin
+        owed = owed > frame.gap ? owed - frame.gap : 0;
+      end
+      add(frame);
+    end
+    phase[phase.size() - 1].cut_beats = 0;
+    run_phase("cut rule", 1'b0, 0);
   endtask
 
   task automatic hunt();
@@ -875,6 +1018,8 @@ module lane_front_tb;
     parser_classes();
     truncation();
     cuts();
+    cut_runs();
+    cut_rule(600);
     hunt();
     line_rate();
     random_traffic(400, 300, 1, 1'b0, "random");
@@ -895,8 +1040,8 @@ module lane_front_tb;
 
     random_traffic(300, 600, 2, 1'b1, "pressure");
 
-    $display("lane_front_tb SLICE_BITS=%0d: lane buffer descriptors outstanding max %0d, frames open max %0d",
-             SLICE_BITS, total_outstanding, total_open_frames);
+    $display("lane_front_tb SLICE_BITS=%0d: lane buffer descriptors outstanding max %0d, frames open max %0d, pointer lag max %0d",
+             SLICE_BITS, total_outstanding, total_open_frames, total_backlog);
     $display("lane_front_tb SLICE_BITS=%0d: %0d errors", SLICE_BITS, errors);
     if (errors != 0) begin
       $fatal(1, "lane_front_tb failed");
