@@ -103,15 +103,16 @@ from = ["core.core_config.target", "core.lanes[*].buffer.handshake.core_state"]
 to = ["core.status.bits[*].stages.stage"]
 reason = "each status bit is a level of static configuration and a flush state that changes once per flush; software reads it as a level after the two-stage synchronizer settles"
 
-# coverage runs beside the bench: register errors, handshakes, cut frames, table traffic and
-# resets, and the test modes; the run cut_runs stays out while it fails (see doc/coverage.rst)
+# coverage runs beside the bench: register errors, handshakes, cut frames and runs of them, table
+# traffic and resets, and the test modes
 [[extra_bench]]
 top = "coverage_rss_tb"
 files = ["tb/surigao_tb_pkg.sv", "tests/bench/coverage_rss_tb.sv"]
 inc = ["tests/bench"]
 timescale = "1ns/1ps"
 plusargs = ["+test=registers +seed=21", "+test=handshake +seed=22", "+test=cut_frames +seed=23",
-            "+test=table_traffic +seed=24", "+test=table_reset +seed=25", "+test=scan +seed=26"]
+            "+test=table_traffic +seed=24", "+test=table_reset +seed=25", "+test=scan +seed=26",
+            "+test=cut_runs +seed=27"]
 
 [[coverage.exclude]]
 module = "ahb_regs"
@@ -123,11 +124,10 @@ module = "bank_port"
 text = ["end else if (drain) begin"]
 reason = "POSTED_WRITE is 0 in the only instance, where bank_array keeps its default, so posted_valid stays 0 and the posted register is never drained"
 
-# test modes, cut frames, a stalled long record and timeout order; the run cut_bursts stays out
-# while it fails (see tests/bench/mutant_rss_tb.rst)
+# test modes, cut frames and bursts of them, a stalled long record and timeout order
 [[extra_bench]]
 top = "mutant_rss_tb"
 files = ["tb/surigao_tb_pkg.sv", "tests/bench/mutant_rss_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=scan_modes +seed=1", "+test=scan_modes +seed=2", "+test=cut_frames +seed=3",
-            "+test=stalled_record +seed=4", "+test=timeout_order +seed=5"]
+            "+test=stalled_record +seed=4", "+test=timeout_order +seed=5", "+test=cut_bursts +seed=6"]
