@@ -10,11 +10,12 @@ switch off is not counted. The bar is 90% of the lines and 90% of the
 branches, and every run must pass. What no run reached is listed in
 ``coverage/uncovered.txt`` in the check's output folder.
 
-Two benches take part. The top-level testbench (``surigao_rss_tb``, see the
+Three benches take part. The top-level testbench (``surigao_rss_tb``, see the
 verification chapter) has the twelve runs that design.json allows. The extra
 bench ``coverage_rss_tb`` in ``tests/bench`` adds directed runs for the
-corners that those runs do not reach. It is listed under
-``[[extra_bench]]`` in ``signoff/surigao_rss.toml``.
+corners that those runs do not reach, and the second top-level testbench
+``mutant_rss_tb``, written for the mutant check, counts here as well. Both are
+listed under ``[[extra_bench]]`` in ``signoff/surigao_rss.toml``.
 
 Extra bench
 -----------
@@ -95,11 +96,12 @@ edge samples. Every run ends with ``BENCH PASS`` only when its checks held.
    * - ``+test=cut_runs``
      - Runs of two to six one-beat frames, each cut by the next first beat,
        and pairs of a cut frame and a whole frame with a single idle cycle.
-       Every frame must arrive. This run fails on the present RTL (see
-       `Open findings`_) and is therefore not entered in the sign-off
-       configuration.
+       Every frame must arrive. The runs of three to six follow nine idle
+       cycles, fewer than the 16 after which the interface chapter
+       guarantees them, and are admitted all the same.
 
-The six entered runs take about 2.4 s together in Verilator.
+The seven runs took 1.2 s together in Verilator with coverage, by their own
+time figures in the sign-off run that gave the results below.
 
 Checks seen to fail
 -------------------
@@ -124,11 +126,19 @@ change.
      - ``handshake``
      - ``lanes rejoin after rx reset: STATUS reads 0x0004000e, waiting for
        0x0000000f under 0x00020f0f``
-   * - held first beat of a frame that cuts a one-beat frame is cleared
-       (``lane_front``)
+   * - the entry kept for a one-beat frame is not skipped by the next first
+       beat (``lane_buffer_rx``)
      - ``cut_frames``
-     - the design's own assertion ``descriptor_owner`` in ``lane_buffer_rx``
-       fails before the bench's checks
+     - the design's own assertion ``release_in_order`` in ``order_stage``
+       fails before the bench's checks, then ``queue 0: record length 0 out
+       of range``
+   * - the lane front of the previous revision, with one register for a
+       beat delayed behind a one-beat frame and descriptor writes only in
+       idle cycles
+     - ``cut_runs``
+     - ``one-beat runs: 11 frames still owed after 20001 core cycles``,
+       ``one-beat runs: REFUSED0 and DISCARDED0 moved by 9, 0 frames may be
+       missing``
    * - table write done without waiting for a free port (``order_lookup``)
      - ``table_traffic``
      - ``0x604 reads 0x07060504, expected 0x07020806``
@@ -152,9 +162,11 @@ Limits
   on the lookups that happen to be queued at that moment. It did at each of
   the four seeds tried, but a change of the core side's timing can lose the
   point without failing the run.
-* The change to ``lane_front`` was caught by an assertion in the RTL before
-  any check of the bench.
-* The bench was run in Verilator only.
+* The change to ``lane_buffer_rx`` was caught by an assertion in the RTL
+  before any check of the bench.
+* The failures of ``cut_frames`` and ``cut_runs`` above were seen in the
+  simulator with registers starting at 0, the others in Verilator. The entered
+  runs pass in both.
 
 Results
 -------
@@ -165,15 +177,16 @@ Results
    * - Benches
      - Lines
      - Branches
-   * - top-level testbench alone, no exclusions
-     - 96.78% (1,535 of 1,586)
-     - 96.14% (698 of 726)
    * - top-level testbench alone, with the exclusions below
-     - 97.0%
-     - 96.4%
-   * - both benches, with the exclusions below
-     - 99.75% (1,582 of 1,586)
-     - 99.86% (725 of 726)
+     - 97.8%
+     - 96.9%
+   * - all three benches, with the exclusions below
+     - 100% (1,605 of 1,605)
+     - 100% (731 of 731)
+
+The figures come from the sign-off run of the checks lock, design, bench,
+coverage and mutants on the lane front with skipped entries. The count without
+exclusions was not taken again.
 
 Extra benches do not count at a release, where the top-level testbench alone
 must reach the bar.
@@ -204,42 +217,4 @@ An exclusion leaves out a point that no input can reach. Each is entered in
 Points not reached
 ------------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 74
-
-   * - Point
-     - Why it is open
-   * - ``lane_front.sv`` lines 187 to 190
-     - A second one-beat frame cut while the first cut beat is still held.
-       Only ``+test=cut_runs`` reaches it, and that run fails.
-
-Open findings
--------------
-
-``+test=cut_runs`` fails on the present RTL. The lane front refuses frames
-that the interface chapter (Admission and truncation) says must be admitted,
-because the lane buffer had far more than two free entries. Two patterns
-cause it:
-
-* In a run of one-beat frames, each cut by the next first beat, the third
-  frame of the run and every second frame after it are refused, because the
-  lane front has only one register to hold a delayed beat.
-* Frames cut by a new first beat leave no idle cycle, and the descriptor of
-  a frame is written only in an idle cycle. After a few cut frames the
-  descriptors wait, and the next frame is refused. Pairs of a cut frame and a
-  whole frame with the one idle cycle that the MAC guarantees reach this
-  within six pairs.
-
-.. code-block:: text
-
-   ERROR 19478.130 ns: one-beat runs: REFUSED0 and DISCARDED0 moved by 9, 0 frames may be missing
-   ERROR 19478.130 ns: one-beat runs: REFUSED1 and DISCARDED1 moved by 2, 0 frames may be missing
-   ERROR 19478.130 ns: lane 0 frame 2 ts 0x000000000010015a never arrived
-   ERROR 19478.130 ns: lane 1 frame 30 ts 0x0000000000100168 never arrived
-   frames offered 25 12 0 0, records 16 10 0 0
-   BENCH FAIL (14 errors)
-
-Either the lane front must admit these frames, or the interface chapter must
-state the limit, after which the run's expectation can follow it. Until one
-of the two changes, the run stays out of the sign-off configuration.
+With all three benches every counted line and branch was reached.

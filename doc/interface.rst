@@ -165,13 +165,42 @@ Admission and truncation
 ------------------------
 
 Each lane buffer holds 128 beats. A frame is admitted at its first beat only
-if at least two buffer entries are free, otherwise the whole frame is refused
-and counted in ``REFUSED``. An admitted frame that finds no free entry for a
-later beat is truncated there: the record carries the bytes stored so far and
-status bit ``TRUNCATED_FULL``. A frame longer than 1,536 bytes is truncated to
-1,536 bytes with status bit ``TRUNCATED_LONG``. Truncated frames are counted
-in ``TRUNCATED``. Frames of a lane that is disabled, in reset or flushing are
+if at least two buffer entries are free and the lane has room for its
+descriptor (see below), otherwise the whole frame is refused and counted in
+``REFUSED``. An admitted frame that finds no free entry for a later beat is
+truncated there: the record carries the bytes stored so far and status bit
+``TRUNCATED_FULL``. A frame longer than 1,536 bytes is truncated to 1,536
+bytes with status bit ``TRUNCATED_LONG``. Truncated frames are counted in
+``TRUNCATED``. Frames of a lane that is disabled, in reset or flushing are
 not admitted and are not counted.
+
+A frame's descriptor is written into the lane buffer after the frame has
+ended and its hash is known, in an rx cycle in which no first beat is stored.
+A frame of two beats or more brings such a cycle itself. A frame cut at its
+first beat (a one-beat frame) brings none, and its second entry is taken in
+the cycle of the next first beat, which makes the lane's later frames visible
+to the ordering one rx cycle later until the lane stores no beat for a cycle.
+A first beat is therefore also refused when
+
+* eight admitted frames of the lane are still waiting for their descriptors,
+  or
+* it comes behind a one-beat frame while the lane's count of one-beat frames
+  stands at seven. The count goes up by one for each one-beat frame with an
+  admitted frame behind it, and down by one, but not below zero, for each rx
+  cycle in which the lane stores no beat.
+
+The rules for the lane inputs above set no bound on runs of one-beat frames,
+and each frame of a run holds a descriptor with no cycle to write it, so
+these limits stand as a rule for the MAC. A lane refuses no frame for them
+while
+
+* a run of one-beat frames has at most two frames, or at most seven when at
+  least 16 idle rx cycles come before it, and
+* between two runs the lane has at least as many idle rx cycles as the first
+  run had frames.
+
+Frames of two beats or more do not reach these limits in any order, as
+derived in the lane front section of the specification.
 
 The descriptor of a truncated frame is taken at the truncation point. Its hash
 covers a tuple only if the tuple was complete before that point, and MAC error

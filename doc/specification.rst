@@ -160,7 +160,8 @@ Lane front
 
 The lane front registers the lane's beats and discards them until the next beat marked first
 after reset or enable. It admits a frame at its first beat only if two buffer entries are free, so
-the descriptor always has a second entry to land in. The parser follows the frame beat by beat and
+the descriptor always has a second entry to land in. Beats go to the lane buffer one cycle after
+the input register, in the order received. The parser follows the frame beat by beat and
 captures the fields of the tuple wherever they fall, up to beat 5 for IPv4 with two VLAN tags and
 the longest options. The two endpoints are compared and put in a fixed order, and the tuple goes
 into a double-buffered register in front of the hash engine.
@@ -176,15 +177,67 @@ status). Frames longer than 1,536 bytes are truncated there. A frame that runs o
 entries is truncated and flagged, never rolled back, because its first beat is already visible to
 the core side.
 
+The lane front counts free entries as the lane buffer does. ``free_entries`` leaves out the beat on
+the lane front's outputs, which takes two entries if it is a first beat (the beat and the entry
+kept for the descriptor), none if it is the second beat of its frame, and one otherwise. A frame
+cut at its first beat (a one-beat frame) needs no beat of its own for the kept entry, because the
+lane buffer skips that entry when the next first beat is written.
+
+Descriptors wait in three places, whose depths set how many frames a lane can hold without a
+written descriptor:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Store
+     - Depth
+     - Holds
+   * - tracker slots
+     - 8
+     - frames from admission until their descriptor is issued, in frame order
+   * - descriptor queue (lane buffer)
+     - 4
+     - issued descriptors until a cycle without a first beat writes them
+   * - base queue (lane buffer)
+     - 8
+     - the base entry of every stored frame whose descriptor is not yet written
+
+The lane front refuses a first beat that finds eight frames without a written descriptor or all
+tracker slots taken, and holds a descriptor in its tracker while the descriptor queue is full.
+
+A frame of two beats or more gives the lane buffer a cycle without a first beat, so for such
+traffic the frames waiting are those whose descriptor is not yet complete. In the unit testbench a
+descriptor was complete at most 12 rx cycles after the frame's last beat with an IPv4 tuple and 15
+with an IPv6 tuple, at 64 tuple bits a cycle. An IPv4 tuple needs three beats and an IPv6 tuple
+four, and with frames of those lengths back to back, each cut by the next first beat, at most five
+frames waited (three-beat IPv4 frames). A one-beat frame and the frame behind it give no such
+cycle, so a run of ``n`` one-beat frames adds ``n + 1`` waiting frames, and the five leave room for
+a run of two. After 16 idle cycles every earlier descriptor is written, and the eight entries hold a
+run of seven and the frame behind it. The interface rules allow longer runs, which no fixed depth
+could hold, so the interface chapter states these limits as a rule for the MAC.
+
+At 64 tuple bits an IPv6 tuple takes 5 hash cycles, so four-beat IPv6 frames each cut by the next
+first beat arrive faster than the hash engine takes them. The engine then drops tuples, whose
+frames get hash 0, and up to six frames wait. This is open.
+
+Such a skip moves the write pointer by two entries in one cycle, while the Gray write pointer that
+crosses to the core side follows one entry a cycle. Every frame behind a skip therefore becomes
+visible one rx cycle later, until a cycle without a beat write takes the cycle back. The lane front
+counts this lag and refuses a first beat behind a one-beat frame that would make it more than seven
+cycles, which `Watermark lag`_ allows for.
+
 Lane buffer
 ~~~~~~~~~~~
 
 The lane buffer writes each beat as one 192-bit entry (128 data bits and the 64-bit sideband word)
 into three fakeregfile_128x64 side by side, with the write port on ``rx_clk`` and the read port on
 ``core_clk``. The Gray write pointer makes each first beat visible to the core side as soon as it
-is written. The descriptor has no store of its own. In the next write cycle without a beat, it is
-written over the sideband word of the frame's second entry by a masked write, and a Gray count of
-completed frames, one step per frame, then makes the frame complete. The number of buffered frames
+is written. The descriptor has no entry of its own. In the next write cycle without a first beat,
+it is written over the sideband word of the frame's second entry by a masked write, and a Gray count
+of completed frames, one step per frame, then makes the frame complete. Only a first beat writes
+the sideband macro, so any other cycle serves. The second entry of a one-beat frame is skipped by
+the next first beat and holds the descriptor alone. The number of buffered frames
 is limited only by the 128 entries, so a lane can hold the twenty or so minimum frames that arrive
 while a 1,536-byte frame on another lane completes.
 
@@ -305,6 +358,40 @@ followed by a pipelined Gray-to-binary conversion. A watermark ``W`` seen on the
 from ``mac_time`` no later than the crossing delay before, so every frame with a timestamp below
 ``W`` had arrived at the port at least 32 minus 16 rx cycles earlier. The lag of 32 rx cycles
 leaves that difference for the lane front's pipeline and the skew between the two crossings.
+
+In rx cycles (one core cycle is 0.76 rx cycle), a frame with timestamp ``T`` is visible no later
+than the sum below, and the first watermark above ``T`` comes from ``mac_time`` ``T + 33``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Frame
+     - Watermark
+   * - at the port, or ``mac_time`` value
+     - T + 16
+     - T + 33
+   * - input register, output register, buffer write, Gray pointer
+     - 4
+     -
+   * - skips of one-beat frames (lane front)
+     - 7
+     -
+   * - sample and Gray register
+     -
+     - 2
+   * - wire (at most one core period), two synchronizer stages, binary pointer, visible flag
+     - 3.8
+     -
+   * - two synchronizer stages (no wire delay), two decode stages, ordering register
+     -
+     - 3.0
+   * - total
+     - T + 30.8
+     - T + 38.0
+
+The frame is visible 7.2 rx cycles before any watermark could pass it.
 
 Memories
 --------

@@ -283,16 +283,26 @@ Extra benches
 
 Two further benches drive ``surigao_rss`` through its ports and count for the coverage and
 mutant checks of sign-off, though not at a release. ``coverage_rss_tb`` (tests/bench, described
-in the coverage chapter) reaches register errors, flush handshakes, cut frames, table traffic,
-table resets and the test modes. ``mutant_rss_tb`` (tests/bench/mutant_rss_tb.rst) runs the
-block in shift and capture mode, holds a long record against back-pressure, cuts frames after
-one and two beats, and sends segments whose timeouts expire close together. Two of their runs
-fail on the RTL as it stands and stay out of the configuration as misses:
+in the coverage chapter) reaches register errors, flush handshakes, cut frames and runs of
+one-beat frames, table traffic, table resets and the test modes. ``mutant_rss_tb``
+(tests/bench/mutant_rss_tb.rst) runs the block in shift and capture mode, holds a long record
+against back-pressure, cuts frames after one and two beats, alone and in bursts, and sends
+segments whose timeouts expire close together. Every run of both is entered in the sign-off
+configuration. ``coverage_rss_tb +test=cut_runs`` and ``mutant_rss_tb +test=cut_bursts`` failed
+on the earlier lane front, which kept one register for a beat delayed behind a one-beat frame and
+wrote descriptors only in idle cycles, so it refused frames while the buffer had room.
 
-* ``coverage_rss_tb +test=cut_runs`` and ``mutant_rss_tb +test=cut_bursts``. A lane front
-  refuses a frame while four earlier frames wait for their descriptor write, although the
-  buffer has room. The Interface chapter refuses a frame only when fewer than two entries are
-  free, so either the chapter must state the limit or the lane front must change.
+The admission limits that the Interface chapter states for one-beat frames are checked in the
+lane front's unit testbench (``make unit-lane_front``, at 64, 71, 72 and 96 tuple bits). It
+models the lane buffer's entry count, its descriptor writes and the lag of its Gray write pointer,
+and runs one-beat frames in runs of one to seven after 16 idle cycles (all admitted) and of eight
+(the frame behind refused), runs of two behind frames whose hashes are still running (all
+admitted) and longer runs there (never more than eight frames waiting), one-beat frames between
+longer cut frames until the lag limit refuses the eighth, about 1,000 frames of random traffic
+within the rule with no refusal, and one-beat and two-beat frames in nearly full buffers against
+exact predictions. Each of these checks failed on a changed copy of the lane front (tracker of
+four slots, a frame limit of seven or none, no lag limit, descriptor writes only in idle cycles,
+or a wrong count of the entries that the beat on the outputs takes).
 
 Netlist checks
 --------------
