@@ -1,4 +1,6 @@
-# macro clock pins: each joins the leaf net, under its own clock net, whose driver lies nearest
+# macro clock pins: each takes a buffer of its own beside it, on the net that feeds the leaf
+# buffer, under its own clock net, that lies nearest. Hung on the leaf net itself, a macro's pin
+# and the wire to it took that leaf's registers to 120 to 142 ps of slew at TT (run a1)
 proc clock_leaf_nets {root} {
   set leaves {}
   set pending [list $root]
@@ -29,6 +31,7 @@ proc clock_leaf_nets {root} {
 }
 
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 set hung 0
 foreach pin $::macro_clock_pins {
   lassign $pin inst_name pin_name net_name
@@ -51,10 +54,19 @@ foreach pin $::macro_clock_pins {
       }
     }
   }
-  $iterm connect $best
+  set feed $best
+  foreach driver [$best getITerms] {
+    if {[$driver isOutputSignal] && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      set feed [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  $iterm connect $feed
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins "$inst_name/$pin_name"] \
+    -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] -buffer_name clkbuf_macro \
+    -net_name clknet_macro
   incr hung
 }
-puts "cts: $hung macro clock pins hung on register leaf nets"
+puts "cts: $hung macro clock pins each behind a buffer, beside their nearest leaf buffers"
 
 # scan_clk and hclk to the test clock point, then the edits at the selects and the scan ports
 source $::env(PROJECT_FLOW_DIR)/test_clock_routes.tcl

@@ -2,7 +2,7 @@
 # and the clock trees' upper nets (those that reach no register) on M6 and M7, whose resistance
 # is some 40% below M4's and M5's: in run k5 the rx tree's stages toward the lane buffers took
 # 40 to 54 ps each, most of it in wire
-set route_nets [get_nets -quiet {scan_clk_route_* hclk_route_*}]
+set route_nets [get_nets -quiet {scan_clk_route_* hclk_route_* scan_en_route_*}]
 if {[llength $route_nets] == 0} {
   error "route layers: no test clock route nets"
 }

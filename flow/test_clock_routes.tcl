@@ -1,4 +1,4 @@
-# Routes of scan_clk and hclk from their west-edge pins to the test clock point beside the clock
+# Routes of scan_clk, hclk and scan_en from their west-edge pins to the test clock point beside the clock
 # controllers, where the controllers' scan gates, the register domain's select and the scan_en
 # samplers take scan_clk, and where that select takes hclk. Every domain then meets scan_clk at
 # the same point in shift and capture.
@@ -99,6 +99,21 @@ set scan_nets [::test_route_chain scan_clk [list [list $point_x $point_y] {255.0
   {120.0 80.0} {60.0 45.0}] $others]
 set_dont_touch $sampler_buffer
 
+# the samplers' scan_en by a route of its own beside scan_clk's: the scan flops' enable tree
+# reached them 1.77 ns after the pin (run a1), past the falling edge of scan_clk that samples it
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set sampler_data {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(core|rx)_clock_control[./]scan_enable} [$inst getName]]} {
+    set data [$inst findITerm D]
+    $data disconnect
+    $data connect $scan_en_net
+    lappend sampler_data "[$inst getName]/D"
+  }
+}
+set scan_en_nets [::test_route_chain scan_en [list [list $point_x [expr {$point_y - 6.0}]] {255.0 110.0} \
+  {180.0 104.0} {120.0 78.0} {60.0 43.0}] $sampler_data]
+
 # hclk's only load is the select
 set hclk_loads [::test_route_loads hclk]
 if {[llength $hclk_loads] != 1} {
@@ -109,4 +124,4 @@ set hclk_nets [::test_route_chain hclk [list [list $point_x [expr {$point_y - 2.
 
 puts "test clock routes: test clock point at [format {%.1f %.1f} $point_x $point_y] um;\
   scan_clk on [llength $scan_nets] nets, samplers behind [get_full_name $sampler_buffer];\
-  hclk on [llength $hclk_nets] nets"
+  hclk on [llength $hclk_nets] nets; scan_en to the samplers on [llength $scan_en_nets] nets"
