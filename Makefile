@@ -54,8 +54,8 @@ lint:
 
 # layout through placement, and the checks on it
 floorplan-check: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --config flow/config.mk --def $(PLACED_DEF) --lef $(CELL_LEFS)
-	python3 scripts/test_check_floorplan.py --config flow/config.mk --def $(PLACED_DEF) --lef $(CELL_LEFS)
+	python3 scripts/check_floorplan.py --config flow/config.mk --pins flow/pin_plan.txt --def $(PLACED_DEF) --lef $(CELL_LEFS)
+	python3 scripts/test_check_floorplan.py --config flow/config.mk --pins flow/pin_plan.txt --def $(PLACED_DEF) --lef $(CELL_LEFS)
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
@@ -86,7 +86,7 @@ power-sources: $(FINAL_DEF)
 	python3 scripts/bump_sources.py --def $(FINAL_DEF) --out signoff/power_sources.toml
 
 final-floorplan-check: $(FINAL_DEF)
-	python3 scripts/check_floorplan.py --config flow/config.mk --def $(FINAL_DEF) --lef $(CELL_LEFS)
+	python3 scripts/check_floorplan.py --config flow/config.mk --pins flow/pin_plan.txt --def $(FINAL_DEF) --lef $(CELL_LEFS)
 
 # the committed picture is scaled to 1,200 pixels
 final-picture: $(FINAL_DEF)

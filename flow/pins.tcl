@@ -1,42 +1,46 @@
 source [file join [file dirname [info script]] geometry.tcl]
 
-proc bus {name width {first 0}} {
-  set names {}
-  for {set bit $first} {$bit < $first + $width} {incr bit} {
-    lappend names "${name}\[$bit\]"
-  }
-  return $names
-}
-
-proc span {x0 x1} {
-  format "%.3f-%.3f" $x0 $x1
-}
-
-# lanes 0 to 3 west to east along the north edge
+# anchors of the pin plan's spans
+set anchors [dict create middle [expr {($cluster_x0 + $cluster_x1) / 2}] core.south $core_y0 core.north $core_y1]
 for {set lane 0} {$lane < 4} {incr lane} {
   lassign [lane_region $lane] x0 x1
-  set names [concat mac${lane}_valid mac${lane}_first [bus mac${lane}_data 128] [bus mac${lane}_side 64]]
-  set_io_pin_constraint -region top:[span [expr {$x0 + 2}] [expr {$x1 - 2}]] -pin_names $names -group -order
+  dict set anchors lane$lane.west $x0
+  dict set anchors lane$lane.east $x1
 }
-
-# clocks and time mid-north, above the clock controllers
-set middle [expr {($cluster_x0 + $cluster_x1) / 2}]
-set_io_pin_constraint -region top:[span [expr {$middle - 1}] [expr {$middle + 1}]] -pin_names {rx_clk core_clk} -group -order
-set_io_pin_constraint -region top:[span [expr {$middle - 40}] [expr {$middle - 4}]] -pin_names [bus mac_time 48] -group -order
-
-# stream slot j under channel j, stream control between channels 1 and 2
 for {set slot 0} {$slot < 4} {incr slot} {
-  set centre [channel_centre $slot]
-  set names [concat [bus m_axis_tdata 128 [expr {128 * $slot}]] [bus m_axis_tkeep 16 [expr {16 * $slot}]]]
-  set_io_pin_constraint -region bottom:[span [expr {$centre - 20}] [expr {$centre + 20}]] -pin_names $names -group -order
+  dict set anchors channel$slot [channel_centre $slot]
 }
-set_io_pin_constraint -region bottom:[span [expr {$middle - 2}] [expr {$middle + 2}]] \
-  -pin_names [concat m_axis_tvalid m_axis_tready m_axis_tlast [bus m_axis_tdest 5]] -group -order
 
-# register port, test and resets on the west edge
-set ahb [concat hclk hresetn hsel hwrite hready hreadyout hresp [bus htrans 2] [bus hsize 3] [bus hburst 3] [bus hprot 4] \
-  [bus haddr 12] [bus hwdata 32] [bus hrdata 32]]
-set test [concat scan_clk test_mode scan_en [bus scan_in 8] [bus scan_out 8]]
-set_io_pin_constraint -region left:[span [expr {$core_y0 + 20}] [expr {$core_y1 - 2}]] -pin_names $ahb -group -order
-set_io_pin_constraint -region left:[span [expr {$core_y0 + 1}] [expr {$core_y0 + 18}]] \
-  -pin_names [concat core_rst_n rx_rst_n $test] -group -order
+proc plan_position {anchors term} {
+  if {![regexp {^([a-z]+[0-9]*(?:\.[a-z]+)?)([+-][0-9.]+)?$} $term -> anchor offset] || ![dict exists $anchors $anchor]} {
+    error "pin plan: no anchor in $term"
+  }
+  if {$offset eq ""} {
+    return [dict get $anchors $anchor]
+  }
+  expr {[dict get $anchors $anchor] + $offset}
+}
+
+# one group a line, placed in the plan's order
+set edges {north top south bottom west left east right}
+set plan [open [file join [file dirname [info script]] pin_plan.txt]]
+while {[gets $plan line] >= 0} {
+  set words [regexp -all -inline {\S+} $line]
+  if {[llength $words] == 0 || [string index [lindex $words 0] 0] eq "#"} {
+    continue
+  }
+  lassign $words edge from to
+  set names {}
+  foreach word [lrange $words 3 end] {
+    if {[regexp {^(.+)\[([0-9]+):([0-9]+)\]$} $word -> bus first last]} {
+      for {set bit $first} {$bit <= $last} {incr bit} {
+        lappend names "${bus}\[$bit\]"
+      }
+    } else {
+      lappend names $word
+    }
+  }
+  set region [format "%s:%.3f-%.3f" [dict get $edges $edge] [plan_position $anchors $from] [plan_position $anchors $to]]
+  set_io_pin_constraint -region $region -pin_names $names -group -order
+}
+close $plan

@@ -99,6 +99,31 @@ def parse_section(design, section, body):
             design["nets"][name] = connections
 
 
+def read_pin_plan(path, anchors):
+    groups = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) < 4 or words[0] not in ("north", "south", "west", "east"):
+            raise ValueError(f"{path} line {number}: no edge, span and pins")
+        positions = []
+        for term in words[1:3]:
+            match = re.fullmatch(r"([a-z]+[0-9]*(?:\.[a-z]+)?)([+-][0-9.]+)?", term)
+            if not match or match.group(1) not in anchors:
+                raise ValueError(f"{path} line {number}: no anchor in {term}")
+            positions.append(anchors[match.group(1)] + float(match.group(2) or 0))
+        names = []
+        for word in words[3:]:
+            bus = re.fullmatch(r"(.+)\[(\d+):(\d+)\]", word)
+            if bus:
+                names += [f"{bus.group(1)}[{bit}]" for bit in range(int(bus.group(2)), int(bus.group(3)) + 1)]
+            else:
+                names.append(word)
+        groups.append((words[0], positions[0], positions[1], names))
+    return groups
+
+
 class Check:
     def __init__(self):
         self.failures = []
@@ -116,6 +141,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="*", default=[])
+    parser.add_argument("--pins", required=True)
     arguments = parser.parse_args()
 
     config = read_config(arguments.config)
@@ -210,7 +236,7 @@ def main():
                 break
     check.expect(intruders == 0, "keep-outs", f"{intruders} cells inside a macro's halo")
 
-    # pins: sides and order
+    # pins: sides, spans and order as the pin plan gives them
     pins = design["pins"]
     top, bottom, left = die[3], die[1], die[0]
     def side(name):
@@ -225,17 +251,54 @@ def main():
         if abs(x - left) < 1.0:
             return "west"
         return "east"
+    def along(name, edge):
+        place = pins[name][1]
+        return place[1] / dbu if edge in ("west", "east") else place[0] / dbu
     def names(pattern):
         return [name for name in pins if re.fullmatch(pattern, name)]
-    groups = [
-        (r"mac[0-3]_.*|mac_time\[\d+\]|core_clk|rx_clk", "north"),
-        (r"m_axis_.*", "south"),
-        (r"h(sel|addr|trans|write|size|burst|prot|wdata|ready|rdata|readyout|resp|clk|resetn).*|scan_.*|test_mode|core_rst_n|rx_rst_n", "west"),
-    ]
-    for pattern, wanted in groups:
-        members = names(pattern)
-        wrong = [name for name in members if side(name) != wanted]
-        check.expect(members and not wrong, f"pins {wanted}", f"{len(members)} pins, {len(wrong)} elsewhere" + (f", such as {wrong[0]}" if wrong else ""))
+
+    # the spans' anchors as the pin placement works them out, from the settings and not from the
+    # placed banks, which the macro placer may shift by a few nm
+    pair_gap = float(config["BANK_PAIR_GAP"])
+    pair_width = 2 * bank_width + channel
+    planned_x0 = (core[0] + core[2] - (4 * pair_width + 3 * pair_gap)) / 2
+    planned_x1 = planned_x0 + 4 * pair_width + 3 * pair_gap
+    lane_span = (planned_x0 - core[0]) / 2
+    anchors = {"middle": (planned_x0 + planned_x1) / 2, "core.south": core[1], "core.north": core[3]}
+    for lane in range(4):
+        west = core[0] + lane * lane_span if lane < 2 else planned_x1 + (lane - 2) * lane_span
+        anchors[f"lane{lane}.west"], anchors[f"lane{lane}.east"] = west, west + lane_span
+    for slot in range(4):
+        anchors[f"channel{slot}"] = planned_x0 + slot * (pair_width + pair_gap) + bank_width + channel / 2
+    try:
+        plan = read_pin_plan(arguments.pins, anchors)
+    except (OSError, ValueError) as error:
+        plan = []
+        check.expect(False, "pin plan", str(error))
+    planned = [name for group in plan for name in group[3]]
+    signals = sorted(name for name in pins if pins[name][2] not in ("POWER", "GROUND"))
+    unplanned = [name for name in signals if name not in planned]
+    missing = [name for name in planned if name not in pins]
+    twice = sorted({name for name in planned if planned.count(name) > 1})
+    problems = [f"{len(unplanned)} pins not in the plan", f"{len(missing)} planned pins not in the layout", f"{len(twice)} planned twice"]
+    example = (unplanned + missing + twice)[:1]
+    check.expect(bool(plan) and not (unplanned or missing or twice), "pin plan",
+                 f"{len(planned)} pins in {len(plan)} groups, " + ", ".join(problems) + (f", such as {example[0]}" if example else ""))
+    for edge in ("north", "south", "west", "east"):
+        members = [name for group in plan if group[0] == edge for name in group[3] if name in pins]
+        if not members:
+            continue
+        wrong = [name for name in members if side(name) != edge]
+        check.expect(not wrong, f"pins {edge}", f"{len(members)} pins, {len(wrong)} elsewhere" + (f", such as {wrong[0]}" if wrong else ""))
+        groups = [group for group in plan if group[0] == edge]
+        outside, unordered = [], []
+        for _, low, high, group in groups:
+            placed = [name for name in group if name in pins and side(name) == edge]
+            positions = [along(name, edge) for name in placed]
+            outside += [name for name, position in zip(placed, positions) if not low - 0.001 <= position <= high + 0.001]
+            unordered += [second for first, second, a, b in zip(placed, placed[1:], positions, positions[1:]) if b <= a]
+        check.expect(not outside, f"pin spans {edge}", f"{len(groups)} groups, {len(outside)} pins outside their span" + (f", such as {outside[0]}" if outside else ""))
+        check.expect(not unordered, f"pin order {edge}", f"{len(unordered)} pins out of the plan's order" + (f", such as {unordered[0]}" if unordered else ""))
     lane_x = []
     for lane in range(4):
         xs = [pins[name][1][0] / dbu for name in names(rf"mac{lane}_.*") if pins[name][1]]
