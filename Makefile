@@ -11,7 +11,7 @@ MODEL_FILES := $(call design_list,models)
 BENCH_FILES := $(call design_list,bench)
 CELL_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-.PHONY: all test function bench model-test lint synth place route floorplan-check equivalence early picture signoff own-checks power-sources final-picture final-floorplan-check clean test-mode-eco clock-trial
+.PHONY: all test function bench model-test lint synth place route floorplan-check equivalence early picture signoff own-checks power-sources final-picture final-floorplan-check clean test-mode-eco clock-trial handoff-test
 all: route
 
 include tools/tools.mk
@@ -39,7 +39,9 @@ STAMP_rtl = $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*)
 ROUTE_HOOKS := flow/route.mk flow/cts_macro_clocks.tcl flow/cts_post.tcl flow/scan_clk_route.tcl flow/clock_select_edits.tcl flow/route_layers.tcl flow/timer_flop_delay.tcl flow/route_left.tcl tools/timing_eco.tcl flow/final_report_pre.tcl
 # the test-mode edits serve only the trial rounds on the routed design (make test-mode-eco)
 TRIAL_FLOW_FILES := flow/test_mode_edits.tcl
-STAMP_flow = $(filter-out $(ROUTE_HOOKS) $(TRIAL_FLOW_FILES),$(wildcard flow/*)) scripts/macro_lef.py
+# the hand-off scripts read the final database and change nothing in the layout
+HANDOFF_FLOW_FILES := $(wildcard flow/handoff_*.tcl)
+STAMP_flow = $(filter-out $(ROUTE_HOOKS) $(TRIAL_FLOW_FILES) $(HANDOFF_FLOW_FILES),$(wildcard flow/*)) scripts/macro_lef.py
 STAMP_route = $(ROUTE_HOOKS)
 
 # function: the bench and its mutants
@@ -63,7 +65,7 @@ early: $(PLACED_DEF)
 picture: $(PLACED_DEF)
 	scripts/layout_picture.sh $(PLACED_DEF) doc/images/placement.png
 
-test: function model-test floorplan-check equivalence early
+test: function model-test floorplan-check equivalence early handoff-test
 
 # the routed layout: sign-off whole, then the project's own checks on the final database and netlist;
 # every own check runs, and the target fails if any of them failed
@@ -84,6 +86,10 @@ own-checks:
 # feed points under the bumps, from the routed grid; the file is committed
 power-sources: $(FINAL_DEF)
 	python3 scripts/bump_sources.py --def $(FINAL_DEF) --out signoff/power_sources.toml
+
+# the hand-off scripts on small views, and on damaged ones, which they must refuse
+handoff-test:
+	python3 scripts/test_handoff_views.py
 
 final-floorplan-check: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py --config flow/config.mk --pins flow/pin_plan.txt --def $(FINAL_DEF) --lef $(CELL_LEFS)

@@ -1,0 +1,3 @@
+# generated-by: a constraint writer
+create_clock -name clk -period 1000 [get_ports {clk}]
+source ports.tcl
