@@ -16,6 +16,7 @@ all: route
 
 include tools/tools.mk
 include tools/measure.mk
+include tools/handoff.mk
 -include tests/unit/*/unit.mk
 -include tests/clock_control/unit.mk
 -include model/murphi/model.mk
