@@ -11,7 +11,7 @@ MODEL_FILES := $(call design_list,models)
 BENCH_FILES := $(call design_list,bench)
 CELL_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-.PHONY: all test function bench model-test lint synth place route floorplan-check equivalence early picture signoff own-checks power-sources final-picture final-floorplan-check clean test-mode-eco clock-trial handoff-test
+.PHONY: all test function bench model-test lint synth place route floorplan-check equivalence early picture signoff own-checks power-sources final-picture final-floorplan-check clean test-mode-eco clock-trial handoff-test views
 all: route
 
 include tools/tools.mk
@@ -72,6 +72,7 @@ test: function model-test floorplan-check equivalence early handoff-test
 # every own check runs, and the target fails if any of them failed
 OWN_CHECKS := measure-area measure-clocks netlist-sim final-floorplan-check
 signoff: $(FINAL_DEF) $(FINAL_GDS)
+	-$(MAKE) --no-print-directory handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/full; echo "signoff exit $$?"
 	$(MAKE) --no-print-directory own-checks
 
@@ -87,6 +88,12 @@ own-checks:
 # feed points under the bumps, from the routed grid; the file is committed
 power-sources: $(FINAL_DEF)
 	python3 scripts/bump_sources.py --def $(FINAL_DEF) --out signoff/power_sources.toml
+
+# hand-off views: the abstract, the timing models and the pin order are committed, and a whole
+# sign-off run compares them with those that make handoff has just built
+views:
+	cp $(HANDOFF_DIR)/surigao_rss.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/surigao_rss_$(corner).lib) $(HANDOFF_DIR)/surigao_rss.pins.csv views/
+	cp $(HANDOFF_DIR)/pin_order.rst doc/pin_order.rst
 
 # the hand-off scripts on small views, and on damaged ones, which they must refuse
 handoff-test:

@@ -33,6 +33,28 @@ model = ["models/fakeregfile_128x64.sv"]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
 
+# hand-off views: the committed abstract, timing models and pin order equal those that make handoff
+# has just built from the final database
+[[rebuilt]]
+committed = "views/surigao_rss.lef"
+built = "build/handoff/surigao_rss.lef"
+
+[[rebuilt]]
+committed = "views/surigao_rss_SS.lib"
+built = "build/handoff/surigao_rss_SS.lib"
+
+[[rebuilt]]
+committed = "views/surigao_rss_FF.lib"
+built = "build/handoff/surigao_rss_FF.lib"
+
+[[rebuilt]]
+committed = "views/surigao_rss.pins.csv"
+built = "build/handoff/surigao_rss.pins.csv"
+
+[[rebuilt]]
+committed = "doc/pin_order.rst"
+built = "build/handoff/pin_order.rst"
+
 # scan is stitched after placement; the chains are flushed by the project's own shift simulation
 [[inserted]]
 hold = { scan_en = 0 }
