@@ -15,8 +15,8 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $spef
 read_spef $spef
 
-# functional constraints from a copy without set_driving_cell: the model would count an input's
-# driving cell into its arcs, where the chip puts its own driver
+# functional constraints from a copy without set_driving_cell, so that no input driver enters the
+# model's arcs, since the chip puts its own drivers there
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
