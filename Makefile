@@ -13,11 +13,12 @@ BENCH_FILES := $(call design_list,bench)
 KIT_CELL_MODELS := $(foreach cell,ICGx1 AO222x2 INVx1,tests/clock_control/$(cell)_ASAP7_75t_R.sv)
 CELL_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-.PHONY: all test function bench model-test lint synth place route floorplan-check equivalence early picture signoff own-checks power-sources final-picture final-floorplan-check clean
+.PHONY: all test function bench model-test lint synth place route floorplan-check equivalence early picture signoff own-checks power-sources final-picture final-floorplan-check clean own-timing handoff-test views
 all: route
 
 include tools/tools.mk
 include tools/measure.mk
+include tools/handoff.mk
 -include tests/unit/*/unit.mk
 -include tests/clock_control/unit.mk
 -include model/murphi/model.mk
@@ -38,8 +39,10 @@ $(MACRO_LEF_COPY): scripts/macro_lef.py
 $(PLACED_ODB): $(MACRO_LEF_COPY)
 
 STAMP_rtl = $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*)
-ROUTE_HOOKS := flow/route.mk flow/cts_macro_clocks.tcl flow/cts_post.tcl flow/test_clock_routes.tcl flow/clock_select_edits.tcl flow/route_layers.tcl flow/timer_flop_delay.tcl flow/route_left.tcl tools/timing_eco.tcl tools/test_mode_eco.tcl flow/final_report_pre.tcl
-STAMP_flow = $(filter-out $(ROUTE_HOOKS),$(wildcard flow/*)) scripts/macro_lef.py
+ROUTE_HOOKS := flow/route.mk flow/cts_macro_clocks.tcl flow/clock_trunk.tcl flow/cts_post.tcl flow/test_clock_routes.tcl flow/clock_select_edits.tcl flow/route_layers.tcl flow/timer_flop_delay.tcl flow/route_left.tcl tools/timing_eco.tcl tools/test_mode_eco.tcl flow/final_report_pre.tcl
+# the hand-off scripts read the final database and change nothing in the layout
+HANDOFF_FLOW_FILES := $(wildcard flow/handoff_*.tcl)
+STAMP_flow = $(filter-out $(ROUTE_HOOKS) $(HANDOFF_FLOW_FILES),$(wildcard flow/*)) scripts/macro_lef.py
 STAMP_route = $(ROUTE_HOOKS)
 
 # function: the bench and its mutants
@@ -54,8 +57,8 @@ lint:
 
 # layout through placement, and the checks on it
 floorplan-check: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --config flow/config.mk --def $(PLACED_DEF) --lef $(CELL_LEFS)
-	python3 scripts/test_check_floorplan.py --config flow/config.mk --def $(PLACED_DEF) --lef $(CELL_LEFS)
+	python3 scripts/check_floorplan.py --config flow/config.mk --pins flow/pin_plan.txt --def $(PLACED_DEF) --lef $(CELL_LEFS)
+	python3 scripts/test_check_floorplan.py --config flow/config.mk --pins flow/pin_plan.txt --def $(PLACED_DEF) --lef $(CELL_LEFS)
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
@@ -63,12 +66,13 @@ early: $(PLACED_DEF)
 picture: $(PLACED_DEF)
 	scripts/layout_picture.sh $(PLACED_DEF) doc/images/placement.png
 
-test: function model-test floorplan-check equivalence early
+test: function model-test floorplan-check equivalence early handoff-test
 
 # the routed layout: sign-off whole, then the project's own checks on the final database and netlist;
 # every own check runs, and the target fails if any of them failed
 OWN_CHECKS := measure-area measure-clocks netlist-sim final-floorplan-check
 signoff: $(FINAL_DEF) $(FINAL_GDS)
+	-$(MAKE) --no-print-directory handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/full; echo "signoff exit $$?"
 	$(MAKE) --no-print-directory own-checks
 
@@ -85,8 +89,18 @@ own-checks:
 power-sources: $(FINAL_DEF)
 	python3 scripts/bump_sources.py --def $(FINAL_DEF) --out signoff/power_sources.toml
 
+# hand-off views: the abstract, the timing models and the pin order are committed, and a whole
+# sign-off run compares them with those that make handoff has just built
+views:
+	cp $(HANDOFF_DIR)/surigao_rss.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/surigao_rss_$(corner).lib) $(HANDOFF_DIR)/surigao_rss.pins.csv views/
+	cp $(HANDOFF_DIR)/pin_order.rst doc/pin_order.rst
+
+# the hand-off scripts on small views, and on damaged ones, which they must refuse
+handoff-test:
+	python3 scripts/test_handoff_views.py
+
 final-floorplan-check: $(FINAL_DEF)
-	python3 scripts/check_floorplan.py --config flow/config.mk --def $(FINAL_DEF) --lef $(CELL_LEFS)
+	python3 scripts/check_floorplan.py --config flow/config.mk --pins flow/pin_plan.txt --def $(FINAL_DEF) --lef $(CELL_LEFS)
 
 # the committed picture is scaled to 1,200 pixels
 final-picture: $(FINAL_DEF)
