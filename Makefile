@@ -39,7 +39,7 @@ $(MACRO_LEF_COPY): scripts/macro_lef.py
 $(PLACED_ODB): $(MACRO_LEF_COPY)
 
 STAMP_rtl = $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*)
-ROUTE_HOOKS := flow/route.mk flow/cts_macro_clocks.tcl flow/clock_trunk.tcl flow/cts_post.tcl flow/test_clock_routes.tcl flow/clock_select_edits.tcl flow/route_layers.tcl flow/timer_flop_delay.tcl flow/route_left.tcl tools/timing_eco.tcl tools/test_mode_eco.tcl flow/final_report_pre.tcl
+ROUTE_HOOKS := flow/route.mk flow/cts_macro_clocks.tcl flow/cts_post.tcl flow/test_clock_routes.tcl flow/clock_select_edits.tcl flow/route_layers.tcl flow/timer_flop_delay.tcl flow/route_left.tcl tools/timing_eco.tcl tools/test_mode_eco.tcl flow/final_report_pre.tcl
 # the hand-off scripts read the final database and change nothing in the layout
 HANDOFF_FLOW_FILES := $(wildcard flow/handoff_*.tcl)
 STAMP_flow = $(filter-out $(ROUTE_HOOKS) $(HANDOFF_FLOW_FILES),$(wildcard flow/*)) scripts/macro_lef.py

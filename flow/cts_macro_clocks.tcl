@@ -20,7 +20,3 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $::macro_clock_pins] macro clock pins taken off their nets"
 
-
-if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK) == 1} {
-  source $::env(PROJECT_FLOW_DIR)/clock_trunk.tcl
-}
