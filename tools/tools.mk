@@ -115,12 +115,15 @@ equivalence: $(PLACED_NETLIST)
 # own timing of the routed design in every mode at SS and FF, on the flow's extraction
 TRIAL_TIMING = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_ROOT=$(ROOT) /usr/local/bin/laypnr -exit -no_init -no_splash -threads $(THREADS)
 OWN_TIMING_DIR := $(BUILD)/own_timing
+OWN_TIMING_DB ?= $(FINAL_ODB)
 
-own-timing: $(FINAL_ODB)
+# the database is timed as it stands: make route builds it
+own-timing:
+	test -s $(OWN_TIMING_DB)
 	mkdir -p $(OWN_TIMING_DIR)
 	rm -f $(OWN_TIMING_DIR)/final.spef
 	for run in func:SS func:FF shift:SS shift:FF capture:SS capture:FF; do \
-	  TRIAL_DB=$(FINAL_ODB) TRIAL_SPEF=$(OWN_TIMING_DIR)/final.spef \
+	  TRIAL_DB=$(OWN_TIMING_DB) TRIAL_SPEF=$(OWN_TIMING_DIR)/final.spef \
 	  TRIAL_MODE=$${run%:*} TRIAL_CORNER=$${run#*:} $(TRIAL_TIMING) tools/trial_timing.tcl \
 	    > $(OWN_TIMING_DIR)/timing_$${run%:*}_$${run#*:}.log 2>&1 || exit 1; \
 	  grep -A4 "^trial timing:" $(OWN_TIMING_DIR)/timing_$${run%:*}_$${run#*:}.log; \
