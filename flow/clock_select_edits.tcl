@@ -7,7 +7,8 @@
 #
 # Scan ports: scan insertion adds them after the flow has buffered the ports, so scan_en and each
 # scan_in meet logic with no buffer between, and scan_out ports take their gate's output
-# directly. Each gets one buffer.
+# directly. Each gets one buffer, kept from later repair, which in run a3 took five of them
+# away again.
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -79,8 +80,8 @@ foreach name {scan_en scan_in*} {
     if {[::only_buffers_load $net]} {
       continue
     }
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
-      -buffer_name scan_port_buffer
+    set_dont_touch [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+      -buffer_name scan_port_buffer]
     incr port_buffers
   }
 }
@@ -98,8 +99,8 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {!$driven_by_buffer} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
-      -buffer_name scan_port_buffer
+    set_dont_touch [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+      -buffer_name scan_port_buffer]
     incr port_buffers
   }
 }
