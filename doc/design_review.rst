@@ -4,7 +4,9 @@ Design review
 The plan of Surigao-RSS was reviewed against the requirements before any design work. Each
 finding was shown with a concrete case in which the plan fails, and the plan was changed for each.
 Findings R1 to R12 come from the first pass. P1 to P3 are smaller points taken into the plan at the
-same time, and S1 to S5 are cases from a second pass over the plan.
+same time, and S1 to S5 are cases from a second pass over the plan. C1 to C6 come from a review
+of the clock structure and the clock select change that followed the first full pass, given the
+requirements and the changed chapters and scripts.
 
 A finding is closed when the test or run named for it passes and covers its failing case. The
 status below is that of the runs listed under `Status runs`_.
@@ -232,6 +234,54 @@ Findings
      - Closed. Both sustained runs reach 100.0% of line rate with zero drops, and ``single`` in
        ``order_bench`` writes a minimum record's words 1, 1, 2, 2 and 3 cycles after the writer
        starts, 4 cycles from the release decision as in the model.
+   * - C1
+     - medium
+     - Timing repair after the tree took five of the sixteen scan port buffers away again (run a3):
+       ``scan_in[5]`` then reached a lane front flop's SI pin through 3.7 um of wire and missed hold
+       by 89.5 ps at SS before the timing rounds, and the sign-off's port buffer item fails.
+     - The port buffers are kept from later repair (commit 5bf2430 onward).
+     - Sign-off electrical check on run a5.
+     - See Status runs.
+   * - C2
+     - medium
+     - The test chapter gave the scan input window as 0 to 4 ns after a ``scan_clk`` edge, while the
+       shift constraints count it from the clock's mean arrival at the registers (about 500 ps at
+       SS). A tester that changes ``scan_in`` 0.1 ns after the pin edge shifts a bit one cycle early
+       into the rx chains.
+     - The chapter gives the mean arrival and the window at the pins.
+     - Clocks in test chapter, Times and periods; own clock measurement of run a4.
+     - Closed.
+   * - C3
+     - medium
+     - The netlist run of the clock controller bench used a netlist from before the select change,
+       so no netlist run covered the AO222 select.
+     - The bench runs again on the routed netlist of the current layout.
+     - ``make netlist-sim`` on run a5's netlist.
+     - See Status runs.
+   * - C4
+     - low
+     - The insertion budget table of the specification held placeholders and named a run that the
+       run record did not yet hold.
+     - Filled from run a4, which the run record of the clock structure holds.
+     - Specification, Floorplan, Clock structure.
+     - Closed.
+   * - C5
+     - low
+     - ``test_mode`` has no timed budget, although the requirements give the mode pins 4 ns at
+       ``scan_clk``. Lowered 3 ns after a ``scan_clk`` edge while ``core_clk`` is high, it makes a
+       pulse of about 10 ps at the select.
+     - None in the logic: every mode holds ``test_mode`` by case analysis, and the rule that it
+       changes only while every clock is low takes the place of the budget, written with its
+       reason in the test chapter.
+     - Clocks in test chapter, Source changes.
+     - Closed as a written rule; not simulated.
+   * - C6
+     - low
+     - The session steps let ``scan_clk`` stop after the first hclk capture, but the rise of
+       ``scan_en`` must follow a ``scan_clk`` edge, which is a second capture of the hclk domain.
+     - The session steps say that every pattern has at least two hclk captures.
+     - Clocks in test chapter, test session.
+     - Closed.
 
 Status runs
 -----------

@@ -101,9 +101,12 @@ A clock controller sits in each fast domain (core and rx) under the clock pins. 
 it passes the pin's clock. In shift mode it passes ``scan_clk``. When ``scan_en`` falls it waits a
 fixed number of cycles of the functional clock, longer than the settling time of ``scan_en`` as
 timed in shift, then passes exactly two functional pulses (launch and capture) and stops until
-``scan_en`` rises again. The controllers switch sources only through clock gates whose enables
-change while their clock is low, so no clock edge appears while a domain changes source. The
-``hclk`` domain takes ``scan_clk`` through a clock select held by ``test_mode``. Scan is full, each
+``scan_en`` rises again. Between shift and capture a domain changes source through the two clock
+gates, whose latches hold their enables while their clock is high. Between the functional and the
+test sources it changes through a select on ``test_mode``, which is static and changes only while
+every clock is low. The ``hclk`` domain takes ``scan_clk`` through a select of the same kind.
+Each select is an AND-OR of kit cells behind the ``clock_select`` wrapper, so that case analysis
+on ``test_mode`` alone stops the clock that is not selected. Scan is full, each
 chain stays inside one clock domain, and no chain ends on the first stage of a synchronizer. The
 controllers' own registers are not scanned.
 
@@ -486,10 +489,64 @@ register file has no drawn layout, so its GDS, and what the decks see, are the s
 view.
 
 SLVT is at most 25% of the cells. RVT is the main flavour (flops and most logic), LVT and SLVT
-serve timing repair, and the clock controllers and clock buffers are SLVT. Each fast clock tree
-has a placed trunk on M7 along the strip's mid-height, and ``scan_clk`` runs from its west-edge pin
-to the controllers on a dedicated M7 route. Skew is at most 80 ps inside each fast domain, and
-insertion delay at most 350 ps at SS from the pin through the controller, in all three modes.
+serve timing repair, and the clock controllers and clock buffers are SLVT. Skew is at most 80 ps
+inside each fast domain, and insertion delay at most 350 ps at SS from the pin through the
+controller, in all three modes.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The two controllers, their ``scan_en`` samplers and the register domain's select are placed in one
+region of 30 by 12 um under the clock pins, the test clock point. ``scan_clk``, ``hclk`` and
+``scan_en`` reach it from their west-edge pins on buffered routes of their own, chains of
+BUFx12f in SLVT some 80 to 100 um apart on M6 and M7, which later repair leaves alone. At the point,
+``scan_clk`` feeds the two scan gates, the register domain's select and, through one buffer, the
+two samplers; ``hclk`` feeds that select. Every domain therefore takes ``scan_clk`` from the same
+place in shift and capture, and the samplers sit behind a clock buffer beside the gates that use
+their output.
+
+Below each select the tree builder makes one tree per domain of BUFx12f to BUFx24 in SLVT, with a
+skew bound of 70 ps and a slew aim of 60 ps, and its upper nets on M6 and M7. Each macro clock pin
+gets a buffer of its own, fed from the net ahead of the nearest leaf buffer, so the macros' pin
+capacitance stays off the register leaves. The controllers' own timer registers take the pin's
+clock ahead of the select; buffers in front of them bring them into their domain's span when they
+would be early.
+
+Insertion delay at SS divides into the segments below. The figures are those of run a4 in the run
+record of the clock structure, without derates.
+
+.. list-table:: Insertion budget at SS
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Segment
+     - Budget
+     - ``core_clk``
+     - ``rx_clk``
+   * - pin to select input (port driver, pin net)
+     - 60 ps
+     - 57.3 ps
+     - 61.1 ps
+   * - select (AO222)
+     - 40 ps
+     - 41.1 ps
+     - 27.7 ps
+   * - tree, root to the latest register
+     - 250 ps
+     - 250.3 ps
+     - 302.0 ps
+   * - in shift: ``scan_clk`` pin to the select input, by the route and the scan gate
+     - 60 ps
+     - 228 ps in place of 57.3
+     - 227 ps in place of 61.1
+
+The core tree meets its budget and the rx tree misses it by 52 ps: its registers lie mostly at
+the strip's two ends, in the lane fronts and the lane buffers' write sides, and the latest one is
+reached through eleven buffers. In shift the route from the west-edge ``scan_clk`` pin to the test
+clock point, about 400 um, and the scan gate take some 228 ps where the functional pin takes 60 ps,
+so the 350 ps target cannot be met in shift by this structure while ``scan_clk`` enters on the
+west edge. A trunk of placed buffers ahead of the tree builder was tried and not
+taken, because the builder then left the gated branches unbalanced against it.
 
 Verification and sign-off
 -------------------------

@@ -143,7 +143,9 @@ and periods are given in the table that follows.
 4. After the last load edge, drive ``scan_en`` low within the input window. ``core_clk`` and
    ``rx_clk`` must run at their functional periods from the fall until their capture pulses.
 5. Hold ``scan_en`` low for at least the low time. Every ``scan_clk`` rising edge in that time is a
-   capture of the hclk domain, and ``scan_clk`` can be stopped low after the first one.
+   capture of the hclk domain, and ``scan_clk`` can be stopped low after the first one. Since the
+   rise of ``scan_en`` in step 6 must follow a rising edge, that edge is a second capture of the
+   hclk domain, so every pattern has at least two hclk captures.
 6. Drive ``scan_en`` high within the input window after a ``scan_clk`` rising edge, and unload the
    chains while the next pattern loads. Steps 4 to 6 repeat for every pattern.
 7. To leave, stop ``scan_clk`` low and lower ``test_mode`` while every clock is low, as in step 2.
@@ -163,9 +165,14 @@ that pulse, and a full load overwrites whatever it shifted.
    * - ``scan_clk`` period and high phase
      - 10 ns, 5 ns high
      - clock of the shift and capture constraints
-   * - input window, in which ``scan_en`` and ``scan_in`` change after a ``scan_clk`` rising edge
+   * - input window, in which ``scan_en`` and ``scan_in`` change after the mean arrival of a
+       ``scan_clk`` rising edge at the registers
      - 0 to 4 ns
      - input budget of the shift constraints
+   * - mean arrival of ``scan_clk`` at the registers, after the pin
+     - 506 ps at SS
+     - own clock measurement of run a4; the window at the pins is therefore 0.51 to 4.51 ns at
+       SS, and starts earlier at faster corners, which were not measured
    * - synchronizer
      - 2 functional cycles
      - ``sync_cell``, two stages
@@ -208,7 +215,11 @@ every pulse whole and add none.
      - static through the session. It changes only with ``scan_clk`` stopped low and ``core_clk``,
        ``rx_clk`` and ``hclk`` low.
      - The output selects switch between two running clocks with no gate. A change while either
-       input is high cuts a pulse or makes one.
+       input is high cuts a pulse or makes one: lowering ``test_mode`` while ``core_clk`` is high
+       takes the AO222's scan term off before the inverter puts the functional term on, and the
+       domain sees a pulse some 10 ps wide. For the same reason ``test_mode`` has no timed budget
+       at ``scan_clk``: every mode holds it by case analysis, and this rule takes the place of the
+       4 ns that the scan enable and mode pins are given.
    * - ``scan_en`` rising
      - in the high phase of ``scan_clk``, within the input window, and not before the low time has
        passed

@@ -1,0 +1,148 @@
+Clock structure in the default flow
+===================================
+
+The runs below build the clock structure of the specification's floorplan chapter into the
+layout that ``make`` builds, on the 623.538 by 138.78 um outline. a1 and a2 use the RTL frozen at
+ca431ec with the clock selects as kit cells (commit 359dc13); a3 and later also take the lane
+front change of commit ded46d4. Clock figures are the project's own measurement
+(``make measure-clocks``) at SS without derates; timing figures are own timing (``make
+own-timing``) on the flow's extraction. Neither is the sign-off.
+
+Selects and case analysis
+-------------------------
+
+Synthesis had built each controller's output select as one OA222 whose consensus term still passed
+the functional clock, so the test-mode constraints stopped the timer clocks at pins found by net
+name. With the selects instantiated as an inverter and an AO222 (``clock_select``), the
+constraints set only ``test_mode``. On the synthesized netlist of commit 359dc13 the clocks that
+reach the register clock pins and the select outputs are:
+
+.. code-block:: text
+
+   func:    core_clk 30486  rx_clk 12552  hclk 1272       select Y: core_clk, hclk
+   shift:   scan_clk 44294  core_clk 10  rx_clk 10         select Y: scan_clk, scan_clk
+   capture: core_clk 30486  rx_clk 12552  scan_clk 1276    select Y: core_clk, scan_clk
+
+In shift, core_clk and rx_clk reach only the controllers' own timer registers, which take the pin
+ahead of the select; no functional clock passes a select in either test mode.
+
+Runs
+----
+
+a1 (commit af7c433): test clock point, routes of ``scan_clk`` and ``hclk``, a tree of BUFx12f
+to BUFx24 with a 60 ps slew aim and upper nets on M6 and M7, M7 straps at 5.4 um, and the timing
+rounds under the shift, capture and functional constraints after routing. The route closed with
+no violation. Two findings:
+
+* own timing in shift missed setup by 1,388 ps at both ``scan_en`` samplers: they sat at the test
+  clock point but took ``scan_en`` from the scan flops' enable tree, 1.77 ns after the pin;
+* 160 register clock pins were over 60 ps of slew at TT, up to 142 ps. The worst leaf net carried
+  three regfile clock pins 30 um away besides 36 registers, hung there after the tree was built.
+
+a2 (commit f8419e8): ``scan_en`` reaches the samplers on a route of its own beside ``scan_clk``'s,
+and each macro clock pin gets a buffer of its own fed from the net ahead of the nearest leaf
+buffer. Own timing met every mode at SS and FF. 35 clock pins stayed over 60 ps at TT, all of
+them clock gates (67.9 ps at most).
+
+a3 (commit 0aaf078, lane front change): the same flow on the new netlist. The clock figures are
+in the table below. The run was overtaken by a change of the pin scripts while its last stages
+ran, and its final database lacks the timing rounds, so only its clock figures are used.
+
+.. list-table:: Clock figures at SS, ps (own measurement)
+   :header-rows: 1
+
+   * - Run
+     - core_clk func
+     - core skew
+     - rx_clk func
+     - rx skew
+     - core_clk shift
+     - rx_clk shift
+   * - r7 (earlier layout)
+     - 433
+     - 108.4
+     - 457
+     - 89.3
+     - 808
+     - 838
+   * - k6 (earlier trial)
+     - 371.8
+     - 65.3
+     - 412.7
+     - 67.8
+     - 534.5
+     - 578.7
+   * - a1
+     - 371.0
+     - 56.3
+     - 426.1
+     - 87.4
+     - 542.6
+     - 593.0
+   * - a2
+     - 356.3
+     - 45.5
+     - 412.9
+     - 73.3
+     - 527.6
+     - 579.2
+   * - a3
+     - 348.8
+     - 52.3
+     - 390.7
+     - 35.0
+     - 519.7
+     - 556.3
+
+Tree settings and a trunk, at the tree step
+-------------------------------------------
+
+On a3's placement, the tree step alone was run again with other settings and measured with
+estimated wires (the routed figures come out 5 to 20 ps later):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setting
+     - core_clk
+     - rx_clk
+   * - a3
+     - slew aim 60 ps (default flow)
+     - 353.3, skew 58.6
+     - 394.8, skew 37.7
+   * - e1
+     - slew aim 50 ps
+     - 333.1, skew 39.4
+     - 403.3, skew 48.4
+   * - e2
+     - root cell BUFx24, 70 um between tree cells
+     - 405.1, skew 61.9
+     - 472.0, skew 54.4
+   * - e3
+     - slew aim 40 ps
+     - 354.7, skew 60.9
+     - 396.0, skew 50.4
+   * - e5
+     - scripted trunk (root, two branches, four taps at mid-height), builder finds its roots
+     - 417.2, skew 41.0
+     - 454.6, skew 35.8
+   * - e6
+     - the same trunk, builder given the tap nets and the gated nets
+     - 165 to 504
+     - 166 to 544
+
+No setting moved both trees by more than the spread between otherwise equal runs (about 20 ps).
+In a3 the latest rx register's clock passed eleven buffers: from the root beside the controllers
+the tree went 230 um east, 58 um south and 66 um back west to a lane buffer 173 um from the root,
+at 20 to 52 ps a stage. The scripted trunk of commit 6bc3b68 was meant to shorten that way. Left
+to find its roots, the builder built over it (16 levels); given the tap nets, it built trees of
+two or three levels below each tap but left the 2,712 gated nets unbalanced against them, as its
+own notes warn. The trunk was removed again (commit caf5a63).
+
+Open after these runs
+---------------------
+
+* rx_clk insertion in func is about 40 ps over 350 ps; core_clk meets it in a3.
+* In shift both domains are 170 to 210 ps over 350 ps: the route from the west-edge ``scan_clk``
+  pin to the test clock point and the scan gate take some 170 ps before the select.
