@@ -86,42 +86,42 @@ The north edge has 826 pins on M5, listed west to east.
      - ``mac2_valid``
      - input
      - M5
-     - 500.268
+     - 480.876
    * - 440
      - ``mac2_first``
      - input
      - M5
-     - 500.364
+     - 480.972
    * - 441 to 568
      - ``mac2_data[0]`` to ``mac2_data[127]``
      - input
      - M5
-     - 500.460 to 512.652
+     - 481.068 to 493.260
    * - 569 to 632
      - ``mac2_side[0]`` to ``mac2_side[63]``
      - input
      - M5
-     - 512.748 to 518.796
+     - 493.356 to 499.404
    * - 633
      - ``mac3_valid``
      - input
      - M5
-     - 525.036
+     - 528.204
    * - 634
      - ``mac3_first``
      - input
      - M5
-     - 525.132
+     - 528.300
    * - 635 to 762
      - ``mac3_data[0]`` to ``mac3_data[127]``
      - input
      - M5
-     - 525.228 to 537.420
+     - 528.396 to 540.588
    * - 763 to 826
      - ``mac3_side[0]`` to ``mac3_side[63]``
      - input
      - M5
-     - 537.516 to 543.564
+     - 540.684 to 546.732
 
 South edge
 ----------
@@ -141,12 +141,12 @@ The south edge has 584 pins on M5, listed west to east.
      - ``m_axis_tdata[0]`` to ``m_axis_tdata[127]``
      - output
      - M5
-     - 224.076 to 236.268
+     - 216.780 to 228.972
    * - 129 to 144
      - ``m_axis_tkeep[0]`` to ``m_axis_tkeep[15]``
      - output
      - M5
-     - 236.364 to 237.804
+     - 229.068 to 230.508
    * - 145 to 272
      - ``m_axis_tdata[128]`` to ``m_axis_tdata[255]``
      - output
@@ -161,42 +161,42 @@ The south edge has 584 pins on M5, listed west to east.
      - ``m_axis_tvalid``
      - output
      - M5
-     - 313.068
+     - 309.804
    * - 290
      - ``m_axis_tready``
      - input
      - M5
-     - 313.164
+     - 309.900
    * - 291
      - ``m_axis_tlast``
      - output
      - M5
-     - 313.260
+     - 309.996
    * - 292 to 296
      - ``m_axis_tdest[0]`` to ``m_axis_tdest[4]``
      - output
      - M5
-     - 313.356 to 313.740
+     - 310.092 to 310.476
    * - 297 to 424
      - ``m_axis_tdata[256]`` to ``m_axis_tdata[383]``
      - output
      - M5
-     - 335.820 to 348.012
+     - 333.804 to 345.996
    * - 425 to 440
      - ``m_axis_tkeep[32]`` to ``m_axis_tkeep[47]``
      - output
      - M5
-     - 348.108 to 349.548
+     - 346.092 to 347.532
    * - 441 to 568
      - ``m_axis_tdata[384]`` to ``m_axis_tdata[511]``
      - output
      - M5
-     - 393.900 to 406.092
+     - 393.324 to 405.516
    * - 569 to 584
      - ``m_axis_tkeep[48]`` to ``m_axis_tkeep[63]``
      - output
      - M5
-     - 406.188 to 407.628
+     - 405.612 to 407.052
 
 West edge
 ---------
@@ -251,69 +251,69 @@ The west edge has 116 pins on M4, listed south to north.
      - ``hclk``
      - input
      - M4
-     - 99.276
+     - 101.004
    * - 23
      - ``hresetn``
      - input
      - M4
-     - 99.372
+     - 101.100
    * - 24
      - ``hsel``
      - input
      - M4
-     - 99.468
+     - 101.196
    * - 25
      - ``hwrite``
      - input
      - M4
-     - 99.564
+     - 101.292
    * - 26
      - ``hready``
      - input
      - M4
-     - 99.660
+     - 101.388
    * - 27
      - ``hreadyout``
      - output
      - M4
-     - 99.756
+     - 101.484
    * - 28
      - ``hresp``
      - output
      - M4
-     - 99.852
+     - 101.580
    * - 29 to 30
      - ``htrans[0]`` to ``htrans[1]``
      - input
      - M4
-     - 99.948 to 100.044
+     - 101.676 to 101.772
    * - 31 to 33
      - ``hsize[0]`` to ``hsize[2]``
      - input
      - M4
-     - 100.140 to 100.332
+     - 101.868 to 102.060
    * - 34 to 36
      - ``hburst[0]`` to ``hburst[2]``
      - input
      - M4
-     - 100.428 to 100.620
+     - 102.156 to 102.348
    * - 37 to 40
      - ``hprot[0]`` to ``hprot[3]``
      - input
      - M4
-     - 100.716 to 101.004
+     - 102.444 to 102.732
    * - 41 to 52
      - ``haddr[0]`` to ``haddr[11]``
      - input
      - M4
-     - 101.100 to 102.156
+     - 102.828 to 103.884
    * - 53 to 84
      - ``hwdata[0]`` to ``hwdata[31]``
      - input
      - M4
-     - 102.252 to 105.228
+     - 103.980 to 106.956
    * - 85 to 116
      - ``hrdata[0]`` to ``hrdata[31]``
      - output
      - M4
-     - 105.324 to 108.300
+     - 107.052 to 110.028

@@ -312,7 +312,7 @@ ATPG setup
 ----------
 
 The eight chains shift on ``scan_clk``, each within one domain. The flop counts are those of the
-placed netlist of commit d8b77ad (``make place``).
+routed netlist of run a5 (commit 5bf2430), after the lane front change of commit ded46d4.
 
 .. list-table::
    :header-rows: 1
@@ -328,7 +328,7 @@ placed netlist of commit d8b77ad (``make place``).
      - launch and capture pulse of ``core_clk``
    * - 4 to 6
      - rx
-     - 3,942, 3,942, 3,939
+     - 4,052, 4,052, 4,051
      - launch and capture pulse of ``rx_clk``
    * - 7
      - hclk
@@ -405,7 +405,13 @@ reset and each domain clock tapped where the controller drives it.
      - 19 in every capture
      - core 16.957 to 17.896 ns, rx 22.357 to 23.597 ns
    * - ``make sim-clock-control-netlist`` (placed netlist of commit d8b77ad, seeds 1 to 3), commit
-       56dd813
+       56dd813, before the selects became kit cells
+     - 60 per fast domain
+     - 0
+     - 19 in every capture
+     - core 16.930 to 17.830 ns, rx 22.340 to 23.550 ns
+   * - the same bench in ``make own-checks`` (routed netlist of run a5, commit 5bf2430, with the
+       AO222 selects; seeds 1 to 3)
      - 60 per fast domain
      - 0
      - 19 in every capture
