@@ -94,7 +94,11 @@ EQUIV_DIR := $(BUILD)/equivalence
 KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_MACRO_LIBS := $(foreach m,fakeram_256x128 fakeregfile_128x64 fakeram7_128x64,$(KIT_LIBS)/$(m).lib)
 equiv_libs = $(foreach vt,$(1),$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib,$(KIT_LIBS)/asap7sc7p5t_$(group))) $(EQUIV_MACRO_LIBS)
-REFERENCE = TMPDIR=/tmp gatesyn ref --lib $(KIT_LIBS)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(foreach lib,$(EQUIV_MACRO_LIBS),--lib $(lib))
+# the reference reads the kit cells that the RTL instantiates: clock gates, and the clock selects'
+# inverters and AO222s
+REFERENCE = TMPDIR=/tmp gatesyn ref --lib $(KIT_LIBS)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  --lib $(KIT_LIBS)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz --lib $(KIT_LIBS)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+  $(foreach lib,$(EQUIV_MACRO_LIBS),--lib $(lib))
 EQUIV_RUN = cd $(EQUIV_DIR)/$(1) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; grep -v "search is at work" eqcheck.log | tail -1 | cut -c1-300; exit $$status
 
 equivalence: $(PLACED_NETLIST)
