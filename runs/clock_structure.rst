@@ -93,6 +93,20 @@ ran, and its final database lacks the timing rounds, so only its clock figures a
      - 35.0
      - 519.7
      - 556.3
+   * - a4
+     - 348.7
+     - 52.2
+     - 390.8
+     - 35.0
+     - 519.6
+     - 556.4
+   * - a5
+     - 364.0
+     - 69.3
+     - 392.5
+     - 37.3
+     - 538.5
+     - 561.1
 
 Tree settings and a trunk, at the tree step
 -------------------------------------------
@@ -139,6 +153,59 @@ at 20 to 52 ps a stage. The scripted trunk of commit 6bc3b68 was meant to shorte
 to find its roots, the builder built over it (16 levels); given the tap nets, it built trees of
 two or three levels below each tap but left the 2,712 gated nets unbalanced against them, as its
 own notes warn. The trunk was removed again (commit caf5a63).
+
+a4 and a5
+---------
+
+a4 (commit caf5a63, the trunk trial removed) rebuilt the layout from synthesis with the timing
+rounds. Own timing met setup and hold in every mode at SS and FF. The shift round inserted 5,357
+hold buffers and the capture round none. Its clock paths at SS, without derates, give the
+segments of the specification's insertion budget:
+
+.. code-block:: text
+
+   core_clk  pin 0, select C2 57.3, root buffer 98.4, ICG 303.2 (slew 109.6), register 348.7
+   rx_clk    pin 0, select C2 61.1, root buffer 88.8, eleven buffers, register 390.8
+   shift     root buffer 269.2 (core) and 254.2 (rx): the scan_clk route and scan gate add
+             about 170 ps ahead of the select
+
+The review of the clock structure (C1 in the design review chapter) found that repair after the
+tree had taken five of the sixteen scan port buffers away in a3. a5 (commit 5bf2430) keeps them.
+Its tree came out 15 ps later at the latest core register than a4's, from the same tree settings,
+which is the spread between routes of one placement. Own figures of a5:
+
+* own timing meets every mode at SS and FF: func setup +20.6 ps (core_clk), +74.8 ps (rx_clk),
+  +514.6 ps (hclk), hold +30.8 ps at SS and +13.1 ps at FF; shift setup +158.2 ps, hold +30.8 ps
+  at SS and +13.1 ps at FF; capture as func;
+* the shift round inserted 5,285 hold buffers and the capture round 3,499; the route closed with
+  no violation; 184,578 cells, 30,536 um2 of cells, 53.99% utilization, 9.07% SLVT;
+* insertion 364.0 ps (core_clk) and 392.5 ps (rx_clk) in func, 538.5 and 561.1 ps on scan_clk in
+  shift; skew 69.3 and 37.3 ps, within 80 ps in every mode;
+* the scan shift, four-state and clock controller simulations on the routed netlist and the
+  floorplan check (66 items) pass.
+
+The shift round still inserts some 5,300 hold buffers. The shift hold misses before the round
+(a2's database before the rounds, at FF: -83.4 ps worst) lie at the lane fronts' ``in_data`` and ``in_side``
+registers, which take held mac inputs. Their budget counts from scan_clk's mean arrival over all
+registers (about 506 ps), while the rx registers take scan_clk at 521 to 556 ps: the rx tree is
+some 35 ps later than the core tree, and in shift the two share one clock.
+
+Sign-off runs on a2 and a5
+--------------------------
+
+``signoff run --only clocks,ir,electrical`` on a2 (a copy of a2's build at commit f8419e8, -j 4)
+was stopped after ir and electrical had reported, to free the machine for a5:
+
+.. code-block:: text
+
+   FAIL  ir           2 of 3 items passed, 3196 s
+           fail pending/drop/VDD: nothing fails under the pending row surigao_rss:ir:drop/VDD
+   FAIL  electrical   19 of 20 items passed, 3204 s
+           fail pending/*: nothing fails under the pending row surigao_rss:electrical
+
+Both fail only on their open-item rows, which no longer have a miss under them: the VDD drop is
+1.48% (10.4 mV) and the VSS drop 1.38%, against 3%, with the M7 straps at 5.4 um, and every slew,
+capacitance and port buffer item passes.
 
 Open after these runs
 ---------------------

@@ -50,3 +50,13 @@ c7,6bf00b7,frozen RTL,623.538 x 138.78,clock tree,,,,,,,,,,,as c6 with a slew ai
 k5,204bc7a,frozen RTL,623.538 x 138.78,test-mode rounds,16,120,408,0,7.45,,0,182839,30347.5,53.76,make clock-trial: k3 with a slew aim of 80 ps and the timer flops delayed (two and one BUFx4); insertion 384 and 409 ps; skew 80.2 and 69.4 ps; shift 546 and 572 ps; 4373 hold buffers; own timing meets every mode at SS and FF
 k6,ea414a5,frozen RTL,623.538 x 138.78,test-mode rounds,27,105,418,-5.82,-2.04,,0,180165,30262.9,53.66,make clock-trial with the trees' upper nets on M6 and M7 (set_routing_layers -clock): insertion 372 and 413 ps; skew 65.3 and 67.8 ps; shift 535 and 579 ps; 8635 hold buffers; own timing meets every mode but shift at FF (mac inputs into lane fronts' in_data; -2.04 ps on 3 ends)
 w2,dce2fd9,frozen RTL,623.538 x 138.78,sign-off,23,128,562,,-208,,0,177748,29454,52.71,whole sign-off on r7 with the constraints of 5c11ada (-j 12; 6 h 9 min): SIGNOFF FAIL; ir (VDD 10.83% at the data_high regfiles) and clocks (78.6 ps clock slew at TT; scan_en samplers) failed; slack and electrical open
+a1,af7c433,clock selects as cells (359dc13),623.538 x 138.78,routed + timing rounds,,,,-2776.8,,,0,,,,test clock point and routes; tree BUFx12f-24 with 60 ps slew aim; M7 straps 5.4 um; own timing: shift setup -1388 ps at the scan_en samplers; 160 clock pins over 60 ps at TT; insertion 371.0 and 426.1 ps
+a2,f8419e8,clock selects as cells (359dc13),623.538 x 138.78,routed + timing rounds,,,,0,,,0,,,,macro clock pins behind own buffers; scan_en route to the samplers; own timing met in every mode at SS and FF; insertion 356.3 and 412.9 ps; sign-off ir and electrical passed (partial run)
+a3,0aaf078,lane front change (ded46d4),623.538 x 138.78,routed,,,,,,,0,,,,same flow on the new netlist; insertion 348.8 and 390.7 ps; skew 52.3 and 35.0 ps; final database lacks the timing rounds (overtaken by a pin script change)
+e1,0aaf078,a3 placement,623.538 x 138.78,clock tree,,,,,,,,,,,slew aim 50 ps: core 333.1 (skew 39.4) and rx 403.3 (48.4) ps at the tree step; not taken
+e2,0aaf078,a3 placement,623.538 x 138.78,clock tree,,,,,,,,,,,root BUFx24 and 70 um between tree cells: 405.1 and 472.0 ps; not taken
+e3,0aaf078,a3 placement,623.538 x 138.78,clock tree,,,,,,,,,,,slew aim 40 ps: 354.7 and 396.0 ps; not taken
+e5,6bc3b68,a3 placement,623.538 x 138.78,clock tree,,,,,,,,,,,scripted trunk with the builder finding its roots: 16 levels; 417.2 and 454.6 ps; not taken
+e6,6bc3b68,a3 placement,623.538 x 138.78,clock tree,,,,,,,,,,,scripted trunk with tap and gated nets listed: gated branches unbalanced; core 165 to 504 ps; not taken
+a4,86ddcae,lane front change (ded46d4),623.538 x 138.78,routed + timing rounds,,,,0,,,0,,,,own timing met in every mode at SS and FF; insertion 348.7 and 390.8 ps; skew 52.2 and 35.0 ps; shift round 5357 hold buffers; capture round none
+a5,5bf2430,lane front change (ded46d4),623.538 x 138.78,routed + timing rounds,20.6,74.8,514.6,0,13.05,,0,184578,30536.0,53.99,scan port buffers kept; own timing met in every mode at SS and FF; insertion 364.0 and 392.5 ps; skew 69.3 and 37.3 ps; shift round 5285 and capture round 3499 hold buffers
