@@ -50,10 +50,59 @@ must deliver the lanes on that one clock.
 Port budgets count from the mean arrival of the clock at the block's registers, not from the clock
 pin. The chip must therefore balance the neighbouring logic to that arrival. The block's targets
 are an insertion delay of at most 350 ps at SS from each pin through its clock controller, in all
-three modes, and a skew of at most 80 ps inside each fast domain. Neither is met yet: the routed
-layout of run r7 has 433 ps (core_clk) and 457 ps (rx_clk) of insertion and 108 and 89 ps of skew
-in the functional mode, and 808 and 838 ps of insertion from the scan_clk pin in shift (own
-measurement at SS on the flow's extraction; the README keeps the current figures).
+three modes, and a skew of at most 80 ps inside each fast domain. The routed layout of run a5
+(commit 5bf2430) gives, at SS without derates on the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - Mode
+     - Clock at pin
+     - Domain
+     - Mean arrival
+     - Insertion (latest)
+     - Skew
+   * - func
+     - ``core_clk``
+     - core
+     - 327.8 ps
+     - 364.0 ps
+     - 69.3 ps
+   * - func
+     - ``rx_clk``
+     - rx
+     - 366.5 ps
+     - 392.5 ps
+     - 37.3 ps
+   * - func
+     - ``hclk``
+     - register
+     - 361.2 ps
+     - 374.3 ps
+     - 18.5 ps
+   * - shift
+     - ``scan_clk``
+     - all (core, rx, register)
+     - 509.7 ps
+     - 561.1 ps
+     - 69.3 ps (core), 37.3 ps (rx)
+   * - capture
+     - ``core_clk``, ``rx_clk``
+     - core, rx
+     - 326.1 ps, 372.9 ps
+     - 362.2 ps, 398.9 ps
+     - 69.3 ps, 41.6 ps
+   * - capture
+     - ``scan_clk``
+     - register
+     - 425.9 ps
+     - 439.4 ps
+     - 
+
+Skew meets its target in every mode. Insertion misses it in the rx domain in func and capture, and
+in both fast domains in shift, where ``scan_clk`` travels some 400 um from its west pin to the test
+clock point before the controllers (specification, Floorplan, Clock structure).
 
 The block is one flat level: sign-off times it whole, with no partition views and no separate
 flat timing of a hierarchy.
@@ -141,10 +190,12 @@ Test modes
      - 0
      - two pulses at functional rate in the core and rx domains, ``hclk`` domain on ``scan_clk``
 
-``test_mode`` is static. It is set before the first shift and held for the whole test. It must
-change only while ``scan_clk`` is stopped and the three functional clocks are low, because it
-drives plain clock multiplexers. That is also the only case simulated. ``scan_en``, ``test_mode`` and the scan inputs and outputs are timed at 4 ns from the
-``scan_clk`` edge.
+``test_mode`` is static. It is set before the first shift and held for the whole test, and it
+changes only while ``scan_clk`` is stopped and the three functional clocks are low, because it
+steers the clock selects. It therefore has no timed budget. ``scan_en`` and the scan inputs and
+outputs are timed at 4 ns from the mean arrival of ``scan_clk`` at the registers, some 510 ps after
+the pin at SS. The chapter on the clock controllers in test gives the session, the times and the
+rules for each change of source.
 
 Scan is full, and each of the eight chains stays in one clock domain. Both ends of each chain are
 on the west edge.
@@ -161,36 +212,16 @@ on the west edge.
    * - 7
      - hclk
 
-An at-speed capture runs as follows:
-
-1. Shift with ``scan_en`` high. ``core_clk`` and ``rx_clk`` must run during the shift, because
-   each controller arms only once it has seen ``scan_en`` high on its own clock. They must run at
-   their functional rates from the fall of ``scan_en`` until both pulses are done.
-2. Drive ``scan_en`` low after a ``scan_clk`` rising edge. Each clock controller sees the fall
-   through a synchronizer on its functional clock, waits 16 of its cycles, and then passes two
-   functional pulses (launch and capture). It passes nothing more until ``scan_en`` rises.
-3. Hold ``scan_en`` low for at least four ``scan_clk`` periods (40 ns), then raise it and shift
-   out.
-
-The hold time follows from the rx controller. ``scan_en`` settles within one ``scan_clk`` period
-(10 ns) as timed in shift, and the controller then takes up to three rx cycles to see the fall, 16
-to wait and two to pulse. These 21 rx cycles take 26.1 ns, and the pulses end within 36.1 ns of the
-edge that launched the fall. The core controller needs 21 core cycles, or 19.8 ns. The wait of 16
-cycles (15.1 ns in the core domain) is longer than the 10 ns settling time of ``scan_en``, which
-keeps the launch pulse away from flops whose ``scan_en`` is still high.
-
-The ``hclk`` domain takes ``scan_clk`` through its test clock select and captures on every
-``scan_clk`` rising edge while ``scan_en`` is low. A pattern must either expect several captures in
-that domain or stop ``scan_clk`` after the first one. In the clock controller simulation, stopping
-``scan_clk`` while ``scan_en`` was low did not disturb the controllers.
+Each fast domain gets exactly two functional-rate pulses after ``scan_en`` falls, and the
+register domain captures on every ``scan_clk`` rising edge while ``scan_en`` is low.
 
 Floorplan and pins
 ------------------
 
-The block is a strip of about 4.5 to 1. Its outline is fixed at RTL freeze at 53% utilization, and
-until then the trial outline is the one in the flow settings (``flow/config.mk``). The eight
+The block is a strip of 623.538 by 138.78 um, fixed at RTL freeze at 53% utilization. The eight
 segment banks sit in the centre on the south edge, with lanes 0 and 1 west of them and lanes 2
-and 3 east. The clock controllers sit mid-north under the clock pins.
+and 3 east. The clock controllers sit mid-north under the clock pins, with the test clock point beside them.
+The pin order chapter lists every pin with its side, layer and coordinate.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +276,9 @@ The chip's bumps land on the M9 straps at a pitch of 40 um on each rail, with 16
 block's IR-drop analysis takes the strap points under each pad as its sources, and the pads must
 sit on that grid. Static drop inside the block is held to 3% per rail, with 8 mW per bank and
 4 mW per 128x64 macro. That figure is measured from the pads. The drop in the chip's supply up to
-the pads adds to it, and the chip's supply budget must cover both.
+the pads adds to it, and the chip's supply budget must cover both. The sign-off's static analysis
+of run a2, whose grid equals a5's, gives 1.48% (10.4 mV) on VDD and 1.38% on VSS, so the block
+takes about half of a 3% budget that the chip shares out between its levels.
 
 Hand-off views
 --------------
@@ -257,22 +290,29 @@ Hand-off views
    * - View
      - Contents
    * - GDS
-     - routed layout of ``surigao_rss``. The kit's SRAM macros are abstract views. They are empty
-       cells in the GDS, and the chip's merge must supply them.
+     - routed layout of ``surigao_rss``, as the flow merges it. The kit's SRAM macros are abstract
+       views. They are empty cells in the GDS, and the chip's merge must supply them.
    * - LEF
-     - outline, signal pins and the M9 supply straps as supply pins
+     - outline, 1,526 signal pins (826 north and 584 south on M5, 116 west on M4), the M9 supply
+       straps as supply pins, obstructions on M1 to M8 and on M9 around the straps. M8 is blocked
+       because it carries the block's own supply straps.
    * - Liberty
-     - timing models at the slow and fast corners, made from the routed block with its parasitics
+     - timing models at SS and FF, each written in a session of its own with only that corner
+       loaded, from the functional constraints without their driving cells
    * - netlist
-     - routed Verilog with the scan chains stitched and the SRAM macros as instances
+     - routed Verilog with the scan chains stitched and the SRAM macros as instances, with and
+       without supply pins
    * - SPEF
      - extracted parasitics of the routed block at each corner
    * - SDC
-     - one constraint file per mode (func, shift, capture), with port budgets and clocks named
-       after their pins
+     - one constraint file per mode (func, shift, capture). Their port budgets name the block's
+       register clock pins, so they serve timing of the block flat with its netlist
    * - pin order
-     - the pins of each edge in order, taken from the placed pins
+     - the pins of each edge in order (pin order chapter, and a plain file beside the views)
 
-Timing through the SRAM macros rests on the kit's typical-only views with a 10% derate. Figures in
-the Liberty views for paths through a macro are therefore estimates. The Makefile does not build
-these views yet, and none has been made.
+``make handoff`` builds every view into the build folder from the final database, and ``make
+views`` copies the LEF, the Liberty files and the pin order into ``views/`` and ``doc/``. The
+committed views come from run a5 (commit 5bf2430); the sign-off's rebuilt check holds them equal to
+the views just built. Netlists, GDS, SPEF and databases are not committed. Timing through the SRAM
+macros rests on the kit's typical-only views with a 10% derate, so figures in the Liberty views for
+paths through a macro are estimates.
