@@ -123,11 +123,12 @@ module = "bank_port"
 text = ["end else if (drain) begin"]
 reason = "POSTED_WRITE is 0 in the only instance, where bank_array keeps its default, so posted_valid stays 0 and the posted register is never drained"
 
-# test modes, cut frames, a stalled long record and timeout order; the run cut_bursts stays out
-# while it fails (see tests/bench/mutant_rss_tb.rst)
+# test modes, cut frames, a stalled long record, timeout order and each reset alone in traffic;
+# the run cut_bursts stays out while it fails (see tests/bench/mutant_rss_tb.rst)
 [[extra_bench]]
 top = "mutant_rss_tb"
 files = ["tb/surigao_tb_pkg.sv", "tests/bench/mutant_rss_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=scan_modes +seed=1", "+test=scan_modes +seed=2", "+test=cut_frames +seed=3",
-            "+test=stalled_record +seed=4", "+test=timeout_order +seed=5"]
+            "+test=stalled_record +seed=4", "+test=timeout_order +seed=5", "+test=rx_reset_alone +seed=6",
+            "+test=core_reset_alone +seed=7", "+test=ahb_reset_alone +seed=8"]

@@ -224,6 +224,40 @@ module mutant_rss_tb;
   int core_base_short = 0;
   int timeout_cycles = 1024;
 
+  // what a frame around a reset may show
+  localparam int FATE_DELIVER = 0;
+  localparam int FATE_FLUSHED = 1;
+  localparam int FATE_EDGE = 2;
+  localparam int FATE_NONE = 3;
+  localparam int FATE_LOST = 4;
+
+  // reset pins, scheduled in cycles of their own domain
+  int rx_cycle = 0;
+  int rx_fall_at = -1;
+  int rx_rise_at = -1;
+  int hold_at = -1;
+  bit lanes_held = 1'b0;
+  frame_record lane_forced [4];
+  int lane_forced_at [4];
+
+  int core_cycle = 0;
+  int core_fall_at = -1;
+  int core_rise_at = -1;
+  bit core_window = 1'b0;
+  bit stream_idle_check = 1'b0;
+  int cut_segments = 0;
+
+  // reset epochs: the counters of a domain count from its last reset
+  int rx_epoch = 0;
+  int core_epoch = 0;
+  int rx_epoch_of [int];
+  int flush_epoch_of [int];
+  int delivered_epoch_of [int];
+  int start_core_cycle [int];
+  int delivered_core_cycle [int];
+
+  logic [4:0] table_entries [1024];
+
   function automatic void fail(string message);
     error_count++;
     if (error_count <= 40) $display("ERROR %0.3f ns: %s", $realtime, message);
@@ -513,8 +547,7 @@ module mutant_rss_tb;
     status[ST_L4] = tuple.has_tuple && tuple.l4;
     status[ST_FRAGMENT] = tuple.has_tuple && tuple.ipv4 && tuple.fragment;
     frame.expected_status = status;
-    // reset table: entry e holds e mod 32
-    frame.expected_queue = int'(frame.expected_hash[4:0]);
+    frame.expected_queue = int'(table_entries[frame.expected_hash[9:0]]);
   endfunction
 
   function automatic void drive_idle(int lane);
@@ -564,14 +597,39 @@ module mutant_rss_tb;
     end
   endfunction
 
+  function automatic void start_frame(int lane, frame_record frame);
+    frame.timestamp = rx_time;
+    frame.start_cycle = rx_cycle;
+    expect_frame(frame);
+    frames.push_back(frame);
+    offered[lane]++;
+    rx_epoch_of[frame.serial] = rx_epoch;
+    start_core_cycle[frame.serial] = core_cycle;
+    lane_current[lane] = frame;
+    lane_beat[lane] = 0;
+    drive_beat(lane);
+  endfunction
+
   function automatic void lane_step(int lane);
     frame_record frame;
     if (lane_current[lane] != null) begin
       drive_beat(lane);
       return;
     end
+    if (lane_forced[lane] != null && rx_cycle == lane_forced_at[lane]) begin
+      if (lane_idle[lane] > 0) fail($sformatf("bench: lane %0d is not idle for its frame at rx cycle %0d", lane, rx_cycle));
+      lane_idle[lane] = 0;
+      frame = lane_forced[lane];
+      lane_forced[lane] = null;
+      start_frame(lane, frame);
+      return;
+    end
     if (lane_idle[lane] > 0) begin
       lane_idle[lane]--;
+      drive_idle(lane);
+      return;
+    end
+    if (lanes_held) begin
       drive_idle(lane);
       return;
     end
@@ -583,13 +641,7 @@ module mutant_rss_tb;
     if (lane_waiting[lane].size() > 0) begin
       void'(lane_gap[lane].pop_front());
       frame = lane_waiting[lane].pop_front();
-      frame.timestamp = rx_time;
-      expect_frame(frame);
-      frames.push_back(frame);
-      offered[lane]++;
-      lane_current[lane] = frame;
-      lane_beat[lane] = 0;
-      drive_beat(lane);
+      start_frame(lane, frame);
       return;
     end
     drive_idle(lane);
@@ -605,6 +657,10 @@ module mutant_rss_tb;
   // one rx cycle of the lanes and the MAC time
   always @(negedge rx_domain_clk) begin
     if (drivers_on && !capture) begin
+      rx_cycle++;
+      if (rx_cycle == rx_fall_at) rx_rst_n = 1'b0;
+      if (rx_cycle == rx_rise_at) rx_rst_n = 1'b1;
+      if (rx_cycle == hold_at) lanes_held = 1'b1;
       rx_time = rx_time + 64'd1;
       mac_time = rx_time[47:0];
       for (int lane = 0; lane < 4; lane++) lane_step(lane);
@@ -613,6 +669,12 @@ module mutant_rss_tb;
 
   always @(negedge core_domain_clk) begin
     m_axis_tready = ready_want && !capture;
+    core_cycle++;
+    if (core_cycle == core_fall_at) begin
+      core_rst_n = 1'b0;
+      lanes_held = 1'b1;
+    end
+    if (core_cycle == core_rise_at) core_rst_n = 1'b1;
   end
 
   // stream and record rebuild
@@ -661,7 +723,12 @@ module mutant_rss_tb;
       fail($sformatf("queue %0d: second record of lane %0d frame %0d", queue, lane, frame.serial));
       return;
     end
+    if (frame.must_not_deliver)
+      fail($sformatf("lane %0d frame %0d: record of a frame that the reset must drop (fate %0d)", lane, frame.serial,
+                     frame.policy));
     frame.delivered = 1'b1;
+    delivered_epoch_of[frame.serial] = core_epoch;
+    delivered_core_cycle[frame.serial] = core_cycle;
     records[lane]++;
 
     expected_hash = frame.expected_hash;
@@ -681,7 +748,7 @@ module mutant_rss_tb;
       expected_status[ST_IPV6] = tuple.has_tuple && tuple.ipv6;
       expected_status[ST_L4] = tuple.has_tuple && tuple.l4;
       expected_status[ST_FRAGMENT] = tuple.has_tuple && tuple.ipv4 && tuple.fragment;
-      expected_queue = int'(expected_hash[4:0]);
+      expected_queue = int'(table_entries[expected_hash[9:0]]);
     end else if (length != frame.expected_length) begin
       fail($sformatf("lane %0d frame %0d: length %0d, expected %0d", lane, frame.serial, length, frame.expected_length));
     end
@@ -778,8 +845,44 @@ module mutant_rss_tb;
     end
   endfunction
 
+  // a core reset ends the segment being sent without m_axis_tlast and drops
+  // every record not yet sent
+  function automatic void enter_core_reset();
+    if (segment_open) cut_segments++;
+    segment_open = 1'b0;
+    for (int queue = 0; queue < 32; queue++) begin
+      parse_active[queue] = 1'b0;
+      queue_words[queue].delete();
+      parse_bytes[queue].delete();
+    end
+    stall_seen = 1'b0;
+    core_epoch++;
+    core_base_segments = segments_seen;
+    core_base_short = short_segments;
+    foreach (frames[index]) begin
+      if (!frames[index].delivered) begin
+        if (frames[index].policy == FATE_DELIVER) frames[index].policy = FATE_LOST;
+        frames[index].must_deliver = 1'b0;
+        frames[index].must_not_deliver = 1'b1;
+      end
+    end
+    for (int entry = 0; entry < 1024; entry++) table_entries[entry] = 5'(entry);
+    stream_idle_check = 1'b1;
+  endfunction
+
   always @(core_domain_sample) begin
-    if (monitor_on && !finished) begin
+    if (monitor_on && !finished && core_fall_at >= 0) begin
+      if (core_cycle == core_fall_at + 3) enter_core_reset();
+      core_window = core_cycle >= core_fall_at + 3 && (core_rise_at < core_fall_at || core_cycle <= core_rise_at + 2);
+    end
+    if (monitor_on && !finished && stream_idle_check && m_axis_tvalid !== 1'b0) begin
+      fail("m_axis_tvalid after a core reset, before any frame was sent after it");
+      stream_idle_check = 1'b0;
+    end
+    if (monitor_on && !finished && core_window) begin
+      if (m_axis_tvalid && m_axis_tready) fail("stream transfer accepted while the core domain is in reset");
+      stall_seen = 1'b0;
+    end else if (monitor_on && !finished) begin
       if (stall_seen) begin
         if (!m_axis_tvalid) fail("tvalid fell before tready");
         else if (m_axis_tdata != stall_data || m_axis_tkeep != stall_keep || m_axis_tlast != stall_last ||
@@ -990,6 +1093,315 @@ module mutant_rss_tb;
     check_counters("timeout order");
   endtask
 
+  // resets alone in mid-traffic
+  task automatic wait_rx_cycle(input int target);
+    while (rx_cycle < target) @(negedge rx_domain_clk);
+  endtask
+
+  task automatic write_table(input int word, input logic [31:0] value);
+    ahb_write(REG_TABLE + 12'(4 * word), value);
+    for (int k = 0; k < 4; k++) table_entries[4 * word + k] = value[8 * k +: 5];
+  endtask
+
+  function automatic logic [31:0] table_word(int word);
+    logic [31:0] value;
+    value = '0;
+    for (int k = 0; k < 4; k++) value[8 * k +: 5] = table_entries[4 * word + k];
+    return value;
+  endfunction
+
+  // entry e holds 7e + 3 mod 32, which differs from the reset pattern everywhere
+  task automatic program_table();
+    logic [31:0] value;
+    for (int word = 0; word < 256; word++) begin
+      value = '0;
+      for (int k = 0; k < 4; k++) value[8 * k +: 5] = 5'(7 * (4 * word + k) + 3);
+      write_table(word, value);
+    end
+  endtask
+
+  task automatic queue_traffic(input int count, input int longest);
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int index = 0; index < count; index++)
+        send(new_frame(lane, rng.chance(50) ? 4 : 6, rng.range(64, longest), 0, 1'b1), rng.range(1, 6));
+    end
+  endtask
+
+  // a frame that starts in the rx cycle given, even while the lanes are held
+  function automatic void force_frame(int lane, frame_record frame, int cycle);
+    lane_forced[lane] = frame;
+    lane_forced_at[lane] = cycle;
+  endfunction
+
+  // a frame on every lane in the cycle given, which the lanes must neither admit nor count
+  function automatic void force_unadmitted(int cycle);
+    frame_record frame;
+    for (int lane = 0; lane < 4; lane++) begin
+      frame = new_frame(lane, 4, 60 + rng.range(0, 40), 0, 1'b0);
+      frame.policy = FATE_NONE;
+      frame.must_not_deliver = 1'b1;
+      force_frame(lane, frame, cycle);
+    end
+  endfunction
+
+  function automatic void check_forced();
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_forced[lane] != null)
+        fail($sformatf("bench: lane %0d did not send its frame at rx cycle %0d", lane, lane_forced_at[lane]));
+    end
+  endfunction
+
+  task automatic release_lanes();
+    stream_idle_check = 1'b0;
+    lanes_held = 1'b0;
+    hold_at = -1;
+  endtask
+
+  task automatic expect_between(input logic [11:0] address, input int low, input int high, input string label);
+    logic [31:0] value;
+    ahb_read(address, value);
+    if (int'(value) < low || int'(value) > high)
+      fail($sformatf("%s: 0x%03h reads %0d, expected %0d to %0d", label, address, value, low, high));
+  endtask
+
+  // counters against the fates of the frames, each domain counted from its own last reset
+  task automatic check_reset_counters(input string label);
+    logic [31:0] value;
+    int polls;
+    int admitted_low;
+    int admitted_high;
+    int released;
+    int discarded_low;
+    int discarded_high;
+    frame_record frame;
+    ahb_write(REG_SNAPSHOT, 32'h1);
+    polls = 0;
+    forever begin
+      ahb_read(REG_SNAPSHOT, value);
+      if (!value[0]) break;
+      polls++;
+      if (polls > 200) begin
+        fail($sformatf("%s: SNAPSHOT still busy", label));
+        break;
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      admitted_low = 0;
+      admitted_high = 0;
+      released = 0;
+      discarded_low = 0;
+      discarded_high = 0;
+      foreach (frames[index]) begin
+        frame = frames[index];
+        if (frame.lane != lane) continue;
+        if (rx_epoch_of[frame.serial] == rx_epoch) begin
+          if (frame.policy == FATE_DELIVER || frame.policy == FATE_FLUSHED || frame.policy == FATE_LOST) admitted_low++;
+          if (frame.policy != FATE_NONE) admitted_high++;
+        end
+        if (frame.delivered && delivered_epoch_of[frame.serial] == core_epoch) released++;
+        if (!frame.delivered && flush_epoch_of.exists(frame.serial) && flush_epoch_of[frame.serial] == core_epoch) begin
+          if (frame.policy == FATE_FLUSHED) discarded_low++;
+          if (frame.policy == FATE_FLUSHED || frame.policy == FATE_EDGE) discarded_high++;
+        end
+      end
+      expect_between(reg_admitted(lane), admitted_low, admitted_high, $sformatf("%s ADMITTED%0d", label, lane));
+      expect_register(reg_refused(lane), '1, 32'h0, $sformatf("%s REFUSED%0d", label, lane));
+      expect_register(reg_truncated(lane), '1, 32'h0, $sformatf("%s TRUNCATED%0d", label, lane));
+      expect_register(reg_released(lane), '1, 32'(released), $sformatf("%s RELEASED%0d", label, lane));
+      expect_between(reg_discarded(lane), discarded_low, discarded_high, $sformatf("%s DISCARDED%0d", label, lane));
+    end
+    expect_register(REG_SEGMENTS, '1, 32'(segments_seen - core_base_segments), $sformatf("%s SEGMENTS", label));
+    expect_register(REG_TIMEOUTS, '1, 32'(short_segments - core_base_short), $sformatf("%s TIMEOUTS", label));
+  endtask
+
+  // every frame sent after the lanes rejoined must arrive within the timeout and a margin
+  function automatic void check_latency(int first_serial, int limit, string label);
+    int worst;
+    worst = 0;
+    foreach (frames[index]) begin
+      if (frames[index].serial < first_serial || !frames[index].delivered) continue;
+      if (delivered_core_cycle[frames[index].serial] - start_core_cycle[frames[index].serial] > worst)
+        worst = delivered_core_cycle[frames[index].serial] - start_core_cycle[frames[index].serial];
+    end
+    $display("%s: longest first beat to record %0d core cycles", label, worst);
+    if (worst > limit) fail($sformatf("%s: a record took %0d core cycles, more than %0d", label, worst, limit));
+  endfunction
+
+  // the lane buffers flush. frames whose first beat reached the buffer before
+  // the reset acted must arrive or be counted in DISCARDED; those of the last
+  // four cycles before it may be counted but never arrive. records in closed
+  // segments are kept and sent. a frame on every lane in the first cycle
+  // after the reset ends gets no record and no count.
+  task automatic test_rx_reset_alone();
+    int fall;
+    int rise;
+    logic [31:0] value;
+    functional_bring_up();
+    set_timeout(48);
+    set_lanes(4'hF);
+    for (int round = 0; round < 6; round++) begin
+      queue_traffic(10, 140);
+      repeat (rng.range(40, 90)) @(negedge rx_domain_clk);
+
+      // one frame per lane at a set offset from the reset: lane 0 has a beat
+      // entering as the reset acts, lane 3 hashes an IPv6 tuple across it,
+      // and lanes 1 and 2 start within its last four cycles
+      ready_want = 1'b0;
+      fall = rx_cycle + 30;
+      rise = fall + 26 + rng.range(0, 6);
+      hold_at = fall - 20;
+      force_frame(0, new_frame(0, 4, 100 + rng.range(0, 40), 0, 1'b0), fall - 3 - round % 2);
+      force_frame(1, new_frame(1, 4, 80, 0, 1'b0), fall - 2 + round % 2);
+      force_frame(2, new_frame(2, 6, 90, 0, 1'b0), fall - 1 - round % 2);
+      force_frame(3, new_frame(3, 6, 120, 0, 1'b0), fall - 3 - round);
+      rx_fall_at = fall;
+      rx_rise_at = rise;
+      wait_rx_cycle(fall);
+      check_forced();
+      force_unadmitted(rise + 2);
+      wait_rx_cycle(fall + 3);
+      foreach (frames[index]) begin
+        if (rx_epoch_of[frames[index].serial] != rx_epoch || frames[index].policy != FATE_DELIVER) continue;
+        flush_epoch_of[frames[index].serial] = core_epoch;
+        frames[index].must_deliver = 1'b0;
+        if (frames[index].start_cycle <= fall - 3) begin
+          frames[index].policy = FATE_FLUSHED;
+        end else begin
+          frames[index].policy = FATE_EDGE;
+          frames[index].must_not_deliver = 1'b1;
+        end
+      end
+      rx_epoch++;
+      wait_status(32'h0002_0000, 32'h0002_0000, 8, $sformatf("rx reset %0d in STATUS", round));
+
+      // the first cycle after the reset: a first beat on every lane, the host ready, a register read
+      wait_rx_cycle(rise + 2);
+      ready_want = 1'b1;
+      ahb_read(REG_STATUS, value);
+      check_forced();
+      wait_status(32'h0002_0F0F, 32'h0000_000F, 400, $sformatf("lanes rejoin after rx reset %0d", round));
+      release_lanes();
+    end
+    drain(40000, "after the rx resets");
+    check_reset_counters("after the rx resets");
+  endtask
+
+  // queues, segments, the output stage and the core counters are cleared,
+  // the segment being sent ends without m_axis_tlast, and the lane buffers
+  // drop their frames uncounted. the table is filled again and TIMEOUT keeps
+  // its value. in the first cycle after the reset ends the host is ready, a
+  // frame starts on every lane and a table read starts.
+  task automatic test_core_reset_alone();
+    int first_serial;
+    int index;
+    logic [31:0] value;
+    bit error_response;
+    functional_bring_up();
+    program_table();
+    set_timeout(40);
+    set_lanes(4'hF);
+    for (int round = 0; round < 3; round++) begin
+      queue_traffic(10, 300);
+      repeat (rng.range(60, 100)) @(negedge rx_domain_clk);
+
+      // closed segments pile up, so one is being sent when the reset acts
+      ready_want = 1'b0;
+      wait_core(60);
+      ready_want = 1'b1;
+      core_fall_at = core_cycle + 2 + round;
+      core_rise_at = core_fall_at + 24 + rng.range(0, 8);
+      wait_core(core_rise_at + 2 - core_cycle);
+      force_unadmitted(rx_cycle + 2);
+      index = rng.range(0, 255);
+      ahb_transfer(1'b0, REG_TABLE + 12'(4 * index), '0, value, error_response);
+      if (!error_response && value != table_word(index))
+        fail($sformatf("TABLE%0d reads 0x%08h just after the core reset, reset pattern 0x%08h", index, value,
+                       table_word(index)));
+      check_forced();
+      wait_status(32'h0005_0F0F, 32'h0004_000F, 600, $sformatf("core back from reset %0d", round));
+      release_lanes();
+    end
+    first_serial = next_serial;
+    queue_traffic(6, 140);
+    drain(40000, "after the core resets");
+    if (cut_segments == 0) fail("bench: no core reset met a segment being sent");
+    $display("core resets: %0d of 3 cut a segment", cut_segments);
+    check_latency(first_serial, timeout_cycles + 400, "after the core resets");
+    check_reset_counters("after the core resets");
+    expect_register(REG_TIMEOUT, 32'h000F_FFFF, 32'd40, "TIMEOUT kept over the core resets");
+    for (int word = 0; word < 256; word += 51)
+      expect_register(REG_TABLE + 12'(4 * word), '1, table_word(word), "table refilled after the core resets");
+  endtask
+
+  // every register returns to its reset value, so the lanes are disabled
+  // and flushed with their dropped frames counted. the table and the
+  // counters of the other domains keep their contents, and the core domain
+  // takes the reset TIMEOUT. CONTROL is written in the first cycle after the
+  // reset ends, with a frame starting on every lane.
+  task automatic test_ahb_reset_alone();
+    logic [31:0] value;
+    bit error_response;
+    frame_record lone;
+    int waited;
+    logic [319:0] key;
+    functional_bring_up();
+    program_table();
+    set_timeout(24);
+    set_lanes(4'hF);
+    queue_traffic(16, 140);
+    repeat (rng.range(80, 120)) @(negedge rx_domain_clk);
+
+    @(negedge hclk);
+    hresetn = 1'b0;
+    lanes_held = 1'b1;
+    repeat (8) @(negedge hclk);
+    hresetn = 1'b1;
+    foreach (frames[index]) begin
+      if (frames[index].policy != FATE_DELIVER) continue;
+      flush_epoch_of[frames[index].serial] = core_epoch;
+      frames[index].must_deliver = 1'b0;
+      frames[index].policy = FATE_FLUSHED;
+    end
+    @(posedge hclk);
+    @(posedge hclk);
+    force_unadmitted(rx_cycle + 2);
+    ahb_transfer(1'b1, REG_CONTROL, 32'hF, value, error_response);
+    if (error_response) fail("CONTROL write in the first cycle after hresetn got ERROR");
+    timeout_cycles = 1024;
+    check_forced();
+
+    expect_register(REG_CONTROL, '1, 32'hF, "CONTROL written in the first cycle after hresetn");
+    expect_register(REG_TIMEOUT, '1, TIMEOUT_RESET, "TIMEOUT after hresetn");
+    expect_register(REG_SNAPSHOT, '1, 32'h0, "SNAPSHOT after hresetn");
+    key = default_key();
+    expect_register(REG_KEY, '1, key[319:288], "KEY0 after hresetn");
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_register(reg_admitted(lane), '1, 32'h0, "ADMITTED copy after hresetn");
+      expect_register(reg_released(lane), '1, 32'h0, "RELEASED copy after hresetn");
+    end
+    expect_register(REG_SEGMENTS, '1, 32'h0, "SEGMENTS copy after hresetn");
+    for (int word = 3; word < 256; word += 63)
+      expect_register(REG_TABLE + 12'(4 * word), '1, table_word(word), "table kept over hresetn");
+    wait_status(32'h0000_0F0F, 32'h0000_000F, 400, "lanes rejoin after hresetn");
+    release_lanes();
+    drain(40000, "after hresetn");
+
+    // a lone record's segment now closes on the reset timeout of 1024 core cycles
+    lone = new_frame(1, 4, 60, 0, 1'b1);
+    send(lone, 0);
+    wait_drivers();
+    waited = 0;
+    while (!lone.delivered && waited < 3000) begin
+      @(core_domain_sample);
+      waited++;
+    end
+    if (lone.delivered && delivered_core_cycle[lone.serial] - start_core_cycle[lone.serial] < 1000)
+      fail($sformatf("lone record after hresetn sent %0d core cycles after its first beat, before the reset timeout",
+                     delivered_core_cycle[lone.serial] - start_core_cycle[lone.serial]));
+    drain(40000, "lone record after hresetn");
+    check_reset_counters("after hresetn");
+  endtask
+
   // shift runs every domain on scan_clk, and capture gives two pulses in each fast domain
   task automatic capture_window();
     @(negedge scan_clk);
@@ -1103,6 +1515,8 @@ module mutant_rss_tb;
       lane_data[lane] = '0;
       lane_side[lane] = '0;
       lane_current[lane] = null;
+      lane_forced[lane] = null;
+      lane_forced_at[lane] = -1;
       lane_beat[lane] = 0;
       lane_idle[lane] = 0;
       offered[lane] = 0;
@@ -1113,6 +1527,7 @@ module mutant_rss_tb;
       rx_base_truncated[lane] = 0;
       core_base_records[lane] = 0;
     end
+    for (int entry = 0; entry < 1024; entry++) table_entries[entry] = 5'(entry);
     for (int queue = 0; queue < 32; queue++) begin
       parse_active[queue] = 1'b0;
       parse_left[queue] = 0;
@@ -1140,6 +1555,9 @@ module mutant_rss_tb;
       "cut_bursts": test_cut_bursts();
       "stalled_record": test_stalled_record();
       "timeout_order": test_timeout_order();
+      "rx_reset_alone": test_rx_reset_alone();
+      "core_reset_alone": test_core_reset_alone();
+      "ahb_reset_alone": test_ahb_reset_alone();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
