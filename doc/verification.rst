@@ -261,10 +261,9 @@ Limits
 
 The bench leaves these untested or weakly tested:
 
-* Counters are compared only between snapshots with no reset in between,
-  because the Interface chapter does not say which counters ``rx_rst_n`` and
-  ``core_rst_n`` clear. Frames lost at a reset are therefore not matched
-  against ``DISCARDED``.
+* Counters are compared only between snapshots with no reset in between, so
+  frames lost at a reset are not matched against ``DISCARDED`` here. The reset
+  runs of ``mutant_rss_tb`` match them (see Resets).
 * The bound of 2,000 rx cycles for a lane to rejoin after a reset is the
   bench's own.
 * A ``TRUNCATED_FULL`` record is expected to carry the hash of the whole
@@ -284,15 +283,147 @@ Extra benches
 Two further benches drive ``surigao_rss`` through its ports and count for the coverage and
 mutant checks of sign-off, though not at a release. ``coverage_rss_tb`` (tests/bench, described
 in the coverage chapter) reaches register errors, flush handshakes, cut frames, table traffic,
-table resets and the test modes. ``mutant_rss_tb`` (tests/bench/mutant_rss_tb.rst) runs the
-block in shift and capture mode, holds a long record against back-pressure, cuts frames after
-one and two beats, and sends segments whose timeouts expire close together. Two of their runs
-fail on the RTL as it stands and stay out of the configuration as misses:
+table resets and the test modes. ``mutant_rss_tb`` (described in Second top-level testbench)
+runs the block in shift and capture mode, holds a long record against back-pressure, cuts frames
+after one and two beats, sends segments whose timeouts expire close together, and meets each
+domain's reset alone in traffic. Two of their runs fail on the RTL as it stands and stay out of
+the configuration as misses:
 
 * ``coverage_rss_tb +test=cut_runs`` and ``mutant_rss_tb +test=cut_bursts``. A lane front
   refuses a frame while four earlier frames wait for their descriptor write, although the
   buffer has room. The Interface chapter refuses a frame only when fewer than two entries are
   free, so either the chapter must state the limit or the lane front must change.
+
+Resets
+------
+
+Each domain's reset is met alone in traffic by a run of the main testbench and by one of
+``mutant_rss_tb``. The first cycle after a reset ends is taken as the one sampled on the third
+rising edge of the domain's clock after the pin rises, because the reset ends two cycles after
+the pin rises (Interface, Resets and lane enable).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 42 45
+
+   * - Reset
+     - Access in the first cycle after it ends
+     - Outcome checked with the reset alone in traffic
+   * - ``rx_rst_n``
+     - ``rx_reset_alone``: a first beat on every lane, which must give no record and no count; the
+       host becomes ready and a ``STATUS`` read starts. ``rx_reset`` places first beats there too,
+       but lets them go either way.
+     - ``rx_reset``: ``STATUS`` bit 17, rejoin within 2,000 rx cycles, delivery afterwards.
+       ``rx_reset_alone``: every frame that reached a lane buffer arrives or is counted in
+       ``DISCARDED``, records in closed segments are sent, the rx counters restart and the core
+       counters go on.
+   * - ``core_rst_n``
+     - ``core_reset_alone``: the host ready with ``m_axis_tvalid`` low and a table read (ERROR or
+       the reset pattern); a frame on every lane two rx cycles later (no record, no count).
+     - ``core_reset``: table ERROR during the reset, refill, ``TIMEOUT`` kept, rejoin.
+       ``core_reset_alone``: the segment being sent cut without ``m_axis_tlast``, no record of an
+       earlier frame afterwards, the core counters restarted with nothing counted for the dropped
+       frames, the rx counters kept, the reset table and the kept ``TIMEOUT`` in use.
+   * - ``hresetn``
+     - ``ahb_reset``: an ``ID`` read. ``table_reset`` (``coverage_rss_tb``): a table read.
+       ``ahb_reset_alone``: a ``CONTROL`` write, which must take effect, and a frame on every lane
+       (no record, no count).
+     - ``ahb_reset``: reset values, flush, counters still while the lanes are disabled, hashes
+       with the reset key. ``ahb_reset_alone``: the flushed frames counted in ``DISCARDED``, the
+       table and the fast domains' counters kept, the reset ``TIMEOUT`` in use in the core domain.
+
+Mutants
+-------
+
+The mutants check of sign-off changes one bit of the RTL as Yosys reads it: an operator, a
+condition, a constant or a register inverted or stuck, or a reset lost. Every mutant is built
+into one model of the design, and each simulation turns one on by its number. The check draws 30
+mutants over all modules, numbered from 0, and 20 more in control logic (state machines,
+counters, enables, resets and one-bit outputs), numbered from 90. The draw follows each
+expression's own text, so an edit elsewhere seldom moves it. A mutant that a proof shows to
+change no output is replaced by the next number, and so is a survivor that changes only a RAM's
+idle pins. One whose proof is still open after about a minute counts as a survivor unless a run
+fails. A mutant is caught when any run of any bench fails or hangs, and the bars are 26 of 30
+and 14 of 20. The report names the first run that failed for each mutant.
+
+Both runs below are ``signoff run signoff/surigao_rss.toml --only lock,design,bench,coverage,mutants
+-j 3``, output folders ``mut1`` and ``mut2`` under the build folder's ``signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - All modules
+     - Control logic
+     - Survivors
+     - Mutants check
+   * - ``mut1``, before the reset runs
+     - d8b77ad
+     - 29 of 30
+     - 19 of 20
+     - 8, 100
+     - 785 s
+   * - ``mut2``, with the reset runs
+     - 4cd8702
+     - 29 of 30
+     - 19 of 20
+     - 8, 100
+     - 894 s
+
+Both runs drew the same mutants with the same verdicts. Mutants 26 and 30 were set aside as
+changing only a RAM's idle pins, unused reads or scan mode, and 91 and 98 were proved to change
+no output; each was replaced. With the main testbench alone, which is what counts at a release,
+25 of 30 (83.3%) and 17 of 20 (85%) are caught, so the first bar is then missed. In ``mut2`` the
+whole run took 14 minutes 56 seconds, and the three reset runs took 0.23, 0.42 and 0.68 s in the
+coverage check's build.
+
+Because the report names only the first run that fails, the three reset runs were also repeated
+alone on all 50 counted mutants, with the mutated model that the check built:
+``rx_reset_alone`` fails on 35, ``core_reset_alone`` on 36 and ``ahb_reset_alone`` on 34, and 37
+fail at least one of them. Of the other 13, other runs catch 4, 7, 11, 25, 28, 31, 94, 99, 102,
+105 and 106, and 8 and 100 pass every run.
+
+Survivors 8 and 100
+~~~~~~~~~~~~~~~~~~~
+
+Mutant 8 drops ``!rst_n`` from the condition that clears ``busy`` in the hash engine of lane 3
+(``toeplitz_hash``, line 110). Mutant 100 drops it from the condition that clears
+``beat_valid`` and ``held_valid`` in the lane front of lane 0, its output register and the beat
+held behind it (``lane_front``, line 161). In both the other half of the condition is
+``clear``, which is ``!enabled``, and ``enabled`` is cleared by ``rst_n``. At every rx edge after
+one at which the synchronized rx reset is low, ``clear`` is therefore 1, so the lost term matters
+only at the first edge of an rx reset, in a lane that was enabled. There the register keeps its
+running value instead of 0, and the next edge clears it through ``clear`` (and through the reset
+too, which lasts at least two cycles).
+
+What the register feeds in that one cycle is gated or reloaded:
+
+* Mutant 8: ``busy`` drives ``start`` and ``last_slice``, but ``start`` also needs
+  ``pending_valid``, which its own reset cleared at the same edge, so ``start``, ``accept`` and
+  the ``drop_valid`` output do not change. At the next edge ``busy`` loads the slice registers
+  (``first_slice``, ``remaining``, ``next_slice``, ``active_tuple``, ``window``) and the partial
+  registers, while ``clear`` clears ``partial_valid`` and ``hash_valid``. Each of these is loaded
+  again before it is read: the slice registers on ``start``, the partial registers in every busy
+  cycle before ``partial_valid`` rises, and the hash outputs only under ``partial_valid``.
+* Mutant 100: the lane buffer writes only under ``rx_accept``, which is low while the
+  synchronized rx reset is low (and, after a reset shorter than the two cycles required, because
+  the handshake has gone to ``RX_FLUSH``), so no entry, pointer, start count or descriptor is
+  written. In the lane front admission is off because ``enabled`` is 0, and ``queued`` and
+  ``waiting`` are cleared. ``beat_first``, ``beat_data`` and ``beat_side`` may take the held
+  beat instead of the input at the next edge, and take the input again one edge later. They are
+  read with ``beat_valid``, which is 0 by then, except at the regfile's address and write data
+  pins, which change for one or two cycles while its write enables are low, and the regfile
+  ignores them.
+
+So neither mutant changes any port under any input. ``rx_reset_alone`` reaches the changed
+values: a probe in a copy of the bench, kept outside the project, saw a beat being taken in lane
+0 at the first reset edge of all six resets, and lane 3's engine starting or busy (not on its
+last slice) at three of them, and the run passes with either mutant on. Only a check inside the
+design, such as an assertion that the lane front's output valid is 0 after a reset edge, could
+see them. The sign-off rule that sets aside a mutant changing only a RAM's idle pins would cover
+mutant 100, but its analysis does not finish on this design. Both stay listed as survivors, and
+the check passes its bars with them.
 
 Netlist checks
 --------------

@@ -52,10 +52,10 @@ needs a reason from a report, a review row or a failing test, and is recorded in
 |---|---|---|---|
 | Drops, 64-byte IPv4 at 4x100GbE | 0 | 0, line rate 100.0% | testbench `ipv4_line`, ca431ec |
 | Drops, minimum IPv6 at 4x100GbE | 0 | 0, line rate 100.0% | testbench `ipv6_line`, ca431ec |
-| Testbench runs | 12 pass | 12 pass, and 11 runs of two extra benches | sign-off bench check, 5a26161 |
+| Testbench runs | 12 pass | 12 pass, and 14 runs of two extra benches | sign-off bench and coverage checks, run mut2, 4cd8702 |
 | Coverage, lines and branches | 90% | 99.75% of lines, 99.86% of branches | sign-off coverage check, 5a26161 |
-| Mutants caught, all modules | 85% of 30 | 96.7% (29 of 30) | sign-off mutants check, 5a26161 |
-| Mutants caught, control logic | 70% of 20 | 95% (19 of 20) | sign-off mutants check, 5a26161 |
+| Mutants caught, all modules | 85% of 30 | 96.7% (29 of 30); 83.3% by the main testbench alone | sign-off mutants check, run mut2, 4cd8702 |
+| Mutants caught, control logic | 70% of 20 | 95% (19 of 20) | sign-off mutants check, run mut2, 4cd8702 |
 | Cells | about 50,000 planned | 136,101 after synthesis, 177,748 routed | r7, 59d3701, own measurement |
 | Hash slice | 64 to 96 bits | 64 | runs/trial_netlist.rst |
 | Placed setup slack at SS, every clock | within 5% (core -47 ps, rx -62 ps) | +29.9 ps, worst over all clocks | r7 placement repair, 59d3701 |
@@ -112,8 +112,11 @@ Open items (each sign-off failure is a row of `signoff/pending`):
   for their descriptor write, a limit the interface chapter does not state (doc/verification.rst).
 - The size is 3.6 times the planned 50,000 cells after routing; the lane fronts, the writers'
   record sets and the head slots dominate (runs/trial_netlist.rst).
-- Mutants 8 and 100 survive: each changes a register only in the first cycle of an rx reset,
-  which the ports do not show.
+- Mutants 8 and 100 survive: each changes a register only in the first cycle of an rx reset, and
+  what the register feeds then is gated by the reset or reloaded before use, so no port shows it
+  under any input (verification chapter, Mutants). The run rx_reset_alone reaches both changed
+  values and passes. With the main testbench alone, which is what counts at a release, 25 of 30
+  mutants are caught, under the bar of 26, and that testbench already has its twelve runs.
 - Traffic that mixes continuous 1,514-byte frames with minimum frames can drop frames in the cycle
   model (runs/cycle_model.rst); the requirements' zero-drop workloads do not include it.
 - The Murphi messages model checks a flush handshake that differs in its step order from the one in
