@@ -1294,6 +1294,7 @@ module mutant_rss_tb;
   task automatic test_core_reset_alone();
     int first_serial;
     int index;
+    int waited;
     logic [31:0] value;
     bit error_response;
     functional_bring_up();
@@ -1304,12 +1305,32 @@ module mutant_rss_tb;
       queue_traffic(10, 300);
       repeat (rng.range(60, 100)) @(negedge rx_domain_clk);
 
-      // closed segments pile up, so one is being sent when the reset acts
+      // closed segments pile up, then the stream runs into the reset. in the
+      // first round the host stops inside a segment, so the reset must cut it
       ready_want = 1'b0;
       wait_core(60);
       ready_want = 1'b1;
+      if (round == 0) begin
+        waited = 0;
+        forever begin
+          @(core_domain_sample);
+          if (segment_open) begin
+            ready_want = 1'b0;
+            wait_core(2);
+            if (segment_open) break;
+            ready_want = 1'b1;
+          end
+          waited++;
+          if (waited > 2000) begin
+            fail("bench: no segment to stop in");
+            break;
+          end
+        end
+      end
       core_fall_at = core_cycle + 2 + round;
       core_rise_at = core_fall_at + 24 + rng.range(0, 8);
+      wait_core(core_fall_at + 4 - core_cycle);
+      ready_want = 1'b1;
       wait_core(core_rise_at + 2 - core_cycle);
       force_unadmitted(rx_cycle + 2);
       index = rng.range(0, 255);
