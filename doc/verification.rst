@@ -346,8 +346,8 @@ idle pins. One whose proof is still open after about a minute counts as a surviv
 fails. A mutant is caught when any run of any bench fails or hangs, and the bars are 26 of 30
 and 14 of 20. The report names the first run that failed for each mutant.
 
-Both runs below are ``signoff run signoff/surigao_rss.toml --only lock,design,bench,coverage,mutants
--j 3``, output folders ``mut1`` and ``mut2`` under the build folder's ``signoff``.
+The runs below are ``signoff run signoff/surigao_rss.toml --only lock,design,bench,coverage,mutants
+-j 3``, each in its output folder (``mut1`` to ``mut3``) under the build folder's ``signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -370,17 +370,23 @@ Both runs below are ``signoff run signoff/surigao_rss.toml --only lock,design,be
      - 19 of 20
      - 8, 100
      - 894 s
+   * - ``mut3``, the first core reset cutting a stopped segment
+     - 05ccce1
+     - 29 of 30
+     - 19 of 20
+     - 8, 100
+     - 906 s
 
-Both runs drew the same mutants with the same verdicts. Mutants 26 and 30 were set aside as
+All three runs drew the same mutants with the same verdicts. Mutants 26 and 30 were set aside as
 changing only a RAM's idle pins, unused reads or scan mode, and 91 and 98 were proved to change
 no output; each was replaced. With the main testbench alone, which is what counts at a release,
-25 of 30 (83.3%) and 17 of 20 (85%) are caught, so the first bar is then missed. In ``mut2`` the
-whole run took 14 minutes 56 seconds, and the three reset runs took 0.23, 0.42 and 0.68 s in the
-coverage check's build.
+25 of 30 (83.3%) and 17 of 20 (85%) are caught, so the first bar is then missed. In ``mut3`` the
+whole run took 15 minutes 10 seconds, and the three reset runs took 0.21, 0.64 and 0.67 s in the
+coverage check's build. Coverage stayed at 99.75% of lines and 99.86% of branches.
 
 Because the report names only the first run that fails, the three reset runs were also repeated
 alone on all 50 counted mutants, with the mutated model that the check built:
-``rx_reset_alone`` fails on 35, ``core_reset_alone`` on 36 and ``ahb_reset_alone`` on 34, and 37
+``rx_reset_alone`` fails on 35, ``core_reset_alone`` on 35 and ``ahb_reset_alone`` on 34, and 37
 fail at least one of them. Of the other 13, other runs catch 4, 7, 11, 25, 28, 31, 94, 99, 102,
 105 and 106, and 8 and 100 pass every run.
 

@@ -52,10 +52,10 @@ needs a reason from a report, a review row or a failing test, and is recorded in
 |---|---|---|---|
 | Drops, 64-byte IPv4 at 4x100GbE | 0 | 0, line rate 100.0% | testbench `ipv4_line`, ca431ec |
 | Drops, minimum IPv6 at 4x100GbE | 0 | 0, line rate 100.0% | testbench `ipv6_line`, ca431ec |
-| Testbench runs | 12 pass | 12 pass, and 14 runs of two extra benches | sign-off bench and coverage checks, run mut2, 4cd8702 |
+| Testbench runs | 12 pass | 12 pass, and 14 runs of two extra benches | sign-off bench and coverage checks, run mut3, 05ccce1 |
 | Coverage, lines and branches | 90% | 99.75% of lines, 99.86% of branches | sign-off coverage check, 5a26161 |
-| Mutants caught, all modules | 85% of 30 | 96.7% (29 of 30); 83.3% by the main testbench alone | sign-off mutants check, run mut2, 4cd8702 |
-| Mutants caught, control logic | 70% of 20 | 95% (19 of 20) | sign-off mutants check, run mut2, 4cd8702 |
+| Mutants caught, all modules | 85% of 30 | 96.7% (29 of 30); 83.3% by the main testbench alone | sign-off mutants check, run mut3, 05ccce1 |
+| Mutants caught, control logic | 70% of 20 | 95% (19 of 20) | sign-off mutants check, run mut3, 05ccce1 |
 | Cells | about 50,000 planned | 136,101 after synthesis, 177,748 routed | r7, 59d3701, own measurement |
 | Hash slice | 64 to 96 bits | 64 | runs/trial_netlist.rst |
 | Placed setup slack at SS, every clock | within 5% (core -47 ps, rx -62 ps) | +29.9 ps, worst over all clocks | r7 placement repair, 59d3701 |
