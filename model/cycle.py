@@ -86,20 +86,24 @@ class Frame:
         return 1 + self.stored
 
 
+# A profile may be a sequence of profiles, which the lane sends in turn from a random place.
 def line_rate_frames(generator, lane, profile, duration_ps, rx_phase, mac_latency):
-    frame_bytes, tuple_beat, hash_cycles = PROFILES[profile]
-    period = (frame_bytes + WIRE_OVERHEAD_BYTES) * WIRE_PS_PER_BYTE
-    beats = -(-frame_bytes // 16)
-    wire = generator.randrange(period)
+    pattern = (profile,) if isinstance(profile, str) else tuple(profile)
+    index = generator.randrange(len(pattern)) if len(pattern) > 1 else 0
+    frame_bytes = PROFILES[pattern[index]][0]
+    wire = generator.randrange((frame_bytes + WIRE_OVERHEAD_BYTES) * WIRE_PS_PER_BYTE)
     previous_end = -2
     frames = []
     while wire < duration_ps:
+        frame_bytes, tuple_beat, hash_cycles = PROFILES[pattern[index]]
+        beats = -(-frame_bytes // 16)
         ts = -(-(wire - rx_phase) // RX_PS)
         first = max(ts + mac_latency, previous_end + 2)
         queue = generator.randrange(QUEUES)
         frames.append(Frame(lane, ts, beats, queue, tuple_beat, hash_cycles, first))
         previous_end = first + beats - 1
-        wire += period
+        wire += (frame_bytes + WIRE_OVERHEAD_BYTES) * WIRE_PS_PER_BYTE
+        index = (index + 1) % len(pattern)
     return frames
 
 
@@ -657,12 +661,20 @@ class Model:
             per_queue.setdefault(frame.queue, []).append(frame)
         in_flight_ok = all(self.queue_limit_kept(frames) for frames in per_queue.values())
         offered = sum(len(lane.frames) for lane in self.rx)
+        by_size = {}
+        for lane in self.rx:
+            for frame in lane.frames:
+                counts = by_size.setdefault(frame.beats, [0, 0, 0])
+                counts[0] += 1
+                counts[1] += not frame.admitted
+                counts[2] += frame.admitted and frame.full
         return {
             "offered": offered,
             "released": len(releases),
             "refused": sum(lane.refused for lane in self.rx),
             "truncated": sum(lane.truncated for lane in self.rx),
             "drops_per_lane": [lane.refused + lane.truncated for lane in self.rx],
+            "by_size": by_size,
             "releases_per_cycle": len(releases) / span,
             "in_flight_mean": sum(self.in_flight) / max(1, len(self.in_flight)),
             "in_flight_max": max(self.in_flight, default=0),
@@ -686,12 +698,25 @@ class Model:
         }
 
 
+LONG_SHORT = ("long", "ipv4")
+LONG_FOUR_SHORT = ("long",) + ("ipv4",) * 4
+FOUR_LONG_SHORT = ("long",) * 4 + ("ipv4",)
+
 RUNS = {
     "ipv4": (["ipv4"] * 4, {}),
     "ipv6": (["ipv6"] * 4, {}),
     "ipv4-late": (["ipv4"] * 4, {"late": True}),
     "mixed": (["long", "ipv4", "ipv4", "ipv4"], {}),
+    "long": (["long"] * 4, {}),
+    "lane-1:1": ([LONG_SHORT] * 4, {}),
+    "lane-1:4": ([LONG_FOUR_SHORT] * 4, {}),
+    "lane-4:1": ([FOUR_LONG_SHORT] * 4, {}),
+    "lanes-2:2": (["long", "long", "ipv4", "ipv4"], {}),
+    "lanes-3:1": (["long", "long", "long", "ipv4"], {}),
 }
+
+# the runs made when none is named
+STANDARD_RUNS = ["ipv4", "ipv6", "ipv4-late", "mixed"]
 
 
 # the late run keeps an unconflicted minimum record in flight for 10 cycles, so its first write
@@ -769,7 +794,7 @@ def main(argv=None):
 
     rows = []
     failed = False
-    for run in arguments.runs or list(RUNS):
+    for run in arguments.runs or STANDARD_RUNS:
         started = time.monotonic()
         result = simulate(
             run, arguments.frames, arguments.seed, posted_write=arguments.posted_write,
@@ -794,6 +819,11 @@ def main(argv=None):
               f"writer conflicts {result['writer_conflicts']}, boundary waits {result['boundary_waits']}, "
               f"posted writes {result['posted_writes']}, mean wait {result['wait_mean']:.1f}",
               file=sys.stderr)
+        if len(result["by_size"]) > 1:
+            sizes = sorted(result["by_size"].items())
+            print(f"{name}: offered, refused and truncated by beats per frame "
+                  + ", ".join(f"{beats}: {counts[0]} {counts[1]} {counts[2]}" for beats, counts in sizes),
+                  file=sys.stderr)
         holds = sorted(result["holds"].items(), key=lambda item: -item[1])[:3]
         print(f"{name}: release held by " + ", ".join(f"{reason} {count}" for reason, count in holds), file=sys.stderr)
         if result["long_holds"]:

@@ -3,7 +3,7 @@ import random
 import pytest
 
 from . import records
-from .cycle import PROFILES, Config, Frame, Model, line_rate_frames, simulate
+from .cycle import PROFILES, RUNS, STANDARD_RUNS, Config, Frame, Model, line_rate_frames, main, simulate
 
 CHECKS = ("order_ok", "in_flight_ok", "words_ok", "drained")
 
@@ -129,3 +129,40 @@ def test_queue_limit_check_sees_a_second_record_in_flight():
         per_queue.setdefault(frame.queue, []).append(frame)
     model.config.records_per_queue = 1
     assert not all(model.queue_limit_kept(frames) for frames in per_queue.values())
+
+
+# a lane with a pattern sends its sizes in turn, each one wire time after the one before
+def test_pattern_lane_follows_its_pattern_at_line_rate():
+    pattern = ("long",) + ("ipv4",) * 4
+    frames = line_rate_frames(random.Random(3), 0, pattern, 200 * 6720, 0, 4)
+    beats = [frame.beats for frame in frames]
+    start = beats.index(95)
+    assert beats[start:start + 10] == [95, 4, 4, 4, 4, 95, 4, 4, 4, 4]
+    for before, after in zip(frames[start:start + 5], frames[start + 1:start + 6]):
+        wire_ps = (1514 if before.beats == 95 else 60) + 24
+        assert (after.ts - before.ts) * 1241 == pytest.approx(wire_ps * 80, abs=1241)
+
+
+# a lane of one size draws its start phase and then one queue a frame, as before patterns, so the
+# standard runs keep their figures
+def test_single_profile_lanes_draw_as_before():
+    expected = random.Random(4)
+    wire = expected.randrange(6720)
+    frames = line_rate_frames(random.Random(4), 1, "ipv4", 100 * 6720, 0, 4)
+    assert frames[0].ts == -(-wire // 1241)
+    assert [frame.queue for frame in frames] == [expected.randrange(32) for _ in frames]
+    pattern = line_rate_frames(random.Random(4), 1, ("ipv4",), 100 * 6720, 0, 4)
+    assert [(frame.ts, frame.queue) for frame in frames] == [(frame.ts, frame.queue) for frame in pattern]
+
+
+def test_mix_runs_keep_the_checks():
+    for run in ("lane-1:4", "lanes-3:1"):
+        result = simulate(run, 400, 1, dual_issue=True)
+        assert all(result[key] for key in CHECKS)
+        assert set(result["by_size"]) == {4, 95}
+
+
+def test_mix_runs_are_named_only():
+    assert set(STANDARD_RUNS) < set(RUNS)
+    with pytest.raises(SystemExit):
+        main(["lane-2:1"])
