@@ -452,10 +452,128 @@ by the single read port of the lane buffer, which keeps a 1,514-byte record and 
 at least 94 cycles, and not by the banks or the writers. More read bandwidth for long frames, or a
 decision that this workload is outside the zero-drop requirement, is still needed.
 
+Mixed frame sizes
+-----------------
+
+Traffic that mixes 1,514-byte and 64-byte frames is not among the required zero-drop workloads.
+The runs below give its figure in the configuration of the RTL as far as the model has it: dual
+issue, no posted-write register and one record in flight per queue. Every lane sends at line rate
+with 24 bytes of FCS, preamble and gap per frame. In the mixes per lane each lane repeats its
+pattern from a random place in it, and in the mixes across lanes each lane sends one size.
+
+.. list-table:: Mixes
+   :header-rows: 1
+
+   * - Run
+     - Frames sent
+   * - ``long``
+     - 1,514 bytes on every lane
+   * - ``lane-1:1``
+     - one 1,514-byte and one 64-byte frame in turn on every lane
+   * - ``lane-1:4``
+     - one 1,514-byte frame and four 64-byte frames in turn on every lane
+   * - ``lane-4:1``
+     - four 1,514-byte frames and one 64-byte frame in turn on every lane
+   * - ``mixed``
+     - 1,514 bytes on lane 0, 64 bytes on lanes 1 to 3
+   * - ``lanes-2:2``
+     - 1,514 bytes on lanes 0 and 1, 64 bytes on lanes 2 and 3
+   * - ``lanes-3:1``
+     - 1,514 bytes on lanes 0 to 2, 64 bytes on lane 3
+
+The runs were made with ``python3 -m model.cycle long lane-1:1 lane-1:4 lane-4:1 mixed lanes-2:2
+lanes-3:1 --dual-issue`` (seed 1) and the same command with ``--seed 2``. Each runs for 20,000
+frame times of 6.72 ns per lane and took 7 to 12 s on one core. Every check of the model passed in
+every run. A drop is a frame refused at its first beat or truncated when the buffer filled.
+
+.. list-table:: Drops of the mixes, seed 1
+   :header-rows: 1
+
+   * - Run
+     - 64-byte frames, dropped
+     - 1,514-byte frames, refused and truncated
+     - Drops
+   * - ``long``
+     - none sent
+     - 4,369, 6 and 324
+     - 330 of 4,369 (7.6 %)
+   * - ``lane-1:1``
+     - 4,141, 30
+     - 4,143, 32 and 479
+     - 541 of 8,284 (6.5 %)
+   * - ``lane-1:4``
+     - 14,338, 219
+     - 3,588, 47 and 983
+     - 1,249 of 17,926 (7.0 %)
+   * - ``lane-4:1``
+     - 1,077, 2
+     - 4,311, 10 and 289
+     - 301 of 5,388 (5.6 %)
+   * - ``mixed``
+     - 60,000, 3,877
+     - 1,092, 31 and 407
+     - 4,315 of 61,092 (7.1 %)
+   * - ``lanes-2:2``
+     - 40,000, 2,877
+     - 2,184, 87 and 679
+     - 3,643 of 42,184 (8.6 %)
+   * - ``lanes-3:1``
+     - 20,000, 1,402
+     - 3,277, 194 and 874
+     - 2,470 of 23,277 (10.6 %)
+
+.. list-table:: Drops of the mixes, seed 2
+   :header-rows: 1
+
+   * - Run
+     - Drops
+   * - ``long``
+     - 284 of 4,370 (6.5 %)
+   * - ``lane-1:1``
+     - 541 of 8,283 (6.5 %)
+   * - ``lane-1:4``
+     - 1,291 of 17,918 (7.2 %)
+   * - ``lane-4:1``
+     - 398 of 5,387 (7.4 %)
+   * - ``mixed``
+     - 3,375 of 61,093 (5.5 %)
+   * - ``lanes-2:2``
+     - 4,419 of 42,185 (10.5 %)
+   * - ``lanes-3:1``
+     - 2,191 of 23,278 (9.4 %)
+
+Every mix drops frames, the run of 1,514-byte frames alone included, and the loss lies between
+5.5 and 10.6 % in both seeds. Where most frames are long, the oldest head is most often still
+arriving:
+
+.. code-block:: text
+
+   long dual: release held by incomplete 109706, queue busy 16491, head data 6288
+   lane-4:1 dual: release held by incomplete 103876, queue busy 18041, head data 8832
+
+A 1,514-byte frame is released only once it is complete, and then only after the older frames of
+the other lanes. Its 95 entries stay in the lane buffer meanwhile, which leaves 33 of the 128
+entries for the next frame, so a wait of more than about 33 rx cycles truncates that frame. Most
+1,514-byte drops are such truncations. Where most frames are short, most drops are refused 64-byte
+frames, which wait behind a long record that keeps its queue busy, as in ``mixed``:
+
+.. code-block:: text
+
+   lanes-2:2 dual: release held by queue busy 69841, head data 18354, writer busy 13792
+   lanes-2:2 dual: queue busy with a record over 4 beats 56251
+
+The model keeps two head slots and two records per writer where the RTL keeps three, so these are
+figures of the two-slot design. None has been compared with RTL simulation.
+
 Checks and limits
 -----------------
 
-The pytest suite in ``model/`` (64 tests, about 3 s) includes directed cases for the cycle model. A
+The pytest suite in ``model/`` (80 tests, about 3 s) includes directed cases for the cycle model. A
+lane with a pattern sends its sizes in turn, each one wire time after the one before, and a lane of
+one size draws its start phase and queues as before patterns were added, so the standard runs keep
+their figures (``mixed`` with dual issue still drops 4,315 frames). The pattern test was seen to
+fail on a copy that did not step through the pattern, and the test of the draws on one that drew a
+place in a pattern of one size. The mix runs keep every check. A
 single minimum record is in flight for exactly 6 cycles with single issue and 4 with dual issue, and
 a single 1,514-byte record for 94 cycles with dual issue. Four preloaded lanes release on
 consecutive cycles. The release order equals the order of the reference model. The order check
