@@ -13,14 +13,24 @@ const
   RX_RESETS: 0;
   CORE_RESETS: 0;
   DISABLES: 1;
+  START_GENERATIONS: 2;
 
-  -- each switch set false brings back the fault it names in the document
-  SETTLE_BEFORE_COUNT: true;
-  SETTLE_BEFORE_ACK: true;
-  SETTLE_BEFORE_JOIN: true;
-  RESTART_ON_CORE_RESET: true;
-  RESET_SEEN_BEFORE_END: true;
+  -- every message accepted, to see where an unexpected one leads
+  ACCEPT_ALL: false;
+
+  -- each switch set false removes one step of the RTL's handshake
+  SETTLE_HOLD: true;
+  JOIN_HOLD: true;
+  CLEAR_DWELL: true;
+  CLEAR_SETTLE: true;
+  ACKNOWLEDGE_ONCE: true;
+  RX_CURRENT: true;
+  DRAIN_FIRST: true;
   REJOIN_FILTER: true;
+
+  -- assumptions of the runs that go past the open items
+  QUIET_RELEASE: false;
+  REQUEST_FIRST: false;
 
 type
   lane_t: 0..LANE_COUNT-1;
@@ -50,35 +60,50 @@ type
     last_half: half_t;
   end;
 
-  rx_state_t: enum { RX_RUN, RX_REQUEST, RX_CLEAR, RX_RELEASE };
+  rx_state_t: enum { RX_FLUSH, RX_SETTLE, RX_ACKNOWLEDGE, RX_JOIN, RX_RUN };
 
+  -- flushing and acknowledge are the state code sent to the core side
   rx_r: record
     state: rx_state_t;
-    request: boolean;
+    flushing: boolean;
+    acknowledge: boolean;
+    settled: boolean;
+    generation: boolean;
+    request_seen: boolean;
+    generation_seen: boolean;
+    enable_seen: boolean;
+    read_seen: count_t;
     write_pointer: count_t;
     write_age: age_t;
     frame_count: count_t;
     partial: boolean;
     last_stamp: time_t;
     slot: array [count_t] of frame_ref_t;
-    ack_seen: boolean;
-    ack_low_seen: boolean;
-    read_seen: count_t;
-    enable_seen: boolean;
   end;
 
-  core_state_t: enum { CORE_RUN, CORE_DRAIN, CORE_CLEAR, CORE_ACK,
-                       CORE_RESET, CORE_HALT };
+  core_state_t: enum { CORE_DRAIN, CORE_CLEARED, CORE_RELEASE, CORE_RUN };
 
+  -- consumed counts the frames that left since the last clear, and
+  -- read_pointer the frames freed
   core_r: record
     state: core_state_t;
-    count_drops: boolean;
-    ack: boolean;
+    request: boolean;
+    generation: boolean;
+    acknowledge_used: boolean;
+    clearing: boolean;
+    dwell_done: boolean;
+    dwell_flushing: boolean;
+    dwell_acknowledge: boolean;
+    count_valid: boolean;
     rejoin: boolean;
+    consumed: count_t;
     read_pointer: count_t;
+    flushing_seen: boolean;
+    acknowledge_seen: boolean;
+    rx_generation_seen: boolean;
+    enable_seen: boolean;
     write_seen: count_t;
     frames_seen: count_t;
-    request_seen: boolean;
   end;
 
   writer_r: record
@@ -109,7 +134,6 @@ var
   disables: disable_t;
   rx_reset: boolean;
   core_reset: boolean;
-  core_reset_seen: boolean;
   enable: array [lane_t] of boolean;
   rx: array [lane_t] of rx_r;
   core: array [lane_t] of core_r;
@@ -118,9 +142,9 @@ var
   closed: array [fifo_index_t] of closed_r;
   closed_count: fifo_count_t;
   last_released: time_t;
+  last_lane: lane_t;
   frames: array [frame_id_t] of frame_r;
   frames_used: count_t;
-  last_lane: lane_t;
 
 -- helpers
 
@@ -132,7 +156,6 @@ begin
   return 0;
 end;
 
--- queue 0 takes records longer than both its segments
 function record_words(q: queue_t): word_t;
 begin
   if q = 0 then
@@ -141,7 +164,6 @@ begin
   return SHORT_RECORD;
 end;
 
--- a settled frame keeps only its status
 procedure retire(f: frame_id_t; status: frame_status_t);
 begin
   frames[f].status := status;
@@ -159,9 +181,61 @@ begin
   return age;
 end;
 
-function trigger(l: lane_t): boolean;
+function pending(l: lane_t; wanted: frame_status_t): count_t;
+var
+  n: count_t;
 begin
-  return rx_reset | !rx[l].enable_seen | core_reset_seen;
+  n := 0;
+  for f: frame_id_t do
+    if frames[f].status = wanted & frames[f].lane = l then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function buffered(l: lane_t): count_t;
+begin
+  return pending(l, PARTIAL) + pending(l, COMPLETE);
+end;
+
+function settled_frames(): boolean;
+begin
+  for f: frame_id_t do
+    switch frames[f].status
+      case UNUSED, DELIVERED, DROPPED, DISCARDED, LOST:
+      else
+        return false;
+    end;
+  end;
+  return true;
+end;
+
+-- rx_accept of the RTL
+function accepting(l: lane_t): boolean;
+begin
+  return !rx_reset & rx[l].enable_seen & !rx[l].request_seen & rx[l].state = RX_RUN;
+end;
+
+-- core_run of the RTL, the lane in ordering
+function active(l: lane_t): boolean;
+begin
+  return !core_reset & core[l].enable_seen & core[l].state = CORE_RUN;
+end;
+
+function rx_stopped(l: lane_t): boolean;
+begin
+  return core[l].flushing_seen & core[l].acknowledge_seen;
+end;
+
+function rx_current(l: lane_t): boolean;
+begin
+  return !RX_CURRENT | core[l].rx_generation_seen = core[l].generation;
+end;
+
+function drained(l: lane_t): boolean;
+begin
+  return !DRAIN_FIRST | writer[l].frame = 0;
 end;
 
 function visible(l: lane_t): count_t;
@@ -185,111 +259,248 @@ begin
   return rx[l].slot[head_number(l)];
 end;
 
--- lane l may be passed by a head of stamp s from lane other
-function passes(l: lane_t; s: time_t; other: lane_t): boolean;
-var
-  theirs: time_t;
-begin
-  if core[l].state != CORE_RUN then
-    return true;
-  end;
-  if head_number(l) < visible(l) then
-    theirs := frames[head_frame(l)].stamp;
-  else
-    theirs := watermark();
-  end;
-  return theirs > s | (theirs = s & l > other);
-end;
-
 function later(s: time_t; l: lane_t; theirs: time_t; other: lane_t): boolean;
 begin
   return theirs > s | (theirs = s & other > l);
 end;
 
-function pending(l: lane_t; wanted: frame_status_t): count_t;
+-- lane j lets a head of stamp s from lane other pass
+function passes(j: lane_t; s: time_t; other: lane_t): boolean;
 var
-  n: count_t;
+  theirs: time_t;
 begin
-  n := 0;
-  for f: frame_id_t do
-    if frames[f].status = wanted & frames[f].lane = l then
-      n := n + 1;
+  if !active(j) then
+    return true;
+  end;
+  if head_number(j) < visible(j) then
+    if core[j].rejoin then
+      return false;
     end;
-  end;
-  return n;
-end;
-
-function settled(): boolean;
-begin
-  for f: frame_id_t do
-    switch frames[f].status
-      case UNUSED, DELIVERED, DROPPED, DISCARDED, LOST:
-      else
-        return false;
-    end;
-  end;
-  return true;
-end;
-
-function quiet(): boolean;
-begin
-  return settled() & !rx_reset & !core_reset
-    & forall l: lane_t do
-        enable[l] & rx[l].state = RX_RUN & core[l].state = CORE_RUN
-      end;
-end;
-
--- the rx side acts on a trigger in the cycle it is seen
-procedure request_flush(l: lane_t);
-begin
-  if rx[l].state = RX_RUN then
-    rx[l].state := RX_REQUEST;
-    rx[l].request := true;
-    rx[l].partial := false;
-    rx[l].ack_low_seen := !rx[l].ack_seen;
-  end;
-end;
-
--- A core reset seen in mid-handshake starts the handshake again. An ack still
--- seen high is from before the reset and must be seen low first.
-procedure restart_flush(l: lane_t);
-begin
-  if rx[l].state = RX_RUN | !RESTART_ON_CORE_RESET then
-    request_flush(l);
+    theirs := frames[head_frame(j)].stamp;
   else
-    rx[l].state := RX_REQUEST;
-    rx[l].request := true;
-    rx[l].ack_low_seen := !rx[l].ack_seen;
+    theirs := watermark();
+  end;
+  return later(s, other, theirs, j);
+end;
+
+procedure abandon(l: lane_t);
+begin
+  if !accepting(l) then
+    rx[l].partial := false;
   end;
 end;
 
--- a level change the receiving side does not expect is an error
-
-function ack_expected(l: lane_t): boolean;
+procedure send_code(l: lane_t);
 begin
   switch rx[l].state
+    case RX_FLUSH, RX_SETTLE:
+      rx[l].flushing := true;
+      rx[l].acknowledge := false;
+    case RX_ACKNOWLEDGE:
+      rx[l].flushing := true;
+      rx[l].acknowledge := true;
+    case RX_JOIN:
+      rx[l].flushing := false;
+      rx[l].acknowledge := true;
     case RX_RUN:
-      return false;
-    case RX_REQUEST:
-      return core[l].ack | RESTART_ON_CORE_RESET;
-    case RX_CLEAR:
-      return RESTART_ON_CORE_RESET;
-    case RX_RELEASE:
-      return !core[l].ack;
+      rx[l].flushing := false;
+      rx[l].acknowledge := false;
   end;
 end;
 
-function request_expected(l: lane_t): boolean;
+-- a core side that has cleared and not yet run again
+function releasing(l: lane_t): boolean;
+begin
+  return core[l].state = CORE_CLEARED | core[l].state = CORE_RELEASE;
+end;
+
+function any_releasing(): boolean;
+begin
+  return exists l: lane_t do releasing(l) end;
+end;
+
+-- rx side steps
+
+-- RX_SETTLE and RX_JOIN hold three rx cycles in the RTL. The model waits
+-- until what was sent before the hold has crossed.
+function settle_crossed(l: lane_t): boolean;
+begin
+  return !isundefined(core[l].write_seen) & core[l].write_seen = rx[l].write_pointer
+    & !isundefined(core[l].frames_seen) & core[l].frames_seen = rx[l].frame_count
+    & core[l].flushing_seen & !core[l].acknowledge_seen;
+end;
+
+function join_crossed(l: lane_t): boolean;
+begin
+  return !core[l].flushing_seen & core[l].acknowledge_seen
+    & core[l].rx_generation_seen = rx[l].generation;
+end;
+
+function rx_steps(l: lane_t): boolean;
+begin
+  if rx_reset then
+    return false;
+  end;
+  switch rx[l].state
+    case RX_FLUSH:
+      return rx[l].request_seen;
+    case RX_SETTLE:
+      return rx[l].settled & (!SETTLE_HOLD | settle_crossed(l));
+    case RX_ACKNOWLEDGE:
+      return !rx[l].request_seen & rx[l].enable_seen & rx[l].settled;
+    case RX_JOIN:
+      return rx[l].settled & (!JOIN_HOLD | join_crossed(l));
+    case RX_RUN:
+      return rx[l].request_seen | !rx[l].enable_seen;
+  end;
+end;
+
+-- the messages each rx state expects
+
+-- A rise is a flush from the core side, which every state answers in
+-- turn. A fall is the end of the handshake in RX_ACKNOWLEDGE. In RX_FLUSH it
+-- is the end of a handshake that the rx side has left, and the core side
+-- raises the request again once it sees the rx side flushing. In RX_JOIN it
+-- ends a restart of the core side that used the last acknowledge and did
+-- not clear again.
+function request_expected(l: lane_t; level: boolean): boolean;
+begin
+  if level then
+    return true;
+  end;
+  switch rx[l].state
+    case RX_FLUSH, RX_ACKNOWLEDGE, RX_JOIN:
+      return true;
+  end;
+  return false;
+end;
+
+-- The RTL clears once for each change, in any state. A clear is wrong only
+-- while the rx side admits, and the checks of the frames catch a clear that
+-- drops frames no one has counted.
+function generation_expected(l: lane_t): boolean;
+begin
+  return !accepting(l);
+end;
+
+-- the messages each core state expects
+
+-- CORE_CLEARED keeps the request high, but the rx side can leave
+-- RX_ACKNOWLEDGE on a low request seen before, and CORE_CLEARED then waits
+-- for the acknowledge to fall
+function flushing_expected(l: lane_t; level: boolean): boolean;
 begin
   switch core[l].state
     case CORE_RUN:
-      return rx[l].request;
-    case CORE_DRAIN, CORE_CLEAR:
-      return false;
-    case CORE_ACK:
-      return !rx[l].request;
+      return level;
   end;
   return true;
+end;
+
+function acknowledge_expected(l: lane_t; level: boolean): boolean;
+begin
+  switch core[l].state
+    case CORE_RUN:
+      return false;
+    case CORE_CLEARED, CORE_RELEASE:
+      return !level;
+  end;
+  return true;
+end;
+
+function rx_generation_expected(l: lane_t): boolean;
+begin
+  return core[l].state != CORE_RUN;
+end;
+
+-- core side steps
+
+function clear_ready(l: lane_t): boolean;
+begin
+  return core[l].state = CORE_DRAIN & drained(l) & rx_stopped(l) & rx_current(l)
+    & !(ACKNOWLEDGE_ONCE & core[l].acknowledge_used);
+end;
+
+function core_steps(l: lane_t): boolean;
+begin
+  if core_reset then
+    return false;
+  end;
+  if core[l].clearing then
+    return true;
+  end;
+  switch core[l].state
+    case CORE_DRAIN:
+      return drained(l) & rx_stopped(l)
+        & (rx_current(l) | (ACKNOWLEDGE_ONCE & core[l].acknowledge_used));
+    case CORE_CLEARED:
+      return !core[l].acknowledge_seen | (core[l].dwell_done & core[l].enable_seen);
+    case CORE_RELEASE:
+      return !core[l].enable_seen | !core[l].acknowledge_seen;
+    case CORE_RUN:
+      return !core[l].enable_seen | core[l].flushing_seen;
+  end;
+end;
+
+procedure stopped_check(l: lane_t);
+begin
+  if !rx_stopped(l) then
+    core[l].acknowledge_used := false;
+  end;
+end;
+
+-- the core side's clear, which drops and counts the frames left in the
+-- buffer, clears the read pointer and toggles the generation
+procedure core_clear(l: lane_t);
+var
+  n: count_t;
+begin
+  if core[l].count_valid then
+    assert core[l].write_seen >= core[l].consumed "dropped frames miscounted";
+    n := core[l].write_seen - core[l].consumed;
+    assert n = buffered(l) "dropped frames miscounted";
+  end;
+  for f: frame_id_t do
+    if (frames[f].status = PARTIAL | frames[f].status = COMPLETE) & frames[f].lane = l then
+      if core[l].count_valid then
+        retire(f, DROPPED);
+      else
+        retire(f, LOST);
+      end;
+    end;
+  end;
+  core[l].count_valid := true;
+  core[l].consumed := 0;
+  if core[l].read_pointer != 0 then
+    core[l].read_pointer := 0;
+    undefine rx[l].read_seen;
+  end;
+  core[l].clearing := false;
+end;
+
+-- the rx side's clear, once for each change of the generation seen
+procedure rx_clear(l: lane_t);
+begin
+  assert pending(l, RELEASED) = 0 "buffer cleared under a record";
+  for f: frame_id_t do
+    if (frames[f].status = PARTIAL | frames[f].status = COMPLETE) & frames[f].lane = l then
+      assert !core[l].count_valid "buffer cleared with frames not accounted";
+      retire(f, LOST);
+    end;
+  end;
+  if rx[l].write_pointer != 0 then
+    rx[l].write_pointer := 0;
+    rx[l].write_age := older_change(rx[l].write_age);
+    undefine core[l].write_seen;
+  end;
+  if rx[l].frame_count != 0 then
+    rx[l].frame_count := 0;
+    undefine core[l].frames_seen;
+  end;
+  rx[l].partial := false;
+  rx[l].settled := false;
+  undefine rx[l].slot;
+  undefine rx[l].last_stamp;
 end;
 
 procedure close_segment(q: queue_t; h: half_t);
@@ -300,83 +511,93 @@ begin
   closed_count := closed_count + 1;
 end;
 
--- the set of frames in a lane buffer that a flush drops
-procedure drop_frames(l: lane_t; counted: boolean);
-var
-  n: count_t;
+function quiet(): boolean;
 begin
-  n := visible(l) - core[l].read_pointer;
-  if counted then
-    assert n = pending(l, PARTIAL) + pending(l, COMPLETE)
-      "dropped frames miscounted";
-  end;
-  for f: frame_id_t do
-    if (frames[f].status = PARTIAL | frames[f].status = COMPLETE) & frames[f].lane = l then
-      if counted then
-        retire(f, DROPPED);
-      else
-        retire(f, LOST);
+  return settled_frames() & !rx_reset & !core_reset
+    & forall l: lane_t do
+        enable[l] & active(l) & accepting(l) & rx[l].settled
+        & !core[l].flushing_seen & !core[l].acknowledge_seen
+        & core[l].rx_generation_seen = rx[l].generation
+        & rx[l].generation_seen = core[l].generation
+        & !isundefined(rx[l].read_seen) & rx[l].read_seen = core[l].read_pointer
       end;
-    end;
-  end;
 end;
 
-startstate
-begin
-  now := 0;
-  rx_resets := RX_RESETS;
-  core_resets := CORE_RESETS;
-  disables := DISABLES;
-  rx_reset := false;
-  core_reset := false;
-  core_reset_seen := false;
-  for l: lane_t do
-    enable[l] := true;
-    rx[l].state := RX_RUN;
-    rx[l].request := false;
-    rx[l].write_pointer := 0;
-    rx[l].write_age := 0;
-    rx[l].frame_count := 0;
-    rx[l].partial := false;
-    undefine rx[l].last_stamp;
-    undefine rx[l].slot;
-    rx[l].ack_seen := false;
-    rx[l].ack_low_seen := true;
-    rx[l].read_seen := 0;
-    rx[l].enable_seen := true;
-    core[l].state := CORE_RUN;
-    core[l].count_drops := true;
-    core[l].ack := false;
-    core[l].rejoin := false;
-    core[l].read_pointer := 0;
-    core[l].write_seen := 0;
-    core[l].frames_seen := 0;
-    core[l].request_seen := false;
-    writer[l].frame := 0;
-    undefine writer[l].next;
-    undefine writer[l].position;
-  end;
-  for q: queue_t do
-    queue[q].pointer := 0;
-    queue[q].busy := false;
-    queue[q].fill := 0;
-    undefine queue[q].last_stamp;
-    for h: half_t do
-      queue[q].segment[h] := OPEN;
+-- Both sides start running after the handshake at power-up, with
+-- generation 0 and, in runs of two start states, with generation 1.
+ruleset start: 0..START_GENERATIONS-1 do
+  startstate
+  var
+    start_generation: boolean;
+  begin
+    start_generation := start = 1;
+    now := 0;
+    rx_resets := RX_RESETS;
+    core_resets := CORE_RESETS;
+    disables := DISABLES;
+    rx_reset := false;
+    core_reset := false;
+    for l: lane_t do
+      enable[l] := true;
+      rx[l].state := RX_RUN;
+      rx[l].flushing := false;
+      rx[l].acknowledge := false;
+      rx[l].settled := true;
+      rx[l].generation := start_generation;
+      rx[l].request_seen := false;
+      rx[l].generation_seen := start_generation;
+      rx[l].enable_seen := true;
+      rx[l].read_seen := 0;
+      rx[l].write_pointer := 0;
+      rx[l].write_age := 0;
+      rx[l].frame_count := 0;
+      rx[l].partial := false;
+      undefine rx[l].last_stamp;
+      undefine rx[l].slot;
+      core[l].state := CORE_RUN;
+      core[l].request := false;
+      core[l].generation := start_generation;
+      core[l].acknowledge_used := false;
+      core[l].clearing := false;
+      core[l].dwell_done := false;
+      core[l].dwell_flushing := false;
+      core[l].dwell_acknowledge := false;
+      core[l].count_valid := true;
+      core[l].rejoin := false;
+      core[l].consumed := 0;
+      core[l].read_pointer := 0;
+      core[l].flushing_seen := false;
+      core[l].acknowledge_seen := false;
+      core[l].rx_generation_seen := start_generation;
+      core[l].enable_seen := true;
+      core[l].write_seen := 0;
+      core[l].frames_seen := 0;
+      writer[l].frame := 0;
+      undefine writer[l].next;
+      undefine writer[l].position;
     end;
+    for q: queue_t do
+      queue[q].pointer := 0;
+      queue[q].busy := false;
+      queue[q].fill := 0;
+      undefine queue[q].last_stamp;
+      for h: half_t do
+        queue[q].segment[h] := OPEN;
+      end;
+    end;
+    undefine closed;
+    closed_count := 0;
+    undefine last_released;
+    undefine last_lane;
+    for f: frame_id_t do
+      frames[f].status := UNUSED;
+      undefine frames[f].lane;
+      undefine frames[f].stamp;
+      undefine frames[f].queue;
+      undefine frames[f].last_half;
+    end;
+    frames_used := 0;
   end;
-  undefine closed;
-  closed_count := 0;
-  undefine last_released;
-  for f: frame_id_t do
-    frames[f].status := UNUSED;
-    undefine frames[f].lane;
-    undefine frames[f].stamp;
-    undefine frames[f].queue;
-    undefine frames[f].last_half;
-  end;
-  frames_used := 0;
-  undefine last_lane;
 end;
 
 -- time
@@ -397,102 +618,109 @@ begin
   end;
 end;
 
--- rx side
+-- rx side: frames
 
 ruleset l: lane_t; delay: 0..MAC_DELAY; q: queue_t do
   rule "first beat"
     frames_used < FRAME_LIMIT & now <= ARRIVAL_LIMIT & now >= delay
-    & rx[l].state = RX_RUN & !trigger(l) & !rx[l].partial
+    & accepting(l) & !rx[l].partial
     & (isundefined(rx[l].last_stamp) | now - delay >= rx[l].last_stamp)
-    & rx[l].write_pointer - rx[l].read_seen < BUFFER_FRAMES
   ==>
   var
     f: frame_id_t;
   begin
-    f := frames_used + 1;
-    frames_used := f;
-    frames[f].status := PARTIAL;
-    frames[f].lane := l;
-    frames[f].stamp := now - delay;
-    frames[f].queue := q;
-    rx[l].slot[rx[l].write_pointer] := f;
-    rx[l].write_pointer := rx[l].write_pointer + 1;
-    rx[l].write_age := older_change(rx[l].write_age);
-    rx[l].partial := true;
-    rx[l].last_stamp := now - delay;
+    assert rx[l].read_seen <= rx[l].write_pointer "read pointer ahead of the write pointer";
+    if rx[l].write_pointer - rx[l].read_seen < BUFFER_FRAMES then
+      f := frames_used + 1;
+      frames_used := f;
+      frames[f].status := PARTIAL;
+      frames[f].lane := l;
+      frames[f].stamp := now - delay;
+      frames[f].queue := q;
+      rx[l].slot[rx[l].write_pointer] := f;
+      rx[l].write_pointer := rx[l].write_pointer + 1;
+      rx[l].write_age := older_change(rx[l].write_age);
+      rx[l].partial := true;
+      rx[l].last_stamp := now - delay;
+    end;
   end;
 end;
 
 ruleset l: lane_t do
   rule "end beat"
-    rx[l].state = RX_RUN & !trigger(l) & rx[l].partial
+    accepting(l) & rx[l].partial
   ==>
   begin
     frames[rx[l].slot[rx[l].frame_count]].status := COMPLETE;
     rx[l].frame_count := rx[l].frame_count + 1;
     rx[l].partial := false;
   end;
+end;
 
-  rule "rx flush request"
-    rx[l].state = RX_RUN & trigger(l)
+-- rx side of the handshake (flush_handshake.sv, rx_state)
+
+ruleset l: lane_t do
+  rule "rx step"
+    rx_steps(l)
   ==>
   begin
-    request_flush(l);
-  end;
-
-  rule "rx clear"
-    rx[l].state = RX_REQUEST & rx[l].ack_seen
-    & (rx[l].ack_low_seen | !RESTART_ON_CORE_RESET)
-  ==>
-  begin
-    assert pending(l, RELEASED) = 0 "buffer cleared under a record";
-    assert pending(l, PARTIAL) + pending(l, COMPLETE) = 0
-      "buffer cleared with frames not accounted";
-    rx[l].state := RX_CLEAR;
-    if rx[l].write_pointer != 0 then
-      rx[l].write_pointer := 0;
-      rx[l].write_age := older_change(rx[l].write_age);
-      undefine core[l].write_seen;
+    switch rx[l].state
+      case RX_FLUSH:
+        rx[l].state := RX_SETTLE;
+      case RX_SETTLE:
+        rx[l].state := RX_ACKNOWLEDGE;
+      case RX_ACKNOWLEDGE:
+        rx[l].state := RX_JOIN;
+      case RX_JOIN:
+        rx[l].state := RX_RUN;
+      case RX_RUN:
+        rx[l].state := RX_FLUSH;
+        rx[l].partial := false;
     end;
-    if rx[l].frame_count != 0 then
-      rx[l].frame_count := 0;
-      undefine core[l].frames_seen;
-    end;
-    undefine rx[l].slot;
-    undefine rx[l].last_stamp;
+    send_code(l);
   end;
 
-  -- The waits on a crossing stand for a fixed wait that is longer than the
-  -- synchronizer delay.
-  rule "rx release request"
-    rx[l].state = RX_CLEAR & !trigger(l)
-    & (!SETTLE_BEFORE_JOIN
-       | (!isundefined(core[l].write_seen) & core[l].write_seen = 0
-          & !isundefined(core[l].frames_seen) & core[l].frames_seen = 0))
+  -- settled: three rx cycles after the last clear or reset, by when the
+  -- cleared pointers have crossed; rx_generation then follows
+  rule "rx settles"
+    !rx_reset & !rx[l].settled
+    & (!CLEAR_SETTLE
+       | (!isundefined(core[l].write_seen) & !isundefined(core[l].frames_seen)))
   ==>
   begin
-    rx[l].state := RX_RELEASE;
-    rx[l].request := false;
+    rx[l].settled := true;
+    rx[l].generation := rx[l].generation_seen;
   end;
 
-  rule "rx resume"
-    rx[l].state = RX_RELEASE & !rx[l].ack_seen
+  -- crossings into the rx domain; the rx state machine acts on each value
+  -- before the next one arrives
+
+  rule "rx sees request"
+    rx[l].request_seen != core[l].request & !rx_steps(l)
   ==>
   begin
-    rx[l].state := RX_RUN;
+    assert ACCEPT_ALL | request_expected(l, core[l].request) "unexpected request";
+    rx[l].request_seen := core[l].request;
+    abandon(l);
   end;
 
-  -- crossings into the rx domain
-
-  rule "rx sees ack"
-    rx[l].ack_seen != core[l].ack
+  rule "rx sees generation"
+    rx[l].generation_seen != core[l].generation & !rx_steps(l)
+    & !(REQUEST_FIRST & core[l].request & !rx[l].request_seen)
   ==>
   begin
-    assert ack_expected(l) "unexpected ack";
-    rx[l].ack_seen := core[l].ack;
-    if !core[l].ack then
-      rx[l].ack_low_seen := true;
-    end;
+    assert ACCEPT_ALL | generation_expected(l) "unexpected generation";
+    rx[l].generation_seen := core[l].generation;
+    rx_clear(l);
+  end;
+
+  rule "rx sees enable"
+    rx[l].enable_seen != enable[l] & !rx_reset & !rx_steps(l)
+    & (!QUIET_RELEASE | enable[l] | !releasing(l))
+  ==>
+  begin
+    rx[l].enable_seen := enable[l];
+    abandon(l);
   end;
 
   rule "rx sees read pointer"
@@ -500,28 +728,6 @@ ruleset l: lane_t do
   ==>
   begin
     rx[l].read_seen := core[l].read_pointer;
-  end;
-
-  rule "rx sees enable"
-    rx[l].enable_seen != enable[l]
-  ==>
-  begin
-    rx[l].enable_seen := enable[l];
-    if trigger(l) then
-      request_flush(l);
-    end;
-  end;
-end;
-
-rule "rx sees core reset"
-  core_reset_seen != core_reset
-==>
-begin
-  core_reset_seen := core_reset;
-  if core_reset then
-    for l: lane_t do
-      restart_flush(l);
-    end;
   end;
 end;
 
@@ -543,80 +749,149 @@ ruleset l: lane_t do
     core[l].frames_seen := rx[l].frame_count;
   end;
 
-  rule "core sees request"
-    core[l].request_seen != rx[l].request
+  -- each bit of the state code has its own synchronizer
+  rule "core sees flushing"
+    core[l].flushing_seen != rx[l].flushing & !core_steps(l)
   ==>
   begin
-    assert request_expected(l) "unexpected request";
-    core[l].request_seen := rx[l].request;
+    assert ACCEPT_ALL | flushing_expected(l, rx[l].flushing) "unexpected flushing";
+    core[l].flushing_seen := rx[l].flushing;
+    core[l].dwell_flushing := false;
+    stopped_check(l);
+  end;
+
+  rule "core sees acknowledge"
+    core[l].acknowledge_seen != rx[l].acknowledge & !core_steps(l)
+  ==>
+  begin
+    assert ACCEPT_ALL | acknowledge_expected(l, rx[l].acknowledge) "unexpected acknowledge";
+    core[l].acknowledge_seen := rx[l].acknowledge;
+    core[l].dwell_acknowledge := false;
+    stopped_check(l);
+  end;
+
+  rule "core sees both code bits"
+    core[l].flushing_seen != rx[l].flushing & core[l].acknowledge_seen != rx[l].acknowledge
+    & !core_steps(l)
+  ==>
+  begin
+    assert ACCEPT_ALL | flushing_expected(l, rx[l].flushing) "unexpected flushing";
+    assert ACCEPT_ALL | acknowledge_expected(l, rx[l].acknowledge) "unexpected acknowledge";
+    core[l].flushing_seen := rx[l].flushing;
+    core[l].acknowledge_seen := rx[l].acknowledge;
+    core[l].dwell_flushing := false;
+    core[l].dwell_acknowledge := false;
+    stopped_check(l);
+  end;
+
+  rule "core sees rx generation"
+    core[l].rx_generation_seen != rx[l].generation & !core_steps(l)
+  ==>
+  begin
+    assert ACCEPT_ALL | rx_generation_expected(l) "unexpected rx generation";
+    core[l].rx_generation_seen := rx[l].generation;
+  end;
+
+  rule "core sees enable"
+    core[l].enable_seen != enable[l] & !core_reset & !core_steps(l)
+    & (!QUIET_RELEASE | enable[l] | !releasing(l))
+  ==>
+  begin
+    core[l].enable_seen := enable[l];
   end;
 end;
 
--- core side of the flush handshake
+-- core side of the handshake (flush_handshake.sv, core_state)
 
 ruleset l: lane_t do
-  rule "core flush request"
-    core[l].state = CORE_RUN & core[l].request_seen
+  rule "core step"
+    core_steps(l) & !core[l].clearing
   ==>
   begin
-    core[l].state := CORE_DRAIN;
-    core[l].count_drops := true;
-  end;
-
-  rule "core flush after reset"
-    core[l].state = CORE_HALT & core[l].request_seen
-  ==>
-  begin
-    core[l].state := CORE_DRAIN;
-    core[l].count_drops := false;
-  end;
-
-  rule "core drop and clear"
-    core[l].state = CORE_DRAIN & writer[l].frame = 0
-    & (!SETTLE_BEFORE_COUNT
-       | (!isundefined(core[l].write_seen) & core[l].write_seen = rx[l].write_pointer
-          & !isundefined(core[l].frames_seen) & core[l].frames_seen = rx[l].frame_count))
-  ==>
-  begin
-    drop_frames(l, core[l].count_drops);
-    core[l].state := CORE_CLEAR;
-    if core[l].read_pointer != 0 then
-      core[l].read_pointer := 0;
-      undefine rx[l].read_seen;
+    switch core[l].state
+      case CORE_DRAIN:
+        if clear_ready(l) then
+          core[l].clearing := true;
+          core[l].acknowledge_used := true;
+        end;
+        core[l].state := CORE_CLEARED;
+        core[l].dwell_done := false;
+        core[l].dwell_flushing := core[l].flushing_seen != rx[l].flushing;
+        core[l].dwell_acknowledge := core[l].acknowledge_seen != rx[l].acknowledge;
+      case CORE_CLEARED:
+        if !core[l].acknowledge_seen then
+          core[l].state := CORE_DRAIN;
+        else
+          core[l].state := CORE_RELEASE;
+          core[l].request := false;
+        end;
+      case CORE_RELEASE:
+        if !core[l].enable_seen | core[l].flushing_seen then
+          core[l].state := CORE_DRAIN;
+          core[l].request := true;
+        else
+          core[l].state := CORE_RUN;
+          core[l].rejoin := REJOIN_FILTER;
+        end;
+      case CORE_RUN:
+        core[l].state := CORE_DRAIN;
+        core[l].request := true;
     end;
   end;
 
-  rule "core ack"
-    core[l].state = CORE_CLEAR
-    & (!SETTLE_BEFORE_ACK | (!isundefined(rx[l].read_seen) & rx[l].read_seen = 0))
+  -- core_clear is the register after clear_ready
+  rule "core clear"
+    core[l].clearing & !core_reset
   ==>
   begin
-    core[l].state := CORE_ACK;
-    core[l].ack := true;
+    core_clear(l);
+    core[l].generation := !core[l].generation;
   end;
 
-  rule "core join"
-    core[l].state = CORE_ACK & !core[l].request_seen
+  -- The request is held eight core cycles in CORE_CLEARED, by when the
+  -- request, the cleared read pointer and the generation have crossed to the
+  -- rx side, and a state code that was on its way on entry has arrived.
+  rule "core dwell ends"
+    !core_reset & core[l].state = CORE_CLEARED & !core[l].dwell_done & !core[l].clearing
+    & (!CLEAR_DWELL
+       | (!isundefined(rx[l].read_seen) & rx[l].read_seen = core[l].read_pointer
+          & rx[l].generation_seen = core[l].generation
+          & rx[l].request_seen = core[l].request
+          & !core[l].dwell_flushing & !core[l].dwell_acknowledge))
   ==>
   begin
-    core[l].state := CORE_RUN;
-    core[l].ack := false;
-    core[l].rejoin := REJOIN_FILTER;
+    core[l].dwell_done := true;
   end;
 end;
 
 -- resets and lane enable
 
+
+-- The core reset returns every core register to its reset value. A clear
+-- registered in the same cycle still clears the core side of the buffer,
+-- but the generation is reset. The read pointer and the count of frames
+-- that left are kept.
 rule "core reset"
-  core_resets > 0 & !core_reset
+  core_resets > 0 & !core_reset & (!QUIET_RELEASE | !any_releasing())
 ==>
 begin
   core_resets := core_resets - 1;
   core_reset := true;
   for l: lane_t do
-    core[l].state := CORE_RESET;
-    core[l].ack := false;
+    core[l].count_valid := false;
+    if core[l].clearing then
+      core_clear(l);
+      core[l].count_valid := false;
+    end;
+    core[l].state := CORE_DRAIN;
+    core[l].request := true;
+    core[l].generation := false;
+    core[l].acknowledge_used := false;
+    core[l].dwell_done := false;
+    core[l].dwell_flushing := false;
+    core[l].dwell_acknowledge := false;
     core[l].rejoin := false;
+    core[l].enable_seen := false;
     if writer[l].frame != 0 then
       retire(writer[l].frame, LOST);
     end;
@@ -640,33 +915,29 @@ begin
   end;
   undefine closed;
   closed_count := 0;
-  undefine last_released;
+  last_released := 0;
   undefine last_lane;
 end;
 
--- The core side keeps its handshake in reset, with the ack low and its reset
--- level to the rx side high, until the rx side has seen both. This stretches
--- a core reset pulse that is shorter than the crossing.
 rule "core reset end"
   core_reset
-  & (!RESET_SEEN_BEFORE_END
-     | (core_reset_seen & forall l: lane_t do !rx[l].ack_seen end))
 ==>
 begin
   core_reset := false;
-  for l: lane_t do
-    core[l].state := CORE_HALT;
-  end;
 end;
 
 rule "rx reset"
-  rx_resets > 0 & !rx_reset
+  rx_resets > 0 & !rx_reset & (!QUIET_RELEASE | !any_releasing())
 ==>
 begin
   rx_resets := rx_resets - 1;
   rx_reset := true;
   for l: lane_t do
-    request_flush(l);
+    rx[l].state := RX_FLUSH;
+    send_code(l);
+    rx[l].settled := false;
+    rx[l].enable_seen := false;
+    rx[l].partial := false;
   end;
 end;
 
@@ -679,7 +950,7 @@ end;
 
 ruleset l: lane_t do
   rule "disable lane"
-    disables > 0 & enable[l]
+    disables > 0 & enable[l] & (!QUIET_RELEASE | !releasing(l))
   ==>
   begin
     disables := disables - 1;
@@ -697,23 +968,31 @@ end;
 -- ordering stage
 
 ruleset l: lane_t do
+  rule "rejoin later head"
+    active(l) & core[l].rejoin & head_number(l) < visible(l)
+    & (isundefined(last_released) | frames[head_frame(l)].stamp > last_released)
+  ==>
+  begin
+    core[l].rejoin := false;
+  end;
+
   rule "discard stale head"
-    core[l].state = CORE_RUN & core[l].rejoin & writer[l].frame = 0
+    active(l) & core[l].rejoin & writer[l].frame = 0
     & core[l].read_pointer < core[l].frames_seen
     & !isundefined(last_released)
     & frames[head_frame(l)].stamp <= last_released
   ==>
   begin
+    assert frames[head_frame(l)].lane = l "head of another lane";
     retire(head_frame(l), DISCARDED);
     undefine rx[l].slot[core[l].read_pointer];
     core[l].read_pointer := core[l].read_pointer + 1;
+    core[l].consumed := core[l].consumed + 1;
   end;
 
   rule "release"
-    core[l].state = CORE_RUN & writer[l].frame = 0
+    active(l) & !core[l].rejoin & writer[l].frame = 0
     & core[l].read_pointer < core[l].frames_seen
-    & !(core[l].rejoin & !isundefined(last_released)
-        & frames[head_frame(l)].stamp <= last_released)
     & !queue[frames[head_frame(l)].queue].busy
     & forall j: lane_t do
         j = l | passes(j, frames[head_frame(l)].stamp, l)
@@ -728,26 +1007,29 @@ ruleset l: lane_t do
     f := head_frame(l);
     s := frames[f].stamp;
     q := frames[f].queue;
-    assert frames[f].status = COMPLETE "released a frame that is not complete";
+    assert frames[f].status = COMPLETE & frames[f].lane = l
+      "released a frame that is not a complete frame of its lane";
 
     -- order within the queue and across lanes
     if !isundefined(queue[q].last_stamp) then
       assert s >= queue[q].last_stamp "queue out of timestamp order";
     end;
-    if !isundefined(last_released) then
+    if !isundefined(last_lane) then
       assert later(last_released, last_lane, s, l) | (s = last_released & l = last_lane)
         "release out of timestamp order";
     end;
 
     -- no lane in ordering may still show an older frame
     for j: lane_t do
-      if j != l & core[j].state = CORE_RUN & !core[j].rejoin then
-        for g: frame_id_t do
-          if (frames[g].status = PARTIAL | frames[g].status = COMPLETE) & frames[g].lane = j then
-            assert later(s, l, frames[g].stamp, j) "older frame buffered on another lane";
+      if j != l & active(j) then
+        if !core[j].rejoin then
+          for g: frame_id_t do
+            if (frames[g].status = PARTIAL | frames[g].status = COMPLETE) & frames[g].lane = j then
+              assert later(s, l, frames[g].stamp, j) "older frame buffered on another lane";
+            end;
           end;
         end;
-        if rx[j].state = RX_RUN & frames_used < FRAME_LIMIT & now <= ARRIVAL_LIMIT then
+        if accepting(j) & frames_used < FRAME_LIMIT & now <= ARRIVAL_LIMIT then
           earliest := now >= MAC_DELAY ? now - MAC_DELAY : 0;
           if !isundefined(rx[j].last_stamp) & rx[j].last_stamp > earliest then
             earliest := rx[j].last_stamp;
@@ -760,8 +1042,8 @@ ruleset l: lane_t do
     last_lane := l;
     queue[q].last_stamp := s;
     last_released := s;
-    core[l].rejoin := false;
     frames[f].status := RELEASED;
+    core[l].consumed := core[l].consumed + 1;
     writer[l].frame := f;
     writer[l].next := 0;
     writer[l].position := queue[q].pointer;
@@ -777,7 +1059,7 @@ end;
 -- flight.
 ruleset l: lane_t do
   rule "write words"
-    writer[l].frame != 0
+    writer[l].frame != 0 & !core_reset
     & queue[frames[writer[l].frame].queue].segment[writer[l].position / SEGMENT_WORDS] = OPEN
   ==>
   var
@@ -823,7 +1105,7 @@ end;
 
 ruleset q: queue_t do
   rule "timeout"
-    !queue[q].busy & queue[q].pointer % SEGMENT_WORDS != 0
+    !core_reset & !queue[q].busy & queue[q].pointer % SEGMENT_WORDS != 0
   ==>
   var
     h: half_t;
@@ -840,7 +1122,7 @@ end;
 -- closed to the writers until it has left, so sending a part of it would add
 -- states and no behaviour.
 rule "send segment"
-  closed_count > 0
+  closed_count > 0 & !core_reset
 ==>
 var
   q: queue_t;
@@ -875,6 +1157,17 @@ invariant "one record in flight per queue"
     end
   end;
 
+invariant "a running lane's copies are settled"
+  forall l: lane_t do
+    !active(l)
+    | (!isundefined(core[l].write_seen) & !isundefined(core[l].frames_seen))
+  end;
+
+invariant "the rx side admits only with its read pointer settled"
+  forall l: lane_t do
+    !accepting(l) | !isundefined(rx[l].read_seen)
+  end;
+
 -- The cases below must each be reached. A cover that needs an event or frame
 -- count that the run does not have is met at the start.
 
@@ -895,13 +1188,13 @@ cover "a record longer than both segments waits for the first one again"
 cover "an rx reset finds a released record being written"
   RX_RESETS = 0
   | exists l: lane_t do
-      rx_reset & writer[l].frame != 0 & core[l].state = CORE_DRAIN
+      rx_reset & writer[l].frame != 0
     end;
 
-cover "a disabled lane holds a complete and a partial frame"
+cover "a disabled lane holds a complete and a partial frame at the clear"
   DISABLES = 0 | FRAME_LIMIT < 2
   | exists l: lane_t do
-      !enable[l] & core[l].state = CORE_DRAIN
+      !enable[l] & core[l].state = CORE_DRAIN & clear_ready(l)
       & pending(l, COMPLETE) = 1 & pending(l, PARTIAL) = 1
     end;
 

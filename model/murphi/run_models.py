@@ -16,59 +16,98 @@ NO_EVENTS = {"RX_RESETS": 0, "CORE_RESETS": 0, "DISABLES": 0}
 THREE_FRAMES = {"FRAME_LIMIT": 3, "LANE_FRAMES": 3, "BANK_STALLS": "false"}
 TWO_FRAMES = {"FRAME_LIMIT": 2, "LANE_FRAMES": 2, "BANK_STALLS": "true"}
 
-# name, model, constants, liveness
+# one queue and arrivals in the first two ticks, for the runs with a flush
+# and two frames or more than one event
+SMALL = {"QUEUE_COUNT": 1, "ARRIVAL_LIMIT": 1, "TIME_LIMIT": 4}
+
+# the two assumptions of the runs that go past the open items
+ASSUMED = {"QUIET_RELEASE": "true", "REQUEST_FIRST": "true"}
+
+# name, model, constants, liveness; the first four model the RTL as it stands
 PASSES = [
-    ("messages_order", "messages", {"FRAME_LIMIT": 3, **NO_EVENTS}, False),
-    ("messages_disable", "messages", {"FRAME_LIMIT": 2, **NO_EVENTS, "DISABLES": 1}, False),
-    ("messages_rx_reset", "messages", {"FRAME_LIMIT": 2, **NO_EVENTS, "RX_RESETS": 1}, False),
-    ("messages_core_reset", "messages", {"FRAME_LIMIT": 2, **NO_EVENTS, "CORE_RESETS": 1}, False),
-    ("messages_mixed", "messages",
-     {"FRAME_LIMIT": 1, "RX_RESETS": 1, "CORE_RESETS": 1, "DISABLES": 1}, False),
-    ("messages_progress", "messages",
-     {"FRAME_LIMIT": 1, "RX_RESETS": 0, "CORE_RESETS": 1, "DISABLES": 1}, True),
+    ("messages_order", "messages", {"FRAME_LIMIT": 3, **NO_EVENTS, "START_GENERATIONS": 1}, False),
+    ("messages_rx_reset", "messages",
+     {"FRAME_LIMIT": 1, **NO_EVENTS, "RX_RESETS": 1, "START_GENERATIONS": 1}, False),
+    ("messages_core_reset", "messages",
+     {"FRAME_LIMIT": 2, **NO_EVENTS, "CORE_RESETS": 1, "START_GENERATIONS": 1, **SMALL}, False),
+    ("messages_core_reset_progress", "messages",
+     {"FRAME_LIMIT": 1, **NO_EVENTS, "CORE_RESETS": 1, "START_GENERATIONS": 1, **SMALL}, True),
+    ("messages_generation_one", "messages",
+     {"FRAME_LIMIT": 2, **NO_EVENTS, "CORE_RESETS": 1, "START_GENERATIONS": 2, **SMALL,
+      "REQUEST_FIRST": "true"}, False),
+    ("messages_disable", "messages",
+     {"FRAME_LIMIT": 2, **NO_EVENTS, "DISABLES": 1, "START_GENERATIONS": 1, **SMALL, **ASSUMED}, False),
+    ("messages_disable_progress", "messages",
+     {"FRAME_LIMIT": 1, **NO_EVENTS, "DISABLES": 1, "START_GENERATIONS": 1, **SMALL, **ASSUMED}, True),
+    ("messages_disable_core_reset", "messages",
+     {"FRAME_LIMIT": 1, **NO_EVENTS, "CORE_RESETS": 1, "DISABLES": 1, "START_GENERATIONS": 1,
+      **SMALL, "MAC_DELAY": 0, **ASSUMED}, False),
+    ("messages_resets", "messages",
+     {"FRAME_LIMIT": 1, **NO_EVENTS, "RX_RESETS": 1, "CORE_RESETS": 1, "START_GENERATIONS": 1,
+      **SMALL, "ARRIVAL_LIMIT": 0, "TIME_LIMIT": 3, **ASSUMED}, False),
     ("pipeline_order", "pipeline", THREE_FRAMES, False),
     ("pipeline_progress", "pipeline", TWO_FRAMES, True),
 ]
 
-# Every run below must fail with the given message. A run with a trace name
-# is a fault of the design found by the model, and its trace is written to
-# tests/cases. The others break the model on purpose to see a check fail.
+# The RTL's order as it stands fails in these runs, each with the message of
+# its open item. They are listed misses: make model fails if one of them
+# passes or fails in another way.
+# name, model, constants, message, trace
+OPEN = [
+    ("open_core_reset_generation", "messages",
+     {"FRAME_LIMIT": 1, **NO_EVENTS, "CORE_RESETS": 1, "START_GENERATIONS": 2},
+     "unexpected generation", "core_reset_generation"),
+    ("open_core_reset_generation_pointer", "messages",
+     {"FRAME_LIMIT": 2, **NO_EVENTS, "CORE_RESETS": 1, "START_GENERATIONS": 2, **SMALL,
+      "ACCEPT_ALL": "true"},
+     "read pointer ahead of the write pointer", "core_reset_generation_pointer"),
+    ("open_core_reset_during_release", "messages",
+     {"FRAME_LIMIT": 1, **NO_EVENTS, "CORE_RESETS": 1, "DISABLES": 1, "START_GENERATIONS": 1, **SMALL},
+     "unexpected generation", "core_reset_during_release"),
+    ("open_stale_request", "messages",
+     {"FRAME_LIMIT": 1, **NO_EVENTS, "DISABLES": 1, "START_GENERATIONS": 1},
+     "unexpected request", "stale_request_fall"),
+    ("open_stale_request_loss", "messages",
+     {"FRAME_LIMIT": 1, **NO_EVENTS, "DISABLES": 1, "START_GENERATIONS": 1, **SMALL,
+      "ACCEPT_ALL": "true"},
+     "buffer cleared with frames not accounted", "stale_request_loss"),
+]
+
+# Every run below must fail with the given message. The open items come
+# first. Next, each step of the RTL's handshake is taken out in turn, within
+# the assumptions above. The traces of both go to tests/cases. The last runs
+# break the model's own checks on purpose.
 # name, model, constants, changes as (old text, new text), liveness, message,
 # trace. Liveness "only" turns the deadlock check off, so that the liveness
 # check is seen to fail on its own.
-FAULTS = [
-    # faults of the design
-    ("drop_count", "messages",
-     {"FRAME_LIMIT": 2, **NO_EVENTS, "DISABLES": 1, "SETTLE_BEFORE_COUNT": "false"},
-     [], False, "dropped frames miscounted", "drop_count_stale_pointer"),
-    ("read_pointer_settle", "messages",
-     {"FRAME_LIMIT": 2, **NO_EVENTS, "DISABLES": 1, "SETTLE_BEFORE_ACK": "false"},
-     [], False, "read of undefined value in rx[l].read_seen", "read_pointer_unsettled"),
-    ("write_pointer_settle", "messages",
-     {"FRAME_LIMIT": 2, **NO_EVENTS, "DISABLES": 1, "SETTLE_BEFORE_JOIN": "false"},
-     [], False, "read of undefined value in core[l]", "write_pointer_unsettled"),
-    ("restart", "messages",
-     {"FRAME_LIMIT": 1, **NO_EVENTS, "CORE_RESETS": 1, "DISABLES": 1,
-      "RESTART_ON_CORE_RESET": "false"},
-     [], False, "unexpected ack", "core_reset_mid_flush"),
-    ("restart_request_state", "messages",
-     {"FRAME_LIMIT": 1, **NO_EVENTS, "CORE_RESETS": 1, "DISABLES": 1},
-     [("  if rx[l].state = RX_RUN | !RESTART_ON_CORE_RESET then",
-       "  if rx[l].state = RX_RUN | rx[l].state = RX_REQUEST | !RESTART_ON_CORE_RESET then")],
-     False, "unexpected request", "core_reset_stale_ack"),
-    ("short_core_reset", "messages",
-     {"FRAME_LIMIT": 1, **NO_EVENTS, "CORE_RESETS": 1, "RESET_SEEN_BEFORE_END": "false"},
-     [], False, "deadlock", "short_core_reset"),
-    ("reset_ends_before_ack_low", "messages",
-     {"FRAME_LIMIT": 1, **NO_EVENTS, "CORE_RESETS": 1, "DISABLES": 1},
-     [("     | (core_reset_seen & forall l: lane_t do !rx[l].ack_seen end))",
-       "     | core_reset_seen)")],
-     False, "deadlock", "core_reset_ack_low_missed"),
+ONE_DISABLE = {"FRAME_LIMIT": 1, **NO_EVENTS, "DISABLES": 1, "START_GENERATIONS": 1, **SMALL, **ASSUMED}
+FAULTS = [(name, model, constants, [], False, message, trace)
+          for name, model, constants, message, trace in OPEN] + [
+    # steps of the handshake
+    ("settle_hold", "messages", {**ONE_DISABLE, "SETTLE_HOLD": "false"},
+     [], False, "dropped frames miscounted", "settle_hold_missing"),
+    ("join_hold", "messages", {**ONE_DISABLE, "JOIN_HOLD": "false"},
+     [], False, "unexpected rx generation", "join_hold_missing"),
+    ("clear_dwell", "messages", {**ONE_DISABLE, "CLEAR_DWELL": "false"},
+     [], False, "unexpected generation", "clear_dwell_missing"),
+    ("dwell_without_read_pointer", "messages", ONE_DISABLE,
+     [("       | (!isundefined(rx[l].read_seen) & rx[l].read_seen = core[l].read_pointer\n"
+       "          & rx[l].generation_seen",
+       "       | (rx[l].generation_seen")],
+     False, "the rx side admits only with its read pointer settled", None),
+    ("clear_settle", "messages", {**ONE_DISABLE, "CLEAR_SETTLE": "false"},
+     [], False, "a running lane's copies are settled", "clear_settle_missing"),
+    ("rx_current", "messages", {**ONE_DISABLE, "CORE_RESETS": 1, "RX_CURRENT": "false"},
+     [], False, "read of undefined value in frames", "clear_before_rx_current"),
+    ("drain_first", "messages",
+     {"FRAME_LIMIT": 1, **NO_EVENTS, "RX_RESETS": 1, "START_GENERATIONS": 1, "DRAIN_FIRST": "false"},
+     [], False, "buffer cleared under a record", "clear_under_record"),
     ("rejoin_filter", "messages",
-     {"FRAME_LIMIT": 2, **NO_EVENTS, "DISABLES": 1, "REJOIN_FILTER": "false"},
-     [], False, "out of timestamp order", "rejoin_without_filter"),
+     {"FRAME_LIMIT": 2, **NO_EVENTS, "DISABLES": 1, "START_GENERATIONS": 1, **SMALL, **ASSUMED,
+      "REJOIN_FILTER": "false"},
+     [], False, "release out of timestamp order", "rejoin_without_filter"),
     ("watermark_lag", "messages",
-     {"FRAME_LIMIT": 2, **NO_EVENTS, "WATERMARK_LAG": 1},
+     {"FRAME_LIMIT": 2, **NO_EVENTS, "START_GENERATIONS": 1, "WATERMARK_LAG": 1},
      [], False, "older frame buffered on another lane", "watermark_lag_short"),
     ("backlog_blocks_all", "pipeline", {**THREE_FRAMES, "HEAD_BLOCK_ONLY": "false"},
      [], False, "deadlock", "backlog_blocks_all"),
@@ -81,44 +120,42 @@ FAULTS = [
      False, "older frame visible on another lane", "watermark_with_frame_visible"),
 
     # the model broken on purpose
-    ("short_core_reset_progress", "messages",
-     {"FRAME_LIMIT": 1, **NO_EVENTS, "CORE_RESETS": 1, "RESET_SEEN_BEFORE_END": "false"},
-     [], "only", "liveness", None),
-    ("busy_ignored", "messages", {"FRAME_LIMIT": 2, **NO_EVENTS},
+    ("progress_without_enable", "messages", ONE_DISABLE,
+     [("    !enable[l]\n  ==>", "    false\n  ==>")], "only", "liveness", None),
+    ("busy_ignored", "messages", {"FRAME_LIMIT": 2, **NO_EVENTS, "START_GENERATIONS": 1},
      [("    & !queue[frames[head_frame(l)].queue].busy\n", "\n")],
      False, "one record in flight per queue", None),
-    ("drain_ignores_writer", "messages", {"FRAME_LIMIT": 1, **NO_EVENTS, "RX_RESETS": 1},
-     [("    core[l].state = CORE_DRAIN & writer[l].frame = 0\n", "    core[l].state = CORE_DRAIN\n"),
-      ("  if counted then\n    assert", "  if false then\n    assert")],
-     False, "buffer cleared under a record", None),
-    ("clear_before_drop", "messages", {"FRAME_LIMIT": 1, **NO_EVENTS, "DISABLES": 1},
-     [("    drop_frames(l, core[l].count_drops);\n", "")],
+    ("clear_before_drop", "messages", ONE_DISABLE,
+     [("    if (frames[f].status = PARTIAL | frames[f].status = COMPLETE) & frames[f].lane = l then\n"
+       "      if core[l].count_valid then\n",
+       "    if false then\n      if core[l].count_valid then\n")],
      False, "buffer cleared with frames not accounted", None),
-    ("writer_ignores_segment", "messages", {"FRAME_LIMIT": 2, **NO_EVENTS},
+    ("writer_ignores_segment", "messages", {"FRAME_LIMIT": 2, **NO_EVENTS, "START_GENERATIONS": 1},
      [("    & queue[frames[writer[l].frame].queue].segment[writer[l].position / SEGMENT_WORDS] = OPEN\n",
        "\n")],
      False, "word written into a closed segment", None),
-    ("writer_start", "messages", {"FRAME_LIMIT": 2, **NO_EVENTS},
+    ("writer_start", "messages", {"FRAME_LIMIT": 2, **NO_EVENTS, "START_GENERATIONS": 1},
      [("    writer[l].position := queue[q].pointer;\n",
        "    writer[l].position := (queue[q].pointer + 1) % (2 * SEGMENT_WORDS);\n")],
      False, "word written out of place", None),
-    ("timeout_ignores_busy", "messages", {"FRAME_LIMIT": 2, **NO_EVENTS},
-     [("    !queue[q].busy & queue[q].pointer % SEGMENT_WORDS != 0\n",
-       "    queue[q].pointer % SEGMENT_WORDS != 0\n")],
+    ("timeout_ignores_busy", "messages", {"FRAME_LIMIT": 2, **NO_EVENTS, "START_GENERATIONS": 1},
+     [("    !core_reset & !queue[q].busy & queue[q].pointer % SEGMENT_WORDS != 0\n",
+       "    !core_reset & queue[q].pointer % SEGMENT_WORDS != 0\n")],
      False, "timeout closed a segment with words still to come", None),
     ("queue_order", "messages",
-     {"FRAME_LIMIT": 2, **NO_EVENTS, "DISABLES": 1, "REJOIN_FILTER": "false"},
+     {"FRAME_LIMIT": 2, **NO_EVENTS, "DISABLES": 1, "START_GENERATIONS": 1, **SMALL, **ASSUMED,
+      "REJOIN_FILTER": "false"},
      [("    frames[f].queue := q;\n", "    frames[f].queue := 0;\n"),
       ("      assert later(last_released, last_lane, s, l) | (s = last_released & l = last_lane)\n",
        "      assert true\n")],
      False, "queue out of timestamp order", None),
-    ("watermark_tie", "messages", {"FRAME_LIMIT": 2, **NO_EVENTS},
-     [("  return theirs > s | (theirs = s & l > other);\n", "  return theirs >= s;\n")],
+    ("watermark_tie", "messages", {"FRAME_LIMIT": 2, **NO_EVENTS, "START_GENERATIONS": 1},
+     [("  return later(s, other, theirs, j);\n", "  return theirs >= s;\n")],
      False, "older frame can still arrive on another lane", None),
-    ("release_incomplete", "messages", {"FRAME_LIMIT": 1, **NO_EVENTS},
-     [("    & core[l].read_pointer < core[l].frames_seen\n    & !(core[l].rejoin",
-       "    & core[l].read_pointer < visible(l)\n    & !(core[l].rejoin")],
-     False, "released a frame that is not complete", None),
+    ("release_incomplete", "messages", {"FRAME_LIMIT": 1, **NO_EVENTS, "START_GENERATIONS": 1},
+     [("    & core[l].read_pointer < core[l].frames_seen\n    & !queue[",
+       "    & core[l].read_pointer < visible(l)\n    & !queue[")],
+     False, "released a frame that is not a complete frame", None),
     ("pipeline_watermark_tie", "pipeline", TWO_FRAMES,
      [("    theirs := lane[j].watermark;\n", "    return lane[j].watermark >= s;\n")],
      False, "older frame can still arrive on another lane", None),
@@ -147,7 +184,7 @@ FAULTS = [
      "only", "liveness", None),
 ]
 
-TIME_LIMIT = 600
+TIME_LIMIT = 300
 
 
 def variant(model, constants, changes, liveness):
@@ -217,6 +254,8 @@ def write_trace(path, output, model, constants, changes, message):
     body = body.split("End of the error trace.", 1)[0]
     keep = False
     for line in body.splitlines():
+        if line.startswith("Startstate "):
+            lines.append(line.rstrip())
         if line.startswith("Rule "):
             keep = True
         if keep and line.strip() and line.strip() != "----------":
@@ -238,21 +277,32 @@ def main():
     if not shutil.which("rumur"):
         sys.exit("rumur not found, install the Debian package rumur")
 
-    runs = FAULTS if args.faults else [(n, m, c, [], live, None, None)
-                                       for n, m, c, live in PASSES]
+    # a run is (name, model, constants, changes, liveness, message, trace),
+    # and a message means that the run must fail with it
+    if args.faults:
+        runs = FAULTS
+    else:
+        runs = [(n, m, c, [], live, None, None) for n, m, c, live in PASSES]
+        runs += [(n, m, c, [], False, message, None) for n, m, c, message, _ in OPEN]
     if args.names:
         runs = [run for run in runs if run[0] in args.names]
 
     failures = 0
+    misses = 0
     print(f"{'run':32} {'states':>11} {'seconds':>8}  result")
     for name, model, constants, changes, liveness, expected, trace in runs:
-        # faults run on one thread, so the shortest trace comes out every time
-        threads = 1 if args.faults else args.threads
+        # faults and open items run on one thread, so the shortest trace comes
+        # out, and the same message, every time
+        threads = 1 if args.faults or expected else args.threads
         code, states, seconds, message, output = check(
             build, name, model, constants, changes, liveness, threads)
-        if args.faults:
+        if expected:
             good = code not in (0, None) and message is not None and expected in message
-            result = f"fails as expected: {message}" if good else f"MISS: {message or 'passed'}"
+            if args.faults:
+                result = f"fails as expected: {message}" if good else f"MISS: {message or 'passed'}"
+            else:
+                misses += good
+                result = f"open item, fails: {message}" if good else f"FAIL: {message or 'passed'}"
             if good and trace:
                 pathlib.Path(args.traces).mkdir(parents=True, exist_ok=True)
                 write_trace(pathlib.Path(args.traces) / f"murphi_{trace}.txt",
@@ -263,6 +313,8 @@ def main():
         failures += not good
         shown = f"{states:,}" if states is not None else "-"
         print(f"{name:32} {shown:>11} {seconds:8.1f}  {result}", flush=True)
+    if misses:
+        print(f"{misses} runs of the RTL's open items failed as listed (doc/model_checking.rst, Open items)")
     sys.exit(1 if failures else 0)
 
 
