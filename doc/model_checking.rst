@@ -4,24 +4,26 @@ Model checking of the release and segment rules
 The rules by which frames leave the lane buffers, are ordered and are written
 into the queue segments are checked in two Murphi models in ``model/murphi``.
 The messages model treats every unit as a process that exchanges messages
-through the clock domain crossings, so that every order of events is tried. The
-pipeline model steps the core side of the ordering path one core cycle at a
-time, with its head slots, read ports, table lookup, writers and queue state.
-Both models are checked with Rumur 2025.02.02 (the Debian package
-``rumur``). This chapter gives the rules as the models settled them, the size
-at which they were checked, what they leave out, and what they found. Each
-finding is written as a testbench case at the end of the chapter.
+through the clock domain crossings, so that every order of events is tried. Its
+flush handshake follows the two state machines of ``rtl/flush_handshake.sv``
+step by step. The pipeline model steps the core side of the ordering path one
+core cycle at a time, with its head slots, read ports, table lookup, writers
+and queue state. Both models are checked with Rumur 2025.02.02 (the Debian
+package ``rumur``). This chapter gives the rules as the models settled them,
+the size at which they were checked, what they leave out, and what they found.
 
 Running the models
 ------------------
 
-``make model`` builds and runs every model at the sizes in `Runs`_, and fails
-if any run finds a fault or takes longer than ten minutes. ``make
-model-faults`` runs each fault the models found, and each check of the models
-broken on purpose, and fails unless every run fails with the message listed
-for it. It
-also writes the trace of each fault of the design to
-``tests/cases/murphi_<name>.txt``. Both targets need the Debian package
+``make model`` builds and runs every model at the sizes in `Runs`_. It fails
+if a run finds a fault or takes longer than five minutes, and a run that took
+longer was cut down in size until it fitted. The same target runs the listed
+misses of `Open items`_, which model the RTL as it stands and must each fail
+with the message listed for it. ``make model-faults`` runs each open item, each
+step of the handshake taken out in turn, and each check of the models broken on
+purpose, and fails unless every run fails with the message listed for it. It
+also writes the trace of each open item, each step taken out and each finding
+to ``tests/cases/murphi_<name>.txt``. Both targets need the Debian package
 ``rumur`` and a C compiler, and run outside CI. The model runs use two
 threads. The fault runs use one, so that each trace is the shortest and comes
 out the same every time. The runs and their settings are listed in
@@ -49,7 +51,7 @@ records that cross segment boundaries.
      - 2
    * - queues, segments per queue
      - 32, 2
-     - 2, 2
+     - 2, 2 (1, 2 in the runs on one queue in `Runs`_)
      - 2, 2
    * - words in a segment
      - 32
@@ -69,11 +71,12 @@ records that cross segment boundaries.
      - 2 or 3
    * - time, timestamps
      - 64 bits, compared in 48
-     - 0 to 5 ticks, 0 to 2
+     - 0 to 5 ticks, arrivals up to tick 2 (up to 4 and 1 in the runs on one
+       queue, 3 and 0 in ``messages_resets``)
      - none, 0 to 1
    * - MAC delay after the timestamp
      - 16 rx cycles
-     - 1 tick
+     - 1 tick (none in ``messages_disable_core_reset``)
      - not modelled
    * - watermark lag
      - 32 rx cycles
@@ -101,53 +104,61 @@ Crossings
 
 Each value that crosses between the rx and core domains is a register on the
 sending side and a copy on the receiving side. A copy is updated by its own
-rule, so any number of other steps can happen while a value is in flight.
+rule, so any number of other steps can happen while a value is in flight, and a
+copy can skip a value that was replaced before it crossed. A state machine
+acts on every value of its copies: a copy does not change again while the state
+machine that reads it has a step to take on the present value.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 14 62
+   :widths: 26 14 60
 
    * - Value
      - Direction
      - Model
-   * - write pointer
+   * - write pointer, start count
      - rx to core
-     - counted in frames of two entries, and crossed before the second tick
-       after it changed
+     - one count of frames, crossed before the second tick after it changed
    * - frame count
      - rx to core
-     - any delay
-   * - read pointer
-     - core to rx
      - any delay
    * - watermark
      - rx to core
      - read by the ordering stage with no delay, the worst case against the
        delayed write pointer
-   * - flush request, flush ack
-     - both
-     - levels with any delay, each receiver holding the last value it saw
-   * - lane enable, core reset
-     - into rx
-     - levels with any delay
+   * - state code (``rx_flushing``, ``rx_acknowledge``)
+     - rx to core
+     - two levels, each with any delay of its own, so that the core side can
+       see them change in either order
+   * - ``rx_generation``
+     - rx to core
+     - a level with any delay
+   * - read pointer
+     - core to rx
+     - any delay
+   * - request, generation
+     - core to rx
+     - levels with any delay of their own
+   * - lane enable
+     - register to each fast domain
+     - a copy in each domain with any delay of its own, cleared by that
+       domain's reset until it is loaded again
 
 A pointer that is cleared changes several Gray bits at once. The model makes
 the receiving copy undefined from the clear until the new value has crossed,
-and Rumur stops with an error when a rule reads an undefined value. A flush
-handshake level that changes in a way its receiver does not expect is also an
-error.
+and Rumur stops with an error when a rule reads an undefined value.
 
 Release
 ~~~~~~~
 
 The ordering stage releases the head frame of lane *i*, of timestamp *t*, when
 the frame is complete, its queue has no record in flight, its writer is free,
-and every other lane *j* lets it pass:
+its lane is in ordering with its rejoin filter clear, and every other lane *j*
+lets it pass:
 
-* lane *j* is out of ordering (disabled, in reset or in its flush handshake),
-  or
+* lane *j* is out of ordering (``lane_active`` low), or
 * lane *j* shows a head of timestamp *u* with *u* > *t*, or *u* = *t* and
-  *j* > *i*, or
+  *j* > *i*, and its rejoin filter is clear, or
 * lane *j* has no visible frame and its watermark *w* has *w* > *t*, or *w* =
   *t* and *j* > *i*.
 
@@ -156,73 +167,172 @@ the frame count, whichever comes first. The watermark bounds from below the
 timestamp of every frame that is not yet visible, so a watermark equal to the
 head's timestamp lets the head pass only from a lower lane.
 
-A lane that joins ordering, after a reset or an enable, has its rejoin filter
-set. While it is set, a complete head whose timestamp is not later than the
-last released timestamp is discarded and counted in ``DISCARDED``. The filter
-is cleared by the lane's first release. After a core reset nothing has been
-released, and no frame is discarded until the first release.
+A lane that joins ordering has its rejoin filter set. While it is set, a lane
+with a visible head holds back every other lane. A head later than the last
+released timestamp clears the filter, and a complete head that is not later is
+discarded and counted in ``DISCARDED``. A core reset sets the last released
+timestamp to 0.
 
 Flush handshake
 ~~~~~~~~~~~~~~~
 
-Each lane buffer runs the handshake below on an rx reset, on a core reset,
-and while its lane is disabled. The write pointer, frame count and read
-pointer are cleared only by the handshake, never by a reset, so that neither
-side sees a pointer jump while it still trusts it.
+Each lane buffer runs the handshake below after a reset of either side and
+whenever its lane is disabled in either domain. The rx side leads with a state
+code of two bits, flushing and acknowledge, and the core side with a request
+and a generation bit that changes at each of its clears. The write pointer,
+start count, frame count and read pointer are cleared only by the handshake,
+never by a reset. The steps are those of ``rtl/flush_handshake.sv``, in its
+order.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 46 46
+   :widths: 6 40 40 14
 
    * - Step
      - rx side
      - core side
+     - Code
    * - 1
-     - On an rx reset, a lane disable seen in the rx domain, or a core reset
-       seen in the rx domain: stop admitting, abandon the frame in progress,
-       freeze the pointers, raise the request.
-     - In ordering until the request is seen, then out of ordering.
+     -
+     - On the lane disabled in the core domain, or a core reset: from
+       ``CORE_RUN`` to ``CORE_DRAIN``, request raised. The lane leaves
+       ordering at once.
+     - 00
    * - 2
-     -
-     - Wait until the lane's writer has written its whole record, and wait
-       eight core cycles after the request was seen, so that the frozen
-       pointers have crossed.
+     - On the request seen, or the lane disabled in the rx domain: stops
+       admitting in the same cycle and enters ``RX_FLUSH``. An rx reset enters
+       ``RX_FLUSH`` from any state and abandons the frame in progress.
+     - On flushing seen, when the rx side started: ``CORE_DRAIN``, request
+       raised.
+     - 10
    * - 3
+     - ``RX_FLUSH`` to ``RX_SETTLE`` on the request seen. ``RX_SETTLE`` holds
+       three rx cycles, and until three cycles after the last clear
+       (settled), then ``RX_ACKNOWLEDGE``.
      -
-     - Add the frames visible and not yet finished to ``DISCARDED``, then
-       clear the read pointer.
+     - 11
    * - 4
      -
-     - Wait eight core cycles, so that the cleared read pointer has crossed,
-       then raise the ack.
+     - In ``CORE_DRAIN``, once the lane's writer has written its record and
+       no left frame waits to be freed (drained), the code is 11 (rx stopped)
+       and the rx generation seen equals its own (rx current): to
+       ``CORE_CLEARED``. If this acknowledge has not been used for a clear,
+       the next cycle counts the start count less the frames that left into
+       ``DISCARDED`` (not in the first clear after a core reset), clears the
+       read pointer and changes the generation.
+     - 11
    * - 5
-     - On the ack, clear the write pointer and frame count.
+     - On each change of the generation seen, in any state: clears the write
+       pointer, start count and frame count. Three cycles later settled, and
+       the rx generation takes the new value.
      -
+     - 11
    * - 6
-     - Wait eight rx cycles, so that the cleared pointers have crossed, and
-       until no reset or disable remains, then lower the request.
      -
+     - ``CORE_CLEARED`` holds eight core cycles, then, with the lane enabled,
+       lowers the request (``CORE_RELEASE``). If the acknowledge falls first,
+       back to ``CORE_DRAIN``.
+     - 11
    * - 7
+     - ``RX_ACKNOWLEDGE`` to ``RX_JOIN`` on the request low, with the lane
+       enabled and settled. ``RX_JOIN`` holds three rx cycles and until
+       settled, then ``RX_RUN``, admitting from the next first beat.
      -
-     - On the request low, lower the ack and join ordering with the rejoin
-       filter set.
+     - 01, 00
    * - 8
-     - On the ack low, admit again from the next first beat.
      -
+     - ``CORE_RELEASE`` to ``CORE_RUN`` on 00, joining ordering with the
+       rejoin filter set. On 10, or the lane disabled, back to
+       ``CORE_DRAIN`` with the request raised.
+     - 00
 
-Eight cycles of the waiting side's clock cover a two-flop synchronizer and one
-cycle of skew between the bits with margin. The model waits in steps 2, 4 and
-6 until the value has crossed.
+``CORE_RUN`` also returns to ``CORE_DRAIN`` on 10. A core reset sets the core
+side to ``CORE_DRAIN`` with the request raised and the generation 0, resets the
+writers, queues, segments and stream, and keeps the read pointer and the count
+of frames that left. A release chosen in the last cycle in ordering is still
+taken in the next, and the drain waits for it. The model makes that release
+before the lane leaves ``CORE_RUN``, because the rx side acknowledges only
+after it has seen the request raised by that step.
 
-A core reset drops the ack, clears the writers, queues, segments and stream,
-and loses the records in them. When the rx side sees the core reset at any
-point of the handshake, it goes back to step 1 with the request high, and
-accepts an ack only after it has seen the ack low. After the reset the core side waits
-for the request and runs steps 2 to 7, but does not count the dropped frames,
-because the counters were cleared by the same reset. The core side keeps its
-handshake in reset, with the ack low and its reset level to the rx side high,
-until the rx side has seen both. So a ``core_rst_n`` pulse of the minimum
-length in the interface chapter still restarts every lane's handshake.
+Each fixed wait of the RTL is modelled as a wait until the values it guards
+have crossed. That holds if the wait is longer than the spread of the crossing
+delay: a value reaches the first synchronizer stage within one core period and
+is taken two or three cycles of the receiving clock later, a spread of about
+2.8 ns into the core domain and 3.4 ns into the rx domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Wait
+     - RTL
+     - Model waits until
+   * - ``RX_SETTLE``
+     - 3 rx cycles, 3.7 ns
+     - the core side has seen the frozen write pointer and frame count and
+       the code 10
+   * - settled
+     - 3 rx cycles after a clear
+     - the core side has seen the cleared write pointer and frame count
+   * - ``RX_JOIN``
+     - 3 rx cycles
+     - the core side has seen the code 01 and the new rx generation
+   * - ``CORE_CLEARED``
+     - 8 core cycles, 7.5 ns
+     - the rx side has seen the request, the generation and the cleared read
+       pointer, and the core side has seen any change of the code that was
+       under way when the wait began
+
+A message that a state does not expect is an error of the model, and the run
+stops with the message named in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 44 16
+
+   * - Side
+     - Message
+     - Expected in
+     - Error
+   * - rx
+     - request raised
+     - every state
+     -
+   * - rx
+     - request lowered
+     - ``RX_FLUSH`` (the end of a handshake that the rx side has left, and the
+       core side raises the request again when it sees the flush),
+       ``RX_ACKNOWLEDGE``, and ``RX_JOIN`` (a restart of the core side that
+       reused the acknowledge and did not clear)
+     - unexpected request
+   * - rx
+     - generation changed
+     - every state in which the rx side does not admit
+     - unexpected generation
+   * - core
+     - flushing raised
+     - every state
+     -
+   * - core
+     - flushing lowered
+     - every state but ``CORE_RUN``
+     - unexpected flushing
+   * - core
+     - acknowledge raised
+     - ``CORE_DRAIN``
+     - unexpected acknowledge
+   * - core
+     - acknowledge lowered
+     - ``CORE_DRAIN``, ``CORE_CLEARED``, ``CORE_RELEASE``
+     - unexpected acknowledge
+   * - core
+     - rx generation changed
+     - every state but ``CORE_RUN``
+     - unexpected rx generation
+
+The rx side clears once for each change of the generation, in any state, so a
+clear is out of order only while it admits. A clear that drops frames which
+were never counted is caught by the checks of the frames in `Properties`_.
 
 Segments
 ~~~~~~~~
@@ -292,8 +402,8 @@ given to the writer of lane 0 only, and only in the two-frame run.
 Properties
 ----------
 
-Each property below was seen to fail on a bad input: a fault of the design
-in `Findings`_, or the model changed on purpose as listed in
+Each property below was seen to fail on a bad input: an open item, a step of
+the handshake taken out, or the model changed on purpose as listed in
 ``run_models.py``.
 
 .. list-table::
@@ -315,19 +425,25 @@ in `Findings`_, or the model changed on purpose as listed in
      - A timeout closes a segment only after every word reserved in it is
        written.
      - a timeout that ignores the in-flight bit (both models)
-   * - data
-     - A flush adds to ``DISCARDED`` the number of frames it drops.
-     - counting before the pointers have crossed
-   * - data
+   * - ownership
      - The rx side clears its buffer only when no record is being read from
-       it and every buffered frame has been dropped.
-     - a drain that does not wait for the writer, and a flush that drops
-       nothing
+       it.
+     - a drain that does not wait for the writer
+   * - ownership
+     - The rx side admits only with a settled copy of the read pointer, never
+       ahead of its write pointer, and a lane in ordering reads only settled
+       copies of the write pointer and frame count.
+     - settled taken before the cleared pointers have crossed, the open item
+       of a core reset from generation 1 with every message accepted, and a
+       wait in ``CORE_CLEARED`` that leaves out the read pointer
    * - data
-     - No pointer is read while a clear of it is crossing.
-     - an ack or a request before the cleared pointer has crossed
+     - A clear adds to ``DISCARDED`` the number of frames it drops, and every
+       frame in the buffer at a clear of the rx side has been counted or
+       lost to a core reset.
+     - ``RX_SETTLE`` without its hold, a clear that drops nothing, and the
+       open item of a stale request fall with every message accepted
    * - data
-     - Only complete frames are released.
+     - Only complete frames of the lane are released.
      - a release on the write pointer (messages), and a descriptor read
        before the frame is complete (pipeline)
    * - order
@@ -341,19 +457,18 @@ in `Findings`_, or the model changed on purpose as listed in
        frame.
      - a watermark lag of one tick, watermark ties taken for either lane,
        and a watermark read while a frame is visible
-   * - data and deadlock
+   * - order
+     - Each side sees only the messages its state expects, as listed in
+       `Flush handshake`_.
+     - the open items, ``CORE_CLEARED`` without its wait, ``RX_JOIN``
+       without its hold
+   * - deadlock
      - From every state, a state can be reached in which every frame is
        delivered, dropped and counted, discarded and counted, or lost to a
        core reset, and every lane runs.
-     - a core reset shorter than the rx side sees (messages, as a deadlock
-       and as a liveness failure), the head slot rule as first written
-       (pipeline, as a deadlock), and a lookup that does not finish
-       (pipeline, as a liveness failure)
-   * - handshake
-     - The rx side sees only ack changes it expects, the core side only
-       request changes it expects.
-     - no restart on a core reset, and a restart that skips the request
-       step
+     - a lane that is never enabled again (messages, as a liveness failure),
+       the head slot rule as first written (pipeline, as a deadlock), and a
+       lookup that does not finish (pipeline, as a liveness failure)
    * - pipeline
      - The writer never waits for read data when, at its release, the lane's
        next frame was loaded in the second slot and a third frame was
@@ -363,9 +478,9 @@ in `Findings`_, or the model changed on purpose as listed in
 Deadlock is checked in every run. In the messages model it is a state in which
 no rule can fire, and in the pipeline model a state in which no rule changes
 anything, other than the end state in both. Rumur's liveness property,
-which also finds cycles that make no progress, is checked only in the two
-smallest runs. Its proof of the three-frame pipeline run was stopped after
-five minutes with most states still to prove.
+which also finds cycles that make no progress, is checked in the three runs
+so marked in `Runs`_. A run with both a disable and a core reset did not
+finish within five minutes with it.
 
 Cover properties make each run reach the cases below, and a run fails if one
 is missed. The properties above hold in each of them.
@@ -373,7 +488,8 @@ is missed. The properties above hold in each of them.
 * a record waits at a segment boundary, and a record longer than both of its
   segments waits for its first segment to come back,
 * an rx reset finds a released record being written,
-* a disabled lane holds one complete and one partial frame,
+* a disabled lane holds one complete and one partial frame when its core
+  side clears,
 * a frame older than the last release is discarded after a rejoin,
 * a core reset finds a record in a segment,
 * a lane has a visible frame in neither head slot,
@@ -383,59 +499,166 @@ is missed. The properties above hold in each of them.
 Runs
 ----
 
-The runs below passed with two threads, in about eight minutes in all. The
+The runs below passed with two threads, in about 12 minutes in all. The
 times are wall-clock times on the shared build machine, and the states are
-those Rumur explored.
+those Rumur explored. The first four runs model the RTL as it stands. The
+others make one or both assumptions of `Open items`_: no reset or disable
+reaches a lane whose core side is in ``CORE_CLEARED`` or ``CORE_RELEASE``
+(quiet release), and at a core reset the rx side sees the raised request
+before the changed generation (request first).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 40 14 10 12
+   :widths: 26 36 12 12 8 8
 
    * - Run
      - Size
+     - Assumptions
      - States
      - Seconds
      - Liveness
    * - messages_order
      - 3 frames, no reset or disable
+     - RTL
      - 4,526,202
-     - 38
-     - no
-   * - messages_disable
-     - 2 frames, one disable
-     - 5,601,730
-     - 49
+     - 64
      - no
    * - messages_rx_reset
-     - 2 frames, one rx reset
-     - 14,864,329
-     - 127
+     - 1 frame, one rx reset
+     - RTL
+     - 3,920,974
+     - 59
      - no
    * - messages_core_reset
-     - 2 frames, one core reset
-     - 2,019,705
-     - 15
+     - 2 frames, one core reset from generation 0, one queue
+     - RTL
+     - 2,597,766
+     - 31
      - no
-   * - messages_mixed
-     - 1 frame, one of each event
-     - 9,133,576
-     - 79
-     - no
-   * - messages_progress
-     - 1 frame, one disable and one core reset
-     - 1,009,551
-     - 32
+   * - messages_core_reset_progress
+     - 1 frame, one core reset from generation 0, one queue
+     - RTL
+     - 204,850
+     - 8
      - yes
+   * - messages_generation_one
+     - 2 frames, one core reset from either generation, one queue
+     - request first
+     - 7,549,381
+     - 96
+     - no
+   * - messages_disable
+     - 2 frames, one disable, one queue
+     - both
+     - 3,574,251
+     - 51
+     - no
+   * - messages_disable_progress
+     - 1 frame, one disable, one queue
+     - both
+     - 125,730
+     - 5
+     - yes
+   * - messages_disable_core_reset
+     - 1 frame, one disable and one core reset, one queue, no MAC delay
+     - both
+     - 4,751,606
+     - 58
+     - no
+   * - messages_resets
+     - 1 frame at tick 0, one rx reset and one core reset, one queue, 3 ticks
+     - both
+     - 11,474,019
+     - 148
+     - no
    * - pipeline_order
      - 3 frames, no lost bank cycles
+     - none
      - 9,615,870
-     - 130
+     - 146
      - no
    * - pipeline_progress
      - 2 frames, lost bank cycles
+     - none
      - 311,436
-     - 23
+     - 26
      - yes
+
+Open items
+----------
+
+The RTL as it stands fails in the runs below. Each is a listed miss of ``make
+model`` and a fault run of ``make model-faults``, which writes its trace to
+``tests/cases/murphi_<trace>.txt``. ``model/test_handshake.py`` replays each
+trace against a transcription of the two state machines of
+``flush_handshake.sv``, checks that every step is one the RTL takes, and
+checks the end of the fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 14 50
+
+   * - Item
+     - Run and trace
+     - States
+     - Fault
+   * - A
+     - ``open_core_reset_generation``, ``core_reset_generation``
+     - 71
+     - A core reset from generation 1. The rx side sees the generation change before the raised request, and clears while it admits. Message: unexpected generation.
+   * - A
+     - ``open_core_reset_generation_pointer``, ``core_reset_generation_pointer``
+     - 658,344
+     - The same with two frames and every message accepted. The rx side goes on to admit a frame against a read pointer from before its clear. Message: read pointer ahead of the write pointer.
+   * - A
+     - ``open_core_reset_during_release``, ``core_reset_during_release``
+     - 972,839
+     - A core reset while the core side is in ``CORE_RELEASE`` after a disable. The rx side, which waits in ``RX_ACKNOWLEDGE`` for its enable with the fall already seen, joins and admits before the change of generation arrives. Message: unexpected generation.
+   * - B
+     - ``open_stale_request``, ``stale_request_fall``
+     - 491,401
+     - A disable that the core domain sees only after the rx domain has seen the lane enabled again. The rx side sees the last request fall in ``RX_SETTLE`` of its next flush. Message: unexpected request.
+   * - B
+     - ``open_stale_request_loss``, ``stale_request_loss``
+     - 258,424
+     - The same with every message accepted, on one queue. A frame admitted after the core side counted is dropped by the next clear of the rx side without being counted. Message: buffer cleared with frames not accounted.
+
+Item A comes from the generation bit, which a core reset sets to 0 in the cycle
+in which it raises the request. After an odd number of clears, the handshake at
+power-up included, the generation was 1, so the rx side sees a change without a
+clear on the core side. The request and the generation cross through separate
+synchronizers, and the change can arrive while the rx side still admits. It
+then clears its write pointer, start count and frame count under a frame being
+written, and goes on to admit against a read pointer that the core reset did
+not clear. No frame that the interface counts is lost, because frames dropped
+by the flush after a core reset are not counted, and the next clear puts the
+pointers right. Until then a descriptor can be written with no frame behind it,
+which the ``descriptor_owner`` assertion of ``lane_buffer_rx`` reports. The
+model flags any lead of the generation over the request, but the RTL writes
+after the clear only with a lead of two rx cycles or more. A lead of one cycle
+clears the rx side in the cycle before it stops admitting. A lead of two needs
+the two crossing paths to differ by most of their one-core-period limit and
+the first stage of the request's synchronizer to resolve late. A core reset
+that finds the core side in ``CORE_CLEARED`` or ``CORE_RELEASE`` reaches the
+same fault, because the clear before it has set the generation to 1.
+
+Item B comes from the request and the state code, which carry no mark of the
+handshake they belong to. When a change of ``CONTROL`` reaches the core domain
+late, the core side can leave ``CORE_RELEASE`` for ``CORE_DRAIN`` and, on the
+acknowledge it has already used, go back to ``CORE_CLEARED`` without a clear,
+while the rx side ends the handshake. The rx side then flushes again on the
+raised request, and the core side lowers the request once more at the end of
+its wait. The rx side sees that fall in ``RX_SETTLE`` and takes it as the end
+of its new flush. With every message accepted, the run goes on to a frame that
+the rx side admits after the core side has counted, and that the next clear of
+the rx side drops without counting. The fault needs the two configuration
+mirrors to deliver a change of the lane's enable about the length of a
+handshake apart, and the rx side to reach ``RX_RUN`` before the request that
+the core side raises again has crossed.
+
+The lane buffer unit bench reaches neither item. Its synchronizer model takes a
+changing input at most one cycle late, and it sets the two enables at most
+three cycles apart. The RTL has not been changed for either item.
 
 What the models leave out
 -------------------------
@@ -444,14 +667,22 @@ What the models leave out
   timestamps do not wrap, and timestamps stay far below the 48-bit
   comparison limit.
 * At most three frames in a run, and no run has three frames together with a
-  reset or a disable. The runs with a reset or a disable have at most two
-  frames, and only the mixed run has more than one kind of event.
+  reset or a disable. The runs with a flush have one or two frames, no run has
+  all three kinds of event, and the run with both resets has one frame that
+  arrives at tick 0.
+* The runs past the open items make the assumptions named in `Runs`_, so they
+  do not check a reset or a disable in the second half of a handshake, or a
+  core reset whose generation arrives first.
 * Admission refusal, truncation, MAC errors, cut frames, the descriptor's
   masked write and the padding of short frames.
-* The table fill after a core reset, register accesses to the table, and
-  ``hresetn``. Lane enable is modelled only in the rx domain.
-* The messages model has no timing of the core side other than the settle
-  waits, and lets the ordering stage read the watermark with no delay.
+* The start count and the write pointer are one count of frames. The write
+  pointer's crossing one step a cycle and the entry skipped after a frame of
+  one entry are not modelled.
+* The table fill after a core reset, register accesses to the table,
+  ``hresetn`` and the ``lane_flushing`` status. Both sides start running after
+  the handshake at power-up, which is not modelled.
+* The messages model has no timing of the core side other than the waits of
+  the handshake, and lets the ordering stage read the watermark with no delay.
 * The pipeline model has no rx side and no flush handshake. Its watermark
   advances freely between cycles, and a new frame takes a timestamp no older
   than its lane's watermark and last frame.
@@ -461,90 +692,61 @@ What the models leave out
   only.
 * Data is followed by frame and word position, not by value. A beat in a head
   slot is taken to belong to the frame that slot holds.
-* The settle waits are modelled as waits until the value has crossed, which
-  holds only if the fixed wait in the RTL is longer than the synchronizer
-  delay and its skew.
-* The lane buffer RTL (``rtl/flush_handshake.sv``) has a handshake of its own,
-  in which the core side raises the flush request and a generation bit
-  matches each clear. The messages model checks the handshake of this
-  chapter, led by the rx side, and has not been run on that protocol. The
-  RTL has settle waits in the places of steps 4 and 6, but its ordering of
-  the steps is not model-checked.
+* The waits of the handshake are modelled as waits until the value has
+  crossed, which holds only if each fixed wait of the RTL is longer than the
+  spread of the crossing delay, as derived in `Flush handshake`_.
 
 Findings
 --------
 
-The first versions of the models followed the specification where it gives a
-rule, and its simplest reading where it does not. The faults below were found
-in them. Each fault is still reached by ``make model-faults`` with the
-constant named in the table set to false, or with the change listed in
-``run_models.py``, and its trace is in ``tests/cases``.
+The first version of the messages model checked a handshake led by the rx side,
+as the specification then described it. Its findings were a count taken
+before the frozen pointers had crossed, an acknowledge or a rejoin before a
+cleared pointer had crossed, and a core reset that the rx side did not see. The
+RTL meets them with the holds of ``RX_SETTLE`` and ``RX_JOIN``, the settled
+wait, the wait in ``CORE_CLEARED``, and the request and generation that a core
+reset sets. The model now checks those steps of the RTL. With each taken out in
+turn, within the assumptions of `Runs`_, it fails as below, and the trace is in
+``tests/cases``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 40 38
+   :widths: 28 30 42
 
    * - Trace
+     - Step taken out
      - Fault
-     - Decision
-   * - ``drop_count_stale_pointer``
-     - A lane is disabled just after a frame's first beat is written. The
-       core side sees the request before the write pointer and counts no
-       dropped frame, so the frame is neither delivered nor counted.
-       (``SETTLE_BEFORE_COUNT``)
-     - The core side counts only after the frozen pointers have crossed
-       (step 2).
-   * - ``read_pointer_unsettled``
-     - The core side clears its read pointer and raises the ack in the same
-       step. The rx side finishes the handshake and admits a frame while its
-       copy of the read pointer is still changing. (``SETTLE_BEFORE_ACK``)
-     - The ack waits until the cleared read pointer has crossed (step 4).
-   * - ``write_pointer_unsettled``
-     - The rx side clears its pointers and lowers the request at once. The
-       core side joins ordering and reads a frame count that is still
-       changing. (``SETTLE_BEFORE_JOIN``)
-     - The request falls only after the cleared pointers have crossed (step
-       6).
-   * - ``core_reset_mid_flush``
-     - A core reset comes while a disabled lane's handshake has its ack high.
-       The rx side sees the ack fall before it has cleared.
-       (``RESTART_ON_CORE_RESET``)
-     - A core reset seen by the rx side starts the handshake again.
-   * - ``core_reset_stale_ack``
-     - With the restart only for an rx side that has already cleared, an rx
-       side that has seen the ack but not yet cleared goes on with the ack
-       from before the reset. It clears and lowers its request while the
-       core side, after the reset, is still in step 2.
-     - The restart applies at every point of the handshake, including the
-       wait for the ack, and an ack seen high at the restart must be seen low
-       before it is accepted.
-   * - ``short_core_reset``
-     - A core reset ends before the rx side has seen it. The rx side does not
-       request a flush, and the core side waits for the request for ever.
-       (``RESET_SEEN_BEFORE_END``)
-     - The core side holds its reset level to the rx side until the rx side
-       has seen it.
-   * - ``core_reset_ack_low_missed``
-     - A core reset ends after the rx side has seen the reset but before it
-       has seen the ack fall. The core side acknowledges again at once, so
-       the rx side misses the ack low and waits for ever.
-     - The core side also holds the ack low until the rx side has seen it
-       low.
-   * - ``backlog_blocks_all``
-     - Read as written, "a lane that holds a visible frame not yet in a head
-       slot blocks every release" stops every release once a lane holds
-       three frames, including that lane's own head. (``HEAD_BLOCK_ONLY``)
-     - A lane holds back other lanes only while it has a visible frame and
-       no timestamp in its first head slot. Frames behind the first slot
-       do not hold back a release.
-   * - ``writer_read_starved``
-     - With beats kept in the first slot only, the new head must read its two
-       beats again after each release. Those reads go ahead of the writer,
-       so on a lane with three frames buffered the writer waits for its read
-       data. By the read port order above, a 5-word record then loses two
-       cycles and is in flight for nine cycles instead of seven.
-       (``NEXT_SLOT_BEATS``)
-     - Both head slots keep their two beats.
+   * - ``settle_hold_missing``
+     - hold of ``RX_SETTLE`` (``SETTLE_HOLD``)
+     - The core side counts before the frozen write pointer has crossed:
+       dropped frames miscounted.
+   * - ``clear_settle_missing``
+     - settled after a clear (``CLEAR_SETTLE``)
+     - The lane joins ordering while its copy of the write pointer is still
+       changing.
+   * - ``join_hold_missing``
+     - hold of ``RX_JOIN`` (``JOIN_HOLD``)
+     - The core side runs before it has seen the new rx generation, and sees
+       it change in ``CORE_RUN``.
+   * - ``clear_dwell_missing``
+     - wait in ``CORE_CLEARED`` (``CLEAR_DWELL``)
+     - The request falls before the generation has crossed, and the rx side
+       clears while it admits.
+   * - ``clear_before_rx_current``
+     - rx current (``RX_CURRENT``)
+     - After a core reset the core side clears while the rx side has not yet
+       cleared for the last generation, and reads a frame of a buffer that
+       is then cleared.
+   * - ``clear_under_record``
+     - drained (``DRAIN_FIRST``)
+     - An rx reset lets the buffer be cleared under a record being written.
+   * - ``rejoin_without_filter``
+     - rejoin filter (``REJOIN_FILTER``)
+     - A joining lane releases a frame older than the last release.
+
+The acknowledge used for one clear only (``ACKNOWLEDGE_ONCE``) could not be
+seen to matter: its case needs a disable in the second half of a handshake,
+which the assumptions exclude, and without them the runs stop at item B first.
 
 The runs below confirm rules that the specification already has. Without the
 rule, the model fails.
@@ -555,9 +757,6 @@ rule, the model fails.
 
    * - Trace
      - Rule confirmed
-   * - ``rejoin_without_filter``
-     - A joining lane discards frames not later than the last release
-       (``REJOIN_FILTER``).
    * - ``watermark_lag_short``
      - The watermark lag must exceed the MAC delay plus the time by which the
        write pointer can cross after the watermark. At the model's scale a
@@ -569,6 +768,12 @@ rule, the model fails.
      - When a release and a timeout of the same queue meet in one cycle, the
        release reserves its words and the timeout waits for the record, a
        finding of the design review (``RELEASE_BEFORE_TIMEOUT``).
+
+The pipeline model's findings, a backlog that stops every release when a lane
+holds three frames (``backlog_blocks_all``, ``HEAD_BLOCK_ONLY``) and a writer
+that waits for its read data when beats are kept in the first head slot only
+(``writer_read_starved``, ``NEXT_SLOT_BEATS``), are still reached by ``make
+model-faults`` and their traces are in ``tests/cases``.
 
 Decisions
 ---------
@@ -582,7 +787,7 @@ is stated where it applies in this chapter.
   filter.
 * Frames dropped by a flush that a core reset caused are not counted.
 * The lane buffer's pointers are cleared only by the flush handshake, with the
-  settle waits and the restart on a core reset in `Flush handshake`_.
+  holds and waits of `Flush handshake`_.
 * A frame abandoned by a flush is dropped and counted with the complete
   frames of its lane, from its first beat on.
 * Head slot reads are matched by frame, and the descriptor is read only after
@@ -605,31 +810,31 @@ dropped, and every lane delivers again afterwards.
      - From
      - Stimulus and expected result
    * - ``flush_count_first_beat``
-     - ``drop_count_stale_pointer``
+     - ``settle_hold_missing``
      - Clear a lane's ``CONTROL`` bit so that it reaches the rx domain in the
        cycle after a frame's first beat on that lane, with the lane buffer
        otherwise empty. ``DISCARDED`` of the lane rises by 1, and no record of
        the frame appears.
    * - ``flush_resume_at_once``
-     - ``read_pointer_unsettled``
+     - ``clear_dwell_missing``
      - Disable and enable a lane with one frame buffered, then send a frame
        on it in the first cycle after ``STATUS`` shows the lane in ordering
        again. The new frame is admitted and delivered, and ``REFUSED`` is
        unchanged.
    * - ``flush_join_then_release``
-     - ``write_pointer_unsettled``
+     - ``clear_settle_missing``
      - Disable and enable lane 0 with two frames buffered, while lane 1
        carries frames. After the lane joins, its next frame is released in
        order with lane 1's frames, and the two buffered frames are counted in
        ``DISCARDED``.
    * - ``core_reset_during_flush``
-     - ``core_reset_mid_flush``, ``core_reset_stale_ack``
+     - ``clear_before_rx_current``, open item A
      - Disable a lane, and assert ``core_rst_n`` for two cycles while the
        lane's handshake is in each of its steps in turn, one run a step. After
        the reset ends, enable the lane. It joins ordering and delivers, and no
        record is lost other than those in the segments at the reset.
    * - ``core_reset_minimum``
-     - ``short_core_reset``, ``core_reset_ack_low_missed``
+     - open item A
      - Assert ``core_rst_n`` for two ``core_clk`` cycles, the minimum in the
        interface chapter, during traffic on every lane. Every lane joins
        ordering again and delivers.

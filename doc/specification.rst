@@ -194,12 +194,11 @@ lag covers the MAC's 16 cycles from timestamp to first beat, the lane front's pi
 buffer write, and the difference between the pointer and watermark crossings, as derived in
 `Watermark lag`_.
 
-Either side's reset, or the lane's enable going low, flushes the lane buffer as one unit. The rx
-side stops admitting and discards up to the next first beat. The core side finishes a record that
-has already been released to its writer, then drops the other buffered frames and counts them.
-A four-phase handshake through synchronizers then shows both sides cleared before either side
-trusts the other's pointers or watermark again. While the handshake runs, or while a side is in
-reset or the lane is disabled, the lane is left out of ordering.
+Either side's reset, or the lane's enable going low in either domain, flushes the lane buffer as
+one unit, in the handshake of `Flush handshake`_. The rx side stops admitting and discards up to
+the next first beat. The core side finishes a record that has already been released to its
+writer, then drops the other buffered frames and counts them. While the handshake runs, or while
+a side is in reset or the lane is disabled, the lane is left out of ordering.
 
 The core side keeps three head slots per lane, each with the timestamp, completion, descriptor and
 queue of one of the three oldest frames and its first four data beats, so a minimum frame is
@@ -207,6 +206,66 @@ entirely in its slot when it is released. Head prefetch has priority over the wr
 regfile read port. One lane often releases on consecutive cycles, because frames of one lane can
 share a timestamp, and the third slot gives its next frame the four read cycles and the lookup
 that it needs before it reaches the front.
+
+Flush handshake
+~~~~~~~~~~~~~~~
+
+``flush_handshake`` runs the handshake between the two sides of a lane buffer. The rx side sends a
+state code of two bits (flushing, acknowledge), and the core side a request and a generation bit
+that changes at each of its clears. Each crosses through its own two-flop synchronizer. The write
+pointer, start count, frame count and read pointer are cleared only by the handshake, never by a
+reset, so that neither side sees a pointer jump while it still trusts it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 38 12
+
+   * - Step
+     - rx side
+     - core side
+     - Code
+   * - 1
+     - On the request seen, a disable seen in the rx domain or an rx reset, stops admitting in the
+       same cycle (``RX_FLUSH``).
+     - On a disable seen in the core domain, a core reset or the code 10, raises the request and
+       leaves ordering (``CORE_DRAIN``).
+     - 10
+   * - 2
+     - With the request seen, holds three rx cycles so that the frozen pointers cross
+       (``RX_SETTLE``), then acknowledges (``RX_ACKNOWLEDGE``).
+     -
+     - 11
+   * - 3
+     -
+     - Once its writer is done, the code is 11 and the rx side has cleared for the last
+       generation, counts the frames left into ``DISCARDED``, clears the read pointer and changes
+       the generation (``CORE_CLEARED``), once for each acknowledge.
+     - 11
+   * - 4
+     - Clears its pointers on each change of the generation, in any state, and is settled three
+       cycles later.
+     - Holds the request eight core cycles, then lowers it (``CORE_RELEASE``).
+     - 11
+   * - 5
+     - On the request low, enabled and settled, holds three rx cycles (``RX_JOIN``), then admits
+       from the next first beat (``RX_RUN``).
+     - On the code 00, joins ordering with the rejoin filter set (``CORE_RUN``). On 10, goes back
+       to step 1.
+     - 01, 00
+
+Each hold is longer than the spread of the crossing delay, about 2.8 ns into the core domain and 3.4
+ns into the rx domain, so the values sent before it have crossed when it ends. The model checking
+chapter (Flush handshake) checks this order message by message. It finds it right for an rx reset
+alone and for a core reset from generation 0 alone, and for disables and combined events under two
+assumptions on when events arrive. It leaves two open items, which the chapter describes with their
+traces (Open items). A core reset sets the generation to 0 when it raises the request, so after an
+odd number of clears the rx side can see a generation change while it still admits, and clears its
+pointers under a frame being written (item A). The request and the code carry no mark of the
+handshake they belong to, so a restart of one side while the other side ends the handshake, as when
+the two domains see a change of ``CONTROL`` far apart, can let the rx side take the request fall of
+the earlier handshake as the end of its new flush and admit a frame that is then dropped without
+being counted (item B). Both need crossing delays near their bounds, and neither has been seen in
+simulation.
 
 Ordering stage
 ~~~~~~~~~~~~~~
@@ -291,8 +350,12 @@ per bank brings only 0.546. Writers that issue two words per cycle reach 0.56 wi
 one record in flight per queue as the requirements state. In the RTL the sustained testbench runs
 then needed the third head slot and the third record set to reach line rate with zero drops,
 because one lane often releases on consecutive cycles. A 1,514-byte record keeps its queue busy
-for at least 94 cycles at one read per cycle, so traffic that mixes such frames with minimum
-frames can still drop frames (see the run record of the cycle model).
+for at least 94 cycles at one read per cycle, and a 1,514-byte frame holds 95 of its lane's 128
+entries until it is complete and released. Traffic with 1,514-byte frames at line rate is
+therefore not a zero-drop workload. In the cycle model of the two-slot design with dual issue,
+each of seven mixes of 1,514-byte and 64-byte frames, per lane and across lanes, 1,514-byte frames
+alone included, drops between 5.5 and 10.6 % of its frames (the run record of the cycle model,
+Mixed frame sizes).
 
 Watermark lag
 ~~~~~~~~~~~~~

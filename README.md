@@ -114,10 +114,13 @@ Open items (each sign-off failure is a row of `signoff/pending`):
   record sets and the head slots dominate (runs/trial_netlist.rst).
 - Mutants 8 and 100 survive: each changes a register only in the first cycle of an rx reset,
   which the ports do not show.
-- Traffic that mixes continuous 1,514-byte frames with minimum frames can drop frames in the cycle
-  model (runs/cycle_model.rst); the requirements' zero-drop workloads do not include it.
-- The Murphi messages model checks a flush handshake that differs in its step order from the one in
-  the RTL (doc/model_checking.rst).
+- Traffic with 1,514-byte frames at line rate drops 5.5 to 10.6% of its frames in the cycle model,
+  in each of seven mixes with 64-byte frames per lane and across lanes, 1,514-byte frames alone
+  included (runs/cycle_model.rst); the requirements' zero-drop workloads do not include it.
+- The Murphi messages model, which follows the RTL's flush handshake step by step, leaves two open
+  items: a core reset from generation 1 can clear an rx side that still admits, and a restart of
+  one side while the other ends its handshake can end the new handshake on the old request fall
+  and lose a frame uncounted. Both need crossing delays near their bounds (doc/model_checking.rst).
 
 ## Layout of the repository
 
