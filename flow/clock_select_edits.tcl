@@ -105,3 +105,34 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "select edits: $port_buffers scan port buffers"
+
+# test_mode's distribution: every buffer and inverter from the port to the selects is sized to x4
+# at least and kept. test_mode is a constant in every mode, so timing repair leaves its slew alone:
+# in run a5 an INVx1 drove the 200 um to the far select buffer at 358.7 ps against the 320 ps limit
+set db [ord::get_db]
+set pending [list [[$block findBTerm test_mode] getNet]]
+set seen [dict create]
+set sized 0
+set kept 0
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    if {![regexp {^(BUF|INV)x(\d+)[a-z]*_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> kind size flavour]} {
+      continue
+    }
+    if {$size < 4} {
+      $inst swapMaster [$db findMaster ${kind}x4_ASAP7_75t_$flavour]
+      incr sized
+    }
+    $inst setDoNotTouch 1
+    incr kept
+    lappend pending [[$inst findITerm Y] getNet]
+  }
+}
+puts "select edits: test_mode tree of $kept buffers and inverters, $sized of them sized to x4"
