@@ -106,9 +106,10 @@ foreach bterm [$block getBTerms] {
 }
 puts "select edits: $port_buffers scan port buffers"
 
-# test_mode's distribution: every buffer and inverter from the port to the selects is sized to x4
-# at least and kept. test_mode is a constant in every mode, so timing repair leaves its slew alone:
-# in run a5 an INVx1 drove the 200 um to the far select buffer at 358.7 ps against the 320 ps limit
+# test_mode's distribution: every buffer and inverter from the port to the selects, but the
+# selects' own inverters beside them, is sized to x4 at least and kept. test_mode is a constant in
+# every mode, so timing repair leaves its slew alone: in run a5 an INVx1 drove the 200 um to the
+# far select buffer at 358.7 ps against the 320 ps limit
 set db [ord::get_db]
 set pending [list [[$block findBTerm test_mode] getNet]]
 set seen [dict create]
@@ -123,7 +124,8 @@ while {[llength $pending] > 0} {
       continue
     }
     dict set seen [$inst getName] 1
-    if {![regexp {^(BUF|INV)x(\d+)[a-z]*_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> kind size flavour]} {
+    if {![regexp {^(BUF|INV)x(\d+)[a-z]*_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> kind size flavour]
+        || [regexp {^(core_clock_control|rx_clock_control|register_clock_select)[./]} [$inst getName]]} {
       continue
     }
     if {$size < 4} {
