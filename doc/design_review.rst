@@ -322,6 +322,13 @@ The status above rests on these runs, all on commit 710ef6b unless stated.
    * - cycle model
      - ``python3 -m model.cycle`` and the run record's commands
      - as recorded in the run record of the cycle model
+   * - C1: scan ports of the routed layout a5 (commit 5bf2430)
+     - ``signoff run --only clocks,ir,electrical,slack`` on a copy of a5's build
+     - every port has its buffer; three slew misses on one test_mode net remain, whose fix (commit
+       0080816) is judged on a6 (run record of the clock structure)
+   * - C3: clock controller bench on a5's routed netlist, seeds 1 to 3
+     - ``make own-checks`` (``netlist-sim``)
+     - all pass, 60 captures per fast domain, launch on functional edge 19
 
 The clock insertion and skew script, the drop analysis and the routed timing that R10 to R12
 need come with the first routed layout.

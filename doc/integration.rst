@@ -50,8 +50,8 @@ must deliver the lanes on that one clock.
 Port budgets count from the mean arrival of the clock at the block's registers, not from the clock
 pin. The chip must therefore balance the neighbouring logic to that arrival. The block's targets
 are an insertion delay of at most 350 ps at SS from each pin through its clock controller, in all
-three modes, and a skew of at most 80 ps inside each fast domain. The routed layout of run a5
-(commit 5bf2430) gives, at SS without derates on the flow's extraction:
+three modes, and a skew of at most 80 ps inside each fast domain. The routed layout of run a6
+(commit ea62ab4) gives, at SS without derates on the flow's extraction:
 
 .. list-table::
    :header-rows: 1
@@ -66,38 +66,38 @@ three modes, and a skew of at most 80 ps inside each fast domain. The routed lay
    * - func
      - ``core_clk``
      - core
-     - 327.8 ps
-     - 364.0 ps
-     - 69.3 ps
+     - 326.2 ps
+     - 353.4 ps
+     - 58.8 ps
    * - func
      - ``rx_clk``
      - rx
-     - 366.5 ps
-     - 392.5 ps
-     - 37.3 ps
+     - 366.9 ps
+     - 392.6 ps
+     - 36.6 ps
    * - func
      - ``hclk``
      - register
-     - 361.2 ps
-     - 374.3 ps
-     - 18.5 ps
+     - 359.9 ps
+     - 372.9 ps
+     - 18.3 ps
    * - shift
      - ``scan_clk``
      - all (core, rx, register)
-     - 509.7 ps
-     - 561.1 ps
-     - 69.3 ps (core), 37.3 ps (rx)
+     - 506.6 ps
+     - 558.7 ps
+     - 58.8 ps (core), 36.6 ps (rx)
    * - capture
      - ``core_clk``, ``rx_clk``
      - core, rx
-     - 326.1 ps, 372.9 ps
-     - 362.2 ps, 398.9 ps
-     - 69.3 ps, 41.6 ps
+     - 324.4 ps, 373.4 ps
+     - 351.6 ps, 399.1 ps
+     - 58.8 ps, 41.5 ps
    * - capture
      - ``scan_clk``
      - register
-     - 425.9 ps
-     - 439.4 ps
+     - 423.4 ps
+     - 436.8 ps
      - 
 
 Skew meets its target in every mode. Insertion misses it in the rx domain in func and capture, and
@@ -193,7 +193,7 @@ Test modes
 ``test_mode`` is static. It is set before the first shift and held for the whole test, and it
 changes only while ``scan_clk`` is stopped and the three functional clocks are low, because it
 steers the clock selects. It therefore has no timed budget. ``scan_en`` and the scan inputs and
-outputs are timed at 4 ns from the mean arrival of ``scan_clk`` at the registers, some 510 ps after
+outputs are timed at 4 ns from the mean arrival of ``scan_clk`` at the registers, some 507 ps after
 the pin at SS. The chapter on the clock controllers in test gives the session, the times and the
 rules for each change of source.
 
@@ -312,7 +312,7 @@ Hand-off views
 
 ``make handoff`` builds every view into the build folder from the final database, and ``make
 views`` copies the LEF, the Liberty files and the pin order into ``views/`` and ``doc/``. The
-committed views come from run a5 (commit 5bf2430); the sign-off's rebuilt check holds them equal to
+committed views come from run a6 (commit ea62ab4); the sign-off's rebuilt check holds them equal to
 the views just built. Netlists, GDS, SPEF and databases are not committed. Timing through the SRAM
 macros rests on the kit's typical-only views with a 10% derate, so figures in the Liberty views for
 paths through a macro are estimates.

@@ -107,6 +107,13 @@ ran, and its final database lacks the timing rounds, so only its clock figures a
      - 37.3
      - 538.5
      - 561.1
+   * - a6
+     - 353.4
+     - 58.8
+     - 392.6
+     - 36.6
+     - 525.9
+     - 558.7
 
 Tree settings and a trunk, at the tree step
 -------------------------------------------
@@ -206,6 +213,73 @@ was stopped after ir and electrical had reported, to free the machine for a5:
 Both fail only on their open-item rows, which no longer have a miss under them: the VDD drop is
 1.48% (10.4 mV) and the VSS drop 1.38%, against 3%, with the M7 straps at 5.4 um, and every slew,
 capacitance and port buffer item passes.
+
+``signoff run --only clocks,ir,electrical,slack -j 8`` on a5 (a copy of a5's build at commit
+ffb553f, whose layout inputs equal 5bf2430's), started at 23:15:
+
+.. code-block:: text
+
+   FAIL  slack        54 of 64 items passed, 3870 s
+           fail pending/setup/shift/SS: nothing fails under the pending row ... remove the row
+           (and the same for the other nine slack rows of shift and capture)
+   FAIL  ir           2 of 3 items passed, 4172 s
+           fail pending/drop/VDD: nothing fails under the pending row surigao_rss:ir:drop/VDD
+   OPEN  electrical   16 of 19 items passed, 3856 s
+           fail slew/func/SS: 3 pins over; worst select_far_buffer24873/A 0.3587 ns (at most 0.32),
+           load_slew38594/A 0.3586 ns (at most 0.32)
+           (the same in shift and capture)
+
+Setup, hold, recovery, removal, gating and pulse width pass in every mode at every corner, so
+every slack row and the drop row are taken off the open items. Static drop on a5, by class of
+instance (the worst node of each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - VDD
+     - VSS
+   * - standard cells
+     - 2.48% (17.4 mV), a core_clk leaf buffer in a bank channel at (333.1, 21.9) um
+     - 2.18% (15.3 mV), a core_clk leaf buffer at (278.1, 72.4) um
+   * - regfiles, data_high
+     - 1.24%
+     - 0.86%
+   * - regfiles, side
+     - 1.03%
+     - 1.03%
+   * - regfiles, data_low
+     - 0.82%
+     - 1.09%
+   * - lookup table
+     - 0.79%
+     - 0.94%
+   * - banks
+     - 0.53%
+     - 0.60%
+
+The drop rose from a2's 1.48% to 2.48% with the same grid; the worst nodes moved from the
+macros to the strongest leaf buffers of the core tree, which sit in the bank channels, where the
+macro grid leaves fewer straps. It is 0.52 points inside the limit. The three slew misses lie on
+one test_mode net: an INVx1 that placement repair put in drove the far select buffer 200 um away.
+test_mode is a constant in every mode, so no timing repair looked at its slew; commit 0080816
+sizes the buffers and inverters of test_mode's tree to x4 and keeps them.
+
+a6
+--
+
+a6 (commit ea62ab4) keeps every buffer and inverter of test_mode's tree, all of them x4 or larger
+at the tree step (nine cells), from the later sizing that had made one of them an INVx1 in a5. A
+first attempt (commit 0080816) also sized the selects' own inverters and stopped the tree step,
+because the SLVT step swaps those after it (ODB-0368). Own figures of a6:
+
+* own timing meets every mode at SS and FF: func setup +25.5 ps (core_clk), +73.9 ps (rx_clk),
+  +511.4 ps (hclk), hold +30.9 ps at SS and +13.1 ps at FF; shift setup +143.0 ps, hold +13.1 ps at
+  FF;
+* insertion 353.4 ps (core_clk) and 392.6 ps (rx_clk) in func, 525.9 and 558.7 ps in shift; skew
+  58.8 and 36.6 ps;
+* the shift round inserted 5,300 hold buffers and the capture round 3,534; the route closed with
+  no violation.
 
 Open after these runs
 ---------------------

@@ -60,3 +60,4 @@ e5,6bc3b68,a3 placement,623.538 x 138.78,clock tree,,,,,,,,,,,scripted trunk wit
 e6,6bc3b68,a3 placement,623.538 x 138.78,clock tree,,,,,,,,,,,scripted trunk with tap and gated nets listed: gated branches unbalanced; core 165 to 504 ps; not taken
 a4,86ddcae,lane front change (ded46d4),623.538 x 138.78,routed + timing rounds,,,,0,,,0,,,,own timing met in every mode at SS and FF; insertion 348.7 and 390.8 ps; skew 52.2 and 35.0 ps; shift round 5357 hold buffers; capture round none
 a5,5bf2430,lane front change (ded46d4),623.538 x 138.78,routed + timing rounds,20.6,74.8,514.6,0,13.05,,0,184578,30536.0,53.99,scan port buffers kept; own timing met in every mode at SS and FF; insertion 364.0 and 392.5 ps; skew 69.3 and 37.3 ps; shift round 5285 and capture round 3499 hold buffers
+a6,ea62ab4,lane front change (ded46d4),623.538 x 138.78,routed + timing rounds,25.5,73.9,511.4,0,13.14,,0,184135,30427.6,53.86,test_mode tree kept at x4; own timing met in every mode at SS and FF; insertion 353.4 and 392.6 ps; skew 58.8 and 36.6 ps; shift round 5300 and capture round 3534 hold buffers
