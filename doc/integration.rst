@@ -277,8 +277,9 @@ block's IR-drop analysis takes the strap points under each pad as its sources, a
 sit on that grid. Static drop inside the block is held to 3% per rail, with 8 mW per bank and
 4 mW per 128x64 macro. That figure is measured from the pads. The drop in the chip's supply up to
 the pads adds to it, and the chip's supply budget must cover both. The sign-off's static analysis
-of run a2, whose grid equals a5's, gives 1.48% (10.4 mV) on VDD and 1.38% on VSS, so the block
-takes about half of a 3% budget that the chip shares out between its levels.
+of run a6 gives 2.48% (17.4 mV) on VDD and 2.23% on VSS, at the strongest leaf buffers of the
+core_clk tree in the bank channels; every macro stays at or under 1.24%. The block therefore takes
+most of a 3% budget, and the chip's share up to the pads must be set with that in mind.
 
 Hand-off views
 --------------

@@ -281,9 +281,33 @@ because the SLVT step swaps those after it (ODB-0368). Own figures of a6:
 * the shift round inserted 5,300 hold buffers and the capture round 3,534; the route closed with
   no violation.
 
+``signoff run --only electrical,slack,ir -j 6`` on a6 (a copy of a6's build at commit 4ac38a6,
+whose layout inputs equal ea62ab4's), 01:01 to 02:11:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed, 4138 s
+           fail pending/*: nothing fails under the pending row surigao_rss:electrical
+   FAIL  ir           2 of 3 items passed, 4139 s
+           fail pending/drop/VDD: nothing fails under the pending row surigao_rss:ir:drop/VDD
+   FAIL  slack        54 of 64 items passed, 4147 s
+           fail pending/...: nothing fails under the pending row (the ten rows of shift and capture)
+   figures: setup_slack_ns=0.037879 hold_slack_ns=0.011219
+
+Every item fails only on an open-item row that the worktree of that commit still held; the rows
+are removed. The worst slew is 247.8 ps in shift at SS against 320 ps. Drop on a6 is 2.48% on VDD
+and 2.23% on VSS, at the same two core_clk leaf buffers as in a5; the macros are unchanged
+(at most 1.24%). The clocks check was part of the partial run on a5, but its timing audits had not
+reported when this pass closed, so clock slew at TT, the trees and port skew are not judged on a5
+or a6.
+
 Open after these runs
 ---------------------
 
-* rx_clk insertion in func is about 40 ps over 350 ps; core_clk meets it in a3.
+* rx_clk insertion in func is about 40 ps over 350 ps, and core_clk within 15 ps of it either way
+  between equal runs (348.7 ps in a4, 364.0 in a5, 353.4 in a6).
 * In shift both domains are 170 to 210 ps over 350 ps: the route from the west-edge ``scan_clk``
-  pin to the test clock point and the scan gate take some 170 ps before the select.
+  pin to the test clock point and the scan gate take some 170 ps more than the functional pin
+  before the select.
+* The clocks check of the sign-off has not been judged on the new structure.
+* No whole sign-off run has been made on a6.

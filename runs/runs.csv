@@ -61,3 +61,5 @@ e6,6bc3b68,a3 placement,623.538 x 138.78,clock tree,,,,,,,,,,,scripted trunk wit
 a4,86ddcae,lane front change (ded46d4),623.538 x 138.78,routed + timing rounds,,,,0,,,0,,,,own timing met in every mode at SS and FF; insertion 348.7 and 390.8 ps; skew 52.2 and 35.0 ps; shift round 5357 hold buffers; capture round none
 a5,5bf2430,lane front change (ded46d4),623.538 x 138.78,routed + timing rounds,20.6,74.8,514.6,0,13.05,,0,184578,30536.0,53.99,scan port buffers kept; own timing met in every mode at SS and FF; insertion 364.0 and 392.5 ps; skew 69.3 and 37.3 ps; shift round 5285 and capture round 3499 hold buffers
 a6,ea62ab4,lane front change (ded46d4),623.538 x 138.78,routed + timing rounds,25.5,73.9,511.4,0,13.14,,0,184135,30427.6,53.86,test_mode tree kept at x4; own timing met in every mode at SS and FF; insertion 353.4 and 392.6 ps; skew 58.8 and 36.6 ps; shift round 5300 and capture round 3534 hold buffers
+sa5,ffb553f,a5,623.538 x 138.78,sign-off (partial),,,,,,,,,,,signoff --only clocks ir electrical slack on a5: slack and ir pass (open-item rows only); electrical 3 slew pins on one test_mode net (358.7 ps against 320); clocks audits not ended when the pass closed
+sa6,4ac38a6,a6,623.538 x 138.78,sign-off (partial),37.9,,,,11.2,,,,,,signoff --only electrical slack ir on a6: all pass but for open-item rows with nothing under them; setup +37.9 ps and hold +11.2 ps worst; VDD drop 2.48% and VSS 2.23%
