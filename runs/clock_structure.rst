@@ -309,5 +309,11 @@ Open after these runs
 * In shift both domains are 170 to 210 ps over 350 ps: the route from the west-edge ``scan_clk``
   pin to the test clock point and the scan gate take some 170 ps more than the functional pin
   before the select.
-* The clocks check of the sign-off has not been judged on the new structure.
+* The clocks check of the sign-off has not been judged on the new structure. An own reading of
+  a6's clock pin slews at TT on the flow's extraction (a scratch timing session, not committed and
+  not the sign-off) finds one register clock pin over 60 ps (61.0 ps, a lane buffer's
+  ``slot_descriptor`` register) and 1,638 clock gate clock pins over 60 ps, up to 116.8 ps; a2 had
+  35 clock gates over, at 67.9 ps at most. The tree builder treats the gates as sinks of the upper
+  levels, so a slew aim below 60 ps at the gates, or a leaf buffer in front of each far gate, is
+  the next step if the sign-off counts them.
 * No whole sign-off run has been made on a6.
