@@ -74,6 +74,9 @@ Open items (each sign-off miss is a row of `signoff/pending`):
   functional pin takes 60 ps. Slew aims of 40, 50 and 60 ps, other tree settings and a scripted
   trunk ahead of the tree builder were tried (runs e1 to e6); none gained more than the spread
   between equal runs, and the trunk left the gated branches unbalanced.
+- The sign-off's clocks check (clock slew at TT, trees, port skew) has not been judged on a6. An
+  own reading of a6 at TT on the flow's extraction finds one register clock pin at 61.0 ps against
+  60 ps and 1,638 clock gate clock pins over 60 ps, up to 116.8 ps (runs/clock_structure.rst).
 - The shift round still inserts some 5,300 hold buffers, at held mac inputs into the rx domain's
   first registers: in shift one clock serves all domains and the rx tree is some 35 ps later than
   the core tree.
