@@ -297,9 +297,19 @@ whose layout inputs equal ea62ab4's), 01:01 to 02:11:
 Every item fails only on an open-item row that the worktree of that commit still held; the rows
 are removed. The worst slew is 247.8 ps in shift at SS against 320 ps. Drop on a6 is 2.48% on VDD
 and 2.23% on VSS, at the same two core_clk leaf buffers as in a5; the macros are unchanged
-(at most 1.24%). The clocks check was part of the partial run on a5, but its timing audits had not
-reported when this pass closed, so clock slew at TT, the trees and port skew are not judged on a5
-or a6.
+(at most 1.24%). The clocks check of the partial run on a5 reported last, after its timing audits (12,211 s):
+
+.. code-block:: text
+
+   FAIL  clocks       30 of 37 items passed, 12211 s
+           fail pending/tree/shift, tree/capture, port_skew/shift/SS and TT: nothing fails under
+           the pending row
+           fail slew/func/TT: 64.305 ps (at most 60),
+           core/lanes[0].buffer.core_side.slot_descriptor[2][0]$_DFFE_PP_/CLK; 1 of 41950 pins over
+           (the same in shift and capture)
+
+So the samplers' tree and port skew pass, and of r7's 271 register clock pins over 60 ps at TT one
+is left. It was not run on a6.
 
 Open after these runs
 ---------------------
@@ -309,11 +319,8 @@ Open after these runs
 * In shift both domains are 170 to 210 ps over 350 ps: the route from the west-edge ``scan_clk``
   pin to the test clock point and the scan gate take some 170 ps more than the functional pin
   before the select.
-* The clocks check of the sign-off has not been judged on the new structure. An own reading of
-  a6's clock pin slews at TT on the flow's extraction (a scratch timing session, not committed and
-  not the sign-off) finds one register clock pin over 60 ps (61.0 ps, a lane buffer's
-  ``slot_descriptor`` register) and 1,638 clock gate clock pins over 60 ps, up to 116.8 ps; a2 had
-  35 clock gates over, at 67.9 ps at most. The tree builder treats the gates as sinks of the upper
-  levels, so a slew aim below 60 ps at the gates, or a leaf buffer in front of each far gate, is
-  the next step if the sign-off counts them.
+* One register clock pin is at 64.3 ps against 60 ps at TT in the sign-off on a5. An own reading
+  of a6's clock pin slews at TT on the flow's extraction (a scratch timing session, not committed
+  and not the sign-off) finds the same pin at 61.0 ps, and 1,638 clock gate clock pins over 60 ps,
+  up to 116.8 ps, which the sign-off's count of 41,952 pins leaves out.
 * No whole sign-off run has been made on a6.

@@ -63,3 +63,4 @@ a5,5bf2430,lane front change (ded46d4),623.538 x 138.78,routed + timing rounds,2
 a6,ea62ab4,lane front change (ded46d4),623.538 x 138.78,routed + timing rounds,25.5,73.9,511.4,0,13.14,,0,184135,30427.6,53.86,test_mode tree kept at x4; own timing met in every mode at SS and FF; insertion 353.4 and 392.6 ps; skew 58.8 and 36.6 ps; shift round 5300 and capture round 3534 hold buffers
 sa5,ffb553f,a5,623.538 x 138.78,sign-off (partial),,,,,,,,,,,signoff --only clocks ir electrical slack on a5: slack and ir pass (open-item rows only); electrical 3 slew pins on one test_mode net (358.7 ps against 320); clocks audits not ended when the pass closed
 sa6,4ac38a6,a6,623.538 x 138.78,sign-off (partial),37.9,,,,11.2,,,,,,signoff --only electrical slack ir on a6: all pass but for open-item rows with nothing under them; setup +37.9 ps and hold +11.2 ps worst; VDD drop 2.48% and VSS 2.23%
+sa5c,ffb553f,a5,623.538 x 138.78,sign-off (partial),,,,,,,,,,,clocks check of the partial run on a5 (12211 s): trees and port skew pass; slew 64.3 ps at 1 of 41950 register clock pins at TT
