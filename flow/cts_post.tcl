@@ -94,6 +94,50 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $swapped clock cells in SLVT"
 
+# leaf buffers beside their sinks: the tree builder left a few leaf buffers far from the registers
+# they drive (in run a6 one with a single register 73.8 um away, whose clock pin read 61.0 ps of
+# slew at TT against the 60 ps that a register clock pin may see; the sign-off read 64.3 ps at
+# the same pin on a5). Each leaf buffer whose sinks' mean lies more than 20 um off goes to that
+# mean; the detailed placement below legalizes it
+set leaf_limit [expr {20 * $units}]
+set leaves_moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set sinks 0
+  set sum_x 0
+  set sum_y 0
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach sink [[$output getNet] getITerms] {
+      if {[$sink isOutputSignal]} {
+        continue
+      }
+      lassign [$sink getAvgXY] found x y
+      if {!$found} {
+        lassign [[$sink getInst] getLocation] x y
+      }
+      incr sinks
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {$sinks == 0} {
+    continue
+  }
+  set mean_x [expr {$sum_x / $sinks}]
+  set mean_y [expr {$sum_y / $sinks}]
+  lassign [$inst getLocation] x y
+  if {abs($mean_x - $x) + abs($mean_y - $y) > $leaf_limit} {
+    $inst setLocation $mean_x $mean_y
+    incr leaves_moved
+  }
+}
+puts "cts: $leaves_moved leaf buffers moved beside their sinks"
+
 # port budgets count from the built tree's mean arrival, so the constraints are read again
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC_DIR)/flow.sdc

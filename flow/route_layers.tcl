@@ -9,3 +9,32 @@ if {[llength $route_nets] == 0} {
 set_net_routing -layers M6-M7 $route_nets
 set_routing_layers -clock M6-M7
 puts "route layers: [llength $route_nets] test clock route nets and the trees' upper nets on M6 and M7"
+
+# nets that feed only buffers and clock gates go up as well: the router counts a net with a
+# clock gate among its sinks as a leaf, and in runs a6 and a7 the same 350 um net from one BUFx24
+# to 21 clock gates and 10 buffers read 112 and 178 ps of slew at TT on the low layers
+set block [ord::get_db_block]
+set gate_nets {}
+foreach net [$block getNets] {
+  set driver ""
+  set sinks 0
+  set other 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+      incr sinks
+    } else {
+      incr other
+    }
+  }
+  if {$driver ne "" && [string match clkbuf_* [$driver getName]] && $sinks > 0 && $other == 0
+      && [regexp {ICG} [join [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]]]} {
+    lappend gate_nets [$net getName]
+  }
+}
+if {[llength $gate_nets] > 0} {
+  set_net_routing -layers M6-M7 [get_nets $gate_nets]
+}
+puts "route layers: [llength $gate_nets] clock nets into clock gates on M6 and M7"
