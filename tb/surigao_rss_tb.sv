@@ -205,6 +205,20 @@ module surigao_rss_tb;
   event rx_sample;
   event h_sample;
 
+  // each clock can be stopped low, which is how test_mode is changed. In shift every domain runs on
+  // scan_clk, and the bench drives and samples it there.
+  bit core_on = 1'b1;
+  bit rx_on = 1'b1;
+  bit h_on = 1'b1;
+  bit scan_on = 1'b1;
+  logic core_domain_clk;
+  logic rx_domain_clk;
+  logic register_clk;
+
+  assign core_domain_clk = test_mode ? scan_clk : core_clk;
+  assign rx_domain_clk = test_mode ? scan_clk : rx_clk;
+  assign register_clk = test_mode ? scan_clk : hclk;
+
   int core_period_ps = 941;
   int rx_period_ps = 1241;
 
@@ -251,6 +265,9 @@ module surigao_rss_tb;
   int rx_high_steps = 0;
 
   bit truncation_allowed = 1'b0;
+
+  // no frame offered since the power-on reset, so every counter must read 0
+  bit counters_fresh = 1'b0;
 
   // sustained-rate bookkeeping
   bit line_measure = 1'b0;
@@ -351,7 +368,7 @@ module surigao_rss_tb;
       int waits;
       bit error_first;
 
-      @(negedge hclk);
+      @(negedge register_clk);
       hsel = 1'b1;
       haddr = address;
       htrans = 2'b10;
@@ -373,7 +390,7 @@ module surigao_rss_tb;
         end
       end
 
-      @(negedge hclk);
+      @(negedge register_clk);
       hsel = 1'b0;
       htrans = 2'b00;
       haddr = 12'(rng.word());
@@ -434,6 +451,7 @@ module surigao_rss_tb;
       logic [7:0] status;
 
       frame.offer_time = $realtime;
+      counters_fresh = 1'b0;
       seen = (frame.cut_beats > 0) ? 16 * frame.cut_beats : frame.data.size();
       sent_beats = (frame.cut_beats > 0) ? frame.cut_beats : frame.beats;
       frame.sent_length = seen;
@@ -984,6 +1002,16 @@ module surigao_rss_tb;
         end
       end
       read_counters(counters);
+      if (counters_fresh) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (counters.admitted[lane] != 0 || counters.refused[lane] != 0 || counters.truncated[lane] != 0 ||
+              counters.released[lane] != 0 || counters.discarded[lane] != 0)
+            fail($sformatf("lane %0d counters not 0 in the first snapshot after reset: %0h %0h %0h %0h %0h", lane,
+                           counters.admitted[lane], counters.refused[lane], counters.truncated[lane],
+                           counters.released[lane], counters.discarded[lane]));
+        end
+        if (counters.segments != 0 || counters.timeouts != 0) fail("SEGMENTS or TIMEOUTS not 0 in the first snapshot after reset");
+      end
     endtask
 
     task automatic check_counters(input counters_t opening, input counters_t closing, input tally_t opening_tally,
@@ -1154,6 +1182,24 @@ module surigao_rss_tb;
       timeout_model = TIMEOUT_RESET;
       for (int lane = 0; lane < 4; lane++) lane_policy[lane] = POLICY_DROP;
       wait_status(32'h0007_0000, 32'h0004_0000, 400, "reset");
+      counters_fresh = 1'b1;
+    endtask
+
+    // test_mode changes only while every clock is stopped low
+    task automatic stop_clocks();
+      core_on = 1'b0;
+      rx_on = 1'b0;
+      h_on = 1'b0;
+      scan_on = 1'b0;
+      #(2.0 * SCAN_PERIOD_NS);
+      if (core_clk || rx_clk || hclk || scan_clk) fail("bench: a clock did not stop low");
+    endtask
+
+    task automatic start_clocks(input bit with_hclk);
+      core_on = 1'b1;
+      rx_on = 1'b1;
+      h_on = with_hclk;
+      scan_on = 1'b1;
     endtask
 
     task automatic bring_up(input logic [3:0] lanes);
@@ -1391,8 +1437,9 @@ module surigao_rss_tb;
     low_ps = core_period_ps - high_ps;
     #(rng.range(0, core_period_ps - 1) / 1000.0);
     forever begin
+      if (!core_on) wait (core_on);
       #((low_ps - SAMPLE_LEAD_PS) / 1000.0);
-      -> core_sample;
+      if (!test_mode) -> core_sample;
       #(SAMPLE_LEAD_PS / 1000.0);
       core_clk = 1'b1;
       #(high_ps / 1000.0);
@@ -1409,8 +1456,9 @@ module surigao_rss_tb;
     low_ps = rx_period_ps - high_ps;
     #(rng.range(0, rx_period_ps - 1) / 1000.0);
     forever begin
+      if (!rx_on) wait (rx_on);
       #((low_ps - SAMPLE_LEAD_PS) / 1000.0);
-      -> rx_sample;
+      if (!test_mode) -> rx_sample;
       #(SAMPLE_LEAD_PS / 1000.0);
       rx_clk = 1'b1;
       #(high_ps / 1000.0);
@@ -1424,8 +1472,9 @@ module surigao_rss_tb;
     period_ps = $rtoi(HCLK_PERIOD_NS * 1000.0 + 0.5);
     #(rng.range(0, period_ps - 1) / 1000.0);
     forever begin
+      if (!h_on) wait (h_on);
       #((period_ps / 2 - SAMPLE_LEAD_PS) / 1000.0);
-      -> h_sample;
+      if (!test_mode) -> h_sample;
       #(SAMPLE_LEAD_PS / 1000.0);
       hclk = 1'b1;
       #((period_ps - period_ps / 2) / 1000.0);
@@ -1433,22 +1482,28 @@ module surigao_rss_tb;
     end
   end
 
-  // scan_clk runs although test_mode stays 0, because the period check covers every clock
+  // scan_clk runs in functional mode too, because the period check covers every clock
   initial begin : scan_clock_source
     wait (setup_done);
     forever begin
+      if (!scan_on) wait (scan_on);
+      #(SCAN_PERIOD_NS / 2.0 - SAMPLE_LEAD_PS / 1000.0);
+      if (test_mode) -> h_sample;
+      if (test_mode && scan_en) begin
+        -> core_sample;
+        -> rx_sample;
+      end
+      #(SAMPLE_LEAD_PS / 1000.0);
+      scan_clk = 1'b1;
       #(SCAN_PERIOD_NS / 2.0);
-      scan_clk = ~scan_clk;
+      scan_clk = 1'b0;
     end
   end
 
-
-
-
   // the bodies are class methods so that the simulator keeps their statements in order
-  always @(negedge rx_clk) if (drivers_on) bench.rx_step();
+  always @(negedge rx_domain_clk) if (drivers_on && !(test_mode && !scan_en)) bench.rx_step();
   always @(core_sample) if (bench != null) bench.core_step();
-  always @(negedge core_clk) if (bench != null) bench.host_step();
+  always @(negedge core_domain_clk) if (bench != null && !(test_mode && !scan_en)) bench.host_step();
 
   // watchdog
   initial begin : watchdog

@@ -246,6 +246,32 @@
     take_snapshot(closing);
     closing_tally = current_tally();
     check_counters(opening, closing, opening_tally, closing_tally, ACCOUNT_STRICT, "directed order");
+
+    // a 1,514-byte record waits at its segment boundary while 40 minimum frames of its own lane overflow
+    // the lane buffer behind it. Its entries stay until it is written, so it must arrive whole.
+    truncation_allowed = 1'b1;
+    set_policy(4'hF, POLICY_COUNTED);
+    for (int lane = 3; lane >= 0; lane--) begin
+      opening = closing;
+      opening_tally = current_tally();
+      ready_mode = READY_LOW;
+      @(rx_sample);
+      start = rx_cycle + 4;
+      big_frame = make_frame(lane, random_ipv4_spec(1514));
+      queue_directed(lane, big_frame, start);
+      for (int count = 0; count < 40; count++) queue_directed(lane, make_frame(lane, random_ipv4_spec(60)), start);
+      wait_lanes_idle();
+      wait_rx(300);
+      ready_mode = READY_ALWAYS;
+      drain(30000, "stalled record");
+      if (!big_frame.intact || big_frame.truncated_full)
+        fail($sformatf("lane %0d: the stalled 1,514-byte record did not arrive whole", lane));
+      take_snapshot(closing);
+      closing_tally = current_tally();
+      check_counters(opening, closing, opening_tally, closing_tally, ACCOUNT_COUNTED, "stalled record");
+      refused = int'(closing.refused[lane] - opening.refused[lane]) + int'(closing.truncated[lane] - opening.truncated[lane]);
+      if (refused == 0) fail($sformatf("bench: lane %0d buffer held the stalled record and 40 frames behind it", lane));
+    end
   endtask
 
   // rx_rst_n alone in mid-traffic, released at every beat offset of a frame
@@ -525,6 +551,42 @@
     if (copy.segments != closing.segments) fail("SEGMENTS moved without a snapshot");
     take_snapshot(copy);
     check_counters(closing, copy, closing_tally, current_tally(), ACCOUNT_STRICT, "second snapshot");
+
+    // shift mode runs every domain on scan_clk. hclk stays stopped, so the register port can only
+    // answer on scan_clk, and records need the core domain's clock through its controller.
+    write_timeout(32'd16);
+    stop_clocks();
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    start_clocks(1'b0);
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID in shift");
+    expect_register(REG_STATUS, 32'h0007_0F0F, 32'h0004_000F, "STATUS in shift");
+    expect_register(REG_TABLE + 12'h3FC, 32'hFFFF_FFFF, written[255] & 32'h1F1F_1F1F, "TABLE255 in shift");
+    opening = copy;
+    opening_tally = current_tally();
+    for (int lane = 0; lane < 4; lane++) begin
+      queue_directed(lane, make_frame(lane, random_ipv4_spec(60)), rx_cycle + 2);
+      queue_directed(lane, make_frame(lane, random_ipv6_spec(rng.range(100, 200))), rx_cycle + 2);
+    end
+    wait_lanes_idle();
+    drain(3000, "shift");
+    take_snapshot(closing);
+    closing_tally = current_tally();
+    check_counters(opening, closing, opening_tally, closing_tally, ACCOUNT_STRICT, "shift");
+
+    // back to functional mode
+    stop_clocks();
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    start_clocks(1'b1);
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after shift");
+    opening = closing;
+    opening_tally = current_tally();
+    for (int lane = 0; lane < 4; lane++) queue_directed(lane, make_frame(lane, random_ipv4_spec(rng.range(60, 120))), rx_cycle + 2);
+    wait_lanes_idle();
+    drain(3000, "after shift");
+    take_snapshot(closing);
+    check_counters(opening, closing, opening_tally, current_tally(), ACCOUNT_STRICT, "after shift");
   endtask
 
   // a release swept across the flush timeout of its queue, then TIMEOUT 0
@@ -540,6 +602,8 @@
     int split;
     int queue;
     int waited;
+    int first_queue;
+    frame_record held [21];
 
     bring_up(4'h1);
     ready_mode = READY_ALWAYS;
@@ -605,6 +669,45 @@
 
     take_snapshot(closing);
     check_counters(opening, closing, opening_tally, current_tally(), ACCOUNT_STRICT, "timeout sweep");
+
+    // with one TIMEOUT, segments opened in release order expire in that order, so they close and are
+    // sent in it. A record held by the host and a second record to its queue keep 20 frames waiting,
+    // which then go to 20 other queues in falling order, against the order of queue numbers.
+    set_lanes(4'hF);
+    write_timeout(32'd400);
+    opening = closing;
+    opening_tally = current_tally();
+    for (int round = 0; round < 2; round++) begin
+      first_queue = (round == 0) ? 31 : 19;
+      queue = (round == 0) ? 0 : 31;
+      ready_mode = READY_LOW;
+      frame = queue_frame(0, queue, 1514);
+      queue_directed(0, frame, rx_cycle + 4);
+      wait_lanes_idle();
+      wait_rx(200);
+      held[0] = queue_frame(0, queue, 60);
+      queue_directed(0, held[0], rx_cycle + 4);
+      wait_lanes_idle();
+      @(rx_sample);
+      start = rx_cycle + 4;
+      for (int k = 0; k < 5; k++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          held[1 + 4 * k + lane] = queue_frame(lane, first_queue - 4 * k - lane, 60);
+          queue_directed(lane, held[1 + 4 * k + lane], start);
+        end
+      end
+      wait_lanes_idle();
+      wait_rx(100);
+      ready_mode = READY_ALWAYS;
+      drain(20000, "timeout order");
+      for (int index = 1; index < 21; index++) begin
+        if (held[index].delivered && held[index - 1].delivered && held[index].header_segment <= held[index - 1].header_segment)
+          fail($sformatf("round %0d: segment of ts 0x%016h lane %0d sent before that of ts 0x%016h lane %0d", round,
+                         held[index].timestamp, held[index].lane, held[index - 1].timestamp, held[index - 1].lane));
+      end
+    end
+    take_snapshot(closing);
+    check_counters(opening, closing, opening_tally, current_tally(), ACCOUNT_STRICT, "timeout order");
   endtask
 
   // hash and tuple rules
