@@ -552,6 +552,23 @@
     take_snapshot(copy);
     check_counters(closing, copy, closing_tally, current_tally(), ACCOUNT_STRICT, "second snapshot");
 
+    // with core_clk stopped the core counters cannot be copied, so SNAPSHOT bit 0 must stay 1
+    core_on = 1'b0;
+    #(4.0 * core_period_ns);
+    ahb_write(REG_SNAPSHOT, 32'h1);
+    for (int poll = 0; poll < 8; poll++) begin
+      ahb_read(REG_SNAPSHOT, value);
+      if (!value[0]) fail($sformatf("SNAPSHOT bit 0 reads 0 at poll %0d while core_clk is stopped", poll));
+    end
+    core_on = 1'b1;
+    for (int poll = 0; poll < 100; poll++) begin
+      ahb_read(REG_SNAPSHOT, value);
+      if (!value[0]) break;
+      if (poll == 99) fail("SNAPSHOT bit 0 still reads 1 after core_clk restarted");
+    end
+    read_counters(closing);
+    check_counters(copy, closing, current_tally(), current_tally(), ACCOUNT_STRICT, "snapshot with core_clk stopped");
+
     // shift mode runs every domain on scan_clk. hclk stays stopped, so the register port can only
     // answer on scan_clk, and records need the core domain's clock through its controller.
     write_timeout(32'd16);
