@@ -35,8 +35,11 @@ Clocks, resets and timing
 ``core_clk`` takes its period from ``+period_ns`` (0.941 ns at sign-off).
 ``rx_clk`` runs at 1.241 ns, ``hclk`` at 4.0 ns and ``scan_clk`` at 10.0 ns,
 each from a random phase drawn from the seed, so the functional clocks are
-unrelated. ``test_mode``, ``scan_en`` and ``scan_in`` stay 0. All three resets
-are low from time 0 and are released in a random order.
+unrelated. ``scan_in`` stays 0, and ``test_mode`` and ``scan_en`` stay 0 except
+in the shift phase of ``registers``. The bench changes ``test_mode`` only while
+every clock is stopped low, and in shift it drives and samples every domain on
+``scan_clk``. All three resets are low from time 0 and are released in a
+random order.
 
 Inputs change on the falling edge of their clock and outputs are sampled 10 ps
 before the rising edge. A domain reset is taken to act on the third rising edge
@@ -77,6 +80,9 @@ Checks made in every run
   and ``SEGMENTS``. ``REFUSED``\ N plus ``DISCARDED``\ N equals the frames of
   lane N that did not arrive, and ``ADMITTED``\ N equals the records plus
   ``DISCARDED``\ N.
+* A snapshot taken after the power-on reset and before the first frame must
+  read every counter as 0. Nine runs take one, so their later increments are
+  also absolute values.
 * Before the first clock edge the bench checks its own hash against the
   published vectors (Microsoft, "Verifying the RSS Hash Calculation", tables
   IPv4 and IPv6).
@@ -115,7 +121,12 @@ Runs
        timestamp on all four lanes to one queue, higher lanes first, which
        must leave in lane order. Then a 1,514-byte record (97 words, more
        than the 64 of its queue) sent while ``m_axis_tready`` is low, which
-       must arrive intact once it rises.
+       must arrive intact once it rises. Last, on lanes 3 to 0 in turn, a
+       1,514-byte record waits at its segment boundary with
+       ``m_axis_tready`` low while 40 minimum frames of its own lane overflow
+       the lane buffer behind it. The record must arrive whole once the host
+       is ready, and at least one frame behind it must be refused or
+       truncated.
      - R2
    * - ``+test=rx_reset +seed=5``
      - ``rx_rst_n`` alone, three times in mid-traffic. Six-beat frames every
@@ -148,7 +159,12 @@ Runs
        round trips of ``CONTROL``, ``TIMEOUT``, ``KEY`` and ``TABLE`` (other
        bits read 0). Traffic then runs under a random key and table, and the
        counters are checked against the bench. Counters must not move between
-       snapshots.
+       snapshots. A snapshot written while ``core_clk`` is stopped must keep
+       ``SNAPSHOT`` bit 0 at 1 until the clock runs again. The run ends in
+       shift mode with ``hclk`` stopped, where ``ID``, ``STATUS`` and
+       ``TABLE255`` must read back on ``scan_clk`` and two frames per lane
+       must arrive, and then one frame per lane must arrive back in
+       functional mode.
      -
    * - ``+test=timeout_sweep +seed=9``
      - Lane 0 alone, ``TIMEOUT`` 48. Two records to one queue with gaps of 26
@@ -156,7 +172,12 @@ Runs
        first segment, which is about 36 rx cycles. Both outcomes (same
        segment, next segment) must occur and every record must arrive once.
        With ``TIMEOUT`` 0 a lone record must not be sent within 3,000 cycles,
-       and must be sent once its segment fills.
+       and must be sent once its segment fills. Then, with ``TIMEOUT`` 400
+       and all lanes enabled, a 1,514-byte record held by the host and a
+       second record to its queue hold back 20 frames, five per lane with
+       equal timestamps across the lanes, to 20 other queues in falling
+       order. The 21 segments that close by timeout must be sent in release
+       order, in two rounds (queues 31 to 12, then 19 to 0).
      - R5
    * - ``+test=hash +seed=10``
      - The published IPv4 and IPv6 vectors as TCP, UDP and other protocols, in
@@ -276,21 +297,30 @@ The bench leaves these untested or weakly tested:
   exercised. Counter wrap is not reached.
 * The mixed-size run prints its losses without judging them, because the
   zero-loss requirement covers only minimum-size frames.
+* The timeout order check takes segments opened in release order with one
+  ``TIMEOUT`` to close in that order. The Interface chapter gives the expiry
+  and the order of sending, not the latency from expiry to close, so a design
+  whose latency varied between queues could fail it without breaking a rule.
+* Shift mode is run on the RTL, which has no scan multiplexers, so the block
+  works there as in functional mode and ``scan_out`` stays low. Capture mode is
+  left to the extra benches.
 
 Extra benches
 -------------
 
-Two further benches drive ``surigao_rss`` through its ports and count for the coverage and
-mutant checks of sign-off, though not at a release. ``coverage_rss_tb`` (tests/bench, described
-in the coverage chapter) reaches register errors, flush handshakes, cut frames and runs of
-one-beat frames, table traffic, table resets and the test modes. ``mutant_rss_tb``
-(tests/bench/mutant_rss_tb.rst) runs the block in shift and capture mode, holds a long record
-against back-pressure, cuts frames after one and two beats, alone and in bursts, and sends
-segments whose timeouts expire close together, and meets each domain's reset alone in traffic
-(described in Second top-level testbench). Every run of both is entered in the sign-off
-configuration. ``coverage_rss_tb +test=cut_runs`` and ``mutant_rss_tb +test=cut_bursts`` failed
-on the earlier lane front, which kept one register for a beat delayed behind a one-beat frame and
-wrote descriptors only in idle cycles, so it refused frames while the buffer had room.
+Two further benches drive ``surigao_rss`` through its ports and count for the coverage and mutant
+checks of sign-off, though not at a release. ``coverage_rss_tb`` (tests/bench, described in the
+coverage chapter) reaches register errors, flush handshakes, cut frames and runs of one-beat frames,
+table traffic, table resets and the test modes. ``mutant_rss_tb`` (tests/bench/mutant_rss_tb.rst)
+runs the block in shift and capture mode, holds a long record against back-pressure, cuts frames
+after one and two beats, alone and in bursts, and sends segments whose timeouts expire close
+together, and meets each domain's reset alone in traffic (described in Second top-level testbench).
+Every run of both is entered in the sign-off configuration. The cases that only they checked before,
+a record stalled while its own lane overflows, shift mode, the order of segments closed by timeout
+and counters read as absolute values, are now checked by the main testbench as well (see Mutants).
+``coverage_rss_tb +test=cut_runs`` and ``mutant_rss_tb +test=cut_bursts`` failed on the earlier lane
+front, which kept one register for a beat delayed behind a one-beat frame and wrote descriptors only
+in idle cycles, so it refused frames while the buffer had room.
 
 The admission limits that the Interface chapter states for one-beat frames are checked in the
 lane front's unit testbench (``make unit-lane_front``, at 64, 71, 72 and 96 tuple bits). It
@@ -354,10 +384,13 @@ expression's own text, so an edit elsewhere seldom moves it. A mutant that a pro
 change no output is replaced by the next number, and so is a survivor that changes only a RAM's
 idle pins. One whose proof is still open after about a minute counts as a survivor unless a run
 fails. A mutant is caught when any run of any bench fails or hangs, and the bars are 26 of 30
-and 14 of 20. The report names the first run that failed for each mutant.
+and 14 of 20. At a release only the runs of the main testbench count. The report names the first
+run that failed for each mutant.
 
-The runs below are ``signoff run signoff/surigao_rss.toml --only lock,design,bench,coverage,mutants
--j 3``, each in its output folder (``mut1`` to ``mut3``) under the build folder's ``signoff``.
+The runs below are ``signoff run signoff/surigao_rss.toml --only lock,design,bench,coverage,mutants``
+with ``-j 3`` (``mut1`` to ``mut3``) or ``-j 4`` (``mut_base``, ``mut_release`` and
+``mut_release2``), each in its output folder under the build folder's ``signoff``. The column of
+the main testbench gives the mutants that its own runs catch, which is what counts at a release.
 
 .. list-table::
    :header-rows: 1
@@ -366,80 +399,160 @@ The runs below are ``signoff run signoff/surigao_rss.toml --only lock,design,ben
      - Commit
      - All modules
      - Control logic
+     - Main testbench alone
      - Survivors
      - Mutants check
    * - ``mut1``, before the reset runs
      - d8b77ad
      - 29 of 30
      - 19 of 20
+     - 25 of 30, 17 of 20
      - 8, 100
      - 785 s
    * - ``mut2``, with the reset runs
      - 4cd8702
      - 29 of 30
      - 19 of 20
+     - 25 of 30, 17 of 20
      - 8, 100
      - 894 s
    * - ``mut3``, the first core reset cutting a stopped segment
      - 05ccce1
      - 29 of 30
      - 19 of 20
+     - 25 of 30, 17 of 20
      - 8, 100
      - 906 s
+   * - ``mut_base``, the later lane front
+     - ed3291f
+     - 29 of 30
+     - 19 of 20
+     - 25 of 30, 18 of 20
+     - 9, 99
+     - 942 s
+   * - ``mut_release``, the cases of the extra benches in the main testbench
+     - c8012fa
+     - 28 of 30
+     - 19 of 20
+     - 28 of 30, 19 of 20
+     - 9, 29, 99
+     - 888 s
+   * - ``mut_release2``, with the snapshot held while ``core_clk`` is stopped
+     - b4fa727
+     - 29 of 30
+     - 19 of 20
+     - 29 of 30, 19 of 20
+     - 9, 99
+     - 856 s
 
-All three runs drew the same mutants with the same verdicts. Mutants 26 and 30 were set aside as
-changing only a RAM's idle pins, unused reads or scan mode, and 91 and 98 were proved to change
-no output; each was replaced. With the main testbench alone, which is what counts at a release,
-25 of 30 (83.3%) and 17 of 20 (85%) are caught, so the first bar is then missed. In ``mut3`` the
-whole run took 15 minutes 10 seconds, and the three reset runs took 0.21, 0.64 and 0.67 s in the
-coverage check's build. Coverage stayed at 99.75% of lines and 99.86% of branches.
+``mut1`` to ``mut3`` drew the same mutants with the same verdicts. Mutants 26 and 30 were set
+aside as changing only a RAM's idle pins, unused reads or scan mode, and 91 and 98 were proved to
+change no output; each was replaced. In ``mut3`` the whole run took 15 minutes 10 seconds, and the
+three reset runs took 0.21, 0.64 and 0.67 s in the coverage check's build. Coverage stayed at
+99.75% of lines and 99.86% of branches.
+
+The lane front changed after ``mut3`` (one-beat frames skip an entry, and descriptors go into any
+cycle without a first beat), and the draw moved with it. In ``mut_base`` and the two runs after
+it mutant 27 is set aside, 91 and 97 are proved to change no output, and survivors 9 and 99 are the
+two conditions that were 8 and 100 before. In ``mut_base`` the main testbench missed five mutants
+that only the extra benches caught. Each now fails a run of the main testbench, which was seen
+on the mutated model of ``mut_base`` rebuilt with the testbench of c8012fa, and every run passes
+on that model with no mutant on. In ``mut_release`` every caught mutant was first caught by a run
+of the main testbench.
+
+Mutant 29 clears the snapshot's in-flight flag one cycle after it is set, so ``SNAPSHOT`` bit 0
+falls and counter reads stop waiting before the fast domains have copied their counters. With
+both fast clocks faster than ``hclk`` the copies are normally done before the next read, so only
+``registers`` in ``mut_base`` failed on it, and there by a frame whose timing the earlier
+snapshot had moved (``TRUNCATED_FULL`` on a 1,600-byte frame of lane 3). The runs of c8012fa move
+that frame, and the mutant survived ``mut_release``. ``registers`` now writes ``SNAPSHOT`` with
+``core_clk`` stopped, and bit 0 must read 1 over eight polls until the clock runs again, which
+fails on the mutant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 22 28
+
+   * - Mutant
+     - Change
+     - Caught before by
+     - Caught now by
+   * - 5
+     - ``lane_buffer_core`` of lane 3: the done credit is not returned when a released frame is
+       freed, so later released frames are freed before they are written
+     - ``mutant_rss_tb +test=stalled_record``
+     - ``backpressure``, stalled record on lane 3 (data byte 1088 wrong)
+   * - 24
+     - core clock controller: scan enable stuck at 0, so no edge reaches the core domain in shift
+     - ``coverage_rss_tb +test=scan``
+     - ``registers``, shift phase (table read never completes, records owed)
+   * - 25
+     - core clock controller: clock of the scan gate stuck at 0, with the same effect
+     - ``coverage_rss_tb +test=scan``
+     - ``registers``, shift phase
+   * - 28
+     - bit 16 of the copy of ``REFUSED2`` stuck at 1, which differences of snapshots cancel
+     - ``mutant_rss_tb +test=cut_bursts``
+     - the nine runs with a snapshot before their first frame (``REFUSED2`` reads 0x10000)
+   * - 98
+     - no queue can become the timeout candidate in a cycle with a close, so segments that
+       expire together close lowest queue first
+     - ``mutant_rss_tb +test=timeout_order``
+     - ``timeout_sweep``, second round of the timeout order
+
+With the main testbench alone, which is what counts at a release, ``mut_release2`` catches 29
+of 30 (96.7%) and 19 of 20 (95%), above both bars, and every caught mutant was first caught by one
+of its runs. Its twelve runs took 6.6 s together in the bench check of ``mut_release2``, against
+5.3 s in ``mut_base``. By the main testbench alone, coverage rose from 97.8% to 98.3% of lines
+and from 97.1% to 97.5% of branches (``mut_base`` to ``mut_release2``), and with every bench no
+point is left uncovered in either run. ``signoff run --release --only mutants`` was refused
+(``a release runs every check: drop --only``), so the release bar itself was not run.
 
 Because the report names only the first run that fails, the three reset runs were also repeated
-alone on all 50 counted mutants, with the mutated model that the check built:
+alone on all 50 counted mutants of ``mut3``, with the mutated model that the check built:
 ``rx_reset_alone`` fails on 35, ``core_reset_alone`` on 35 and ``ahb_reset_alone`` on 34, and 37
 fail at least one of them. Of the other 13, other runs catch 4, 7, 11, 25, 28, 31, 94, 99, 102,
 105 and 106, and 8 and 100 pass every run.
 
-Survivors 8 and 100
-~~~~~~~~~~~~~~~~~~~
+Survivors 9 and 99
+~~~~~~~~~~~~~~~~~~
 
-Mutant 8 drops ``!rst_n`` from the condition that clears ``busy`` in the hash engine of lane 3
-(``toeplitz_hash``, line 110). Mutant 100 drops it from the condition that clears
-``beat_valid`` and ``held_valid`` in the lane front of lane 0, its output register and the beat
-held behind it (``lane_front``, line 161). In both the other half of the condition is
-``clear``, which is ``!enabled``, and ``enabled`` is cleared by ``rst_n``. At every rx edge after
-one at which the synchronized rx reset is low, ``clear`` is therefore 1, so the lost term matters
-only at the first edge of an rx reset, in a lane that was enabled. There the register keeps its
-running value instead of 0, and the next edge clears it through ``clear`` (and through the reset
-too, which lasts at least two cycles).
+Mutant 9 drops ``!rst_n`` from the condition that clears ``busy`` in the hash engine of lane 3
+(``toeplitz_hash``, line 110). Mutant 99 drops it from the condition that clears ``beat_valid`` in
+the lane front of lane 0, its output register (``lane_front``, line 194). In both the other half of
+the condition is ``clear``, which is ``!enabled``, and ``enabled`` is cleared by ``rst_n``. At every
+rx edge after one at which the synchronized rx reset is low, ``clear`` is therefore 1, so the lost
+term matters only at the first edge of an rx reset, in a lane that was enabled. There the register
+keeps its running value instead of 0, and the next edge clears it through ``clear`` (and through
+the reset too, which lasts at least two cycles).
 
 What the register feeds in that one cycle is gated or reloaded:
 
-* Mutant 8: ``busy`` drives ``start`` and ``last_slice``, but ``start`` also needs
+* Mutant 9: ``busy`` drives ``start`` and ``last_slice``, but ``start`` also needs
   ``pending_valid``, which its own reset cleared at the same edge, so ``start``, ``accept`` and
   the ``drop_valid`` output do not change. At the next edge ``busy`` loads the slice registers
   (``first_slice``, ``remaining``, ``next_slice``, ``active_tuple``, ``window``) and the partial
   registers, while ``clear`` clears ``partial_valid`` and ``hash_valid``. Each of these is loaded
   again before it is read: the slice registers on ``start``, the partial registers in every busy
   cycle before ``partial_valid`` rises, and the hash outputs only under ``partial_valid``.
-* Mutant 100: the lane buffer writes only under ``rx_accept``, which is low while the
-  synchronized rx reset is low (and, after a reset shorter than the two cycles required, because
-  the handshake has gone to ``RX_FLUSH``), so no entry, pointer, start count or descriptor is
-  written. In the lane front admission is off because ``enabled`` is 0, and ``queued`` and
-  ``waiting`` are cleared. ``beat_first``, ``beat_data`` and ``beat_side`` may take the held
-  beat instead of the input at the next edge, and take the input again one edge later. They are
-  read with ``beat_valid``, which is 0 by then, except at the regfile's address and write data
-  pins, which change for one or two cycles while its write enables are low, and the regfile
-  ignores them.
+* Mutant 99: the lane buffer writes entries, first-beat sidebands and descriptors only under
+  ``rx_accept``, which is low while the synchronized rx reset is low (and, after a reset shorter
+  than the two cycles required, because the handshake has gone to ``RX_FLUSH``), so no entry,
+  pointer, start count or descriptor is written. In the lane front ``queued`` and ``waiting``,
+  which ``beat_valid`` feeds, are cleared at the same edge and by ``clear`` at the next, and
+  admission is off because ``enabled`` is 0. ``beat_first``, ``beat_data`` and ``beat_side`` are
+  loaded from the inputs at every edge. Only the regfile's address and write data pins may
+  change for that cycle, while its write enables are low, and the regfile ignores them.
 
 So neither mutant changes any port under any input. ``rx_reset_alone`` reaches the changed
-values: a probe in a copy of the bench, kept outside the project, saw a beat being taken in lane
-0 at the first reset edge of all six resets, and lane 3's engine starting or busy (not on its
-last slice) at three of them, and the run passes with either mutant on. Only a check inside the
-design, such as an assertion that the lane front's output valid is 0 after a reset edge, could
-see them. The sign-off rule that sets aside a mutant changing only a RAM's idle pins would cover
-mutant 100, but its analysis does not finish on this design. Both stay listed as survivors, and
-the check passes its bars with them.
+values: on the earlier lane front of ``mut3``, a probe in a copy of the bench, kept outside the
+project, saw a beat being taken in lane 0 at the first reset edge of all six resets, and lane 3's
+engine starting or busy (not on its last slice) at three of them, and the run passes with either
+mutant on. The reasoning for mutant 99 was read again against the current lane front, without a
+new probe. Only a check inside the design, such as an assertion that the lane front's output
+valid is 0 after a reset edge, could see them. The sign-off rule that sets aside a mutant changing
+only a RAM's idle pins would cover mutant 99, but its analysis does not finish on this design.
+Both stay listed as survivors, and the check passes its bars with them.
 
 Netlist checks
 --------------
