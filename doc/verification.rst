@@ -508,6 +508,11 @@ and from 97.1% to 97.5% of branches (``mut_base`` to ``mut_release2``), and with
 point is left uncovered in either run. ``signoff run --release --only mutants`` was refused
 (``a release runs every check: drop --only``), so the release bar itself was not run.
 
+In ``mut_base`` the ``registers`` run failed on mutant 29 with a 1,600-byte frame on lane 3
+reported as ``TRUNCATED_FULL``, which that run's phase does not expect. The mutant only moved the
+timing of that phase, so the unmutated design may do the same under other clock phases or seeds.
+This was not investigated, and the run's expectation stands as a possible false failure.
+
 Because the report names only the first run that fails, the three reset runs were also repeated
 alone on all 50 counted mutants of ``mut3``, with the mutated model that the check built:
 ``rx_reset_alone`` fails on 35, ``core_reset_alone`` on 35 and ``ahb_reset_alone`` on 34, and 37
