@@ -50,8 +50,8 @@ must deliver the lanes on that one clock.
 Port budgets count from the mean arrival of the clock at the block's registers, not from the clock
 pin. The chip must therefore balance the neighbouring logic to that arrival. The block's targets
 are an insertion delay of at most 350 ps at SS from each pin through its clock controller, in all
-three modes, and a skew of at most 80 ps inside each fast domain. The routed layout of run a6
-(commit ea62ab4) gives, at SS without derates on the flow's extraction:
+three modes, and a skew of at most 80 ps inside each fast domain. The routed layout of run a8
+(commit cb47cc3) gives, at SS without derates on the flow's extraction:
 
 .. list-table::
    :header-rows: 1
@@ -66,43 +66,44 @@ three modes, and a skew of at most 80 ps inside each fast domain. The routed lay
    * - func
      - ``core_clk``
      - core
-     - 326.2 ps
-     - 353.4 ps
-     - 58.8 ps
+     - 332.9 ps
+     - 360.8 ps
+     - 66.6 ps
    * - func
      - ``rx_clk``
      - rx
-     - 366.9 ps
-     - 392.6 ps
-     - 36.6 ps
+     - 366.7 ps
+     - 393.4 ps
+     - 37.6 ps
    * - func
      - ``hclk``
      - register
-     - 359.9 ps
-     - 372.9 ps
-     - 18.3 ps
+     - 361.1 ps
+     - 383.3 ps
+     - 28.3 ps
    * - shift
      - ``scan_clk``
      - all (core, rx, register)
-     - 506.6 ps
-     - 558.7 ps
-     - 58.8 ps (core), 36.6 ps (rx)
+     - 511.0 ps
+     - 559.2 ps
+     - 66.6 ps (core), 37.6 ps (rx)
    * - capture
      - ``core_clk``, ``rx_clk``
      - core, rx
-     - 324.4 ps, 373.4 ps
-     - 351.6 ps, 399.1 ps
-     - 58.8 ps, 41.5 ps
+     - 331.0 ps, 373.2 ps
+     - 359.0 ps, 399.8 ps
+     - 66.5 ps, 41.2 ps
    * - capture
      - ``scan_clk``
      - register
-     - 423.4 ps
-     - 436.8 ps
+     - 422.9 ps
+     - 445.5 ps, the two ``scan_en`` samplers included
      - 
 
-Skew meets its target in every mode. Insertion misses it in the rx domain in func and capture, and
-in both fast domains in shift, where ``scan_clk`` travels some 400 um from its west pin to the test
-clock point before the controllers (specification, Floorplan, Clock structure).
+Skew meets its target in every mode. Insertion misses it in both fast domains in every mode, by
+11 ps (core) and 43 ps (rx) in func and by 180 to 210 ps in shift, where ``scan_clk`` travels
+some 400 um from its west pin to the test clock point before the controllers (specification,
+Floorplan, Clock structure).
 
 The block is one flat level: sign-off times it whole, with no partition views and no separate
 flat timing of a hierarchy.
@@ -313,7 +314,7 @@ Hand-off views
 
 ``make handoff`` builds every view into the build folder from the final database, and ``make
 views`` copies the LEF, the Liberty files and the pin order into ``views/`` and ``doc/``. The
-committed views come from run a6 (commit ea62ab4); the sign-off's rebuilt check holds them equal to
+committed views come from run a8 (commit cb47cc3); the sign-off's rebuilt check holds them equal to
 the views just built. Netlists, GDS, SPEF and databases are not committed. Timing through the SRAM
 macros rests on the kit's typical-only views with a 10% derate, so figures in the Liberty views for
 paths through a macro are estimates.

@@ -114,6 +114,20 @@ ran, and its final database lacks the timing rounds, so only its clock figures a
      - 36.6
      - 525.9
      - 558.7
+   * - a7
+     - 374.4
+     - 78.4
+     - 391.0
+     - 38.0
+     - 562.6
+     - 573.8
+   * - a8
+     - 360.8
+     - 66.6
+     - 393.4
+     - 37.6
+     - 533.5
+     - 559.2
 
 Tree settings and a trunk, at the tree step
 -------------------------------------------
@@ -311,16 +325,90 @@ and 2.23% on VSS, at the same two core_clk leaf buffers as in a5; the macros are
 So the samplers' tree and port skew pass, and of r7's 271 register clock pins over 60 ps at TT one
 is left. It was not run on a6.
 
+a7 and a8
+---------
+
+The sign-off's one register clock pin over 60 ps at TT on a5 (64.3 ps at
+``core/lanes[0].buffer.core_side.slot_descriptor[2][0]``, 61.0 ps in an own reading of a6) hangs
+on a leaf of its own. The tree builder had placed that leaf buffer at 296.8 um, beside the buffer
+that feeds it, while its single register stands at 369.5 um, so 73.8 um of low-layer wire came
+after the leaf buffer. Nine more leaf buffers stood over 20 um from the mean of their sinks.
+
+a7 (working tree of commit cb47cc3, first half): after the tree is built, every leaf buffer whose
+sinks' mean lies more than 20 um away moves to that mean, and the detailed placement that follows
+legalizes it (ten buffers). No register clock pin then reads over 50 ps at TT. The latest core_clk
+register in func rose from 334.9 to 374.4 ps, at ``slot_beat[2][244]`` in lane 0, which no moved
+buffer feeds. Its path runs through a net from one BUFx24 to 21 clock gates and 10 buffers over
+351 um, whose slew at the next buffer rose from 112.0 ps in a6 to 177.9 ps, on the same placement
+of its cells. That net was partly on M4 and M5 in a7. The router counts a net with a clock gate
+among its sinks as a leaf, so the rule that puts the trees' upper nets on M6 and M7 had not held
+it.
+
+a8 (commit cb47cc3): a7, and the 141 clock nets that feed only buffers and clock gates are routed
+on M6 and M7. The clock gates' input slews stay high, because these nets span up to 357 um from a
+single driver, and the latest core_clk register comes back to 360.8 ps. The gain over a7 lies
+within the spread between equal runs. Own figures of a8:
+
+* own timing meets every mode at SS and FF: func setup +32.3 ps (core_clk), +93.0 ps (rx_clk),
+  +481.4 ps (hclk), hold +33.9 ps at SS and +12.6 ps at FF; shift setup +145.4 ps, hold +6.7 ps at
+  FF; capture hold +11.3 ps at FF;
+* no register clock pin over 50 ps at TT (a scratch timing session on the flow's extraction, not
+  committed and not the sign-off); 1,679 clock gate clock pins are over 60 ps, up to 152.7 ps
+  (1,638 up to 116.8 ps in a6);
+* the shift round inserted 4,500 hold buffers and the capture round none; the route closed with no
+  violation.
+
+Clock gate input slews: sink cluster span, at the tree step
+------------------------------------------------------------
+
+In a8 the nets from the tree's last buffers to the clock gates span up to 357 um from one driver,
+and their far ends read up to 152.7 ps of slew at TT. The tree builder fills each sink cluster up
+to a span limit, and the default flow sets none. On a8's placement the tree step alone was run
+again with a limit (scratch variants of commit cb47cc3, not committed), and measured with
+estimated wires at the tree step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cluster span
+     - core_clk func, skew
+     - rx_clk func, skew
+     - Clock gate pins over 60 ps at TT
+     - Register pins over 60 ps at TT
+   * - a8
+     - no limit
+     - 353.3, 60.4
+     - 394.8, 37.7
+     - 1,617, up to 109.1 ps
+     - 31, up to 67.5 ps (none once routed)
+   * - g1
+     - 80 um
+     - 342.4, 64.9
+     - 411.8, 56.3
+     - 207, up to 82.3 ps
+     - 0
+   * - g2
+     - 120 um
+     - 349.8, 46.1
+     - 402.8, 45.9
+     - 11, up to 70.4 ps
+     - 0
+
+A limit of 120 um all but removes the slow clock gate inputs and narrows the core_clk skew, but
+the rx_clk tree comes 8 ps later. Neither variant was routed, so neither enters the default
+flow in this pass. A routed run of g2 is the next step for the clock gates.
+
 Open after these runs
 ---------------------
 
-* rx_clk insertion in func is about 40 ps over 350 ps, and core_clk within 15 ps of it either way
-  between equal runs (348.7 ps in a4, 364.0 in a5, 353.4 in a6).
-* In shift both domains are 170 to 210 ps over 350 ps: the route from the west-edge ``scan_clk``
+* Clock insertion misses 350 ps in a8 by 11 ps (core_clk) and 43 ps (rx_clk) in func; core_clk
+  has been within 15 ps of it either way between equal runs (348.7 ps in a4, 364.0 in a5, 353.4 in
+  a6, 360.8 in a8).
+* In shift both domains are 180 to 210 ps over 350 ps: the route from the west-edge ``scan_clk``
   pin to the test clock point and the scan gate take some 170 ps more than the functional pin
   before the select.
-* One register clock pin is at 64.3 ps against 60 ps at TT in the sign-off on a5. An own reading
-  of a6's clock pin slews at TT on the flow's extraction (a scratch timing session, not committed
-  and not the sign-off) finds the same pin at 61.0 ps, and 1,638 clock gate clock pins over 60 ps,
-  up to 116.8 ps, which the sign-off's count of 41,952 pins leaves out.
-* No whole sign-off run has been made on a6.
+* 1,679 clock gate clock pins read over 60 ps at TT in a8, up to 152.7 ps, which the sign-off's
+  count of register clock pins leaves out. A span limit on the sink clusters (g2) is the fix
+  found at the tree step, not yet routed.
+* No whole sign-off run has been made on a6 or a8.

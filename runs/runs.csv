@@ -64,3 +64,5 @@ a6,ea62ab4,lane front change (ded46d4),623.538 x 138.78,routed + timing rounds,2
 sa5,ffb553f,a5,623.538 x 138.78,sign-off (partial),,,,,,,,,,,signoff --only clocks ir electrical slack on a5: slack and ir pass (open-item rows only); electrical 3 slew pins on one test_mode net (358.7 ps against 320); clocks audits not ended when the pass closed
 sa6,4ac38a6,a6,623.538 x 138.78,sign-off (partial),37.9,,,,11.2,,,,,,signoff --only electrical slack ir on a6: all pass but for open-item rows with nothing under them; setup +37.9 ps and hold +11.2 ps worst; VDD drop 2.48% and VSS 2.23%
 sa5c,ffb553f,a5,623.538 x 138.78,sign-off (partial),,,,,,,,,,,clocks check of the partial run on a5 (12211 s): trees and port skew pass; slew 64.3 ps at 1 of 41950 register clock pins at TT
+a7,cb47cc3,lane front change (ded46d4),623.538 x 138.78,routed + timing rounds,,,,0,,,0,,,,working tree of cb47cc3 before the M6/M7 rule for clock nets into gates; ten leaf buffers moved beside their sinks; no register clock pin over 50 ps at TT (own reading); insertion 374.4 and 391.0 ps; skew 78.4 and 38.0 ps; shift round 4650 and capture round 3165 hold buffers
+a8,cb47cc3,lane front change (ded46d4),623.538 x 138.78,routed + timing rounds,32.3,93.0,481.4,0,6.7,,0,180063,30048.2,53.41,a7 with the clock nets into clock gates on M6 and M7; own timing met in every mode at SS and FF (hold +6.7 ps in shift at FF); insertion 360.8 and 393.4 ps; skew 66.6 and 37.6 ps; shift round 4500 hold buffers and capture round none; no register clock pin over 50 ps at TT (own reading)

@@ -9,7 +9,7 @@ AHB-Lite register port, in three modes (functional, scan shift, at-speed capture
 
 ![Routed layout](doc/images/layout.png)
 
-The picture shows the routed layout of run a6 (commit ea62ab4) on its 623.538 by 138.78 um strip:
+The picture shows the routed layout of run a8 (commit cb47cc3) on its 623.538 by 138.78 um strip:
 the eight banks in facing pairs in the middle on the south edge, each lane's three regfiles beside
 the cluster, the indirection table at the cluster's west end, the lane pins along the north edge
 and the stream under the bank channels on the south.
@@ -18,20 +18,18 @@ and the stream under the bank channels on the south.
 
 The design is not signed off. `make` synthesizes the RTL, places it, builds the clock structure of
 the specification (a test clock point beside the clock controllers, buffered M6/M7 routes of
-`scan_clk`, `hclk` and `scan_en` to it, clock selects as kit cells, one tree per domain), routes
-with no router violation, repairs on the extracted wires under the functional, shift and capture
-constraints, and streams to GDS (run a6, commit ea62ab4; `runs/clock_structure.rst`). `make
-handoff` builds the hand-off views from that database; the committed LEF, Liberty and pin order
-come from a6.
+`scan_clk`, `hclk` and `scan_en` to it, clock selects as kit cells, one tree per domain with its
+leaf buffers beside their sinks), routes with no router violation, repairs on the extracted wires
+under the functional, shift and capture constraints, and streams to GDS (run a8, commit cb47cc3;
+`runs/clock_structure.rst`). `make handoff` builds the hand-off views from that database, and the
+committed LEF, Liberty and pin order come from a8.
 
-In our own timing a6 meets setup and hold in every mode at SS and FF. Partial sign-off runs
-(`signoff run --only`, on copies of the build) pass slack, electrical and static IR drop on a6;
-they failed only on open-item rows under which nothing failed any longer, and those rows are gone.
-On a5, three pins of one test_mode net had been over the slew limit, which a6 mends, and the
-clocks check passed the trees and port skew but found one register clock pin at 64.3 ps against
-60 ps at TT; it was not run on a6. The last whole sign-off run (w2, on the earlier layout r7) failed, and
-no whole run has been made on a6: one takes about six hours here. Clock insertion misses its
-350 ps target in the rx domain and in shift. Every miss is a row of `signoff/pending`.
+In our own timing a8 meets setup and hold in every mode at SS and FF, and a timing session
+outside the committed scripts reads no register clock pin over 50 ps at TT. Partial sign-off runs
+(`signoff run --only`, on copies of the build) passed slack, electrical and static IR drop on a6,
+the layout before the leaf buffer change, and have not yet reported on a8. No whole sign-off run
+has been made on a8: one takes about six hours here, and the last (w2, on the earlier layout r7)
+failed. Clock insertion misses its 350 ps target, and every miss is a row of `signoff/pending`.
 
 The block is one flat level, so the sign-off times it whole and no separate flat timing of a
 hierarchy is needed. The RTL was frozen at commit ca431ec; two changes followed, each with its
@@ -41,43 +39,45 @@ from two failing bench runs).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Drops, 64-byte IPv4 at 4x100GbE | 0 | 0, line rate 100.0% | testbench `ipv4_line`, a508884 |
-| Drops, minimum IPv6 at 4x100GbE | 0 | 0, line rate 100.0% | testbench `ipv6_line`, a508884 |
-| Testbench and extra bench runs | pass | 12 of 12, and 16 runs of two extra benches | sign-off bench check, a508884 |
-| Coverage, lines and branches | 90% | 100% of lines and branches (97.8% and 97.1% by the main testbench alone) | sign-off coverage check, a508884 |
-| Mutants caught, all modules | 85% of 30 | 96.7% (29 of 30); 83.3% by the main testbench alone | sign-off mutants check, a508884 |
-| Mutants caught, control logic | 70% of 20 | 95% (19 of 20); 90% by the main testbench alone | sign-off mutants check, a508884 |
-| Cells | about 50,000 planned | 135,766 after synthesis, 184,135 routed | a6, ea62ab4, own measurement |
-| Utilization | 53% at RTL freeze | 53.86% routed | a6, ea62ab4, own measurement |
-| SLVT share | at most 25% | 9.57% of cells | a6, ea62ab4, own measurement |
-| Clock skew, core_clk and rx_clk, all modes | at most 80 ps | 58.8 ps core, 36.6 ps rx (41.5 ps in capture) | a6, ea62ab4, own measurement at SS |
-| Clock insertion at SS from the pin, all modes | at most 350 ps | func 353.4 ps core, 392.6 ps rx; capture 351.6 and 399.1 ps; shift on scan_clk 525.9 and 558.7 ps; open | a6, ea62ab4, own measurement |
-| Routing | no violation | 0 violations | a6, ea62ab4 |
-| Setup and hold, func, shift and capture, SS and FF | 0 | met: func setup +25.5 ps core, +73.9 ps rx, +511.4 ps hclk; hold +13.1 ps at FF; shift setup +143.0 ps | a6, ea62ab4, own timing on the flow's extraction |
-| Sign-off slack, every mode and corner | pass | pass: worst setup +37.9 ps (func and capture at SS), worst hold +11.2 ps (shift at FF) | a6, ea62ab4, sign-off slack check |
-| Slew, capacitance, port buffers | pass | pass | a6, ea62ab4, sign-off electrical check |
-| Clock slew at TT, trees, port skew | pass | trees and port skew pass; slew 64.3 ps at 1 of 41,952 register clock pins (61.0 ps on a6 in own timing); open | a5, 5bf2430, sign-off clocks check |
-| Static IR drop, M9 bump points as sources | at most 3% per rail | VDD 2.48% (17.4 mV), VSS 2.23%; macros at most 1.24% | a6, ea62ab4, sign-off ir check |
-| Scan shift through every chain on the routed netlist | pass | 8 chains, 41,932 flops, pass | a6, own simulation |
-| No unknown control output after reset, four states | pass | pass on RTL and routed netlist | a6, own simulation |
-| Clock controllers on the routed netlist | two pulses per capture, no edge on a change of source | pass, 3 seeds, 60 captures per fast domain, launch on functional edge 19 | a6, own simulation |
-| Floorplan and scan targets on the routed layout | hold | 66 of 66 items pass | a6, own check |
-| Equivalence, RTL to placed netlist | equal | equal (core, top, layout proofs) | placement of a5 and a6, 538231b |
-| Whole sign-off run, all three modes | SIGNOFF PASS | not run on a6; the last, w2 on r7, was SIGNOFF FAIL | runs/signoff_r7_whole.rst |
+| Drops, 64-byte IPv4 at 4x100GbE | 0 | 0, line rate 100.0% | testbench `ipv4_line`, sign-off bench check, `mut_release2`, b4fa727 |
+| Drops, minimum IPv6 at 4x100GbE | 0 | 0, line rate 100.0% | testbench `ipv6_line`, sign-off bench check, `mut_release2`, b4fa727 |
+| Testbench runs | pass | 12 of 12; two extra benches (16 runs) serve the coverage and mutants checks | sign-off bench check, `mut_release2`, b4fa727 |
+| Coverage, lines and branches | 90% | 100% of lines and branches (98.3% and 97.5% by the main testbench alone) | sign-off coverage check, `mut_release2`, b4fa727 |
+| Mutants caught, all modules | 85% of 30 | 96.7% (29 of 30), all by the main testbench | sign-off mutants check, `mut_release2`, b4fa727 |
+| Mutants caught, control logic | 70% of 20 | 95% (19 of 20), all by the main testbench | sign-off mutants check, `mut_release2`, b4fa727 |
+| Cells | about 50,000 planned | 135,766 after synthesis, 180,063 routed | a8, cb47cc3, own measurement |
+| Utilization | 53% at RTL freeze | 53.41% routed | a8, cb47cc3, own measurement |
+| SLVT share | at most 25% | 9.87% of cells | a8, cb47cc3, own measurement |
+| Clock skew, core_clk and rx_clk, all modes | at most 80 ps | 66.6 ps core, 37.6 ps rx (41.2 ps in capture) | a8, cb47cc3, own measurement at SS |
+| Clock insertion at SS from the pin, all modes | at most 350 ps | func 360.8 ps core, 393.4 ps rx; capture 359.0 and 399.8 ps; shift on scan_clk 533.5 and 559.2 ps; open | a8, cb47cc3, own measurement |
+| Routing | no violation | 0 violations | a8, cb47cc3 |
+| Setup and hold, func, shift and capture, SS and FF | 0 | met: func setup +32.3 ps core, +93.0 ps rx, +481.4 ps hclk; hold +12.6 ps at FF; shift setup +145.4 ps, hold +6.7 ps at FF | a8, cb47cc3, own timing on the flow's extraction |
+| Sign-off slack, every mode and corner | pass | pass on a6: worst setup +37.9 ps (func and capture at SS), worst hold +11.2 ps (shift at FF); not yet judged on a8 | a6, ea62ab4, sign-off slack check |
+| Slew, capacitance, port buffers | pass | pass on a6; not yet judged on a8 | a6, ea62ab4, sign-off electrical check |
+| Clock slew at TT, trees, port skew | pass | a5: trees and port skew pass, slew 64.3 ps at 1 of 41,952 register clock pins; a8: no register clock pin over 50 ps in own reading, not yet judged | a5, 5bf2430, sign-off clocks check |
+| Static IR drop, M9 bump points as sources | at most 3% per rail | a6: VDD 2.48% (17.4 mV), VSS 2.23%; macros at most 1.24%; not yet judged on a8 | a6, ea62ab4, sign-off ir check |
+| Scan shift through every chain on the routed netlist | pass | 8 chains, 41,932 flops, pass | a8, own simulation |
+| No unknown control output after reset, four states | pass | pass on RTL and routed netlist | a8, own simulation |
+| Clock controllers on the routed netlist | two pulses per capture, no edge on a change of source | pass, 3 seeds, 60 captures per fast domain | a8, own simulation |
+| Floorplan and scan targets on the routed layout | hold | 66 of 66 items pass | a8, own check |
+| Equivalence, RTL to placed netlist | equal | equal (core, top, layout proofs) | placement of a5 to a8, 538231b |
+| Whole sign-off run, all three modes | SIGNOFF PASS | not run on a8; the last, w2 on r7, was SIGNOFF FAIL | runs/signoff_r7_whole.rst |
 
 Open items (each sign-off miss is a row of `signoff/pending`):
 
-- Clock insertion at SS is 392.6 ps in the rx domain in func (399.1 ps in capture) and 353.4 ps in
+- Clock insertion at SS is 393.4 ps in the rx domain in func (399.8 ps in capture) and 360.8 ps in
   the core domain against 350 ps: the rx registers lie mostly at the strip's two ends, and the
-  latest is reached through eleven buffers. In shift both fast domains miss by some 190 to 210 ps, because `scan_clk` enters on the
-  west edge and its route to the test clock point and the scan gate take about 228 ps where a
-  functional pin takes 60 ps. Slew aims of 40, 50 and 60 ps, other tree settings and a scripted
-  trunk ahead of the tree builder were tried (runs e1 to e6); none gained more than the spread
-  between equal runs, and the trunk left the gated branches unbalanced.
-- Clock slew at TT: the sign-off's clocks check on a5 passes the trees and port skew and finds one
-  register clock pin at 64.3 ps against 60 ps, 1 of 41,952 pins; the same pin reads 61.0 ps on a6
-  in our own timing. The check has not been judged on a6 itself.
-- The shift round still inserts some 5,300 hold buffers, at held mac inputs into the rx domain's
+  latest is reached through eleven buffers. In shift both fast domains miss by some 180 to 210 ps,
+  because `scan_clk` enters on the west edge and its route to the test clock point and the scan
+  gate take about 228 ps where a functional pin takes 60 ps. Slew aims of 40, 50 and 60 ps, other
+  tree settings, a scripted trunk ahead of the tree builder and a limit on the sink clusters' span
+  were tried (runs e1 to e6, g1 and g2); none gained more than the spread between equal runs in
+  both domains at once.
+- 1,679 clock gate clock pins read over 60 ps at TT in a8, up to 152.7 ps, on nets that span up to
+  357 um from one driver; the sign-off's clock slew check counts register pins only. A 120 um
+  limit on the sink clusters' span took them to 11 pins, up to 70.4 ps, at the tree step (g2), but
+  made the rx tree 8 ps later; it is not in the default flow.
+- The shift round still inserts some 4,500 hold buffers, at held mac inputs into the rx domain's
   first registers: in shift one clock serves all domains and the rx tree is some 35 ps later than
   the core tree.
 - At 64 tuple bits per hash cycle, four-beat IPv6 frames each cut by the next first beat arrive
@@ -85,11 +85,11 @@ Open items (each sign-off miss is a row of `signoff/pending`):
   front).
 - The lane front now refuses runs of one-beat frames beyond a stated length, a rule for the MAC
   written in the interface chapter (Admission and truncation).
-- Two mutants survive (9 and 99 in the present draw, 8 and 100 in the earlier one): each changes a
-  register only in the first cycle of an rx reset, and what the register feeds then is gated by
-  the reset or reloaded before use, so no port shows it (verification chapter, Mutants). With the main testbench alone, which is what counts at a
-  release, 83.3% of the mutants are caught, under the bar of 85%, and that testbench already has
-  its twelve runs.
+- Two mutants survive (9 and 99): each changes a register only in the first cycle of an rx reset,
+  and what the register feeds then is gated by the reset or reloaded before use, so no port shows
+  it (verification chapter, Mutants). The main testbench's `registers` run once failed on a
+  mutant with a frame truncated as full in a phase that does not expect it, and may do the same on
+  the unmutated design under other clock phases; that was not investigated.
 - The Murphi messages model, which follows the RTL's flush handshake step by step, leaves two open
   items: a core reset from generation 1 can clear an rx side that still admits, and a restart of
   one side while the other ends its handshake can end the new handshake on the old request fall
@@ -97,7 +97,7 @@ Open items (each sign-off miss is a row of `signoff/pending`):
 - Traffic with 1,514-byte frames at line rate drops 5.5 to 10.6% of its frames in the cycle model,
   in each of seven mixes with 64-byte frames per lane and across lanes, 1,514-byte frames alone
   included (runs/cycle_model.rst); the requirements' zero-drop workloads do not include it.
-- The size is 3.7 times the planned 50,000 cells after routing; the lane fronts, the writers'
+- The size is 3.6 times the planned 50,000 cells after routing; the lane fronts, the writers'
   record sets and the head slots dominate (runs/trial_netlist.rst).
 
 ## Layout of the repository
