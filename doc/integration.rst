@@ -100,6 +100,10 @@ three modes, and a skew of at most 80 ps inside each fast domain. The routed lay
      - 445.5 ps, the two ``scan_en`` samplers included
      - 
 
+In shift the lane inputs have the least hold margin: the sign-off on run a8 meets hold at FF by
+3.3 ps from ``mac1_data[61]`` to its first register in lane 1, so the chip's drivers of the lane
+inputs must add no hold loss in shift beyond that.
+
 Skew meets its target in every mode. Insertion misses it in both fast domains in every mode, by
 11 ps (core) and 43 ps (rx) in func and by 180 to 210 ps in shift, where ``scan_clk`` travels
 some 400 um from its west pin to the test clock point before the controllers (specification,
@@ -269,18 +273,22 @@ channel, and a crossed slot would add the width of the strip to the output paths
 Power
 -----
 
-The block has one supply domain (``VDD``, ``VSS``). Its supply pins are the M9 straps, 1.6 um wide
-at 5.2 um per rail. Signals inside the block use M1 to M7, and M8 and M9 carry the supply. The
-chip must route no signals across the block on M8 or M9.
+The block has one supply domain (``VDD``, ``VSS``). At the sustained workload (64-byte IPv4 frames
+at line rate on all four lanes, the testbench's ``ipv4_line`` run) it draws 273.3 mW at TT in
+functional mode, of which the SRAM macros take 205.8 mW, the clock network 24.7 mW and leakage 3.2
+mW (sign-off power check on run a8, without glitch power; the macros' figures are the libraries' and
+the specification's 8 mW per bank and 4 mW per 128x64 macro, so they are estimates). Its supply pins
+are the M9 straps, 1.6 um wide at 5.2 um per rail. Signals inside the block use M1 to M7, and M8 and
+M9 carry the supply. The chip must route no signals across the block on M8 or M9.
 
 The chip's bumps land on the M9 straps at a pitch of 40 um on each rail, with 16 um pads. The
-block's IR-drop analysis takes the strap points under each pad as its sources, and the pads must
-sit on that grid. Static drop inside the block is held to 3% per rail, with 8 mW per bank and
-4 mW per 128x64 macro. That figure is measured from the pads. The drop in the chip's supply up to
-the pads adds to it, and the chip's supply budget must cover both. The sign-off's static analysis
-of run a6 gives 2.48% (17.4 mV) on VDD and 2.23% on VSS, at the strongest leaf buffers of the
-core_clk tree in the bank channels; every macro stays at or under 1.24%. The block therefore takes
-most of a 3% budget, and the chip's share up to the pads must be set with that in mind.
+block's IR-drop analysis takes the strap points under each pad as its sources, and the pads must sit
+on that grid. Static drop inside the block is held to 3% per rail, with 8 mW per bank and 4 mW per
+128x64 macro. That figure is measured from the pads. The drop in the chip's supply up to the pads
+adds to it, and the chip's supply budget must cover both. The sign-off's static analysis of run a8
+gives 2.41% (16.9 mV) on VDD and 2.22% on VSS, both at one leaf buffer of the core_clk tree in the
+bank channels (``clkbuf_leaf_17__0023_``); every macro stays at or under 1.24%. The block therefore
+takes most of a 3% budget, and the chip's share up to the pads must be set with that in mind.
 
 Hand-off views
 --------------

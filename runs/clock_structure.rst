@@ -396,8 +396,35 @@ estimated wires at the tree step:
      - 0
 
 A limit of 120 um all but removes the slow clock gate inputs and narrows the core_clk skew, but
-the rx_clk tree comes 8 ps later. Neither variant was routed, so neither enters the default
-flow in this pass. A routed run of g2 is the next step for the clock gates.
+the rx_clk tree comes 8 ps later. g2 was then routed through the timing rounds (a scratch build of
+commit 1d1aede with the limit added, not committed). Measured like a8 on its extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed run
+     - core_clk func, skew
+     - rx_clk func, skew
+     - rx_clk capture, skew
+     - Shift, core and rx
+     - Clock gate pins over 60 ps at TT
+   * - a8
+     - 360.8, 66.6
+     - 393.4, 37.6
+     - 399.8, 41.2
+     - 533.5, 559.2
+     - 1,679, up to 152.7 ps
+   * - g2
+     - 353.3, 53.1
+     - 420.6, 65.1
+     - 427.3, 69.7
+     - 521.6, 582.1
+     - 12, up to 75.5 ps
+
+The limit mends the clock gate inputs and brings core_clk 7.5 ps earlier, but the rx_clk tree,
+whose registers lie mostly at the strip's two ends, comes 27 ps later and its skew nearly doubles.
+One limit for both trees is therefore not taken. A limit on the core_clk tree alone is the next
+attempt.
 
 Open after these runs
 ---------------------
@@ -409,6 +436,6 @@ Open after these runs
   pin to the test clock point and the scan gate take some 170 ps more than the functional pin
   before the select.
 * 1,679 clock gate clock pins read over 60 ps at TT in a8, up to 152.7 ps, which the sign-off's
-  count of register clock pins leaves out. A span limit on the sink clusters (g2) is the fix
-  found at the tree step, not yet routed.
+  count of register clock pins leaves out. A span limit on the sink clusters (g2) mends them but
+  delays the rx_clk tree by 27 ps; a limit on the core_clk tree alone is untried.
 * No whole sign-off run has been made on a6 or a8.

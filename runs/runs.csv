@@ -66,3 +66,5 @@ sa6,4ac38a6,a6,623.538 x 138.78,sign-off (partial),37.9,,,,11.2,,,,,,signoff --o
 sa5c,ffb553f,a5,623.538 x 138.78,sign-off (partial),,,,,,,,,,,clocks check of the partial run on a5 (12211 s): trees and port skew pass; slew 64.3 ps at 1 of 41950 register clock pins at TT
 a7,cb47cc3,lane front change (ded46d4),623.538 x 138.78,routed + timing rounds,,,,0,,,0,,,,working tree of cb47cc3 before the M6/M7 rule for clock nets into gates; ten leaf buffers moved beside their sinks; no register clock pin over 50 ps at TT (own reading); insertion 374.4 and 391.0 ps; skew 78.4 and 38.0 ps; shift round 4650 and capture round 3165 hold buffers
 a8,cb47cc3,lane front change (ded46d4),623.538 x 138.78,routed + timing rounds,32.3,93.0,481.4,0,6.7,,0,180063,30048.2,53.41,a7 with the clock nets into clock gates on M6 and M7; own timing met in every mode at SS and FF (hold +6.7 ps in shift at FF); insertion 360.8 and 393.4 ps; skew 66.6 and 37.6 ps; shift round 4500 hold buffers and capture round none; no register clock pin over 50 ps at TT (own reading)
+sa8,cb47cc3,a8,623.538 x 138.78,sign-off (partial),44.2,,,,3.3,,,,,,signoff --only electrical slack ir clocks on a8: all pass; setup +44.2 ps and hold +3.3 ps worst (shift at FF); clock slew at most 42.4 ps at TT; VDD drop 2.41% and VSS 2.22%
+sa8l,cb47cc3,a8,623.538 x 138.78,sign-off (partial),,,,,,,0,180063,30048.2,53.41,signoff --only drc lvs routing placement grid parasitics corners power macros on a8: all pass; power 273.3 mW at TT on ipv4_line

@@ -24,12 +24,13 @@ under the functional, shift and capture constraints, and streams to GDS (run a8,
 `runs/clock_structure.rst`). `make handoff` builds the hand-off views from that database, and the
 committed LEF, Liberty and pin order come from a8.
 
-In our own timing a8 meets setup and hold in every mode at SS and FF, and a timing session
-outside the committed scripts reads no register clock pin over 50 ps at TT. Partial sign-off runs
-(`signoff run --only`, on copies of the build) passed slack, electrical and static IR drop on a6,
-the layout before the leaf buffer change, and have not yet reported on a8. No whole sign-off run
-has been made on a8: one takes about six hours here, and the last (w2, on the earlier layout r7)
-failed. Clock insertion misses its 350 ps target, and every miss is a row of `signoff/pending`.
+Two partial sign-off runs on a8 (`signoff run --only`, on a copy of the build at commit cb47cc3,
+`runs/signoff_a8.rst`) pass every check they ran: electrical, slack, ir and clocks, and drc, lvs,
+routing, placement, grid, parasitics, corners, power and macros. The function checks (lock, design,
+bench, coverage, mutants) passed on the present testbench at commit b4fa727 (run `mut_release2`). No
+whole sign-off run has been made on a8: one takes about six hours here, and the last (w2, on the
+earlier layout r7) failed. Clock insertion misses its 350 ps target in our own measurement, and
+every miss is a row of `signoff/pending`.
 
 The block is one flat level, so the sign-off times it whole and no separate flat timing of a
 hierarchy is needed. The RTL was frozen at commit ca431ec; two changes followed, each with its
@@ -52,10 +53,12 @@ from two failing bench runs).
 | Clock insertion at SS from the pin, all modes | at most 350 ps | func 360.8 ps core, 393.4 ps rx; capture 359.0 and 399.8 ps; shift on scan_clk 533.5 and 559.2 ps; open | a8, cb47cc3, own measurement |
 | Routing | no violation | 0 violations | a8, cb47cc3 |
 | Setup and hold, func, shift and capture, SS and FF | 0 | met: func setup +32.3 ps core, +93.0 ps rx, +481.4 ps hclk; hold +12.6 ps at FF; shift setup +145.4 ps, hold +6.7 ps at FF | a8, cb47cc3, own timing on the flow's extraction |
-| Sign-off slack, every mode and corner | pass | pass on a6: worst setup +37.9 ps (func and capture at SS), worst hold +11.2 ps (shift at FF); not yet judged on a8 | a6, ea62ab4, sign-off slack check |
-| Slew, capacitance, port buffers | pass | pass on a6; not yet judged on a8 | a6, ea62ab4, sign-off electrical check |
-| Clock slew at TT, trees, port skew | pass | a5: trees and port skew pass, slew 64.3 ps at 1 of 41,952 register clock pins; a8: no register clock pin over 50 ps in own reading, not yet judged | a5, 5bf2430, sign-off clocks check |
-| Static IR drop, M9 bump points as sources | at most 3% per rail | a6: VDD 2.48% (17.4 mV), VSS 2.23%; macros at most 1.24%; not yet judged on a8 | a6, ea62ab4, sign-off ir check |
+| Sign-off slack, every mode and corner | pass | pass: worst setup +44.2 ps (func and capture at SS), worst hold +3.3 ps (shift at FF, input `mac1_data[61]`) | a8, cb47cc3, sign-off slack check |
+| Slew, capacitance, port buffers | pass | pass | a8, cb47cc3, sign-off electrical check |
+| Clock slew at TT, trees, port skew | pass | pass: clock slew at most 42.4 ps of 60 ps; port skew in shift 263.9 ps of 500 ps | a8, cb47cc3, sign-off clocks check |
+| Static IR drop, M9 bump points as sources | at most 3% per rail | VDD 2.41% (16.9 mV), VSS 2.22%; macros at most 1.24% | a8, cb47cc3, sign-off ir check |
+| Power at the sustained workload, TT | reported | 273.3 mW (macros 205.8 mW, estimates) | a8, cb47cc3, sign-off power check |
+| DRC, LVS, routing, placement, grid, parasitics, corners, macros | pass | pass; 0 DRC violations | a8, cb47cc3, sign-off layout checks |
 | Scan shift through every chain on the routed netlist | pass | 8 chains, 41,932 flops, pass | a8, own simulation |
 | No unknown control output after reset, four states | pass | pass on RTL and routed netlist | a8, own simulation |
 | Clock controllers on the routed netlist | two pulses per capture, no edge on a change of source | pass, 3 seeds, 60 captures per fast domain | a8, own simulation |
@@ -77,6 +80,9 @@ Open items (each sign-off miss is a row of `signoff/pending`):
   357 um from one driver; the sign-off's clock slew check counts register pins only. A 120 um
   limit on the sink clusters' span took them to 11 pins, up to 70.4 ps, at the tree step (g2), but
   made the rx tree 8 ps later; it is not in the default flow.
+- Hold at FF in shift is met by only 3.3 ps, at the lane inputs into the rx domain's first
+  registers (`mac1_data[61]`), less than the few picoseconds that flat timing at the chip may
+  take from it.
 - The shift round still inserts some 4,500 hold buffers, at held mac inputs into the rx domain's
   first registers: in shift one clock serves all domains and the rx tree is some 35 ps later than
   the core tree.
@@ -129,8 +135,8 @@ judges the design. The test command, which CI runs, is
 It runs the sign-off command's lock, design, bench, coverage and mutants checks, the model's
 tests, synthesis and the flow through placement, the floorplan and scan check (and its own test on
 damaged copies of the placed design), the proofs that the placed netlist equals the RTL, and the
-sign-off command's early run on the placed design. From a clean clone of commit 4ac38a6 it passed
-in 44 minutes on this machine while other runs shared it.
+sign-off command's early run on the placed design. From a clean clone of commit 1d1aede it passed
+in 42 minutes on this machine while other runs shared it.
 
     make signoff
 
