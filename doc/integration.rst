@@ -220,6 +220,12 @@ on the west edge.
 Each fast domain gets exactly two functional-rate pulses after ``scan_en`` falls, and the
 register domain captures on every ``scan_clk`` rising edge while ``scan_en`` is low.
 
+The block does not work in shift: every flop then takes its scan input. The main testbench's
+``registers`` run ends with a shift phase that reads registers and sends frames, which only the RTL,
+without scan multiplexers, can serve, so that run fails on the routed netlist by its own fault
+(verification chapter, Limits). A chip-level bench that reuses it must leave that phase out on a
+netlist.
+
 Floorplan and pins
 ------------------
 
@@ -276,7 +282,7 @@ Power
 The block has one supply domain (``VDD``, ``VSS``). At the sustained workload (64-byte IPv4 frames
 at line rate on all four lanes, the testbench's ``ipv4_line`` run) it draws 273.3 mW at TT in
 functional mode, of which the SRAM macros take 205.8 mW, the clock network 24.7 mW and leakage 3.2
-mW (sign-off power check on run a8, without glitch power; the macros' figures are the libraries' and
+mW (sign-off power check on run a8, the same in the whole run w3, without glitch power; the macros' figures are the libraries' and
 the specification's 8 mW per bank and 4 mW per 128x64 macro, so they are estimates). Its supply pins
 are the M9 straps, 1.6 um wide at 5.2 um per rail. Signals inside the block use M1 to M7, and M8 and
 M9 carry the supply. The chip must route no signals across the block on M8 or M9.
@@ -323,6 +329,7 @@ Hand-off views
 ``make handoff`` builds every view into the build folder from the final database, and ``make
 views`` copies the LEF, the Liberty files and the pin order into ``views/`` and ``doc/``. The
 committed views come from run a8 (commit cb47cc3); the sign-off's rebuilt check holds them equal to
-the views just built. Netlists, GDS, SPEF and databases are not committed. Timing through the SRAM
+the views just built, and in the whole run w3 (``make signoff`` from an empty build folder at
+commit 2d0808f) they were equal byte for byte. Netlists, GDS, SPEF and databases are not committed. Timing through the SRAM
 macros rests on the kit's typical-only views with a 10% derate, so figures in the Liberty views for
 paths through a macro are estimates.

@@ -304,6 +304,14 @@ The bench leaves these untested or weakly tested:
 * Shift mode is run on the RTL, which has no scan multiplexers, so the block
   works there as in functional mode and ``scan_out`` stays low. Capture mode is
   left to the extra benches.
+* The sign-off's gate-level runs take the same bench to the synthesized and the
+  routed netlist. The routed netlist has the scan multiplexers, so in the shift
+  phase of ``registers`` every flop takes its scan input, the register reads
+  and records carry shifted state, and the run fails there from the phase's
+  first register access on (whole run w3, ``runs/signoff_w3.rst``). The fault
+  is this bench's expectation, not the design's. The run stays as it is and is
+  an open item of the sign-off; it passes on the RTL and on the synthesized
+  netlist.
 
 Extra benches
 -------------

@@ -68,3 +68,4 @@ a7,cb47cc3,lane front change (ded46d4),623.538 x 138.78,routed + timing rounds,,
 a8,cb47cc3,lane front change (ded46d4),623.538 x 138.78,routed + timing rounds,32.3,93.0,481.4,0,6.7,,0,180063,30048.2,53.41,a7 with the clock nets into clock gates on M6 and M7; own timing met in every mode at SS and FF (hold +6.7 ps in shift at FF); insertion 360.8 and 393.4 ps; skew 66.6 and 37.6 ps; shift round 4500 hold buffers and capture round none; no register clock pin over 50 ps at TT (own reading)
 sa8,cb47cc3,a8,623.538 x 138.78,sign-off (partial),44.2,,,,3.3,,,,,,signoff --only electrical slack ir clocks on a8: all pass; setup +44.2 ps and hold +3.3 ps worst (shift at FF); clock slew at most 42.4 ps at TT; VDD drop 2.41% and VSS 2.22%
 sa8l,cb47cc3,a8,623.538 x 138.78,sign-off (partial),,,,,,,0,180063,30048.2,53.41,signoff --only drc lvs routing placement grid parasitics corners power macros on a8: all pass; power 273.3 mW at TT on ipv4_line
+w3,2d0808f,a8 (rebuilt),623.538 x 138.78,sign-off (whole),44.2,,,,3.3,,0,180063,30048.2,53.41,make signoff from a clean checkout and an empty build folder: layout and views equal to a8; SIGNOFF FAIL with gatesim failed (registers run in shift on the scanned netlist) and 28 checks passed; own clock measurement fails on insertion

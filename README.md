@@ -9,102 +9,68 @@ AHB-Lite register port, in three modes (functional, scan shift, at-speed capture
 
 ![Routed layout](doc/images/layout.png)
 
-The picture shows the routed layout of run a8 (commit cb47cc3) on its 623.538 by 138.78 um strip:
-the eight banks in facing pairs in the middle on the south edge, each lane's three regfiles beside
-the cluster, the indirection table at the cluster's west end, the lane pins along the north edge
-and the stream under the bank channels on the south.
+The routed layout of run a8 on its 623.538 by 138.78 um strip: the eight banks in facing pairs in
+the middle on the south edge, each lane's three regfiles beside the cluster, the indirection table
+at the cluster's west end, the lane pins along the north edge and the stream on the south.
 
-## Status
+## Results
 
-The design is not signed off. `make` synthesizes the RTL, places it, builds the clock structure of
-the specification (a test clock point beside the clock controllers, buffered M6/M7 routes of
-`scan_clk`, `hclk` and `scan_en` to it, clock selects as kit cells, one tree per domain with its
-leaf buffers beside their sinks), routes with no router violation, repairs on the extracted wires
-under the functional, shift and capture constraints, and streams to GDS (run a8, commit cb47cc3;
-`runs/clock_structure.rst`). `make handoff` builds the hand-off views from that database, and the
-committed LEF, Liberty and pin order come from a8.
+Release 1.0 (tag `v1.0`, `doc/release_1.0.rst`). The figures come from run w3: `make signoff` in a
+clean checkout of commit 2d0808f on an empty build folder, which rebuilt layout a8 to GDS, built
+the hand-off views, ran the whole sign-off and then the project's own checks
+(`runs/signoff_w3.rst`). Later commits change only documents, records and the open-item list.
 
-Two partial sign-off runs on a8 (`signoff run --only`, on a copy of the build at commit cb47cc3,
-`runs/signoff_a8.rst`) pass every check they ran: electrical, slack, ir and clocks, and drc, lvs,
-routing, placement, grid, parasitics, corners, power and macros. The function checks (lock, design,
-bench, coverage, mutants) passed on the present testbench at commit b4fa727 (run `mut_release2`). No
-whole sign-off run has been made on a8: one takes about six hours here, and the last (w2, on the
-earlier layout r7) failed. Clock insertion misses its 350 ps target in our own measurement, and
-every miss is a row of `signoff/pending`.
+| Target | Required | Measured (run w3, commit 2d0808f) |
+|---|---|---|
+| Drops, 64-byte IPv4 and minimum IPv6 at 4x100GbE | 0 | 0, line rate 100.0% (testbench `ipv4_line`, `ipv6_line`) |
+| Testbench runs on the RTL | pass | 12 of 12 (two extra benches serve the coverage and mutants checks) |
+| Testbench runs on the synthesized and the routed netlist | pass | 23 of 24: `registers` fails on the routed, scanned netlist in its shift phase (open) |
+| Coverage, lines and branches | 90% | 100% and 100% (98.3% and 97.5% by the main testbench alone) |
+| Mutants caught, all modules and control logic | 85% and 70% | 96.7% and 95.0% (survivors 9 and 99) |
+| Equivalence, RTL to netlist (scan_en at 0); clock-domain crossings | pass | pass |
+| Cells | about 50,000 planned | 135,844 after synthesis, 180,063 routed |
+| Utilization; SLVT share | 53% at RTL freeze; at most 25% | 53.41%; 9.87% (own measurement) |
+| Setup and hold, func, shift and capture, SS, TT, FF | met | setup +44.2 ps (func and capture at SS), hold +3.3 ps (shift at FF) |
+| Slew, capacitance, port buffers | pass | pass |
+| Clock slew at TT, trees, port skew | 60 ps; a tree to every register; 500 ps | 42.4 ps; pass; 263.9 ps in shift |
+| Clock skew inside each fast domain, all modes | at most 80 ps | at most 66.6 ps core, 41.2 ps rx (own measurement at SS) |
+| Clock insertion at SS from the pin, all modes | at most 350 ps | func 360.8 and 393.4 ps, capture 359.0 and 399.8 ps, shift 533.5 and 559.2 ps on `scan_clk` (core, rx; own measurement): open |
+| Static IR drop, M9 bump points as sources | at most 3% per rail | VDD 2.41% (16.9 mV), VSS 2.22% |
+| Power at the sustained workload, TT | reported | 273.3 mW (macros 205.8 mW, from the kit's estimates) |
+| DRC, LVS, routing, placement, grid, parasitics, corners, macros | pass | pass; 0 DRC and 0 router violations |
+| Outline | 86,400 to 86,600 um2 | 86,534.6 um2 |
+| Hand-off views equal those just built | equal | equal (rebuilt check) |
+| Scan shift through every chain, four-state check, clock controllers, on the routed netlist | pass | pass (own simulations) |
+| Floorplan and scan targets on the routed layout | hold | 66 of 66 (own check) |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, gatesim failed |
 
-The block is one flat level, so the sign-off times it whole and no separate flat timing of a
-hierarchy is needed. The RTL was frozen at commit ca431ec; two changes followed, each with its
-reason in `runs/` and the documents: the clock selects as kit cells (commit 359dc13, from the
-review of the test-mode constraints) and the lane front's admission of cut frames (commit ded46d4,
-from two failing bench runs).
+## Closed and open
 
-| Target | Required | Measured | Run, commit |
-|---|---|---|---|
-| Drops, 64-byte IPv4 at 4x100GbE | 0 | 0, line rate 100.0% | testbench `ipv4_line`, sign-off bench check, `mut_release2`, b4fa727 |
-| Drops, minimum IPv6 at 4x100GbE | 0 | 0, line rate 100.0% | testbench `ipv6_line`, sign-off bench check, `mut_release2`, b4fa727 |
-| Testbench runs | pass | 12 of 12; two extra benches (16 runs) serve the coverage and mutants checks | sign-off bench check, `mut_release2`, b4fa727 |
-| Coverage, lines and branches | 90% | 100% of lines and branches (98.3% and 97.5% by the main testbench alone) | sign-off coverage check, `mut_release2`, b4fa727 |
-| Mutants caught, all modules | 85% of 30 | 96.7% (29 of 30), all by the main testbench | sign-off mutants check, `mut_release2`, b4fa727 |
-| Mutants caught, control logic | 70% of 20 | 95% (19 of 20), all by the main testbench | sign-off mutants check, `mut_release2`, b4fa727 |
-| Cells | about 50,000 planned | 135,766 after synthesis, 180,063 routed | a8, cb47cc3, own measurement |
-| Utilization | 53% at RTL freeze | 53.41% routed | a8, cb47cc3, own measurement |
-| SLVT share | at most 25% | 9.87% of cells | a8, cb47cc3, own measurement |
-| Clock skew, core_clk and rx_clk, all modes | at most 80 ps | 66.6 ps core, 37.6 ps rx (41.2 ps in capture) | a8, cb47cc3, own measurement at SS |
-| Clock insertion at SS from the pin, all modes | at most 350 ps | func 360.8 ps core, 393.4 ps rx; capture 359.0 and 399.8 ps; shift on scan_clk 533.5 and 559.2 ps; open | a8, cb47cc3, own measurement |
-| Routing | no violation | 0 violations | a8, cb47cc3 |
-| Setup and hold, func, shift and capture, SS and FF | 0 | met: func setup +32.3 ps core, +93.0 ps rx, +481.4 ps hclk; hold +12.6 ps at FF; shift setup +145.4 ps, hold +6.7 ps at FF | a8, cb47cc3, own timing on the flow's extraction |
-| Sign-off slack, every mode and corner | pass | pass: worst setup +44.2 ps (func and capture at SS), worst hold +3.3 ps (shift at FF, input `mac1_data[61]`) | a8, cb47cc3, sign-off slack check |
-| Slew, capacitance, port buffers | pass | pass | a8, cb47cc3, sign-off electrical check |
-| Clock slew at TT, trees, port skew | pass | pass: clock slew at most 42.4 ps of 60 ps; port skew in shift 263.9 ps of 500 ps | a8, cb47cc3, sign-off clocks check |
-| Static IR drop, M9 bump points as sources | at most 3% per rail | VDD 2.41% (16.9 mV), VSS 2.22%; macros at most 1.24% | a8, cb47cc3, sign-off ir check |
-| Power at the sustained workload, TT | reported | 273.3 mW (macros 205.8 mW, estimates) | a8, cb47cc3, sign-off power check |
-| DRC, LVS, routing, placement, grid, parasitics, corners, macros | pass | pass; 0 DRC violations | a8, cb47cc3, sign-off layout checks |
-| Scan shift through every chain on the routed netlist | pass | 8 chains, 41,932 flops, pass | a8, own simulation |
-| No unknown control output after reset, four states | pass | pass on RTL and routed netlist | a8, own simulation |
-| Clock controllers on the routed netlist | two pulses per capture, no edge on a change of source | pass, 3 seeds, 60 captures per fast domain | a8, own simulation |
-| Floorplan and scan targets on the routed layout | hold | 66 of 66 items pass | a8, own check |
-| Equivalence, RTL to placed netlist | equal | equal (core, top, layout proofs) | placement of a5 to a8, 538231b |
-| Whole sign-off run, all three modes | SIGNOFF PASS | not run on a8; the last, w2 on r7, was SIGNOFF FAIL | runs/signoff_r7_whole.rst |
+The design is not signed off. Every check of the sign-off passed in w3 but gatesim, and the
+project's own checks passed but the clock insertion measurement. Each miss is a row of
+`signoff/pending`:
 
-Open items (each sign-off miss is a row of `signoff/pending`):
+- The gate-level `registers` run fails from its shift phase on: it reads registers and sends
+  frames with `scan_en` at 1, which only the RTL, without scan multiplexers, can serve. The fault is
+  the testbench's; the run stays as it is (verification chapter, Limits).
+- Clock insertion at SS misses 350 ps by 9 to 50 ps in func and capture and by 180 to 210 ps in
+  shift, where `scan_clk` enters on the west edge. Eight trials of slew aims, tree settings, a
+  scripted trunk and a limit on the sink clusters' span gained no more than the spread between
+  equal runs (`runs/clock_structure.rst`); the best figures were 348.7 ps (core) and 390.7 ps (rx).
+- The Murphi messages model of the flush handshake leaves two open items that need crossing
+  delays near their bounds (model checking chapter).
+- Four-beat IPv6 frames each cut by the next first beat can arrive faster than the hash engine
+  takes them; those frames get hash 0 (specification, lane front).
 
-- Clock insertion at SS is 393.4 ps in the rx domain in func (399.8 ps in capture) and 360.8 ps in
-  the core domain against 350 ps: the rx registers lie mostly at the strip's two ends, and the
-  latest is reached through eleven buffers. In shift both fast domains miss by some 180 to 210 ps,
-  because `scan_clk` enters on the west edge and its route to the test clock point and the scan
-  gate take about 228 ps where a functional pin takes 60 ps. Slew aims of 40, 50 and 60 ps, other
-  tree settings, a scripted trunk ahead of the tree builder and a limit on the sink clusters' span
-  were tried (runs e1 to e6, g1 and g2); none gained more than the spread between equal runs in
-  both domains at once.
-- 1,679 clock gate clock pins read over 60 ps at TT in a8, up to 152.7 ps, on nets that span up to
-  357 um from one driver; the sign-off's clock slew check counts register pins only. A 120 um
-  limit on the sink clusters' span took them to 11 pins, up to 70.4 ps, at the tree step (g2), but
-  made the rx tree 8 ps later; it is not in the default flow.
-- Hold at FF in shift is met by only 3.3 ps, at the lane inputs into the rx domain's first
-  registers (`mac1_data[61]`), less than the few picoseconds that flat timing at the chip may
-  take from it.
-- The shift round still inserts some 4,500 hold buffers, at held mac inputs into the rx domain's
-  first registers: in shift one clock serves all domains and the rx tree is some 35 ps later than
-  the core tree.
-- At 64 tuple bits per hash cycle, four-beat IPv6 frames each cut by the next first beat arrive
-  faster than the hash engine takes them, and those frames get hash 0 (specification, lane
-  front).
-- The lane front now refuses runs of one-beat frames beyond a stated length, a rule for the MAC
-  written in the interface chapter (Admission and truncation).
-- Two mutants survive (9 and 99): each changes a register only in the first cycle of an rx reset,
-  and what the register feeds then is gated by the reset or reloaded before use, so no port shows
-  it (verification chapter, Mutants). The main testbench's `registers` run once failed on a
-  mutant with a frame truncated as full in a phase that does not expect it, and may do the same on
-  the unmutated design under other clock phases; that was not investigated.
-- The Murphi messages model, which follows the RTL's flush handshake step by step, leaves two open
-  items: a core reset from generation 1 can clear an rx side that still admits, and a restart of
-  one side while the other ends its handshake can end the new handshake on the old request fall
-  and lose a frame uncounted. Both need crossing delays near their bounds (model checking chapter).
-- Traffic with 1,514-byte frames at line rate drops 5.5 to 10.6% of its frames in the cycle model,
-  in each of seven mixes with 64-byte frames per lane and across lanes, 1,514-byte frames alone
-  included (runs/cycle_model.rst); the requirements' zero-drop workloads do not include it.
-- The size is 3.6 times the planned 50,000 cells after routing; the lane fronts, the writers'
-  record sets and the head slots dominate (runs/trial_netlist.rst).
+Weaknesses that the checks pass with: hold in shift at FF is met by only 3.3 ps at the lane inputs
+(`mac1_data[61]`); 1,679 clock gate clock pins read over 60 ps at TT (up to 152.7 ps, own reading
+on a8), which the clock slew check does not count; the shift round adds some 4,500 hold buffers; mutants 9 and 99
+cannot be seen at the ports; the `registers` run may fail under other clock phases (seen once on
+a mutant, not investigated); 1,514-byte traffic at line rate drops 5.5 to 10.6% in the cycle model
+(`runs/cycle_model.rst`), outside the required workloads; runs of one-beat frames beyond a stated
+length are refused (interface chapter, Admission and truncation); the size is 3.6 times the
+planned 50,000 cells (`runs/trial_netlist.rst`). The integration notes list what the chip must
+know of these.
 
 ## Layout of the repository
 
@@ -127,26 +93,24 @@ Open items (each sign-off miss is a row of `signoff/pending`):
 ## Building and testing
 
 The project needs OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Verilator, Python
-3.11 with pytest, the tools listed in `tools/README.rst`, and the sign-off command `signoff`, which
-judges the design. The test command, which CI runs, is
+3.11 with pytest, the tools that `tools/README.rst` lists with their versions and steps, and the
+sign-off command `signoff` (1.6d), which judges the design. The test command, which CI runs, is
 
     make test
 
 It runs the sign-off command's lock, design, bench, coverage and mutants checks, the model's
 tests, synthesis and the flow through placement, the floorplan and scan check (and its own test on
-damaged copies of the placed design), the proofs that the placed netlist equals the RTL, and the
-sign-off command's early run on the placed design. From a clean clone of commit 1d1aede it passed
-in 42 minutes on this machine while other runs shared it.
+damaged copies of the placed design), the proofs that the placed netlist equals the RTL, the
+sign-off command's early run on the placed design and the hand-off scripts' tests. CI_FIGURE
 
     make signoff
 
-rebuilds the layout from the committed files to GDS (`make route`, about 15 minutes on eight
-threads from a clean build, the timing rounds included), builds the hand-off views, runs the whole
-sign-off at eight jobs (run w2 took 6 hours 9 minutes at twelve jobs, most of it in the timing
-audits; up to about 41 GB in use) and then the project's own checks: the area and clock
+rebuilds the layout to GDS (`make route`: 8 minutes here from an empty build folder, at the
+default eight threads, which the layout needs to repeat exactly), builds the hand-off views
+(`make handoff`), runs the whole sign-off at eight jobs (`SIGNOFF_THREADS`; w3 took 3 hours 4
+minutes at twelve, in up to 37 GB) and then the project's own checks: the area and clock
 measurements, the scan, four-state and clock controller simulations on the routed netlist, and
-the floorplan check on the routed layout. `make own-timing` times the final database in every mode
-at SS and FF, `make handoff` builds the views and `make views` copies them into place, `make place`
-stops after placement, `make unit-<name>` runs a unit bench, `make test-measure` and `make
-test-netlist-sim` show the own checks failing on damaged inputs, and `make model` runs the Murphi
-models.
+the floorplan check on the routed layout. `make views` copies the built views into `views/`, `make
+own-timing` times the final database in every mode at SS and FF, `make place` stops after
+placement, `make unit-<name>` runs a unit bench, `make test-measure` and `make test-netlist-sim`
+show the own checks failing on damaged inputs, and `make model` runs the Murphi models.
