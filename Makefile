@@ -13,7 +13,7 @@ BENCH_FILES := $(call design_list,bench)
 KIT_CELL_MODELS := $(foreach cell,ICGx1 AO222x2 INVx1,tests/clock_control/$(cell)_ASAP7_75t_R.sv)
 CELL_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-.PHONY: all test function bench model-test lint synth place route floorplan-check equivalence early picture signoff own-checks power-sources final-picture final-floorplan-check clean own-timing handoff-test views
+.PHONY: all test function bench model-test lint synth place route floorplan-check equivalence early picture signoff own-checks power-sources final-picture final-floorplan-check clean own-timing handoff-test views seed-sweep
 all: route
 
 include tools/tools.mk
@@ -98,6 +98,25 @@ views:
 # the hand-off scripts on small views, and on damaged ones, which they must refuse
 handoff-test:
 	python3 scripts/test_handoff_views.py
+
+# the top-level testbench on the RTL over many seeds, which set the clock phases and the traffic,
+# in Verilator; it fails when any seed of any run fails, and lists those seeds
+SWEEP_TESTS ?= registers truncation
+SWEEP_SEEDS ?= 64
+SWEEP_DIR := $(BUILD)/seed_sweep
+$(SWEEP_DIR)/obj/bench: $(RTL_FILES) $(BENCH_FILES) $(wildcard tb/*.svh) $(wildcard models/*.sv) $(KIT_CELL_MODELS)
+	rm -rf $(SWEEP_DIR)/obj
+	mkdir -p $(SWEEP_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -O1 -j $(THREADS) --Mdir $(SWEEP_DIR)/obj \
+	  --top-module surigao_rss_tb -o bench -Itb -Irtl $(wildcard models/*.sv) $(KIT_CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+	  > $(SWEEP_DIR)/build.log 2>&1 || { tail -20 $(SWEEP_DIR)/build.log; exit 1; }
+
+seed-sweep: $(SWEEP_DIR)/obj/bench
+	@failed=""; for test in $(SWEEP_TESTS); do \
+	  python3 scripts/seed_sweep.py --bench $< --test $$test --seeds $(SWEEP_SEEDS) --jobs $(THREADS) --out $(SWEEP_DIR)/runs \
+	    || failed="$$failed $$test"; \
+	done; test -z "$$failed" || { echo "seed sweep failed:$$failed"; exit 1; }
 
 final-floorplan-check: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py --config flow/config.mk --pins flow/pin_plan.txt --def $(FINAL_DEF) --lef $(CELL_LEFS)

@@ -326,10 +326,33 @@ Hand-off views
    * - pin order
      - the pins of each edge in order (pin order chapter, and a plain file beside the views)
 
-``make handoff`` builds every view into the build folder from the final database, and ``make
-views`` copies the LEF, the Liberty files and the pin order into ``views/`` and ``doc/``. The
-committed views come from run a8 (commit cb47cc3); the sign-off's rebuilt check holds them equal to
-the views just built, and in the whole run w3 (``make signoff`` from an empty build folder at
-commit 2d0808f) they were equal byte for byte. Netlists, GDS, SPEF and databases are not committed. Timing through the SRAM
-macros rests on the kit's typical-only views with a 10% derate, so figures in the Liberty views for
-paths through a macro are estimates.
+``make handoff`` builds every view into the build folder from the final database, and ``make views``
+copies the LEF, the Liberty files and the pin order into ``views/`` and ``doc/``. The committed
+views come from run a8 (commit cb47cc3); the sign-off's rebuilt check holds them equal to the views
+just built, and in the whole run w3 (``make signoff`` from an empty build folder at commit 2d0808f)
+they were equal byte for byte. Netlists, GDS, SPEF and databases are not committed. Timing through
+the SRAM macros rests on the kit's typical-only views with a 10% derate, so figures in the Liberty
+views for paths through a macro are estimates.
+
+Open items for the chip
+-----------------------
+
+The block is not signed off (release note 1.0). What the chip must allow for:
+
+* Clock insertion at SS exceeds the 350 ps target: 360.8 ps (core) and 393.4 ps (rx) in func, 359.0
+  and 399.8 ps in capture, 533.5 and 559.2 ps from the ``scan_clk`` pin in shift (Clocks, above).
+  The chip balances its neighbours to the mean arrivals in the clock table, not to 350 ps.
+* Hold at FF in shift is met by 3.3 ps at the lane inputs (Clocks, above).
+* Traffic with long frames: a 1,514-byte frame holds 95 of its lane's 128 buffer entries until it is
+  released, and the cycle model drops 5.5 to 10.6% of frames in mixes of 1,514-byte and 64-byte
+  frames at line rate. The testbench over many seeds also shows a long frame truncated by a full
+  lane buffer behind other long frames at half load (verification chapter, Limits). The block is
+  lossless for the required workloads of minimum-size frames only.
+* Four-beat IPv6 frames each cut by the next first beat can get hash 0 (specification, lane
+  front), and runs of one-beat frames beyond the interface chapter's bound are refused.
+* The Murphi model of the flush handshake leaves two open items, each around a reset of one domain
+  during a flush with crossing delays near their bounds: a core reset can clear an rx side that
+  still admits, and a restart can end a new handshake early and lose a frame uncounted (model
+  checking chapter).
+* A netlist simulation of the block must leave out the shift phase of the main testbench's
+  ``registers`` run (Test modes, above).

@@ -312,6 +312,14 @@ The bench leaves these untested or weakly tested:
   is this bench's expectation, not the design's. The run stays as it is and is
   an open item of the sign-off; it passes on the RTL and on the synthesized
   netlist.
+* Each run is judged at one seed, which sets the clock phases and the traffic.
+  Over seeds 1 to 64 (``make seed-sweep``), ``registers`` fails at 6 seeds and
+  ``truncation`` at 2, each on one long frame truncated by a full lane buffer
+  where the bench expects room. The bench assumes that a long frame is
+  released before the next long frame of its lane fills the buffer, and the
+  specification gives no bound on that release when long frames of other
+  lanes come first. Whether the assumption or the design is at fault was not
+  traced (``runs/seed_sweep.rst``).
 
 Extra benches
 -------------
@@ -519,7 +527,9 @@ point is left uncovered in either run. ``signoff run --release --only mutants`` 
 In ``mut_base`` the ``registers`` run failed on mutant 29 with a 1,600-byte frame on lane 3
 reported as ``TRUNCATED_FULL``, which that run's phase does not expect. The mutant only moved the
 timing of that phase, so the unmutated design may do the same under other clock phases or seeds.
-This was not investigated, and the run's expectation stands as a possible false failure.
+``make seed-sweep`` shows that it does: on the RTL, ``registers`` fails at 6 of seeds 1 to 64 and
+``truncation`` at 2, each with one long frame truncated by a full lane buffer in a phase that
+expects none (``runs/seed_sweep.rst``). The cause was not traced; the runs stay as they are.
 
 Because the report names only the first run that fails, the three reset runs were also repeated
 alone on all 50 counted mutants of ``mut3``, with the mutated model that the check built:

@@ -1,0 +1,64 @@
+Seed sweep of the top-level testbench on the RTL
+================================================
+
+The sign-off runs each run of the main testbench at one seed. The seed sets the phases of the four
+clocks and the traffic, so a run can pass at its seed and fail at another. ``make seed-sweep``
+builds the testbench on the RTL in Verilator and runs ``registers`` and ``truncation`` over seeds 1
+to 64 each (``SWEEP_TESTS``, ``SWEEP_SEEDS``; ``scripts/seed_sweep.py``). It fails when any seed
+fails, and a missing binary or a log without ``BENCH PASS`` counts as a failure (shown with a
+missing binary: exit 2).
+
+Runs
+----
+
+A first probe ran all twelve runs over seeds 1 to 32 each on the RTL, with the binary of the bench
+check of run w3, at commit 9882240. Ten runs passed at every seed; ``registers`` failed at 4 of 32
+and ``truncation`` at 2 of 32. ``make seed-sweep`` at commit 9882240 with the target of this record
+then gave, with its own build:
+
+.. code-block:: text
+
+   FAIL  registers seed 2: ERROR 25325.760 ns: lane 3 frame 161: TRUNCATED_FULL where the buffer cannot fill
+   FAIL  registers seed 11: ERROR 25611.918 ns: lane 3 frame 161: TRUNCATED_FULL where the buffer cannot fill
+   FAIL  registers seed 13: ERROR 23463.341 ns: lane 3 frame 22: TRUNCATED_FULL where the buffer cannot fill
+   FAIL  registers seed 24: ERROR 24999.180 ns: lane 1 frame 160: TRUNCATED_FULL where the buffer cannot fill
+   FAIL  registers seed 40: ERROR 25463.730 ns: lane 1 frame 160: TRUNCATED_FULL where the buffer cannot fill
+   FAIL  registers seed 47: ERROR 23575.192 ns: lane 1 frame 32: TRUNCATED_FULL where the buffer cannot fill
+   seed sweep registers: 58 of 64 seeds pass (seeds 1 to 64)
+   FAIL  truncation seed 19: ERROR 1817.318 ns: lane 1 frame 5: TRUNCATED_FULL where the buffer cannot fill
+   FAIL  truncation seed 27: ERROR 1812.369 ns: lane 1 frame 5: TRUNCATED_FULL where the buffer cannot fill
+   seed sweep truncation: 62 of 64 seeds pass (seeds 1 to 64)
+
+The failing seeds are the same with the X start state drawn from another seed (``+verilator+seed``),
+so they follow the bench's seed alone. The sign-off's seeds (8 for ``registers``, 11 for
+``truncation``) pass.
+
+What fails
+----------
+
+Every failure is one frame with ``TRUNCATED_FULL`` in a phase that the bench runs with
+``truncation_allowed`` at 0. Each such frame is long and follows long frames:
+
+* ``truncation`` seeds 19 and 27: frame 5 is the 3,000-byte frame that lane 1 receives 200 rx cycles
+  after its 1,600-byte frame, while lanes 0, 2 and 3 carry frames of 1,537, 2,100 and 1,536 bytes
+  with the same start.
+* ``registers`` seeds 2, 11, 24 and 40: frames 160 and 161 are the 1,600-byte frames on lanes 1 and
+  3 that follow the run's mixed traffic; seeds 13 and 47: an early frame of the mixed traffic (40
+  frames per lane at half load, 4% of them 1,514 bytes).
+
+The record is truncated before 1,536 bytes (status 0x2c: ``TRUNCATED_FULL`` without
+``TRUNCATED_LONG``), so the lane buffer was full while the frame arrived. The specification states
+that a 1,514-byte frame holds 95 of its lane's 128 entries until it is complete and released
+(Throughput budget), so a second long frame on the same lane fits only once most of the first has been
+released, and a long frame on another lane with the same or an earlier timestamp delays that
+release. The bench assumes the release always comes in time in these phases. Which of the two is
+wrong in each failing case, the bench's assumption or the design's release latency, was not traced:
+no waveform of a failing seed was read.
+
+Outcome
+-------
+
+The runs stay as they are, and ``make seed-sweep`` fails with them. The item is the row
+``own:bench_seed_sweep`` of ``signoff/pending``; the verification chapter lists it under Limits. It
+joins the open item of traffic with 1,514-byte frames at line rate, which the cycle model shows
+dropping, and which the requirements' zero-drop workloads do not include.

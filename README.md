@@ -18,7 +18,8 @@ at the cluster's west end, the lane pins along the north edge and the stream on 
 Release 1.0 (tag `v1.0`, `doc/release_1.0.rst`). The figures come from run w3: `make signoff` in a
 clean checkout of commit 2d0808f on an empty build folder, which rebuilt layout a8 to GDS, built
 the hand-off views, ran the whole sign-off and then the project's own checks
-(`runs/signoff_w3.rst`). Later commits change only documents, records and the open-item list.
+(`runs/signoff_w3.rst`). Later commits add documents, run records, open items and the seed sweep
+(`make seed-sweep`), and change nothing that the layout or the sign-off reads.
 
 | Target | Required | Measured (run w3, commit 2d0808f) |
 |---|---|---|
@@ -61,12 +62,14 @@ project's own checks passed but the clock insertion measurement. Each miss is a 
   delays near their bounds (model checking chapter).
 - Four-beat IPv6 frames each cut by the next first beat can arrive faster than the hash engine
   takes them; those frames get hash 0 (specification, lane front).
+- Over seeds 1 to 64 on the RTL (`make seed-sweep`), the `registers` run fails at 6 seeds and
+  `truncation` at 2: one long frame truncated by a full lane buffer where the bench expects room.
+  The sign-off's seeds pass; the cause, bench or design, was not traced (`runs/seed_sweep.rst`).
 
 Weaknesses that the checks pass with: hold in shift at FF is met by only 3.3 ps at the lane inputs
 (`mac1_data[61]`); 1,679 clock gate clock pins read over 60 ps at TT (up to 152.7 ps, own reading
 on a8), which the clock slew check does not count; the shift round adds some 4,500 hold buffers; mutants 9 and 99
-cannot be seen at the ports; the `registers` run may fail under other clock phases (seen once on
-a mutant, not investigated); 1,514-byte traffic at line rate drops 5.5 to 10.6% in the cycle model
+cannot be seen at the ports; 1,514-byte traffic at line rate drops 5.5 to 10.6% in the cycle model
 (`runs/cycle_model.rst`), outside the required workloads; runs of one-beat frames beyond a stated
 length are refused (interface chapter, Admission and truncation); the size is 3.6 times the
 planned 50,000 cells (`runs/trial_netlist.rst`). The integration notes list what the chip must
@@ -113,4 +116,5 @@ measurements, the scan, four-state and clock controller simulations on the route
 the floorplan check on the routed layout. `make views` copies the built views into `views/`, `make
 own-timing` times the final database in every mode at SS and FF, `make place` stops after
 placement, `make unit-<name>` runs a unit bench, `make test-measure` and `make test-netlist-sim`
-show the own checks failing on damaged inputs, and `make model` runs the Murphi models.
+show the own checks failing on damaged inputs, `make seed-sweep` runs two testbench runs over 64
+seeds each, and `make model` runs the Murphi models.
