@@ -46,19 +46,50 @@ Every failure is one frame with ``TRUNCATED_FULL`` in a phase that the bench run
   3 that follow the run's mixed traffic; seeds 13 and 47: an early frame of the mixed traffic (40
   frames per lane at half load, 4% of them 1,514 bytes).
 
-The record is truncated before 1,536 bytes (status 0x2c: ``TRUNCATED_FULL`` without
-``TRUNCATED_LONG``), so the lane buffer was full while the frame arrived. The specification states
-that a 1,514-byte frame holds 95 of its lane's 128 entries until it is complete and released
-(Throughput budget), so a second long frame on the same lane fits only once most of the first has been
-released, and a long frame on another lane with the same or an earlier timestamp delays that
-release. The bench assumes the release always comes in time in these phases. Which of the two is
-wrong in each failing case, the bench's assumption or the design's release latency, was not traced:
-no waveform of a failing seed was read.
+Where the run reports the status (0x2c against 0x2e), the record is truncated before 1,536 bytes:
+``TRUNCATED_FULL`` without ``TRUNCATED_LONG``, so the lane buffer was full while the frame arrived.
+
+One seed traced: ``truncation`` 19
+----------------------------------
+
+``tests/cases/release_probe.sv`` binds two printers into the RTL: each lane buffer's free entries
+and synchronized read pointer on ``rx_clk``, and each reservation and release of the order stage on
+``core_clk``. Compiled beside the RTL and the testbench as ``make seed-sweep`` compiles them, and
+run with ``+test=truncation +seed=19`` and, for comparison, ``+seed=1``:
+
+.. code-block:: text
+
+   seed 19                                        seed 1
+   466.5 ns  first beats of lanes 0 to 3          468.1 ns
+   585.7 ns  lane 1 has stored 96 entries, free 32
+   597.8 ns  lane 0 reserved, queue 25, 97 words  598.8 ns  lane 0, queue 8
+   688.1 ns  lane 1 reserved, queue 25, 97 words  599.8 ns  lane 1, queue 27
+   689.1 ns  lane 2 reserved, queue 22            600.7 ns  lane 2, queue 13
+   690.0 ns  lane 3 reserved, queue 16            601.7 ns  lane 3, queue 11
+   714.7 ns  lane 1's 3,000-byte frame begins     716.3 ns
+   754.4 ns  lane 1 free 0: the frame is truncated
+   784.2 ns  lane 1's entries begin to free
+
+The four long frames start together, so they share one timestamp and are released in lane order.
+In seed 19 the flows of lanes 0 and 1 hash to the same queue, 25. The queue takes one record at a
+time, so lane 1's record waits 90.3 ns, 96 core cycles, for lane 0's 97-word record, and strict
+order holds lanes 2 and 3 behind it. Lane 1 still holds 96 entries of its first frame when its
+second long frame arrives, and the buffer fills 40 ns later. In seed 1 the four queues differ,
+the four records go in four consecutive cycles, and lane 1's buffer has room.
+
+The design does what the specification says: a record keeps its queue busy for about one cycle per
+word, strict timestamp order makes a wait on a busy queue stall every lane, and a 1,514-byte frame
+holds 95 of its lane's 128 entries until it is released (Throughput budget). The bench's phase
+assumes that a long frame 200 rx cycles behind another on the same lane always finds room, which
+does not hold when the long frames ahead share a queue. The ``registers`` seeds were not traced;
+their failing frames also follow long frames, but that they fail in the same way is not shown.
 
 Outcome
 -------
 
-The runs stay as they are, and ``make seed-sweep`` fails with them. The item is the row
+The runs stay as they are, and ``make seed-sweep`` fails with them. In the one traced seed the
+design follows its specification and the bench's expectation is too strict; the others are not
+traced. The item is the row
 ``own:bench_seed_sweep`` of ``signoff/pending``; the verification chapter lists it under Limits. It
 joins the open item of traffic with 1,514-byte frames at line rate, which the cycle model shows
 dropping, and which the requirements' zero-drop workloads do not include.

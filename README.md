@@ -64,7 +64,9 @@ project's own checks passed but the clock insertion measurement. Each miss is a 
   takes them; those frames get hash 0 (specification, lane front).
 - Over seeds 1 to 64 on the RTL (`make seed-sweep`), the `registers` run fails at 6 seeds and
   `truncation` at 2: one long frame truncated by a full lane buffer where the bench expects room.
-  The sign-off's seeds pass; the cause, bench or design, was not traced (`runs/seed_sweep.rst`).
+  The sign-off's seeds pass. In the one seed traced, two long frames ahead share a queue and the
+  design waits as its specification says, so the bench expects too much; the rest are not traced
+  (`runs/seed_sweep.rst`).
 
 Weaknesses that the checks pass with: hold in shift at FF is met by only 3.3 ps at the lane inputs
 (`mac1_data[61]`); 1,679 clock gate clock pins read over 60 ps at TT (up to 152.7 ps, own reading
