@@ -81,14 +81,27 @@ The design does what the specification says: a record keeps its queue busy for a
 word, strict timestamp order makes a wait on a busy queue stall every lane, and a 1,514-byte frame
 holds 95 of its lane's 128 entries until it is released (Throughput budget). The bench's phase
 assumes that a long frame 200 rx cycles behind another on the same lane always finds room, which
-does not hold when the long frames ahead share a queue. The ``registers`` seeds were not traced;
-their failing frames also follow long frames, but that they fail in the same way is not shown.
+does not hold when the long frames ahead share a queue.
+
+One more seed traced: ``registers`` 2
+-------------------------------------
+
+The same probes, compiled with ``+define+PROBE_END_NS=30000.0``, on ``+test=registers +seed=2``:
+lane 3 stores a 1,514-byte frame of the mixed traffic from about 24.60 us, down to 32 free entries
+at 24.70 us, and its record is reserved at 24.710 us (queue 15, 96 words). The bench's 1,600-byte
+frame follows on lane 3 at once, the buffer reads 0 free from about 24.74 us, and lane 3's entries
+begin to free at about 24.83 us, some 130 ns after the first frame ended: the watermark lag, the
+reservation and the read-out at one word per core cycle. Two long frames back to back on one lane
+need more than the 128 entries unless the first frees its entries within the second's first 32
+beats, and the specification's rule that a 1,514-byte frame holds 95 entries until it is released
+makes no such promise (Throughput budget). Here too the design follows its specification and the bench expects too
+much. Seeds 11, 13, 24 and 40 of ``registers`` and 27 of ``truncation`` were not traced.
 
 Outcome
 -------
 
-The runs stay as they are, and ``make seed-sweep`` fails with them. In the one traced seed the
-design follows its specification and the bench's expectation is too strict; the others are not
+The runs stay as they are, and ``make seed-sweep`` fails with them. In both traced seeds the
+design follows its specification and the bench's expectation is too strict; the other six are not
 traced. The item is the row
 ``own:bench_seed_sweep`` of ``signoff/pending``; the verification chapter lists it under Limits. It
 joins the open item of traffic with 1,514-byte frames at line rate, which the cycle model shows

@@ -64,8 +64,8 @@ project's own checks passed but the clock insertion measurement. Each miss is a 
   takes them; those frames get hash 0 (specification, lane front).
 - Over seeds 1 to 64 on the RTL (`make seed-sweep`), the `registers` run fails at 6 seeds and
   `truncation` at 2: one long frame truncated by a full lane buffer where the bench expects room.
-  The sign-off's seeds pass. In the one seed traced, two long frames ahead share a queue and the
-  design waits as its specification says, so the bench expects too much; the rest are not traced
+  The sign-off's seeds pass. In the two seeds traced the design does what its specification says
+  of long frames and the bench expects too much; the other six are not traced
   (`runs/seed_sweep.rst`).
 
 Weaknesses that the checks pass with: hold in shift at FF is met by only 3.3 ps at the lane inputs
@@ -106,7 +106,9 @@ sign-off command `signoff` (1.6d), which judges the design. The test command, wh
 It runs the sign-off command's lock, design, bench, coverage and mutants checks, the model's
 tests, synthesis and the flow through placement, the floorplan and scan check (and its own test on
 damaged copies of the placed design), the proofs that the placed netlist equals the RTL, the
-sign-off command's early run on the placed design and the hand-off scripts' tests. CI_FIGURE
+sign-off command's early run on the placed design and the hand-off scripts' tests. From a clean
+clone of commit 9882240 it passed in 25 minutes on this machine, with an empty HOME, beside other
+runs.
 
     make signoff
 
