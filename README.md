@@ -69,13 +69,13 @@ project's own checks passed but the clock insertion measurement. Each miss is a 
   (`runs/seed_sweep.rst`).
 
 Weaknesses that the checks pass with: hold in shift at FF is met by only 3.3 ps at the lane inputs
-(`mac1_data[61]`); 1,679 clock gate clock pins read over 60 ps at TT (up to 152.7 ps, own reading
-on a8), which the clock slew check does not count; the shift round adds some 4,500 hold buffers; mutants 9 and 99
-cannot be seen at the ports; 1,514-byte traffic at line rate drops 5.5 to 10.6% in the cycle model
-(`runs/cycle_model.rst`), outside the required workloads; runs of one-beat frames beyond a stated
-length are refused (interface chapter, Admission and truncation); the size is 3.6 times the
-planned 50,000 cells (`runs/trial_netlist.rst`). The integration notes list what the chip must
-know of these.
+(`mac1_data[61]`); 1,679 clock gate clock pins read over 60 ps at TT (up to 152.7 ps, own reading on
+a8), which the clock slew check does not count; the shift round adds some 4,500 hold buffers;
+mutants 9 and 99 cannot be seen at the ports; 1,514-byte traffic at line rate drops 5.5 to 10.6% in
+the cycle model (`runs/cycle_model.rst`), outside the required workloads; runs of one-beat frames
+beyond a stated length are refused (interface chapter, Admission and truncation); the size is 3.6
+times the planned 50,000 cells (`runs/trial_netlist.rst`). The integration notes list what the chip
+must know of these.
 
 ## Layout of the repository
 
