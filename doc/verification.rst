@@ -316,11 +316,12 @@ The bench leaves these untested or weakly tested:
   Over seeds 1 to 64 (``make seed-sweep``), ``registers`` fails at 6 seeds and
   ``truncation`` at 2, each on one long frame truncated by a full lane buffer
   where the bench expects room. The bench assumes that a long frame is
-  released before the next long frame of its lane fills the buffer. In the two
-  seeds traced the assumption fails where the specification says it must: two
-  long frames ahead share a queue (``truncation`` 19), or a long frame follows
-  another on its lane at once (``registers`` 2). The other six seeds were not
-  traced (``runs/seed_sweep.rst``).
+  released before the next long frame of its lane fills the buffer. In the three
+  seeds traced the assumption fails where the specification says it can: a
+  record waits for a long record in its queue while strict order stalls every
+  lane (``truncation`` 19, ``registers`` 13), or a long frame follows another
+  on its lane at once (``registers`` 2). The other five seeds were not traced
+  (``runs/seed_sweep.rst``).
 
 Extra benches
 -------------
@@ -530,8 +531,8 @@ reported as ``TRUNCATED_FULL``, which that run's phase does not expect. The muta
 timing of that phase, so the unmutated design may do the same under other clock phases or seeds.
 ``make seed-sweep`` shows that it does: on the RTL, ``registers`` fails at 6 of seeds 1 to 64 and
 ``truncation`` at 2, each with one long frame truncated by a full lane buffer in a phase that
-expects none (``runs/seed_sweep.rst``). In the two seeds traced the bench's expectation is
-too strict; the runs stay as they are.
+expects none (``runs/seed_sweep.rst``). In the three seeds traced the bench's expectation
+is too strict; the runs stay as they are.
 
 Because the report names only the first run that fails, the three reset runs were also repeated
 alone on all 50 counted mutants of ``mut3``, with the mutated model that the check built:

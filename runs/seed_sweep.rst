@@ -95,14 +95,27 @@ reservation and the read-out at one word per core cycle. Two long frames back to
 need more than the 128 entries unless the first frees its entries within the second's first 32
 beats, and the specification's rule that a 1,514-byte frame holds 95 entries until it is released
 makes no such promise (Throughput budget). Here too the design follows its specification and the bench expects too
-much. Seeds 11, 13, 24 and 40 of ``registers`` and 27 of ``truncation`` were not traced.
+much.
+
+A third seed traced: ``registers`` 13
+-------------------------------------
+
+With the same build, on ``+test=registers +seed=13``: lane 0 reserves a 96-word record in queue 7 at
+23.063 us, and the next frame in order, lane 1's, also goes to queue 7, so no lane reserves until
+23.153 us. Lane 1 then reserves a 96-word record in queue 4 at 23.160 us, and lane 2's next frame
+goes to queue 4, so the order stands still again from 23.182 to 23.271 us. Lane 3, which stores a
+90-word frame from 23.185 us behind frames that wait in that order, falls from 90 free entries at
+23.0 us to 4 at 23.291 us and is full before its frames are reserved from 23.274 us on. Two waits on
+a busy queue, each stalling all four lanes for about 90 ns, as the specification says of strict
+order (Throughput budget). Seeds 11, 24 and 40 of ``registers`` and 27 of ``truncation`` were not
+traced.
 
 Outcome
 -------
 
-The runs stay as they are, and ``make seed-sweep`` fails with them. In both traced seeds the
-design follows its specification and the bench's expectation is too strict; the other six are not
-traced. The item is the row
+The runs stay as they are, and ``make seed-sweep`` fails with them. In the three traced seeds
+the design follows its specification and the bench's expectation is too strict; the other five are
+not traced. The item is the row
 ``own:bench_seed_sweep`` of ``signoff/pending``; the verification chapter lists it under Limits. It
 joins the open item of traffic with 1,514-byte frames at line rate, which the cycle model shows
 dropping, and which the requirements' zero-drop workloads do not include.

@@ -64,8 +64,8 @@ project's own checks passed but the clock insertion measurement. Each miss is a 
   takes them; those frames get hash 0 (specification, lane front).
 - Over seeds 1 to 64 on the RTL (`make seed-sweep`), the `registers` run fails at 6 seeds and
   `truncation` at 2: one long frame truncated by a full lane buffer where the bench expects room.
-  The sign-off's seeds pass. In the two seeds traced the design does what its specification says
-  of long frames and the bench expects too much; the other six are not traced
+  The sign-off's seeds pass. In the three seeds traced the design does what its specification says
+  of long frames and strict order, and the bench expects too much; the other five are not traced
   (`runs/seed_sweep.rst`).
 
 Weaknesses that the checks pass with: hold in shift at FF is met by only 3.3 ps at the lane inputs
