@@ -68,13 +68,15 @@ picture: $(PLACED_DEF)
 
 test: function model-test floorplan-check equivalence early handoff-test
 
-# the routed layout: sign-off whole, then the project's own checks on the final database and netlist;
-# every own check runs, and the target fails if any of them failed
+# the routed layout: hand-off views, sign-off whole, then the project's own checks on the final
+# database and netlist. Every step runs even when one before it failed, and the target fails if any did.
 OWN_CHECKS := measure-area measure-clocks netlist-sim final-floorplan-check
 signoff: $(FINAL_DEF) $(FINAL_GDS)
-	-$(MAKE) --no-print-directory handoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/full; echo "signoff exit $$?"
-	$(MAKE) --no-print-directory own-checks
+	@failed=""; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/full || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; echo "make signoff passed"
 
 own-checks:
 	@failed=""; \
