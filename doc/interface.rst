@@ -129,6 +129,7 @@ fields:
 
 The MAC strips the FCS, so a frame has at least 60 bytes (four beats) and its
 first beat is never its last. At least one idle cycle follows every end beat.
+A frame's beats may be separated by idle cycles.
 A first beat that arrives before the end of the frame in progress ends that
 frame at its last beat with the MAC error status. A frame's first beat arrives
 no later than 16 rx cycles after the time in its timestamp, and timestamps of
@@ -145,6 +146,9 @@ tuple from the two endpoints of the packet:
 * Other IPv4 or IPv6 packets, and IPv4 fragments (MF set or a non-zero
   offset): addresses only.
 * Anything else, or a frame that ends before its tuple: no tuple, hash 0.
+
+A header whose version field does not match its EtherType, or an IPv4 header
+shorter than five words, gives no tuple.
 
 The endpoints are put in a fixed order, the endpoint with the lower address
 first and, for equal addresses, the one with the lower port. The tuple is the
@@ -203,9 +207,11 @@ Frames of two beats or more do not reach these limits in any order, as
 derived in the lane front section of the specification.
 
 The descriptor of a truncated frame is taken at the truncation point. Its hash
-covers a tuple only if the tuple was complete before that point, and MAC error
-flags on later beats are not reported. A frame that is cut at 1,536 bytes
-carries only ``TRUNCATED_LONG``.
+covers a tuple only if the tuple was complete before that point. MAC error
+flags on the beat that finds no free entry and on later beats are not
+reported. A frame cut at 1,536 bytes carries ``TRUNCATED_LONG`` and never
+``TRUNCATED_FULL``, and ``MAC_ERROR`` reports flags on its beats up to the
+cut.
 
 Order of release
 ----------------
@@ -335,7 +341,8 @@ accesses (``hsize`` 2) are supported. Other sizes get an ERROR response, as
 do table accesses while the core domain is in reset or before the table is
 filled (``STATUS`` bit 18). A write that gets an ERROR response has no effect.
 Reads of unused addresses and of unused register bits return 0, and writes
-to them are ignored. Transfers to the table take wait states while the core
+to them are ignored. A word write to a read-only register gets OKAY and has
+no effect. Transfers to the table take wait states while the core
 domain performs them, and a counter read while a snapshot is being taken
 waits until the snapshot is complete.
 
@@ -363,7 +370,9 @@ waits until the snapshot is complete.
      - RO
      -
      - bits 3:0 lane N in ordering, bits 11:8 lane N flushing, bit 16 core
-       domain in reset, bit 17 rx domain in reset, bit 18 table ready
+       domain in reset, bit 17 rx domain in reset, bit 18 table ready. A bit
+       lags the state that it reports by at most three ``hclk`` cycles, and
+       bits 3:0 by at most four, through the two-stage synchronizers.
    * - 0x00C
      - ``TIMEOUT``
      - RW
