@@ -12,6 +12,7 @@ module flush_handshake (
   input  logic core_enable,
   input  logic core_drained,
   output logic core_run,
+  output logic core_run_status,
   output logic core_clear
 );
 
@@ -183,6 +184,16 @@ module flush_handshake (
   assign rx_current = rx_generation_seen == core_generation;
   assign clear_ready = core_state == CORE_DRAIN && core_drained && rx_stopped && rx_current && !acknowledge_used;
   assign core_run = core_rst_n && core_enable && core_state == CORE_RUN;
+
+  // The status port takes a register copy of the decode. Two state bits change together on the
+  // step from CORE_CLEARED to CORE_RELEASE, and the decode of them must not reach a synchronizer.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_run_status <= 1'b0;
+    end else begin
+      core_run_status <= core_run;
+    end
+  end
 
   // the clear is a register, one cycle into CORE_CLEARED, because it reaches
   // most of the core side

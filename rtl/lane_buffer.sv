@@ -20,6 +20,7 @@ module lane_buffer
   input  logic core_rst_n,
   input  logic core_enable,
   output logic lane_active,
+  output logic lane_active_status,
   output logic lane_empty,
   output logic [WATERMARK_BITS-1:0] watermark,
   output logic head_valid,
@@ -87,6 +88,7 @@ module lane_buffer
     .core_enable(core_enable),
     .core_drained(core_drained),
     .core_run(core_run),
+    .core_run_status(lane_active_status),
     .core_clear(core_clear)
   );
 

@@ -142,6 +142,7 @@ module surigao_core
   logic [LANES-1:0] frame_truncated;
 
   logic [LANES-1:0] lane_active;
+  logic [LANES-1:0] lane_active_status;
   logic [LANES-1:0] lane_empty;
   logic [LANES-1:0][WATERMARK_BITS-1:0] watermark;
   logic [LANES-1:0] head_valid;
@@ -263,6 +264,7 @@ module surigao_core
       .core_rst_n(core_reset_n),
       .core_enable(core_lane_enable[lane]),
       .lane_active(lane_active[lane]),
+      .lane_active_status(lane_active_status[lane]),
       .lane_empty(lane_empty[lane]),
       .watermark(watermark[lane]),
       .head_valid(head_valid[lane]),
@@ -511,7 +513,7 @@ module surigao_core
     .WIDTH(2 * LANES + 3)
   ) status (
     .clk(register_clock),
-    .status_in({table_ready, rx_reset_n, core_reset_n, lane_flushing, lane_active}),
+    .status_in({table_ready, rx_reset_n, core_reset_n, lane_flushing, lane_active_status}),
     .status_out({status_table_ready, status_rx_reset_n, status_core_reset_n, status_lane_flushing, status_lane_active})
   );
 

@@ -71,7 +71,7 @@ reason = "word registers: haddr[1:0] is always 0 for a word, hburst and hprot do
 # crossings: single bits, Gray counts and handshake toggles into two-stage synchronizers
 [[crossing]]
 scheme = "synchroniser"
-from = ["core.core_config.request", "core.core_config.request_taken", "core.core_counters.request_taken", "core.lanes[*].buffer.core_side.lane_flushing", "core.lanes[*].buffer.core_side.read_pointer_gray", "core.lanes[*].buffer.handshake.core_generation", "core.lanes[*].buffer.handshake.core_request", "core.lanes[*].buffer.handshake.rx_acknowledge", "core.lanes[*].buffer.handshake.rx_flushing", "core.lanes[*].buffer.handshake.rx_generation", "core.lanes[*].buffer.rx_side.frame_count_gray", "core.lanes[*].buffer.rx_side.start_count_gray", "core.lanes[*].buffer.rx_side.watermark_gray", "core.lanes[*].buffer.rx_side.write_pointer_gray", "core.order.lookup.table_ready", "core.rx_config.request", "core.rx_config.request_taken", "core.rx_counters.request_taken", "core.snapshot.request", "core.table_crossing.acknowledge", "core.table_crossing.request"]
+from = ["core.core_config.request", "core.core_config.request_taken", "core.core_counters.request_taken", "core.lanes[*].buffer.core_side.lane_flushing", "core.lanes[*].buffer.core_side.read_pointer_gray", "core.lanes[*].buffer.handshake.core_generation", "core.lanes[*].buffer.handshake.core_request", "core.lanes[*].buffer.handshake.core_run_status", "core.lanes[*].buffer.handshake.rx_acknowledge", "core.lanes[*].buffer.handshake.rx_flushing", "core.lanes[*].buffer.handshake.rx_generation", "core.lanes[*].buffer.rx_side.frame_count_gray", "core.lanes[*].buffer.rx_side.start_count_gray", "core.lanes[*].buffer.rx_side.watermark_gray", "core.lanes[*].buffer.rx_side.write_pointer_gray", "core.order.lookup.table_ready", "core.rx_config.request", "core.rx_config.request_taken", "core.rx_counters.request_taken", "core.snapshot.request", "core.table_crossing.acknowledge", "core.table_crossing.request"]
 reason = "requests, acknowledges and flush states are single toggles or levels; pointers, frame counts and watermarks are Gray-coded in a source register that feeds the synchronizers directly"
 
 # each reset pin is sampled by its own domain's two-stage synchronizer
@@ -117,13 +117,6 @@ scheme = "qualified"
 from = ["core.table_crossing.table_write", "core.table_crossing.table_index", "core.table_crossing.table_write_data"]
 to = ["core.order.lookup.access_write", "core.order.lookup.access_index", "core.order.lookup.access_data"]
 reason = "a table access is held in the register domain while its request crosses, and the ordering stage takes it once the synchronized request arrives"
-
-# status bits for the register port
-[[crossing]]
-scheme = "other"
-from = ["core.core_config.target", "core.lanes[*].buffer.handshake.core_state"]
-to = ["core.status.bits[*].stages.stage"]
-reason = "each status bit is a level of static configuration and a flush state that changes once per flush; software reads it as a level after the two-stage synchronizer settles"
 
 # coverage runs beside the bench: register errors, handshakes, cut frames and runs of them, table
 # traffic and resets, and the test modes
