@@ -167,7 +167,8 @@ the descriptor always has a second entry to land in. Beats go to the lane buffer
 the input register, in the order received. The parser follows the frame beat by beat and
 captures the fields of the tuple wherever they fall, up to beat 5 for IPv4 with two VLAN tags and
 the longest options. The two endpoints are compared and put in a fixed order, and the tuple goes
-into a double-buffered register in front of the hash engine.
+into a double-buffered register in front of the hash engine. The key input holds K[0] in bits
+319:312.
 
 The hash engine consumes ``HASH_SLICE_BITS`` tuple bits per rx cycle. Each bit selects a 32-bit
 window of the key, so a slice of ``n`` bits is an AND array of ``n`` by 32 and an XOR tree, and
@@ -211,18 +212,18 @@ tracker slots taken, and holds a descriptor in its tracker while the descriptor 
 
 A frame of two beats or more gives the lane buffer a cycle without a first beat, so for such
 traffic the frames waiting are those whose descriptor is not yet complete. In the unit testbench a
-descriptor was complete at most 12 rx cycles after the frame's last beat with an IPv4 tuple and 15
-with an IPv6 tuple, at 64 tuple bits a cycle. An IPv4 tuple needs three beats and an IPv6 tuple
-four, and with frames of those lengths back to back, each cut by the next first beat, at most five
+descriptor was complete at most 14 rx cycles after the frame's last beat. An IPv4 tuple needs three
+beats and an IPv6 tuple four, and with frames of those lengths back to back, each cut by the next first beat, at most five
 frames waited (three-beat IPv4 frames). A one-beat frame and the frame behind it give no such
 cycle, so a run of ``n`` one-beat frames adds ``n + 1`` waiting frames, and the five leave room for
 a run of two. After 16 idle cycles every earlier descriptor is written, and the eight entries hold a
 run of seven and the frame behind it. The interface rules allow longer runs, which no fixed depth
 could hold, so the interface chapter states these limits as a rule for the MAC.
 
-At 64 tuple bits an IPv6 tuple takes 5 hash cycles, so four-beat IPv6 frames each cut by the next
-first beat arrive faster than the hash engine takes them. The engine then drops tuples, whose
-frames get hash 0, and up to six frames wait. This is open.
+An IPv6 tuple takes 4 hash cycles and an IPv4 tuple at most 2, no more than the beats that the
+frame needs to complete its tuple. Frames each cut by the next first beat therefore keep their
+hashes, and the engine, which drops a tuple only when both of its registers are full, never fills
+both.
 
 Such a skip moves the write pointer by two entries in one cycle, while the Gray write pointer that
 crosses to the core side follows one entry a cycle. Every frame behind a skip therefore becomes

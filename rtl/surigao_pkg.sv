@@ -12,7 +12,7 @@ package surigao_pkg;
   localparam int SCAN_CHAINS = 8;
 
   // hash engine width, set after trial synthesis within 64 to 96
-  localparam int HASH_SLICE_BITS = 64;
+  localparam int HASH_SLICE_BITS = 72;
 
   // timestamps
   localparam int TIMESTAMP_BITS = 64;
