@@ -72,7 +72,9 @@ Checks made in every run
   missing.
 * Every other frame arrives. Where the stimulus can fill a lane buffer, a
   frame may instead be refused, or arrive with ``TRUNCATED_FULL`` and a
-  shorter length that is a whole number of beats.
+  shorter length that is a whole number of beats. Such a record must carry
+  the hash, queue and status of the stored bytes alone, because its
+  descriptor is taken at the truncation point.
 * At quiet points the bench takes a snapshot and compares the counter
   increments with its own counts. ``RELEASED``\ N equals the records of lane N,
   ``TRUNCATED``\ N the records with a truncation bit, and ``SEGMENTS`` the
@@ -81,8 +83,8 @@ Checks made in every run
   lane N that did not arrive, and ``ADMITTED``\ N equals the records plus
   ``DISCARDED``\ N.
 * A snapshot taken after the power-on reset and before the first frame must
-  read every counter as 0. Nine runs take one, so their later increments are
-  also absolute values.
+  read every counter as 0. Thirteen runs take one, so their later increments
+  are also absolute values.
 * Before the first clock edge the bench checks its own hash against the
   published vectors (Microsoft, "Verifying the RSS Hash Calculation", tables
   IPv4 and IPv6).
@@ -201,11 +203,63 @@ Runs
        buffered behind a 1,514-byte record of lane 1 (host not ready).
        ``DISCARDED0`` and ``ADMITTED0`` must rise by exactly 2. Lane 0 is then
        enabled at seven successive offsets within a stream of six-beat frames.
-       Lane 3, which has sent nothing, joins after the MAC time is set back by
-       20,000 cycles, and its 10 frames, older than the last release, must be
+       With the host not ready, lane 1 sends 13 records to one queue, so the
+       last of them waits in flight for a segment. Every lane is disabled, the
+       MAC time is set back by 20,000 cycles, and lane 3, which has sent
+       nothing, joins. Its 10 frames, older than the last release, must be
        discarded and counted. Finally every lane rejoins after the MAC time
        moves on by 2^47 plus about 40,000 cycles and must deliver.
      - R8, R9 in part
+   * - ``+test=long_frames +seed=13``
+     - Lane 0 alone sends 120 frames of 1,277 bytes (80 beats) at line rate,
+       frame n starting ``ceil(n * 83.87)`` rx cycles after the first, with
+       timestamps at the first beat and lanes 1 to 3 enabled and idle. Every
+       frame must arrive whole and no counter may show a loss. Then every lane
+       sends 40 frames of 1,514 bytes at line rate, and then 120 frames of
+       which one in three is 1,514 bytes and the others 60 bytes, each lane
+       from a random offset. In each of these two mixes at most 10.6% of the
+       frames may be refused or truncated (Specification, Throughput budget),
+       and the counters must account for the losses. Prints the frames lost
+       in each phase.
+     -
+   * - ``+test=lag_line +seed=14``
+     - 3,000 frames of 60 bytes (IPv4, TCP or UDP) per lane, then 3,000
+       frames of 62 bytes (IPv6, TCP or UDP). Each lane draws its frames from
+       16 flows of its own, of which about one in ten has one VLAN tag, one in
+       ten two tags and one in ten IPv4 options. Frame n of a lane starts
+       ``ceil(n * interval / 1.241 ns)`` rx cycles after a start drawn per
+       lane, with intervals of 6.72 ns and 6.875 ns. Each timestamp is
+       ``mac_time`` at the first beat minus a lag of 0 to 16 drawn per frame,
+       raised to the lane's previous timestamp, so consecutive frames often
+       share one. Every frame must arrive and no counter may show a loss.
+       ``+lag_max=0`` puts every timestamp at its first beat, here and in the
+       two sustained runs.
+     -
+   * - ``+test=time_step_back +seed=15``
+     - 40 frames per lane at half line rate are drained, every lane is
+       disabled, and the MAC time is set back by 93,889 cycles. After 50 rx
+       cycles every lane is enabled and sends 40 frames timestamped at their
+       first beat. Each of them must arrive, and no counter may show a loss.
+       The order check within each queue starts again at the step.
+     -
+   * - ``+test=disable_count +seed=16``
+     - 40 times, lane 0 receives a 20-beat frame and then twelve 4-beat frames
+       with one idle cycle between them, and the ``CONTROL`` write that
+       clears bit 0 starts 0 to 39 rx cycles after the first beat, so the
+       disable meets the end of the long frame and the short frames behind it
+       at every offset. The lane is enabled again 0 to 100 rx cycles after its
+       flush. In the snapshot taken once the lane is idle, ``ADMITTED0`` must
+       have moved by exactly ``RELEASED0`` plus ``DISCARDED0``.
+     -
+   * - ``+test=cut_hash +seed=17``
+     - 80 frames on lane 0, then 80 frames on each lane, each cut by the next
+       first beat so that the lane has no idle cycle: 4-beat IPv6 TCP or UDP
+       frames (tuple complete at 58 bytes) with a 3-beat IPv4 TCP or UDP frame
+       (tuple complete at 38 bytes) as every fourth. Every record must carry
+       the hash, queue and status of its tuple. Nothing may be lost on one
+       lane. Four lanes at one beat per cycle exceed line rate, so refusals
+       and truncation are only counted there.
+     -
 
 Throughput figures
 ------------------
@@ -287,11 +341,10 @@ The bench leaves these untested or weakly tested:
   runs of ``mutant_rss_tb`` match them (see Resets).
 * The bound of 2,000 rx cycles for a lane to rejoin after a reset is the
   bench's own.
-* A ``TRUNCATED_FULL`` record is expected to carry the hash of the whole
-  frame.
 * The rejoin discard is provoked by setting the MAC time back while every lane
-  is disabled. With steady time the window for a frame older than the last
-  release is only a few cycles after the join.
+  is disabled and a record is held in flight behind the host. With steady time
+  the window for a frame older than the last release is only a few cycles
+  after the join.
 * Key and table changes are made only with the lanes disabled or idle, and
   snapshots only at quiet points, so the cases whose order is free are not
   exercised. Counter wrap is not reached.

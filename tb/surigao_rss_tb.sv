@@ -194,6 +194,7 @@ module surigao_rss_tb;
   int unsigned seed = 1;
   real core_period_ns = 0.941;
   int line_frames = 1000;
+  int line_lag_max = 16;
   bit setup_done = 1'b0;
   bit finished = 1'b0;
   random_source rng;
@@ -484,6 +485,22 @@ module surigao_rss_tb;
         line_last_cycle = rx_cycle;
         line_frames_list.push_back(frame);
       end
+    endfunction
+
+    // the descriptor is taken at the truncation point, so only the stored beats give the tuple and errors
+    function automatic void expect_truncated(frame_record frame, int length);
+      tuple_t tuple;
+      logic [7:0] status;
+      tuple = extract_tuple(frame.data, length);
+      frame.expected_hash = tuple.has_tuple ? toeplitz(key_model, tuple.tuple) : 32'h0;
+      status = '0;
+      status[ST_MAC_ERROR] = frame.error_flags != 0 && frame.error_beat > 0 && frame.error_beat < length / 16;
+      status[ST_IPV4] = tuple.has_tuple && tuple.ipv4;
+      status[ST_IPV6] = tuple.has_tuple && tuple.ipv6;
+      status[ST_L4] = tuple.has_tuple && tuple.l4;
+      status[ST_FRAGMENT] = tuple.has_tuple && tuple.ipv4 && tuple.fragment;
+      frame.expected_status = status;
+      frame.expected_queue = int'(table_model[frame.expected_hash[9:0]]);
     endfunction
 
     function automatic void drive_idle(int lane);
@@ -825,6 +842,14 @@ module surigao_rss_tb;
           break;
         end
       end
+      if (frame == null && status[ST_TRUNCATED_FULL]) begin
+        foreach (parse_candidates[queue][index]) begin
+          if (data_matches(parse_candidates[queue][index], queue, length)) begin
+            frame = parse_candidates[queue][index];
+            break;
+          end
+        end
+      end
       if (frame == null) begin
         foreach (parse_candidates[queue][index]) begin
           if (parse_candidates[queue][index].expected_queue == queue) begin
@@ -839,6 +864,7 @@ module surigao_rss_tb;
         fail($sformatf("queue %0d: second record of lane %0d frame %0d", queue, lane, frame.serial));
         return;
       end
+      if (status[ST_TRUNCATED_FULL] && length < frame.expected_length && length % 16 == 0) expect_truncated(frame, length);
       foreach (outstanding[lane][index]) begin
         if (outstanding[lane][index] == frame) begin
           outstanding[lane].delete(index);
@@ -1556,6 +1582,7 @@ module surigao_rss_tb;
     if ($value$plusargs("seed=%d", value)) seed = value;
     if ($value$plusargs("period_ns=%f", period)) core_period_ns = period;
     if ($value$plusargs("frames=%d", value)) line_frames = value;
+    if ($value$plusargs("lag_max=%d", value)) line_lag_max = value;
     rng = new(seed);
 
     // start near a wrap of the low 48 bits so that most runs cross it
@@ -1582,6 +1609,11 @@ module surigao_rss_tb;
       "hash": bench.test_hash();
       "truncation": bench.test_truncation();
       "lane_enable": bench.test_lane_enable();
+      "long_frames": bench.test_long_frames();
+      "lag_line": bench.test_lag_line();
+      "time_step_back": bench.test_time_step_back();
+      "disable_count": bench.test_disable_count();
+      "cut_hash": bench.test_cut_hash();
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
     bench.finish_run();

@@ -67,7 +67,7 @@
       traffic_load[lane] = 1.0;
       traffic_interval_ns[lane] = interval_ns;
       traffic_count[lane] = line_frames;
-      traffic_lag_max[lane] = 16;
+      traffic_lag_max[lane] = line_lag_max;
       traffic_due[lane] = real'(start);
       traffic_on[lane] = 1'b1;
     end
@@ -1071,9 +1071,21 @@
     wait_lanes_idle();
     drain(30000, "enable at each beat offset");
 
-    // lane 3 has sent nothing yet and joins behind the last release, so its older frames are discarded
+    // lane 3 has sent nothing yet and joins while a record of lane 1 is still in flight, so the last
+    // release still bounds it and its older frames are discarded. With the host not ready, the 13th
+    // record of one queue finds both of its segments waiting and stays in flight.
+    ready_mode = READY_LOW;
+    queue = rng.range(0, 31);
+    @(rx_sample);
+    start = rx_cycle + 4;
+    for (int count = 0; count < 13; count++) begin
+      frame = queue_frame(1, queue, 60);
+      queue_directed(1, frame, start + 6 * count);
+    end
+    wait_lanes_idle();
+    wait_core(600);
     set_lanes(4'h0);
-    latest = last_delivered_timestamp();
+    latest = frame.timestamp;
     time_jump = 64'd20000;
     time_jump_back = 1'b1;
     wait_rx(50);
@@ -1093,6 +1105,8 @@
     if (closing.discarded[3] - opening.discarded[3] != 10)
       fail($sformatf("DISCARDED3 moved by %0d for 10 frames older than the last release", closing.discarded[3] - opening.discarded[3]));
     if (closing.released[3] != opening.released[3]) fail("lane 3 released frames older than the last release");
+    ready_mode = READY_ALWAYS;
+    drain(30000, "records held behind the host");
 
     // every lane rejoins after the MAC time moves on by more than 2^47 cycles
     set_lanes(4'h0);
@@ -1106,4 +1120,296 @@
     drain(30000, "after a gap over 2^47 cycles");
     take_snapshot(closing);
     check_counters(opening, closing, opening_tally, current_tally(), ACCOUNT_STRICT, "closing a gap over 2^47 cycles");
+  endtask
+
+  // frames of a serial range that arrived intact and not truncated by a full buffer
+  function automatic int count_whole(int first_serial, int last_serial);
+    int whole;
+    whole = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      foreach (delivered_frames[lane][index]) begin
+        if (delivered_frames[lane][index].serial >= first_serial && delivered_frames[lane][index].serial < last_serial &&
+            delivered_frames[lane][index].intact && !delivered_frames[lane][index].truncated_full) whole++;
+      end
+    end
+    return whole;
+  endfunction
+
+  function automatic int count_truncated_full(int first_serial, int last_serial);
+    int truncated;
+    truncated = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      foreach (delivered_frames[lane][index]) begin
+        if (delivered_frames[lane][index].serial >= first_serial && delivered_frames[lane][index].serial < last_serial &&
+            delivered_frames[lane][index].truncated_full) truncated++;
+      end
+    end
+    return truncated;
+  endfunction
+
+  // first beats at ceil(n * interval) rx cycles after start
+  function automatic int spaced_cycle(int start, int n, real interval_ns);
+    return start + int'($ceil(real'(n) * interval_ns / RX_PERIOD_NS));
+  endfunction
+
+  // 1,277-byte frames on lane 0 alone at line rate, then 1,514-byte frames on every lane, then one
+  // 1,514-byte frame in three beside 60-byte frames on every lane
+  task automatic test_long_frames();
+    counters_t opening;
+    counters_t closing;
+    tally_t opening_tally;
+    tally_t closing_tally;
+    frame_record frame;
+    int start;
+    int slot;
+    int frames;
+    int lost;
+    int truncated;
+    real position_ns;
+    real lost_pct;
+    string label;
+
+    bring_up(4'hF);
+    ready_mode = READY_ALWAYS;
+    take_snapshot(opening);
+    opening_tally = current_tally();
+
+    // timestamps at the first beat
+    @(rx_sample);
+    start = rx_cycle + 4;
+    for (int n = 0; n < 120; n++) queue_directed(0, make_frame(0, random_ipv4_spec(1277)), spaced_cycle(start, n, wire_ns(1277)));
+    wait_lanes_idle();
+    drain(30000, "single lane");
+    take_snapshot(closing);
+    closing_tally = current_tally();
+    truncated = count_truncated_full(opening_tally.serial, closing_tally.serial);
+    lost = 120 - count_whole(opening_tally.serial, closing_tally.serial);
+    $display("long frames: lane 0 alone, %0d of 120 frames of 1,277 bytes lost, %0d of them truncated by a full buffer", lost,
+             truncated);
+    check_counters(opening, closing, opening_tally, closing_tally, ACCOUNT_STRICT, "single lane");
+
+    // the specification bounds the loss of these mixes at 10.6% of frames
+    truncation_allowed = 1'b1;
+    set_policy(4'hF, POLICY_COUNTED);
+    for (int mix = 0; mix < 2; mix++) begin
+      label = (mix == 0) ? "1,514-byte frames on every lane" : "one 1,514-byte frame in three";
+      opening = closing;
+      opening_tally = current_tally();
+      @(rx_sample);
+      start = rx_cycle + 4;
+      for (int lane = 0; lane < 4; lane++) begin
+        position_ns = real'(rng.range(0, 40)) * RX_PERIOD_NS;
+        slot = rng.range(0, 2);
+        for (int n = 0; n < ((mix == 0) ? 40 : 120); n++) begin
+          if (mix == 0 || (n + slot) % 3 == 0) frame = make_frame(lane, random_ipv4_spec(1514));
+          else frame = make_frame(lane, random_ipv4_spec(60));
+          queue_directed(lane, frame, start + int'($ceil(position_ns / RX_PERIOD_NS)));
+          position_ns += wire_ns(frame.data.size());
+        end
+      end
+      wait_lanes_idle();
+      drain(30000, label);
+      take_snapshot(closing);
+      closing_tally = current_tally();
+      frames = closing_tally.serial - opening_tally.serial;
+      truncated = count_truncated_full(opening_tally.serial, closing_tally.serial);
+      lost = frames - count_whole(opening_tally.serial, closing_tally.serial);
+      lost_pct = 100.0 * real'(lost) / real'(frames);
+      $display("long frames: %s, %0d of %0d frames lost (%0.1f%%), %0d truncated by a full buffer", label, lost, frames,
+               lost_pct, truncated);
+      if (lost_pct > 10.6) fail($sformatf("%s: %0.1f%% of frames lost, above 10.6%%", label, lost_pct));
+      check_counters(opening, closing, opening_tally, closing_tally, ACCOUNT_COUNTED, label);
+    end
+  endtask
+
+  function automatic flow_spec_t lag_flow(int version);
+    flow_spec_t spec;
+    int pick;
+    if (version == 6) begin
+      spec = random_ipv6_spec(62);
+      spec.protocol = rng.chance(50) ? 8'd6 : 8'd17;
+    end else begin
+      spec = random_ipv4_spec(60);
+      pick = rng.range(0, 9);
+      if (pick == 0 || pick == 1) spec.tag_count = pick + 1;
+      if (pick == 1) spec.tag_type[0] = 16'h88A8;
+      if (pick == 2) spec.header_words = rng.range(6, 8);
+    end
+    return spec;
+  endfunction
+
+  // 60-byte IPv4 frames, then 62-byte IPv6 frames, 3,000 a lane at line rate, each timestamp up to
+  // 16 rx cycles behind its first beat and raised to the lane's previous one
+  task automatic test_lag_line();
+    counters_t opening;
+    counters_t closing;
+    tally_t opening_tally;
+    tally_t closing_tally;
+    flow_spec_t flows [4][16];
+    frame_record frame;
+    int start;
+    int frames;
+    int drops;
+    real interval_ns;
+    string label;
+
+    bring_up(4'hF);
+    ready_mode = READY_ALWAYS;
+    for (int version = 4; version <= 6; version += 2) begin
+      label = (version == 4) ? "60-byte IPv4 frames" : "62-byte IPv6 frames";
+      interval_ns = (version == 4) ? wire_ns(60) : 6.875;
+      // each lane draws from 16 flows of its own
+      for (int lane = 0; lane < 4; lane++) foreach (flows[lane][index]) flows[lane][index] = lag_flow(version);
+      take_snapshot(opening);
+      opening_tally = current_tally();
+      @(rx_sample);
+      for (int lane = 0; lane < 4; lane++) begin
+        start = rx_cycle + 4 + rng.range(0, 5);
+        for (int n = 0; n < 3000; n++) begin
+          frame = make_frame(lane, flows[lane][rng.range(0, 15)]);
+          frame.lag = rng.range(0, line_lag_max);
+          queue_directed(lane, frame, spaced_cycle(start, n, interval_ns));
+        end
+      end
+      wait_lanes_idle();
+      drain(10000, label);
+      take_snapshot(closing);
+      closing_tally = current_tally();
+      frames = closing_tally.serial - opening_tally.serial;
+      drops = frames - count_whole(opening_tally.serial, closing_tally.serial);
+      $display("lag line: %s, %0d of %0d frames did not arrive intact", label, drops, frames);
+      check_counters(opening, closing, opening_tally, closing_tally, ACCOUNT_STRICT, label);
+    end
+  endtask
+
+  // MAC time set back by 93,889 cycles while every lane is disabled, then ordinary traffic
+  task automatic test_time_step_back();
+    counters_t opening;
+    counters_t closing;
+    tally_t opening_tally;
+    tally_t closing_tally;
+    longint unsigned latest;
+
+    bring_up(4'hF);
+    ready_mode = READY_ALWAYS;
+    for (int lane = 0; lane < 4; lane++) start_traffic(lane, KIND_SMALL, 0.5, 40, 16);
+    wait_lanes_idle();
+    drain(30000, "before the step back");
+    latest = last_delivered_timestamp();
+
+    set_lanes(4'h0);
+    time_jump = 64'd93889;
+    time_jump_back = 1'b1;
+    wait_rx(50);
+    if (rx_time >= latest) fail("bench: time did not move behind the last release");
+
+    // lane timestamps and queue order start again behind the step
+    for (int lane = 0; lane < 4; lane++) lane_last_timestamp[lane] = 64'd0;
+    for (int queue = 0; queue < 32; queue++) queue_has_last[queue] = 1'b0;
+
+    set_lanes(4'hF);
+    take_snapshot(opening);
+    opening_tally = current_tally();
+    for (int lane = 0; lane < 4; lane++) start_traffic(lane, KIND_SMALL, 0.5, 40, 0);
+    wait_lanes_idle();
+    drain(30000, "after the step back");
+    take_snapshot(closing);
+    closing_tally = current_tally();
+    $display("time step back: %0d of %0d frames arrived intact", count_whole(opening_tally.serial, closing_tally.serial),
+             closing_tally.serial - opening_tally.serial);
+    check_counters(opening, closing, opening_tally, closing_tally, ACCOUNT_STRICT, "after the step back");
+  endtask
+
+  // lane 0 disabled at 40 points across the end of a 20-beat frame and the 4-beat frames behind it.
+  // Frames near the disable may go either way, so the counters alone are judged.
+  task automatic test_disable_count();
+    counters_t opening;
+    counters_t closing;
+    int start;
+    int admitted;
+    int released;
+    int discarded;
+    int unequal;
+
+    bring_up(4'hF);
+    ready_mode = READY_ALWAYS;
+    take_snapshot(opening);
+    unequal = 0;
+    for (int sweep = 0; sweep < 40; sweep++) begin
+      @(rx_sample);
+      start = rx_cycle + 4;
+      queue_directed(0, make_frame(0, random_ipv4_spec(320)), start);
+      for (int m = 0; m < 12; m++) queue_directed(0, make_frame(0, random_ipv4_spec(60)), start + 21 + 5 * m);
+      while (rx_cycle < start + sweep) @(rx_sample);
+      request_lanes(4'hE);
+      await_lanes(4'hE);
+      wait_rx(rng.range(0, 100));
+      set_lanes(4'hF);
+      wait_lanes_idle();
+      wait_rx(200);
+      take_snapshot(closing);
+      admitted = int'(closing.admitted[0] - opening.admitted[0]);
+      released = int'(closing.released[0] - opening.released[0]);
+      discarded = int'(closing.discarded[0] - opening.discarded[0]);
+      if (admitted != released + discarded) begin
+        unequal++;
+        fail($sformatf("disable %0d: ADMITTED0 moved by %0d, RELEASED0 by %0d and DISCARDED0 by %0d", sweep, admitted,
+                       released, discarded));
+      end
+      opening = closing;
+    end
+    drain(30000, "disable sweep");
+    $display("disable count: %0d of 40 disables left ADMITTED0 apart from RELEASED0 plus DISCARDED0", unequal);
+  endtask
+
+  // 4-beat IPv6 frames with a 3-beat IPv4 frame as every fourth, each cut by the next first beat,
+  // on lane 0 and then on every lane. Four lanes at one beat per cycle exceed line rate, so there
+  // refusals and truncation are only counted.
+  task automatic test_cut_hash();
+    counters_t opening;
+    counters_t closing;
+    tally_t opening_tally;
+    tally_t closing_tally;
+    flow_spec_t spec;
+    frame_record frame;
+    int start;
+    int frames;
+    string label;
+
+    bring_up(4'hF);
+    ready_mode = READY_ALWAYS;
+    for (int round = 0; round < 2; round++) begin
+      label = (round == 0) ? "cut frames on lane 0" : "cut frames on every lane";
+      if (round == 1) begin
+        truncation_allowed = 1'b1;
+        set_policy(4'hF, POLICY_COUNTED);
+      end
+      take_snapshot(opening);
+      opening_tally = current_tally();
+      @(rx_sample);
+      start = rx_cycle + 4;
+      for (int lane = 0; lane < ((round == 0) ? 1 : 4); lane++) begin
+        for (int n = 0; n < 80; n++) begin
+          if (n % 4 == 3) begin
+            frame = make_frame(lane, random_ipv4_spec(100));
+            frame.cut_beats = 3;
+          end else begin
+            spec = random_ipv6_spec(100);
+            spec.protocol = rng.chance(50) ? 8'd6 : 8'd17;
+            frame = make_frame(lane, spec);
+            frame.cut_beats = 4;
+          end
+          queue_directed(lane, frame, start);
+        end
+        queue_directed(lane, make_frame(lane, random_ipv4_spec(60)), start);
+      end
+      wait_lanes_idle();
+      drain(30000, label);
+      take_snapshot(closing);
+      closing_tally = current_tally();
+      frames = closing_tally.serial - opening_tally.serial;
+      $display("cut hash: %s, %0d of %0d records arrived as sent", label, count_whole(opening_tally.serial, closing_tally.serial),
+               frames);
+      check_counters(opening, closing, opening_tally, closing_tally, (round == 0) ? ACCOUNT_STRICT : ACCOUNT_COUNTED, label);
+    end
   endtask
