@@ -178,6 +178,13 @@ bytes with status bit ``TRUNCATED_LONG``. Truncated frames are counted in
 ``TRUNCATED``. Frames of a lane that is disabled, in reset or flushing are
 not admitted and are not counted.
 
+A released frame's entries become free in pairs as its writer reads them out
+of the buffer (the first four with the first read, and all entries of a frame
+of at most four once the writer takes it), and a discarded frame's entries at
+once. The lane front counts a pair as free at most 8.8 rx cycles after the
+read that frees it, plus 1.5 rx cycles for each pair freed before it and not
+yet crossed, because the read pointer crosses one pair every two core cycles.
+
 A frame's descriptor is written into the lane buffer after the frame has
 ended and its hash is known, in an rx cycle in which no first beat is stored.
 A frame of two beats or more brings such a cycle itself. A frame cut at its

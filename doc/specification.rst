@@ -408,7 +408,8 @@ one record in flight per queue as the requirements state. In the RTL the sustain
 then needed the third head slot and the third record set to reach line rate with zero drops,
 because one lane often releases on consecutive cycles. A 1,514-byte record keeps its queue busy
 for at least 94 cycles at one read per cycle, and a 1,514-byte frame holds 95 of its lane's 128
-entries until it is complete and released. Traffic with 1,514-byte frames at line rate is
+entries from its first beat until its writer reads them, which begins only once the frame is
+complete and released. Traffic with 1,514-byte frames at line rate is
 therefore not a zero-drop workload. In the cycle model of the two-slot design with dual issue,
 each of seven mixes of 1,514-byte and 64-byte frames, per lane and across lanes, 1,514-byte frames
 alone included, drops between 5.5 and 10.6 % of its frames (the run record of the cycle model,

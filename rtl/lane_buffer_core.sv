@@ -68,6 +68,11 @@ module lane_buffer_core
     return span != 8'd0 && span <= 8'd128;
   endfunction
 
+  // up to 64 pairs on, which is the whole buffer
+  function automatic logic pairs_ahead(input logic [6:0] distance);
+    return !distance[6] || distance[5:0] == 6'd0;
+  endfunction
+
   typedef logic [SLOT_ENTRIES-1:0] entries_t;
 
   logic [7:0] write_pointer;
@@ -131,13 +136,27 @@ module lane_buffer_core
   descriptor_t return_side;
   logic [127:0] word_data;
 
-  logic [6:0] pending_end [PENDING_DEPTH];
+  logic [7:0] pending_end [PENDING_DEPTH];
   logic [PENDING_DEPTH-1:0] pending_discard;
   logic [1:0] pending_head;
   logic [1:0] pending_tail;
   logic [2:0] pending_count;
   logic [2:0] done_credit;
   logic pop;
+  logic [7:0] front_end;
+  logic [6:0] pop_distance;
+  logic pop_forward;
+  logic [7:0] released_end [PENDING_DEPTH];
+  logic [1:0] released_head;
+  logic [1:0] released_tail;
+  logic [2:0] released_count;
+  logic [7:0] leave_end;
+  logic [7:0] reading_end;
+  logic writer_taken;
+  logic [6:0] writer_taken_index;
+  logic writer_returned;
+  logic [6:0] writer_returned_end;
+  logic [6:0] read_progress;
   logic [6:0] read_pair;
   logic [6:0] read_pair_sent;
   logic [6:0] read_pair_sent_next;
@@ -450,7 +469,7 @@ module lane_buffer_core
   assign last_described = slot_returned[2][1];
   assign last_descriptor = slot_descriptor[2];
 
-  // frames left but not yet freed, in release order
+  // frames left but not yet wholly freed, in release order
   // a discarded frame is freed as soon as it reaches the front, a released
   // one when its frame_done has come
   assign pop = pending_count != 3'd0 && (pending_discard[pending_head] || done_credit != 3'd0 || frame_done);
@@ -469,19 +488,72 @@ module lane_buffer_core
     end
   end
 
+  assign leave_end = frame_end(slot_base[0], slot_descriptor[0].length[11:0]);
+
   always_ff @(posedge clk) begin
     if (leave) begin
-      pending_end[pending_tail] <= 7'(frame_end(slot_base[0], slot_descriptor[0].length[11:0]) >> 1);
+      pending_end[pending_tail] <= leave_end;
       pending_discard[pending_tail] <= head_discard;
     end
   end
+
+  // released frames, in the order the writer reads them
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      released_head <= '0;
+      released_tail <= '0;
+      released_count <= '0;
+    end else begin
+      released_tail <= released_tail + {1'b0, head_release};
+      released_head <= released_head + {1'b0, frame_done};
+      released_count <= released_count + {2'd0, head_release} - {2'd0, frame_done};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_release) begin
+      released_end[released_tail] <= leave_end;
+    end
+  end
+
+  // writer reads, seen once their data is in word_data
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writer_taken <= 1'b0;
+      writer_returned <= 1'b0;
+    end else begin
+      writer_taken <= read_valid && read_ready;
+      writer_returned <= writer_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    writer_taken_index <= read_index;
+    writer_returned_end <= writer_taken_index + 7'd1;
+  end
+
+  // A released frame is freed as its writer reads it. Its first four
+  // entries were copied from the head slot at the release and go with the
+  // first read. Returns come in step with frame_done, so a return belongs to
+  // the oldest released frame without one, and every frame left before it
+  // is read or discarded even if it has not yet popped. Bit 7 of the entry
+  // after the read is taken from that frame's end, fewer than 128 entries on.
+  assign reading_end = released_end[released_head];
+  assign read_progress = {reading_end[7] ^ (writer_returned_end > reading_end[6:0]), writer_returned_end[6:1]};
+
+  // a frame that pops after the reads behind it have passed its end moves nothing
+  assign front_end = pending_end[pending_head];
+  assign pop_distance = front_end[7:1] - read_pair;
+  assign pop_forward = pairs_ahead(pop_distance);
 
   // the read pointer is kept and sent in pairs of entries, rounded down
   always_ff @(posedge clk) begin
     if (clear) begin
       read_pair <= '0;
-    end else if (pop) begin
-      read_pair <= pending_end[pending_head];
+    end else if (writer_returned) begin
+      read_pair <= read_progress;
+    end else if (pop && pop_forward) begin
+      read_pair <= front_end[7:1];
     end
   end
 
@@ -581,6 +653,13 @@ module lane_buffer_core
     leave |-> pending_count != 3'(PENDING_DEPTH) || pop);
   done_owner: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     frame_done |-> pending_count != 3'd0);
+  read_owner: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    writer_returned |-> released_count != 3'd0);
+  read_forward: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    writer_returned && !clear |-> pairs_ahead(read_progress - read_pair));
+  read_in_front: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    writer_returned && pending_count != 3'd0 && !pending_discard[pending_head] && done_credit == 3'd0 |->
+      reading_end == front_end);
   return_owner: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     return_valid && return_entry != 2'd0 |->
       (slot_assigned[0] && slot_base[0] == return_base) || (slot_assigned[1] && slot_base[1] == return_base)

@@ -134,6 +134,7 @@ module lane_buffer_tb;
     longint due;
     int id;
     int beat;
+    int entry;
   } read_t;
 
   typedef struct {
@@ -144,6 +145,9 @@ module lane_buffer_tb;
   job_t jobs [$];
   read_t reads [$];
   due_t descriptors [$];
+
+  // frame whose beat an entry holds until the core side has read it, 0 when free
+  int entry_owner [128];
 
   // test controls
   string test_name = "random";
@@ -537,6 +541,29 @@ module lane_buffer_tb;
     end
   end
 
+  // a beat must never land on an entry that is still to be read
+  initial begin
+    foreach (entry_owner[entry]) begin
+      entry_owner[entry] = 0;
+    end
+  end
+
+  always @(negedge rx_clk) begin
+    if (dut.data_write) begin
+      if (entry_owner[dut.data_address] != 0) begin
+        fail($sformatf("frame %0d overwrites entry %0d of frame %0d before it was read", presented_id, dut.data_address,
+                       entry_owner[dut.data_address]));
+      end
+      entry_owner[dut.data_address] = presented_id;
+    end
+  end
+
+  function automatic void entry_read(input int entry, input int id);
+    if (entry_owner[entry % 128] == id) begin
+      entry_owner[entry % 128] = 0;
+    end
+  endfunction
+
   // core side: ordering stage and writer
   task automatic check_head(input int id);
     if (head_timestamp !== frames[id].timestamp) begin
@@ -614,6 +641,11 @@ module lane_buffer_tb;
     end else if (dut.core_clear) begin
       core_cleared = 1'b1;
     end
+    if (dut.core_clear) begin
+      foreach (entry_owner[entry]) begin
+        entry_owner[entry] = 0;
+      end
+    end
     if (lane_active) begin
       active_once = 1'b1;
     end
@@ -623,6 +655,7 @@ module lane_buffer_tb;
       if (reads[0].due == core_cycle && read_data !== frame_beat(reads[0].id, reads[0].beat)) begin
         fail($sformatf("frame %0d beat %0d read wrong", reads[0].id, reads[0].beat));
       end
+      entry_read(reads[0].entry, reads[0].id);
       void'(reads.pop_front());
     end
 
@@ -637,7 +670,8 @@ module lane_buffer_tb;
           read_index = 7'(jobs[0].base + jobs[0].offset);
           if (read_ready) begin
             if (jobs[0].offset < frames[jobs[0].id].beats) begin
-              reads.push_back('{due: core_cycle + LANE_READ_LATENCY, id: jobs[0].id, beat: jobs[0].offset});
+              reads.push_back('{due: core_cycle + LANE_READ_LATENCY, id: jobs[0].id, beat: jobs[0].offset,
+                                entry: jobs[0].base + jobs[0].offset});
             end
             jobs[0].offset++;
           end
@@ -690,7 +724,11 @@ module lane_buffer_tb;
         fail($sformatf("frame %0d timestamp %h in the next slot, expected %h", expected[0], next_timestamp,
                        frames[expected[0]].timestamp));
       end
+      // the writer copies the first four beats from the head slot
       if (release_now) begin
+        for (int beat = 0; beat < 4; beat++) begin
+          entry_read(int'(head_base) + beat, id);
+        end
         jobs.push_back('{id: id, base: int'(head_base), entries: entries_of(frames[id].beats), offset: 4});
         released++;
         if (released_before) begin
@@ -699,6 +737,9 @@ module lane_buffer_tb;
       end else begin
         discarded++;
         frames.delete(id);
+        foreach (entry_owner[entry]) begin
+          entry_read(entry, id);
+        end
       end
     end
     released_before = release_now;
@@ -1051,6 +1092,17 @@ module lane_buffer_tb;
     wait_rx(run_cycles / 2);
   endtask
 
+  // long frames behind a slow writer, which frees entries as it reads them
+  task automatic run_slow_read();
+    length_mode = 3;
+    gap_max = 1;
+    read_percent = 20;
+    wait_rx(run_cycles / 2);
+    if (truncated == 0 || minimum_free > 1) begin
+      fail($sformatf("buffer not filled behind the writer: %0d truncated, %0d entries free at least", truncated, minimum_free));
+    end
+  endtask
+
   task automatic run_consecutive();
     length_mode = 1;
     writer_limit = 2;
@@ -1127,6 +1179,7 @@ module lane_buffer_tb;
       "consecutive": run_consecutive();
       "rejoin": run_rejoin();
       "cuts": run_cuts();
+      "slow_read": run_slow_read();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

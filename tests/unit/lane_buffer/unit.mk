@@ -5,8 +5,8 @@ LANE_BUFFER_RTL := rtl/surigao_pkg.sv rtl/gray_sync.sv rtl/gray_decode.sv rtl/gr
 
 # model:test:seed; "late" runs take the synchronizer test model, which takes
 # a changing input one clock late at random
-LANE_BUFFER_TESTS := random long full minimum rx_reset core_reset read_reset disable consecutive rejoin cuts
-LANE_BUFFER_LATE_TESTS := rx_reset core_reset read_reset disable cuts
+LANE_BUFFER_TESTS := random long full minimum rx_reset core_reset read_reset disable consecutive rejoin cuts slow_read
+LANE_BUFFER_LATE_TESTS := rx_reset core_reset read_reset disable cuts slow_read
 LANE_BUFFER_RUNS := $(foreach test,$(LANE_BUFFER_TESTS),$(foreach seed,1 2,ideal:$(test):$(seed))) \
   $(foreach test,$(LANE_BUFFER_LATE_TESTS),$(foreach seed,1 2 3 4,late:$(test):$(seed))) \
   $(foreach seed,$(shell seq 1 40),late:rejoin:$(seed))
