@@ -246,8 +246,9 @@ reset or an enable. A joining lane discards each head frame whose 64-bit
 timestamp is not later than that of the last record released by any lane,
 counting it in ``DISCARDED``, until its first frame that is later. From then
 on the lane is ordered as usual. The last released timestamp is cleared to 0
-by a core reset. ``mac_time`` advances by one per rx cycle, and may jump only
-while every lane is disabled.
+by a core reset, and while no lane is in ordering and every released record
+has been written. ``mac_time`` advances by one per rx cycle, and may jump,
+forward or back, only while every lane is disabled.
 
 Records
 -------

@@ -108,6 +108,8 @@ module order_stage
   logic [63:0] compared_last;
   logic [LANES-1:0] operands_current;
   logic [63:0] last_released;
+  logic bound_clear;
+  logic bound_steady;
   logic reset_seen;
 
   // The one-bit terms of the release rule read their own register copy of the release and the leave.
@@ -296,22 +298,34 @@ module order_stage
     end
   end
 
+  // The bound is cleared while no lane is in ordering and no record is in flight, because nothing
+  // buffered then needs it, and mac_time may have been set back meanwhile.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bound_clear <= 1'b0;
+    end else begin
+      bound_clear <= lane_active == '0 && queue_busy == '0 && !reserve_valid;
+    end
+  end
+
+  assign bound_steady = !reserve_valid && !bound_clear;
+
   // rejoin filter on all 64 bits. The heads' timestamps come from across the strip, so the
   // operands are registered beside the compare first, and a result counts only if neither the
   // head nor the last released timestamp changed over the two cycles.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       compared_timestamp[lane] <= head_timestamp[lane];
-      operands_current[lane] <= visible[lane] && !reserve_valid;
+      operands_current[lane] <= visible[lane] && bound_steady;
       later_than_last[lane] <= compared_timestamp[lane] > compared_last;
-      compare_current[lane] <= operands_current[lane] && visible[lane] && !reserve_valid;
+      compare_current[lane] <= operands_current[lane] && visible[lane] && bound_steady;
     end
     compared_last <= last_released;
   end
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      classify[lane] = rejoining[lane] && lane_active[lane] && visible[lane] && compare_current[lane] && !reserve_valid;
+      classify[lane] = rejoining[lane] && lane_active[lane] && visible[lane] && compare_current[lane] && bound_steady;
       discard_next[lane] = classify[lane] && head_complete[lane] && !later_than_last[lane];
     end
   end
@@ -340,6 +354,8 @@ module order_stage
       rule_discard <= discard_next;
       if (reserve_valid) begin
         last_released <= released_timestamp;
+      end else if (bound_clear) begin
+        last_released <= '0;
       end
     end
   end
