@@ -176,7 +176,11 @@ truncated there: the record carries the bytes stored so far and status bit
 ``TRUNCATED_FULL``. A frame longer than 1,536 bytes is truncated to 1,536
 bytes with status bit ``TRUNCATED_LONG``. Truncated frames are counted in
 ``TRUNCATED``. Frames of a lane that is disabled, in reset or flushing are
-not admitted and are not counted.
+not admitted and are not counted. Admission, refusal and truncation take
+effect in the rx cycle in which the beat concerned reaches the lane buffer,
+two rx cycles after it is on the lane's inputs. A beat that reaches the
+buffer after the lane has stopped admitting is not written, and no admission,
+refusal or truncation is counted for it.
 
 A released frame's entries become free in pairs as its writer reads them out
 of the buffer (the first four with the first read, and all entries of a frame
@@ -521,6 +525,6 @@ Where requests meet
    * - a counter event and a snapshot
      - order free: the event is in this snapshot or the next
    * - a lane disable and a frame in progress
-     - the frame is dropped and counted
+     - the frame is dropped, and counted in ``DISCARDED`` if it was admitted
    * - a register write and the same register's crossing into a fast domain
      - the fast domain takes the new value within 16 of its cycles

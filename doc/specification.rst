@@ -187,6 +187,12 @@ kept for the descriptor), none if it is the second beat of its frame, and one ot
 cut at its first beat (a one-beat frame) needs no beat of its own for the kept entry, because the
 lane buffer skips that entry when the next first beat is written.
 
+The lane buffer writes a beat only while ``rx_accept`` is high in that cycle. The lane front takes
+``rx_accept`` through its input register as its enable, so in the two cycles before ``rx_accept``
+falls it can admit a first beat that the buffer then drops. Its counter events are therefore taken
+one cycle after each decision, under the ``rx_accept`` of that cycle, and ``ADMITTED`` counts the
+same first beats as the start count that the flush uses for ``DISCARDED``.
+
 Descriptors wait in three places, whose depths set how many frames a lane can hold without a
 written descriptor:
 

@@ -230,15 +230,32 @@ module lane_front
   end
 
   // counter events
+  // Events go out under the enable of the cycle after the decision, which is
+  // the cycle in which the lane buffer writes or drops the beat. A first beat
+  // that the buffer drops as the lane stops is then not counted in ADMITTED,
+  // and refusals and truncations stop counting in the same cycle.
+  logic refused_pending;
+  logic truncated_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refused_pending <= 1'b0;
+      truncated_pending <= 1'b0;
+    end else begin
+      refused_pending <= refuse;
+      truncated_pending <= truncate;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_admitted <= 1'b0;
       frame_refused <= 1'b0;
       frame_truncated <= 1'b0;
     end else begin
-      frame_admitted <= admit;
-      frame_refused <= refuse;
-      frame_truncated <= truncate;
+      frame_admitted <= enable && beat_valid && beat_first;
+      frame_refused <= enable && refused_pending;
+      frame_truncated <= enable && truncated_pending;
     end
   end
 

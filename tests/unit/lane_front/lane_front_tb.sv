@@ -237,7 +237,8 @@ module lane_front_tb;
   // outputs before the first reset edge are not looked at
   always @(posedge clk) begin
     if (rst_n) begin
-      if (beat_valid) begin
+      // the lane buffer writes a beat only while the lane is enabled
+      if (beat_valid && enable) begin
         if (beat_first) begin
           current = new();
           records.push_back(current);
@@ -949,6 +950,53 @@ module lane_front_tb;
     run_phase("hunt", 1'b0, 0);
   endtask
 
+  // a beat that reaches the outputs after the enable falls is not written, and its
+  // admission, refusal or truncation is not counted
+  task automatic stopping();
+    test_frame frame;
+    bytes_t minimum;
+    minimum = ipv4_frame(0, 5, 8'd6, 32'h0a000001, 32'h0a000002, 16'd1000, 16'd80, 16'h0000, 64);
+
+    set_drain(1);
+    for (int off = 1; off <= 3; off++) begin
+      frame = make(minimum, 0, 20);
+      frame.enable_off_at = off;
+      frame.unseen = off < 3;
+      frame.abandoned = off == 3;
+      add(frame);
+      frame = make(minimum, 0, 40);
+      frame.enable_on_at = 0;
+      add(frame);
+    end
+    run_phase("stop at first beat", 1'b0, 0);
+
+    for (int off = 1; off <= 3; off++) begin
+      set_free(1);
+      frame = make(minimum);
+      frame.enable_off_at = off;
+      frame.unseen = off < 3;
+      frame.refuse_expected = 1'b1;
+      add(frame);
+      frame = make(minimum);
+      frame.enable_on_at = 0;
+      add(frame);
+      run_phase($sformatf("stop at refusal, off at beat %0d", off), 1'b0, 0);
+    end
+
+    // three free entries truncate the frame at its fourth beat
+    for (int off = 4; off <= 5; off++) begin
+      set_free(3);
+      frame = make(ipv4_frame(0, 5, 8'd6, 32'h0a000001, 32'h0a000002, 16'd1000, 16'd80, 16'h0000, 128));
+      frame.enable_off_at = off;
+      frame.abandoned = 1'b1;
+      add(frame);
+      frame = make(minimum);
+      frame.enable_on_at = 0;
+      add(frame);
+      run_phase($sformatf("stop at truncation, off at beat %0d", off), 1'b0, 0);
+    end
+  endtask
+
   task automatic line_rate();
     int drops_before;
     set_drain(1);
@@ -1021,6 +1069,7 @@ module lane_front_tb;
     cut_runs();
     cut_rule(600);
     hunt();
+    stopping();
     line_rate();
     random_traffic(400, 300, 1, 1'b0, "random");
     random_traffic(400, 300, 1, 1'b1, "random cuts");
