@@ -232,8 +232,10 @@ all four lanes, with ties going to the lower lane. Timestamps are compared in
 their low 48 bits, modulo 2\ :sup:`48`, so frames that are buffered together
 must lie within 2\ :sup:`47` rx cycles of each other. A lane whose buffer is
 empty holds back the other lanes only until its watermark, ``mac_time``
-minus 32 cycles, passes their head frames. A record is released only after
-every word of the previous record of the same queue has been written.
+minus 32 cycles, passes their head frames. Words of a queue are reserved in
+release order. While a record of the queue is still being written, a record of
+another lane is not released to it. Records of one lane are written in release
+order, so the words of a queue are written in the order reserved.
 
 When a head's timestamp equals the watermark of an empty lane, the head is
 released only if its own lane is the lower of the two, as for ties between

@@ -666,6 +666,11 @@ What the models leave out
 * Two lanes and two queues, with the sizes in `Scale`_. Pointers and
   timestamps do not wrap, and timestamps stay far below the 48-bit
   comparison limit.
+* Both models keep one record in flight per queue. The RTL lets further
+  records of the same lane follow into a queue while the first is written
+  (specification, Ordering stage), which the models do not cover, so the
+  ownership property "a queue has at most one record in flight" holds in the
+  RTL per lane, not per queue.
 * At most three frames in a run, and no run has three frames together with a
   reset or a disable. The runs with a flush have one or two frames, no run has
   all three kinds of event, and the run with both resets has one frame that

@@ -334,12 +334,22 @@ Ordering stage
 ~~~~~~~~~~~~~~
 
 The ordering stage releases at most one frame per core cycle. A lane's head frame is released when
-it is complete, its queue has been looked up, its lane writer is free, no other record is in
-flight to its queue, and every other active lane either shows a head with a later timestamp or is
-empty with a watermark past it. Ties go to the lower lane. A lane whose head slot is empty while a
-frame is visible blocks every release, because its watermark does not bound frames that are
-already visible. A record is in flight from its release until its last word is written into its
-bank.
+it is complete, its queue has been looked up, its lane writer is free, its queue does not hold it,
+and every other active lane either shows a head with a later timestamp or is empty with a
+watermark past it. Ties go to the lower lane. A lane whose head slot is empty while a frame is
+visible blocks every release, because its watermark does not bound frames that are already
+visible. A record is in flight from its release until its last word is written into its bank.
+
+A queue holds a lane while a record of another lane is in flight to it. The lane's own records do
+not hold it, because its writer writes them in release order, so the records in flight to a queue
+all come from one lane. The requirements ask for one frame in flight per queue. The block keeps
+their purpose, that the words of a queue are written in the order reserved, and lets records of
+one lane follow each other, because with timestamps that lag arrival by a varying amount strict
+order otherwise loses frames at line rate (`Throughput budget`_). ``queue_state`` counts the
+records in flight per lane and queue, and registers the hold of each lane, so the release rule
+reads one flip-flop per queue. A queue reserved in one cycle is not released to in the next,
+because ``lane_pointer`` reads its new pointer only then. A timeout closes a segment only while no
+record is in flight to its queue.
 
 Timestamps compare in their low 48 bits modulo 2\ :sup:`48`, which is right while the frames
 compared lie within 2\ :sup:`47` rx cycles (about 48 hours) of each other. The rejoin filter uses
@@ -410,9 +420,21 @@ release rate, the time a record is in flight, the writer cycles lost per flush a
 occupancy. It showed that writers issuing one word per cycle, each record in flight for at least 6
 cycles, reach 0.48 releases per cycle against the 0.56 needed, and that a posted-write register
 per bank brings only 0.546. Writers that issue two words per cycle reach 0.56 with zero drops, with
-one record in flight per queue as the requirements state. In the RTL the sustained testbench runs
-then needed the third head slot and the third record set to reach line rate with zero drops,
-because one lane often releases on consecutive cycles. A 1,514-byte record keeps its queue busy
+one record in flight per queue. The model's timestamps keep a fixed lag per lane, so its releases
+alternate between the lanes.
+
+Timestamps that lag arrival by a varying 0 to 16 rx cycles give frames of one lane the same
+timestamp, and about 37% of releases then come from the lane released just before. In the RTL the
+third head slot and the third record set take such runs, but the records queue in the lane's
+writer and are in flight for 8.5 cycles on average against 4.8. With one record in flight per
+queue, the oldest head waited on a busy queue in about a third of core cycles, timestamps held
+for 17 rx cycles at a time lost 1.0 to 2.4% of 64-byte frames, and the testbench's ``lag_line``
+run, whose lanes each draw from 16 flows, lost up to 3% of them. With the queue hold of
+`Ordering stage`_ both lose no frame, and every lane buffer kept at least 16 entries free. The
+margin is small: with timestamps held for 17 rx cycles, frames are lost once the core period
+exceeds about 0.95 ns.
+
+A 1,514-byte record keeps its queue busy
 for at least 94 cycles at one read per cycle, and a 1,514-byte frame holds 95 of its lane's 128
 entries from its first beat until its writer reads them, which begins only once the frame is
 complete and released. Traffic with 1,514-byte frames at line rate is

@@ -229,7 +229,8 @@ module lane_writer
 
   // A writer enters a segment only when it is open: at the record's first
   // word and at word 0 of the next segment. Inside a segment no check is
-  // needed, because only the one record of the queue in flight can close it.
+  // needed, because the records of a queue in flight all belong to this
+  // writer, and a timeout waits for every one of them.
   assign open_now = {segment_open[{queue_now, 1'b1}], segment_open[{queue_now, 1'b0}]};
   assign open_held = {segment_open[{record_queue, 1'b1}], segment_open[{record_queue, 1'b0}]};
   assign next_entry = words_left == 7'd0 || position_now[4:0] == 5'd0;

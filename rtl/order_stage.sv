@@ -32,11 +32,12 @@ module order_stage
   output logic [LANES-1:0][5:0] lane_pointer,
 
   // queue state
-  input  logic [QUEUES-1:0] queue_busy,
+  input  logic [LANES-1:0][QUEUES-1:0] queue_held,
   input  logic [QUEUES-1:0][5:0] queue_pointer,
   input  logic close_pending,
   input  logic [4:0] close_pending_queue,
   output logic reserve_valid,
+  output logic [1:0] reserve_lane,
   output logic [4:0] reserve_queue,
   output logic [6:0] reserve_words,
   output logic [5:0] reserve_pointer,
@@ -76,6 +77,8 @@ module order_stage
 
   logic [LANES-1:0][ORDER_BITS-1:0] head_order;
   logic [LANES-1:0][ORDER_BITS-1:0] next_order;
+  logic [LANES-1:0] head_held;
+  logic [LANES-1:0] next_held;
   logic [LANES-1:0] front_busy;
   logic [LANES-1:0] front_reserved;
   logic [LANES-1:0] front_closing;
@@ -252,7 +255,9 @@ module order_stage
   // queue state of each front, picked by the leave
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      front_busy[lane] = rule_leaving[lane] ? queue_busy[next_queue[lane]] : queue_busy[head_queue[lane]];
+      head_held[lane] = queue_held[lane][head_queue[lane]];
+      next_held[lane] = queue_held[lane][next_queue[lane]];
+      front_busy[lane] = rule_leaving[lane] ? next_held[lane] : head_held[lane];
       front_reserved[lane] = 1'b0;
       for (int source = 0; source < LANES; source++) begin
         front_reserved[lane] = front_reserved[lane]
@@ -304,7 +309,7 @@ module order_stage
     if (!rst_n) begin
       bound_clear <= 1'b0;
     end else begin
-      bound_clear <= lane_active == '0 && queue_busy == '0 && !reserve_valid;
+      bound_clear <= lane_active == '0 && queue_held == '0 && !reserve_valid;
     end
   end
 
@@ -376,12 +381,14 @@ module order_stage
   // release outputs
   always_comb begin
     released_timestamp = '0;
+    reserve_lane = '0;
     reserve_queue = '0;
     reserve_words = '0;
     reserve_pointer = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (release_lane[lane]) begin
         released_timestamp = head_timestamp[lane];
+        reserve_lane = 2'(lane);
         reserve_queue = head_queue[lane];
         reserve_words = head_words[lane];
         reserve_pointer = lane_pointer[lane];

@@ -193,11 +193,12 @@ module surigao_core
   logic [LANES-1:0][4:0] record_done_queue;
 
   // ordering, queue and stream signals
-  logic [QUEUES-1:0] queue_busy;
+  logic [LANES-1:0][QUEUES-1:0] queue_held;
   logic [QUEUES-1:0][5:0] queue_pointer;
   logic close_pending;
   logic [4:0] close_pending_queue;
   logic reserve_valid;
+  logic [1:0] reserve_lane;
   logic [4:0] reserve_queue;
   logic [6:0] reserve_words;
   logic [5:0] reserve_pointer;
@@ -352,11 +353,12 @@ module surigao_core
     .writer_start(writer_start),
     .lane_header(lane_header),
     .lane_pointer(lane_pointer),
-    .queue_busy(queue_busy),
+    .queue_held(queue_held),
     .queue_pointer(queue_pointer),
     .close_pending(close_pending),
     .close_pending_queue(close_pending_queue),
     .reserve_valid(reserve_valid),
+    .reserve_lane(reserve_lane),
     .reserve_queue(reserve_queue),
     .reserve_words(reserve_words),
     .reserve_pointer(reserve_pointer),
@@ -377,10 +379,11 @@ module surigao_core
     .rst_n(core_reset_n),
     .timeout_cycles(core_timeout),
     .reserve_valid(reserve_valid),
+    .reserve_lane(reserve_lane),
     .reserve_queue(reserve_queue),
     .reserve_words(reserve_words),
     .reserve_pointer(reserve_pointer),
-    .queue_busy(queue_busy),
+    .queue_held(queue_held),
     .queue_pointer(queue_pointer),
     .close_pending(close_pending),
     .close_pending_queue(close_pending_queue),

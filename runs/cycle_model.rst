@@ -602,3 +602,9 @@ consecutive cycles; the model's lanes never do. The third frame of such a lane t
 6 cycles for its four slot reads and its lookup. A third head slot, looked up ahead, and a third
 record set per writer brought both runs to 100.0% of line rate with zero drops (commit 3b56185).
 The model has not been changed to three slots, so its figures describe the two-slot design.
+
+With timestamps 0 to 16 rx cycles behind arrival, about 37% of the RTL's releases come from the lane
+released just before, against none in the model, and those records wait in their lane's writer. The
+RTL's ordering stage therefore releases to a queue whose records in flight all come from the same
+lane (specification, Ordering stage). The model keeps one record in flight per queue and a fixed
+lag per lane, so its release rates and holds are those of the earlier rule.

@@ -45,8 +45,9 @@ module order_bench
   header_t [LANES-1:0] lane_header;
   logic [LANES-1:0][5:0] lane_pointer;
   logic [LANES-1:0] writer_idle;
-  logic [QUEUES-1:0] queue_busy;
+  logic [LANES-1:0][QUEUES-1:0] queue_held;
   logic reserve_valid;
+  logic [1:0] reserve_lane;
   logic [4:0] reserve_queue;
   logic [6:0] reserve_words;
   logic [5:0] reserve_pointer;
@@ -120,11 +121,12 @@ module order_bench
     .writer_start(writer_start),
     .lane_header(lane_header),
     .lane_pointer(lane_pointer),
-    .queue_busy(queue_busy),
+    .queue_held(queue_held),
     .queue_pointer(queue_pointer),
     .close_pending(close_pending),
     .close_pending_queue(close_pending_queue),
     .reserve_valid(reserve_valid),
+    .reserve_lane(reserve_lane),
     .reserve_queue(reserve_queue),
     .reserve_words(reserve_words),
     .reserve_pointer(reserve_pointer),
@@ -144,10 +146,11 @@ module order_bench
     .rst_n(rst_n),
     .timeout_cycles(timeout_cycles),
     .reserve_valid(reserve_valid),
+    .reserve_lane(reserve_lane),
     .reserve_queue(reserve_queue),
     .reserve_words(reserve_words),
     .reserve_pointer(reserve_pointer),
-    .queue_busy(queue_busy),
+    .queue_held(queue_held),
     .queue_pointer(queue_pointer),
     .close_pending(close_pending),
     .close_pending_queue(close_pending_queue),
@@ -280,6 +283,7 @@ module order_bench
   longint started_at [LANES][$];
   longint in_flight [$];
   int straddles_seen;
+  int records_done [LANES];
   header_t [LANES-1:0] header_before;
 
   // granted words of lane 0, for the exact timing cases
@@ -381,6 +385,7 @@ module order_bench
           started_at[lane].push_back(cycle);
         end
         if (record_done[lane]) begin
+          records_done[lane]++;
           if (started_at[lane].size() == 0) begin
             $error("lane %0d: record done with no record started", lane);
             errors++;
@@ -478,6 +483,9 @@ module order_bench
     timeouts_seen = 0;
     staged_starts = 0;
     straddles_seen = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      records_done[lane] = 0;
+    end
     in_flight.delete();
     lane0_writes.delete();
     for (int lane = 0; lane < LANES; lane++) begin
@@ -503,7 +511,7 @@ module order_bench
     if (released.size() + discarded.size() != frames.size()) begin
       return 0;
     end
-    if (queue_busy != '0 || queues.armed != '0 || flush_valid || sink.sending) begin
+    if (queues.queue_busy != '0 || queues.armed != '0 || flush_valid || sink.sending) begin
       return 0;
     end
     for (int lane = 0; lane < LANES; lane++) begin
@@ -791,6 +799,51 @@ module order_bench
     end_scenario(2000);
   endtask
 
+  // One queue shared by three lanes, whose later frames go to other queues. Lane 0's second record
+  // follows its first two cycles later, as the pointer read needs, because one writer writes both in
+  // order. Lane 1's record waits until both of lane 0's are written, and lane 2's until lane 1's is.
+  task automatic run_shared();
+    int crossing;
+    int done_before;
+    int lane_zero_done;
+    begin_scenario(4'b0111, 64);
+    void'(add_frame(0, 100, 64, 5, cycle + 2, cycle + 2));
+    void'(add_frame(0, 101, 64, 5, cycle + 2, cycle + 2));
+    void'(add_frame(1, 102, 64, 5, cycle + 2, cycle + 2));
+    crossing = add_frame(2, 103, 272, 5, cycle + 2, cycle + 2);
+    void'(add_frame(0, 110, 64, 9, cycle + 2, cycle + 2));
+    void'(add_frame(1, 111, 64, 10, cycle + 2, cycle + 2));
+    while (release_cycles.size() < 3 && cycle < 400) begin
+      @(posedge clk);
+    end
+    lane_zero_done = records_done[0];
+    while (!released.exists(crossing) && cycle < 400) begin
+      @(posedge clk);
+    end
+    done_before = records_done[0] + records_done[1];
+    if (release_cycles.size() != 4) begin
+      $error("shared: the crossing record was release %0d, 4 expected", release_cycles.size());
+      errors++;
+    end else begin
+      $display("shared: releases at cycles %0d %0d %0d %0d, %0d earlier records written before the last",
+               release_cycles[0], release_cycles[1], release_cycles[2], release_cycles[3], done_before);
+      if (release_cycles[1] - release_cycles[0] != 2) begin
+        $error("shared: lane 0's second record %0d cycles after its first, 2 expected",
+               release_cycles[1] - release_cycles[0]);
+        errors++;
+      end
+      if (lane_zero_done != 2) begin
+        $error("shared: lane 1's record left with %0d of lane 0's 2 records written", lane_zero_done);
+        errors++;
+      end
+      if (done_before != 3) begin
+        $error("shared: the crossing record left with %0d of 3 earlier records written", done_before);
+        errors++;
+      end
+    end
+    end_scenario(1000);
+  endtask
+
   task automatic run_visible();
     begin_scenario(4'b0011, 64);
     sources.fill_cycles[0] = 40;
@@ -1016,6 +1069,7 @@ module order_bench
       "rejoin": run_rejoin();
       "timeout": run_timeout();
       "table": run_table();
+      "shared": run_shared();
       "narrow": run_narrow();
       "random": run_random(QUEUES, 5, 48, 15);
       "crowded": run_random(4, 30, 16, 30);

@@ -7,7 +7,7 @@ ORDER_UNIT_FILES := rtl/surigao_pkg.sv models/fakeram7_128x64.sv rtl/table_ram.s
   rtl/order_stage.sv rtl/lane_writer.sv rtl/queue_state.sv \
   $(ORDER_UNIT_DIR)/order_bench_pkg.sv $(ORDER_UNIT_DIR)/lane_sources.sv $(ORDER_UNIT_DIR)/bank_sink.sv \
   $(ORDER_UNIT_DIR)/order_bench.sv
-ORDER_UNIT_CASES := preload single same_lane pairs straddle visible timeout long rejoin table random crowded
+ORDER_UNIT_CASES := preload single same_lane pairs straddle visible timeout long rejoin table shared random crowded
 
 # every case runs even after a failure, and the target fails if any case failed
 .PHONY: unit-order
