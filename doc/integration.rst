@@ -162,7 +162,12 @@ the block is brought up in this order:
 4. Write ``TABLE0`` to ``TABLE255`` if the reset pattern (entry ``e`` to queue ``e mod 32``) is not
    wanted.
 5. Write ``TIMEOUT``. The reset value 0x400 closes a segment about 0.96 us after its first word is
-   reserved. With 0 the timeout is off and a segment is sent only when full.
+   reserved. With 0 the timeout is off and a segment is sent only when full. The required
+   workloads, minimum IPv4 or IPv6 frames on all four lanes at line rate with timestamps up to 16
+   rx cycles behind arrival, lost no frame with ``TIMEOUT`` from 128 to 4,096 (0x80 to 0x1000) in
+   the sustained runs of the timeout sweep (run record of the function repairs). Shorter timeouts
+   send segments of a few words, which waste stream beats, and from 8 to 112 frames were refused.
+   With 0 no frame was refused, but the last records wait in segments that never fill.
 6. Write ``CONTROL`` bits 3:0 to enable the lanes. ``STATUS`` bits 3:0 show each lane in ordering
    once its flush handshake is done.
 

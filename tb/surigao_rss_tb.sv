@@ -195,6 +195,7 @@ module surigao_rss_tb;
   real core_period_ns = 0.941;
   int line_frames = 1000;
   int line_lag_max = 16;
+  int line_timeout = -1;
   bit setup_done = 1'b0;
   bit finished = 1'b0;
   random_source rng;
@@ -1582,6 +1583,7 @@ module surigao_rss_tb;
     if ($value$plusargs("seed=%d", value)) seed = value;
     if ($value$plusargs("period_ns=%f", period)) core_period_ns = period;
     if ($value$plusargs("frames=%d", value)) line_frames = value;
+    if ($value$plusargs("timeout=%d", value)) line_timeout = value;
     if ($value$plusargs("lag_max=%d", value)) line_lag_max = value;
     rng = new(seed);
 

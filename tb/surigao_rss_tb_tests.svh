@@ -52,6 +52,7 @@
     int start;
 
     bring_up(4'hF);
+    if (line_timeout >= 0) write_timeout(32'(line_timeout));
     ready_mode = READY_ALWAYS;
     take_snapshot(opening);
     opening_tally = current_tally();
@@ -1254,6 +1255,7 @@
     string label;
 
     bring_up(4'hF);
+    if (line_timeout >= 0) write_timeout(32'(line_timeout));
     ready_mode = READY_ALWAYS;
     for (int version = 4; version <= 6; version += 2) begin
       label = (version == 4) ? "60-byte IPv4 frames" : "62-byte IPv6 frames";
