@@ -51,22 +51,22 @@ The north edge has 826 pins on M5, listed west to east.
      - ``mac1_valid``
      - input
      - M5
-     - 104.748
+     - 107.532
    * - 196
      - ``mac1_first``
      - input
      - M5
-     - 104.844
+     - 107.628
    * - 197 to 324
      - ``mac1_data[0]`` to ``mac1_data[127]``
      - input
      - M5
-     - 104.940 to 117.132
+     - 107.724 to 119.916
    * - 325 to 388
      - ``mac1_side[0]`` to ``mac1_side[63]``
      - input
      - M5
-     - 117.228 to 123.276
+     - 120.012 to 126.060
    * - 389 to 436
      - ``mac_time[0]`` to ``mac_time[47]``
      - input
@@ -86,42 +86,42 @@ The north edge has 826 pins on M5, listed west to east.
      - ``mac2_valid``
      - input
      - M5
-     - 480.876
+     - 500.268
    * - 440
      - ``mac2_first``
      - input
      - M5
-     - 480.972
+     - 500.364
    * - 441 to 568
      - ``mac2_data[0]`` to ``mac2_data[127]``
      - input
      - M5
-     - 481.068 to 493.260
+     - 500.460 to 512.652
    * - 569 to 632
      - ``mac2_side[0]`` to ``mac2_side[63]``
      - input
      - M5
-     - 493.356 to 499.404
+     - 512.748 to 518.796
    * - 633
      - ``mac3_valid``
      - input
      - M5
-     - 528.204
+     - 528.300
    * - 634
      - ``mac3_first``
      - input
      - M5
-     - 528.300
+     - 528.396
    * - 635 to 762
      - ``mac3_data[0]`` to ``mac3_data[127]``
      - input
      - M5
-     - 528.396 to 540.588
+     - 528.492 to 540.684
    * - 763 to 826
      - ``mac3_side[0]`` to ``mac3_side[63]``
      - input
      - M5
-     - 540.684 to 546.732
+     - 540.780 to 546.828
 
 South edge
 ----------
@@ -141,62 +141,62 @@ The south edge has 584 pins on M5, listed west to east.
      - ``m_axis_tdata[0]`` to ``m_axis_tdata[127]``
      - output
      - M5
-     - 216.780 to 228.972
+     - 210.156 to 222.348
    * - 129 to 144
      - ``m_axis_tkeep[0]`` to ``m_axis_tkeep[15]``
      - output
      - M5
-     - 229.068 to 230.508
+     - 222.444 to 223.884
    * - 145 to 272
      - ``m_axis_tdata[128]`` to ``m_axis_tdata[255]``
      - output
      - M5
-     - 278.604 to 290.796
+     - 279.948 to 292.140
    * - 273 to 288
      - ``m_axis_tkeep[16]`` to ``m_axis_tkeep[31]``
      - output
      - M5
-     - 290.892 to 292.332
+     - 292.236 to 293.676
    * - 289
      - ``m_axis_tvalid``
      - output
      - M5
-     - 309.804
+     - 313.068
    * - 290
      - ``m_axis_tready``
      - input
      - M5
-     - 309.900
+     - 313.164
    * - 291
      - ``m_axis_tlast``
      - output
      - M5
-     - 309.996
+     - 313.260
    * - 292 to 296
      - ``m_axis_tdest[0]`` to ``m_axis_tdest[4]``
      - output
      - M5
-     - 310.092 to 310.476
+     - 313.356 to 313.740
    * - 297 to 424
      - ``m_axis_tdata[256]`` to ``m_axis_tdata[383]``
      - output
      - M5
-     - 333.804 to 345.996
+     - 333.996 to 346.188
    * - 425 to 440
      - ``m_axis_tkeep[32]`` to ``m_axis_tkeep[47]``
      - output
      - M5
-     - 346.092 to 347.532
+     - 346.284 to 347.724
    * - 441 to 568
      - ``m_axis_tdata[384]`` to ``m_axis_tdata[511]``
      - output
      - M5
-     - 393.324 to 405.516
+     - 388.908 to 401.100
    * - 569 to 584
      - ``m_axis_tkeep[48]`` to ``m_axis_tkeep[63]``
      - output
      - M5
-     - 405.612 to 407.052
+     - 401.196 to 402.636
 
 West edge
 ---------
@@ -251,69 +251,69 @@ The west edge has 116 pins on M4, listed south to north.
      - ``hclk``
      - input
      - M4
-     - 101.004
+     - 108.684
    * - 23
      - ``hresetn``
      - input
      - M4
-     - 101.100
+     - 108.780
    * - 24
      - ``hsel``
      - input
      - M4
-     - 101.196
+     - 108.876
    * - 25
      - ``hwrite``
      - input
      - M4
-     - 101.292
+     - 108.972
    * - 26
      - ``hready``
      - input
      - M4
-     - 101.388
+     - 109.068
    * - 27
      - ``hreadyout``
      - output
      - M4
-     - 101.484
+     - 109.164
    * - 28
      - ``hresp``
      - output
      - M4
-     - 101.580
+     - 109.260
    * - 29 to 30
      - ``htrans[0]`` to ``htrans[1]``
      - input
      - M4
-     - 101.676 to 101.772
+     - 109.356 to 109.452
    * - 31 to 33
      - ``hsize[0]`` to ``hsize[2]``
      - input
      - M4
-     - 101.868 to 102.060
+     - 109.548 to 109.740
    * - 34 to 36
      - ``hburst[0]`` to ``hburst[2]``
      - input
      - M4
-     - 102.156 to 102.348
+     - 109.836 to 110.028
    * - 37 to 40
      - ``hprot[0]`` to ``hprot[3]``
      - input
      - M4
-     - 102.444 to 102.732
+     - 110.124 to 110.412
    * - 41 to 52
      - ``haddr[0]`` to ``haddr[11]``
      - input
      - M4
-     - 102.828 to 103.884
+     - 110.508 to 111.564
    * - 53 to 84
      - ``hwdata[0]`` to ``hwdata[31]``
      - input
      - M4
-     - 103.980 to 106.956
+     - 111.660 to 114.636
    * - 85 to 116
      - ``hrdata[0]`` to ``hrdata[31]``
      - output
      - M4
-     - 107.052 to 110.028
+     - 114.732 to 117.708
