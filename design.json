@@ -104,12 +104,7 @@
       "+test=timeout_sweep +seed=9",
       "+test=hash +seed=10",
       "+test=truncation +seed=11",
-      "+test=lane_enable +seed=12",
-      "+test=long_frames +seed=13",
-      "+test=lag_line +seed=14",
-      "+test=time_step_back +seed=15",
-      "+test=disable_count +seed=16",
-      "+test=cut_hash +seed=17"
+      "+test=lane_enable +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -83,7 +83,7 @@ Checks made in every run
   lane N that did not arrive, and ``ADMITTED``\ N equals the records plus
   ``DISCARDED``\ N.
 * A snapshot taken after the power-on reset and before the first frame must
-  read every counter as 0. Thirteen runs take one, so their later increments
+  read every counter as 0. Thirteen runs and parts take one, so their later increments
   are also absolute values.
 * Before the first clock edge the bench checks its own hash against the
   published vectors (Microsoft, "Verifying the RSS Hash Calculation", tables
@@ -91,6 +91,9 @@ Checks made in every run
 
 Runs
 ----
+
+Four runs continue after their first part with further parts, each from a new power-on reset.
+A part also runs alone under the name given in brackets, which ``make seed-sweep`` uses.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +213,7 @@ Runs
        discarded and counted. Finally every lane rejoins after the MAC time
        moves on by 2^47 plus about 40,000 cycles and must deliver.
      - R8, R9 in part
-   * - ``+test=long_frames +seed=13``
+   * - ``+test=truncation +seed=11``, second part (``long_frames``)
      - Lane 0 alone sends 120 frames of 1,277 bytes (80 beats) at line rate,
        frame n starting ``ceil(n * 83.87)`` rx cycles after the first, with
        timestamps at the first beat and lanes 1 to 3 enabled and idle. Every
@@ -222,7 +225,7 @@ Runs
        and the counters must account for the losses. Prints the frames lost
        in each phase.
      -
-   * - ``+test=lag_line +seed=14``
+   * - ``+test=ipv6_line +seed=2``, second part (``lag_line``)
      - 3,000 frames of 60 bytes (IPv4, TCP or UDP) per lane, then 3,000
        frames of 62 bytes (IPv6, TCP or UDP). Each lane draws its frames from
        16 flows of its own, of which about one in ten has one VLAN tag, one in
@@ -235,14 +238,14 @@ Runs
        ``+lag_max=0`` puts every timestamp at its first beat, here and in the
        two sustained runs.
      -
-   * - ``+test=time_step_back +seed=15``
+   * - ``+test=lane_enable +seed=12``, second part (``time_step_back``)
      - 40 frames per lane at half line rate are drained, every lane is
        disabled, and the MAC time is set back by 93,889 cycles. After 50 rx
        cycles every lane is enabled and sends 40 frames timestamped at their
        first beat. Each of them must arrive, and no counter may show a loss.
        The order check within each queue starts again at the step.
      -
-   * - ``+test=disable_count +seed=16``
+   * - ``+test=lane_enable +seed=12``, third part (``disable_count``)
      - 40 times, lane 0 receives a 20-beat frame and then twelve 4-beat frames
        with one idle cycle between them, and the ``CONTROL`` write that
        clears bit 0 starts 0 to 39 rx cycles after the first beat, so the
@@ -251,7 +254,7 @@ Runs
        flush. In the snapshot taken once the lane is idle, ``ADMITTED0`` must
        have moved by exactly ``RELEASED0`` plus ``DISCARDED0``.
      -
-   * - ``+test=cut_hash +seed=17``
+   * - ``+test=hash +seed=10``, second part (``cut_hash``)
      - 80 frames on lane 0, then 80 frames on each lane, each cut by the next
        first beat so that the lane has no idle cycle: 4-beat IPv6 TCP or UDP
        frames (tuple complete at 58 bytes) with a 3-beat IPv4 TCP or UDP frame

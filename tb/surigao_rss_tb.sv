@@ -1208,6 +1208,7 @@ module surigao_rss_tb;
       control_model = '0;
       timeout_model = TIMEOUT_RESET;
       for (int lane = 0; lane < 4; lane++) lane_policy[lane] = POLICY_DROP;
+      truncation_allowed = 1'b0;
       wait_status(32'h0007_0000, 32'h0004_0000, 400, "reset");
       counters_fresh = 1'b1;
     endtask
@@ -1600,7 +1601,10 @@ module surigao_rss_tb;
 
     case (test_name)
       "ipv4_line": bench.test_line(KIND_IPV4_MIN);
-      "ipv6_line": bench.test_line(KIND_IPV6_MIN);
+      "ipv6_line": begin
+        bench.test_line(KIND_IPV6_MIN);
+        bench.test_lag_line();
+      end
       "mixed_sizes": bench.test_mixed_sizes();
       "backpressure": bench.test_backpressure();
       "rx_reset": bench.test_rx_reset();
@@ -1608,9 +1612,19 @@ module surigao_rss_tb;
       "ahb_reset": bench.test_ahb_reset();
       "registers": bench.test_registers();
       "timeout_sweep": bench.test_timeout_sweep();
-      "hash": bench.test_hash();
-      "truncation": bench.test_truncation();
-      "lane_enable": bench.test_lane_enable();
+      "hash": begin
+        bench.test_hash();
+        bench.test_cut_hash();
+      end
+      "truncation": begin
+        bench.test_truncation();
+        bench.test_long_frames();
+      end
+      "lane_enable": begin
+        bench.test_lane_enable();
+        bench.test_time_step_back();
+        bench.test_disable_count();
+      end
       "long_frames": bench.test_long_frames();
       "lag_line": bench.test_lag_line();
       "time_step_back": bench.test_time_step_back();

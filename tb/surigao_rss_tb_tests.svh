@@ -1187,6 +1187,7 @@
     lost = 120 - count_whole(opening_tally.serial, closing_tally.serial);
     $display("long frames: lane 0 alone, %0d of 120 frames of 1,277 bytes lost, %0d of them truncated by a full buffer", lost,
              truncated);
+    if (lost != 0) fail($sformatf("lane 0 alone: %0d of 120 frames lost, none may be", lost));
     check_counters(opening, closing, opening_tally, closing_tally, ACCOUNT_STRICT, "single lane");
 
     // the specification bounds the loss of these mixes at 10.6% of frames
