@@ -348,13 +348,16 @@ The block is not signed off (release note 1.0). What the chip must allow for:
   and 399.8 ps in capture, 533.5 and 559.2 ps from the ``scan_clk`` pin in shift (Clocks, above).
   The chip balances its neighbours to the mean arrivals in the clock table, not to 350 ps.
 * Hold at FF in shift is met by 3.3 ps at the lane inputs (Clocks, above).
-* Traffic with long frames: a 1,514-byte frame holds 95 of its lane's 128 buffer entries until it is
-  released, and the cycle model drops 5.5 to 10.6% of frames in mixes of 1,514-byte and 64-byte
-  frames at line rate. The testbench over many seeds also shows a long frame truncated by a full
-  lane buffer behind other long frames at half load (verification chapter, Limits). The block is
-  lossless for the required workloads of minimum-size frames only.
-* Four-beat IPv6 frames each cut by the next first beat can get hash 0 (specification, lane
-  front), and runs of one-beat frames beyond the interface chapter's bound are refused.
+* Traffic with long frames: a 1,514-byte frame holds up to 95 of its lane's 128 buffer entries
+  until its writer reads them. One lane of 1,277-byte frames at line rate loses nothing, but mixes
+  of 1,514-byte and 60-byte frames at line rate on all lanes lose 5.0 to 15.0% of their frames in
+  the testbench, above the specification's 10.6% at 7 of 32 seeds (verification chapter, Limits).
+  The block is lossless for the required workloads of minimum-size frames only, with ``TIMEOUT``
+  from 128 to 4,096 (Register programming, above).
+* Records of one lane may follow each other into a queue while the first is written. The
+  requirements ask for one frame in flight per queue. The words of a queue are still written in
+  their reserved order (specification, Ordering stage).
+* Runs of one-beat frames beyond the interface chapter's bound are refused.
 * The Murphi model of the flush handshake leaves two open items, each around a reset of one domain
   during a flush with crossing delays near their bounds: a core reset can clear an rx side that
   still admits, and a restart can end a new handshake early and lose a frame uncounted (model

@@ -434,14 +434,15 @@ run, whose lanes each draw from 16 flows, lost up to 3% of them. With the queue 
 margin is small: with timestamps held for 17 rx cycles, frames are lost once the core period
 exceeds about 0.95 ns.
 
-A 1,514-byte record keeps its queue busy
-for at least 94 cycles at one read per cycle, and a 1,514-byte frame holds 95 of its lane's 128
-entries from its first beat until its writer reads them, which begins only once the frame is
-complete and released. Traffic with 1,514-byte frames at line rate is
-therefore not a zero-drop workload. In the cycle model of the two-slot design with dual issue,
-each of seven mixes of 1,514-byte and 64-byte frames, per lane and across lanes, 1,514-byte frames
-alone included, drops between 5.5 and 10.6 % of its frames (the run record of the cycle model,
-Mixed frame sizes).
+A 1,514-byte record keeps its queue busy for at least 94 cycles at one read per cycle, and a
+1,514-byte frame holds up to 95 of its lane's 128 entries from its first beat until its writer
+reads them, which begins only once the frame is complete and released. Traffic with 1,514-byte
+frames at line rate is therefore not a zero-drop workload. In the cycle model of the two-slot
+design with dual issue, each of seven mixes of 1,514-byte and 64-byte frames, per lane and across
+lanes, 1,514-byte frames alone included, drops between 5.5 and 10.6 % of its frames (the run record
+of the cycle model, Mixed frame sizes). In the testbench the RTL loses nothing with one lane of
+1,277-byte frames at line rate, and 5.0 to 15.0% of the frames of short mixes on all four lanes
+(verification chapter, Limits).
 
 Watermark lag
 ~~~~~~~~~~~~~

@@ -369,15 +369,13 @@ The bench leaves these untested or weakly tested:
   an open item of the sign-off; it passes on the RTL and on the synthesized
   netlist.
 * Each run is judged at one seed, which sets the clock phases and the traffic.
-  Over seeds 1 to 64 (``make seed-sweep``), ``registers`` fails at 6 seeds and
-  ``truncation`` at 2, each on one long frame truncated by a full lane buffer
-  where the bench expects room. The bench assumes that a long frame is
-  released before the next long frame of its lane fills the buffer. In the three
-  seeds traced the assumption fails where the specification says it can: a
-  record waits for a long record in its queue while strict order stalls every
-  lane (``truncation`` 19, ``registers`` 13), or a long frame follows another
-  on its lane at once (``registers`` 2). The other five seeds were not traced
-  (``runs/seed_sweep.rst``).
+  Over seeds 1 to 16 of every run and part (``make seed-sweep``), the two
+  mixes with 1,514-byte frames lose more than the specification's 10.6% at 7
+  of 32 seeds (``truncation`` seeds 2, 4, 5 and 10, ``long_frames`` seeds 2,
+  15 and 16, 10.6 to 15.0% of 160 or 480 frames). The mixes are short, and the
+  cause was not traced (run record of the function repairs). Every other run
+  and part passes at every seed, ``registers`` and ``truncation`` also at seeds
+  1 to 64.
 
 Extra benches
 -------------
