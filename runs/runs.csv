@@ -69,3 +69,5 @@ a8,cb47cc3,lane front change (ded46d4),623.538 x 138.78,routed + timing rounds,3
 sa8,cb47cc3,a8,623.538 x 138.78,sign-off (partial),44.2,,,,3.3,,,,,,signoff --only electrical slack ir clocks on a8: all pass; setup +44.2 ps and hold +3.3 ps worst (shift at FF); clock slew at most 42.4 ps at TT; VDD drop 2.41% and VSS 2.22%
 sa8l,cb47cc3,a8,623.538 x 138.78,sign-off (partial),,,,,,,0,180063,30048.2,53.41,signoff --only drc lvs routing placement grid parasitics corners power macros on a8: all pass; power 273.3 mW at TT on ipv4_line
 w3,2d0808f,a8 (rebuilt),623.538 x 138.78,sign-off (whole),44.2,,,,3.3,,0,180063,30048.2,53.41,make signoff from a clean checkout and an empty build folder: layout and views equal to a8; SIGNOFF FAIL with gatesim failed (registers run in shift on the scanned netlist) and 28 checks passed; own clock measurement fails on insertion
+t1,8757ac8 and uncommitted,repaired RTL in part,623.538 x 138.78,sign-off (partial),18.1,,,,9.6,,,,,,hash slice 72; status register; rejoin bound clear; admission count; signoff --only slack electrical: pass
+t2,cdbcf1a,all seven repairs,623.538 x 138.78,sign-off (partial),11.3,,,,7.3,,,,,,make route at eight threads from an empty build folder (design area 45507 um2 at 54% in the router log); signoff --only slack electrical: pass; views of f15b9d2 built from it
