@@ -147,6 +147,9 @@ A part also runs alone under the name given in brackets, which ``make seed-sweep
        table write must get ERROR. The first table read after the reset may
        get ERROR or the reset pattern. The table must read the reset
        pattern again, ``TIMEOUT`` must keep its value, and the lanes must
+       rejoin and deliver. A third reset comes while a 1,514-byte record of
+       every lane is held by a host that is not ready, so each lane has a
+       frame that has left its buffer but is not yet freed. Every lane must
        rejoin and deliver.
      - R7
    * - ``+test=ahb_reset +seed=7``
@@ -224,6 +227,15 @@ A part also runs alone under the name given in brackets, which ``make seed-sweep
        frames may be refused or truncated (Specification, Throughput budget),
        and the counters must account for the losses. Prints the frames lost
        in each phase.
+     -
+   * - ``+test=truncation +seed=11``, third part (``held_record``)
+     - After short frames on every lane have been delivered, the host stops
+       taking segments and lane 2 sends a 1,514-byte frame, a 1,000-byte
+       frame to another queue 200 rx cycles later, and then 60 frames of 60
+       bytes. The first record stalls in its queue's two segments and holds
+       the lane's read engine, so the second waits unread. Short frames may
+       be refused or truncated, but both long records must arrive intact once
+       the host takes segments again.
      -
    * - ``+test=ipv6_line +seed=2``, second part (``lag_line``)
      - 3,000 frames of 60 bytes (IPv4, TCP or UDP) per lane, then 3,000

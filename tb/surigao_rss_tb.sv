@@ -1619,6 +1619,7 @@ module surigao_rss_tb;
       "truncation": begin
         bench.test_truncation();
         bench.test_long_frames();
+        bench.test_held_record();
       end
       "lane_enable": begin
         bench.test_lane_enable();
@@ -1630,6 +1631,7 @@ module surigao_rss_tb;
       "time_step_back": bench.test_time_step_back();
       "disable_count": bench.test_disable_count();
       "cut_hash": bench.test_cut_hash();
+      "held_record": bench.test_held_record();
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
     bench.finish_run();

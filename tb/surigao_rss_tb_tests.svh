@@ -330,6 +330,7 @@
     logic [31:0] expected;
     bit error_response;
     int index;
+    int start;
 
     bring_up(4'h0);
     for (int word = 0; word < 256; word++) begin
@@ -379,6 +380,31 @@
     wait_lanes_idle();
     drain(30000, "after core reset");
     clean_phase("after core reset");
+
+    // a core reset while a long record of every lane is held by the host, so a frame has left each
+    // lane buffer but is not yet freed. Every lane must join again and deliver.
+    ready_mode = READY_LOW;
+    @(rx_sample);
+    start = rx_cycle + 4;
+    for (int lane = 0; lane < 4; lane++) queue_directed(lane, queue_frame(lane, 8 * lane + rng.range(0, 7), 1514), start);
+    wait_lanes_idle();
+    wait_core(300);
+    @(core_sample);
+    for (int lane = 0; lane < 4; lane++) excuse_outstanding(lane);
+    set_policy(4'hF, POLICY_UNSURE);
+    core_reset_drive = 1'b0;
+    wait_status(32'h0001_0000, 32'h0001_0000, 60, "core reset with a record held");
+    wait_core(rng.range(4, 20));
+    table_model_reset();
+    @(negedge core_clk);
+    core_reset_drive = 1'b1;
+    ready_mode = READY_ALWAYS;
+    wait_status(32'h0005_000F, 32'h0004_000F, 600, "core back from reset with a record held");
+    set_policy(4'hF, POLICY_DELIVER);
+    for (int lane = 0; lane < 4; lane++) start_traffic(lane, KIND_SMALL, 0.5, 40, 16);
+    wait_lanes_idle();
+    drain(30000, "after core reset with a record held");
+    clean_phase("after core reset with a record held");
   endtask
 
   // hresetn alone in mid-traffic, with a read in the first hclk cycle after it ends
@@ -1006,6 +1032,40 @@
     $display("full buffer: %0d records truncated by a full buffer, %0d frames refused", full, refused);
     if (full == 0) fail("no record was truncated by a full lane buffer");
     if (refused == 0) fail("no frame was refused by a full lane buffer");
+  endtask
+
+  // two long records of one lane held by the host keep their unread entries while the lane fills
+  // behind them, after other records of the lane have been written. The second waits for the
+  // lane's read engine, which the first holds.
+  task automatic test_held_record();
+    frame_record first;
+    frame_record second;
+    int start;
+    int queue;
+
+    bring_up(4'hF);
+    ready_mode = READY_ALWAYS;
+    for (int lane = 0; lane < 4; lane++) start_traffic(lane, KIND_SMALL, 0.5, 10, 16);
+    wait_lanes_idle();
+    drain(30000, "before the held records");
+
+    truncation_allowed = 1'b1;
+    set_policy(4'hF, POLICY_COUNTED);
+    ready_mode = READY_LOW;
+    @(rx_sample);
+    start = rx_cycle + 4;
+    queue = rng.range(0, 31);
+    first = queue_frame(2, queue, 1514);
+    second = queue_frame(2, (queue + 1 + rng.range(0, 30)) % 32, 1000);
+    queue_directed(2, first, start);
+    queue_directed(2, second, start + 200);
+    for (int count = 0; count < 60; count++) queue_directed(2, make_frame(2, random_ipv4_spec(60)), start + 300 + 6 * count);
+    wait_lanes_idle();
+    wait_core(200);
+    ready_mode = READY_ALWAYS;
+    drain(30000, "long records held by the host");
+    if (!first.intact) fail("the first long record held by the host did not arrive intact");
+    if (!second.intact) fail("the second long record held by the host did not arrive intact");
   endtask
 
   // lane disable and enable, rejoin rules and a time gap over 2^47 rx cycles
