@@ -50,8 +50,9 @@ must deliver the lanes on that one clock.
 Port budgets count from the mean arrival of the clock at the block's registers, not from the clock
 pin. The chip must therefore balance the neighbouring logic to that arrival. The block's targets
 are an insertion delay of at most 350 ps at SS from each pin through its clock controller, in all
-three modes, and a skew of at most 80 ps inside each fast domain. The routed layout of run a8
-(commit cb47cc3) gives, at SS without derates on the flow's extraction:
+three modes, and a skew of at most 80 ps inside each fast domain. The routed layout of run t2
+(commit cdbcf1a, rebuilt by the whole run w6) gives, at SS without derates on the flow's
+extraction:
 
 .. list-table::
    :header-rows: 1
@@ -66,46 +67,46 @@ three modes, and a skew of at most 80 ps inside each fast domain. The routed lay
    * - func
      - ``core_clk``
      - core
-     - 332.9 ps
-     - 360.8 ps
-     - 66.6 ps
+     - 333.0 ps
+     - 364.9 ps
+     - 61.9 ps
    * - func
      - ``rx_clk``
      - rx
-     - 366.7 ps
-     - 393.4 ps
-     - 37.6 ps
+     - 354.0 ps
+     - 375.1 ps
+     - 36.4 ps
    * - func
      - ``hclk``
      - register
-     - 361.1 ps
-     - 383.3 ps
-     - 28.3 ps
+     - 376.3 ps
+     - 391.5 ps
+     - 19.4 ps
    * - shift
      - ``scan_clk``
      - all (core, rx, register)
-     - 511.0 ps
-     - 559.2 ps
-     - 66.6 ps (core), 37.6 ps (rx)
+     - 505.1 ps
+     - 543.4 ps
+     - 61.9 ps (core), 36.4 ps (rx)
    * - capture
      - ``core_clk``, ``rx_clk``
      - core, rx
-     - 331.0 ps, 373.2 ps
-     - 359.0 ps, 399.8 ps
-     - 66.5 ps, 41.2 ps
+     - 331.1 ps, 352.6 ps
+     - 363.1 ps, 373.7 ps
+     - 61.9 ps, 36.4 ps
    * - capture
      - ``scan_clk``
      - register
-     - 422.9 ps
-     - 445.5 ps, the two ``scan_en`` samplers included
+     - 433.9 ps
+     - 449.4 ps, the two ``scan_en`` samplers included
      - 
 
-In shift the lane inputs have the least hold margin: the sign-off on run a8 meets hold at FF by
-3.3 ps from ``mac1_data[61]`` to its first register in lane 1, so the chip's drivers of the lane
+In shift the lane inputs have the least hold margin: the sign-off on run t2 meets hold at FF by
+7.3 ps from ``mac3_data[71]`` to its first register in lane 3, so the chip's drivers of the lane
 inputs must add no hold loss in shift beyond that.
 
 Skew meets its target in every mode. Insertion misses it in both fast domains in every mode, by
-11 ps (core) and 43 ps (rx) in func and by 180 to 210 ps in shift, where ``scan_clk`` travels
+13 to 15 ps (core) and 24 to 25 ps (rx) in func and capture and by 180 to 195 ps in shift, where ``scan_clk`` travels
 some 400 um from its west pin to the test clock point before the controllers (specification,
 Floorplan, Clock structure).
 
@@ -285,9 +286,9 @@ Power
 -----
 
 The block has one supply domain (``VDD``, ``VSS``). At the sustained workload (64-byte IPv4 frames
-at line rate on all four lanes, the testbench's ``ipv4_line`` run) it draws 273.3 mW at TT in
-functional mode, of which the SRAM macros take 205.8 mW, the clock network 24.7 mW and leakage 3.2
-mW (sign-off power check on run a8, the same in the whole run w3, without glitch power; the macros' figures are the libraries' and
+at line rate on all four lanes, the testbench's ``ipv4_line`` run) it draws 274.7 mW at TT in
+functional mode, of which the SRAM macros take 205.9 mW, the clock network 24.4 mW and leakage 3.2
+mW (sign-off power check of the whole run w6 on layout t2, without glitch power; the macros' figures are the libraries' and
 the specification's 8 mW per bank and 4 mW per 128x64 macro, so they are estimates). Its supply pins
 are the M9 straps, 1.6 um wide at 5.2 um per rail. Signals inside the block use M1 to M7, and M8 and
 M9 carry the supply. The chip must route no signals across the block on M8 or M9.
@@ -296,10 +297,11 @@ The chip's bumps land on the M9 straps at a pitch of 40 um on each rail, with 16
 block's IR-drop analysis takes the strap points under each pad as its sources, and the pads must sit
 on that grid. Static drop inside the block is held to 3% per rail, with 8 mW per bank and 4 mW per
 128x64 macro. That figure is measured from the pads. The drop in the chip's supply up to the pads
-adds to it, and the chip's supply budget must cover both. The sign-off's static analysis of run a8
-gives 2.41% (16.9 mV) on VDD and 2.22% on VSS, both at one leaf buffer of the core_clk tree in the
-bank channels (``clkbuf_leaf_17__0023_``); every macro stays at or under 1.24%. The block therefore
-takes most of a 3% budget, and the chip's share up to the pads must be set with that in mind.
+adds to it, and the chip's supply budget must cover both. The sign-off's static analysis in the
+whole run w6 on layout t2 gives 1.46% (10.2 mV) on VDD and 1.55% (10.9 mV) on VSS, each at a
+buffer of the core_clk tree (``clkbuf_3_4__f__0023_`` and ``clkbuf_leaf_10__0023_``). The block
+therefore takes about half of a 3% budget, and the chip's share up to the pads must be set with
+that in mind.
 
 Hand-off views
 --------------
@@ -333,21 +335,22 @@ Hand-off views
 
 ``make handoff`` builds every view into the build folder from the final database, and ``make views``
 copies the LEF, the Liberty files and the pin order into ``views/`` and ``doc/``. The committed
-views come from run a8 (commit cb47cc3); the sign-off's rebuilt check holds them equal to the views
-just built, and in the whole run w3 (``make signoff`` from an empty build folder at commit 2d0808f)
-they were equal byte for byte. Netlists, GDS, SPEF and databases are not committed. Timing through
+views come from run t2 (commit cdbcf1a); the sign-off's rebuilt check holds them equal to the views
+just built, and in the whole runs w4 and w6 (``make signoff`` from an empty build folder) they were
+equal. Netlists, GDS, SPEF and databases are not committed. Timing through
 the SRAM macros rests on the kit's typical-only views with a 10% derate, so figures in the Liberty
 views for paths through a macro are estimates.
 
 Open items for the chip
 -----------------------
 
-The block is not signed off (release note 1.0). What the chip must allow for:
+The block is not signed off. What the chip must allow for:
 
-* Clock insertion at SS exceeds the 350 ps target: 360.8 ps (core) and 393.4 ps (rx) in func, 359.0
-  and 399.8 ps in capture, 533.5 and 559.2 ps from the ``scan_clk`` pin in shift (Clocks, above).
+* Clock insertion at SS exceeds the 350 ps target: 364.9 ps (core) and 375.1 ps (rx) in func, 363.1
+  and 373.7 ps in capture, 532.7 and 543.4 ps from the ``scan_clk`` pin in shift (Clocks, above).
   The chip balances its neighbours to the mean arrivals in the clock table, not to 350 ps.
-* Hold at FF in shift is met by 3.3 ps at the lane inputs (Clocks, above).
+* Hold at FF in shift is met by 7.3 ps at the lane inputs, and setup at SS by 11.3 ps (Clocks,
+  above).
 * Traffic with long frames: a 1,514-byte frame holds up to 95 of its lane's 128 buffer entries
   until its writer reads them. One lane of 1,277-byte frames at line rate loses nothing, but mixes
   of 1,514-byte and 60-byte frames at line rate on all lanes lose 5.0 to 15.0% of their frames in
