@@ -150,7 +150,12 @@ A part also runs alone under the name given in brackets, which ``make seed-sweep
        rejoin and deliver. A third reset comes while a 1,514-byte record of
        every lane is held by a host that is not ready, so each lane has a
        frame that has left its buffer but is not yet freed. Every lane must
-       rejoin and deliver.
+       rejoin and deliver. Four idle core resets follow. Between two of them
+       each lane in turn joins alone, after the MAC time has been set back,
+       while a record of the next lane is held in flight, so that its one
+       frame is discarded at the head of its buffer, and then leaves ordering
+       again; each lane delivers or discards one frame more than a multiple
+       of four between two resets.
      - R7
    * - ``+test=ahb_reset +seed=7``
      - ``hresetn`` alone in mid-traffic, with a programmed key and timeout.
@@ -229,13 +234,13 @@ A part also runs alone under the name given in brackets, which ``make seed-sweep
        in each phase.
      -
    * - ``+test=truncation +seed=11``, third part (``held_record``)
-     - After short frames on every lane have been delivered, the host stops
-       taking segments and lane 2 sends a 1,514-byte frame, a 1,000-byte
-       frame to another queue 200 rx cycles later, and then 60 frames of 60
-       bytes. The first record stalls in its queue's two segments and holds
-       the lane's read engine, so the second waits unread. Short frames may
-       be refused or truncated, but both long records must arrive intact once
-       the host takes segments again.
+     - After short frames on every lane have been delivered, each lane in
+       turn sends, with the host not taking segments, a 1,514-byte frame, a
+       1,000-byte frame to another queue 200 rx cycles later, and then 60
+       frames of 60 bytes. The first record stalls in its queue's two
+       segments and holds the lane's read engine, so the second waits unread.
+       Short frames may be refused or truncated, but both long records must
+       arrive intact once the host takes segments again.
      -
    * - ``+test=ipv6_line +seed=2``, second part (``lag_line``)
      - 3,000 frames of 60 bytes (IPv4, TCP or UDP) per lane, then 3,000
@@ -605,6 +610,28 @@ alone on all 50 counted mutants of ``mut3``, with the mutated model that the che
 ``rx_reset_alone`` fails on 35, ``core_reset_alone`` on 35 and ``ahb_reset_alone`` on 34, and 37
 fail at least one of them. Of the other 13, other runs catch 4, 7, 11, 25, 28, 31, 94, 99, 102,
 105 and 106, and 8 and 100 pass every run.
+
+Survivors 5 and 102
+~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off runs after the function repairs drew two survivors in the lane buffer's core
+side. Mutant 5 drops the decrement of the done credit after a released frame pops, in lane 3
+(``lane_buffer_core``, line 487): after the lane's first ``frame_done`` every frame that leaves is
+freed at once, before its writer reads it. Mutant 102 keeps ``pending_tail`` over a core reset
+in lane 2 (line 478), so that after a reset that meets the pointer away from 0 each pop reads the
+end and discard flag of another frame. The phases that were meant for them ran on lane 2 only
+and ended with the lane's frames released, where the writer's reads move the read pointer over
+any wrong end.
+
+The ``held_record`` part now holds the long records of every lane in turn, and ``core_reset``
+ends with four idle resets that meet each lane's pending slots at every offset, each followed by
+a single frame that each lane discards at its head: with a wrong discard flag that frame never
+pops, and the lane cannot leave ordering. On the mutated model of whole run w6 rebuilt with this
+testbench, mutant 5 fails ``truncation`` at seeds 11, 1 and 2 on corrupted data of lane 3's long
+records, and mutant 102 fails ``core_reset`` at seeds 6, 1, 2 and 3 in the lane handshake after
+the first idle reset. With no mutant on, ``core_reset`` passes at those seeds and ``truncation``
+at 11 and 1, while seed 2 misses the long-frame mix bound as listed under Limits; on the RTL,
+``core_reset`` and ``held_record`` alone pass at seeds 1 to 16.
 
 Survivors 9 and 99
 ~~~~~~~~~~~~~~~~~~

@@ -405,6 +405,41 @@
     wait_lanes_idle();
     drain(30000, "after core reset with a record held");
     clean_phase("after core reset with a record held");
+
+    // four idle core resets, each followed by a frame that each lane discards at its head. Between
+    // two resets each lane delivers or discards one frame more than a multiple of four, so that the
+    // resets meet the lane's slots of frames left but not yet freed at each of their four
+    // positions.
+    for (int iteration = 0; iteration < 4; iteration++) begin
+      counters_t opening;
+      counters_t closing;
+      int opening_delivered[4];
+      int left;
+      take_snapshot(opening);
+      for (int lane = 0; lane < 4; lane++) opening_delivered[lane] = delivered_count[lane];
+      discard_at_rejoin($sformatf("a frame discarded at a rejoin after idle core reset %0d", iteration));
+      take_snapshot(closing);
+      for (int lane = 0; lane < 4; lane++) begin
+        left = delivered_count[lane] - opening_delivered[lane] + int'(closing.discarded[lane] - opening.discarded[lane]);
+        start_traffic(lane, KIND_SMALL, 0.5, 4 + ((1 - left) % 4 + 4) % 4, 16);
+      end
+      wait_lanes_idle();
+      drain(30000, $sformatf("before idle core reset %0d", iteration + 1));
+      for (int lane = 0; lane < 4; lane++) begin
+        left = delivered_count[lane] - opening_delivered[lane] + int'(closing.discarded[lane] - opening.discarded[lane]);
+        if (left % 4 != 1) fail($sformatf("bench: lane %0d delivered or discarded %0d frames between idle core resets", lane, left));
+      end
+      @(core_sample);
+      core_reset_drive = 1'b0;
+      wait_status(32'h0001_0000, 32'h0001_0000, 60, "idle core reset");
+      wait_core(rng.range(4, 20));
+      table_model_reset();
+      @(negedge core_clk);
+      core_reset_drive = 1'b1;
+      wait_status(32'h0005_000F, 32'h0004_000F, 600, "core back from idle reset");
+    end
+    discard_at_rejoin("a frame discarded at a rejoin after the last idle core reset");
+    clean_phase("after the idle core resets");
   endtask
 
   // hresetn alone in mid-traffic, with a read in the first hclk cycle after it ends
@@ -1034,38 +1069,102 @@
     if (refused == 0) fail("no frame was refused by a full lane buffer");
   endtask
 
-  // two long records of one lane held by the host keep their unread entries while the lane fills
-  // behind them, after other records of the lane have been written. The second waits for the
-  // lane's read engine, which the first holds.
-  task automatic test_held_record();
+  // two long records of each lane in turn held by the host keep their unread entries while the
+  // lane fills behind them, after other records of the lane have been written. The second waits
+  // for the lane's read engine, which the first holds. Short frames may be refused or truncated.
+  task automatic hold_long_records(input string label);
     frame_record first;
     frame_record second;
     int start;
     int queue;
 
+    truncation_allowed = 1'b1;
+    set_policy(4'hF, POLICY_COUNTED);
+    for (int lane = 0; lane < 4; lane++) begin
+      ready_mode = READY_LOW;
+      @(rx_sample);
+      start = rx_cycle + 4;
+      queue = rng.range(0, 31);
+      first = queue_frame(lane, queue, 1514);
+      second = queue_frame(lane, (queue + 1 + rng.range(0, 30)) % 32, 1000);
+      queue_directed(lane, first, start);
+      queue_directed(lane, second, start + 200);
+      for (int count = 0; count < 60; count++) queue_directed(lane, make_frame(lane, random_ipv4_spec(60)), start + 300 + 6 * count);
+      wait_lanes_idle();
+      wait_core(200);
+      ready_mode = READY_ALWAYS;
+      drain(30000, $sformatf("%s, lane %0d", label, lane));
+      if (!first.intact) fail($sformatf("%s: the first long record of lane %0d did not arrive intact", label, lane));
+      if (!second.intact) fail($sformatf("%s: the second long record of lane %0d did not arrive intact", label, lane));
+    end
+    truncation_allowed = 1'b0;
+  endtask
+
+  // each lane in turn joins alone while a record of the next lane is still in flight, after the MAC
+  // time has been set back, so the last release still bounds it and its one frame is discarded at
+  // the head of its buffer; the lane must then leave ordering again. The host is not ready, so the
+  // 13th record of one queue finds both of its segments waiting and stays in flight.
+  task automatic discard_at_rejoin(input string label);
+    counters_t opening;
+    counters_t closing;
+    frame_record frame;
+    int start;
+    int queue;
+    int other;
+    longint unsigned latest;
+
+    write_timeout(32'h400);
+    for (int lane = 0; lane < 4; lane++) begin
+      other = (lane + 1) % 4;
+      ready_mode = READY_LOW;
+      queue = rng.range(0, 31);
+      @(rx_sample);
+      start = rx_cycle + 4;
+      for (int count = 0; count < 13; count++) begin
+        frame = queue_frame(other, queue, 60);
+        queue_directed(other, frame, start + 6 * count);
+      end
+      wait_lanes_idle();
+      wait_core(600);
+      set_lanes(4'h0);
+      latest = frame.timestamp;
+      time_jump = 64'd20000;
+      time_jump_back = 1'b1;
+      wait_rx(50);
+      if (rx_time >= latest) fail("bench: time did not move behind the last release");
+      for (int each = 0; each < 4; each++) lane_last_timestamp[each] = 64'd0;
+      set_lanes(4'h1 << lane);
+      take_snapshot(opening);
+      @(rx_sample);
+      start = rx_cycle + 4;
+      frame = make_frame(lane, random_ipv4_spec(60));
+      frame.expect_discard = 1'b1;
+      queue_directed(lane, frame, start);
+      wait_lanes_idle();
+      wait_core(600);
+      take_snapshot(closing);
+      if (closing.discarded[lane] - opening.discarded[lane] != 1)
+        fail($sformatf("%s: DISCARDED%0d moved by %0d for one frame older than the last release", label, lane,
+                       closing.discarded[lane] - opening.discarded[lane]));
+      if (closing.released[lane] != opening.released[lane])
+        fail($sformatf("%s: lane %0d released frames older than the last release", label, lane));
+      ready_mode = READY_ALWAYS;
+      drain(30000, $sformatf("%s, lane %0d", label, lane));
+      // with every lane out of ordering and nothing in flight the bound is cleared, and queue
+      // order starts again behind the step
+      set_lanes(4'h0);
+      for (int each = 0; each < 32; each++) queue_has_last[each] = 1'b0;
+      set_lanes(4'hF);
+    end
+  endtask
+
+  task automatic test_held_record();
     bring_up(4'hF);
     ready_mode = READY_ALWAYS;
     for (int lane = 0; lane < 4; lane++) start_traffic(lane, KIND_SMALL, 0.5, 10, 16);
     wait_lanes_idle();
     drain(30000, "before the held records");
-
-    truncation_allowed = 1'b1;
-    set_policy(4'hF, POLICY_COUNTED);
-    ready_mode = READY_LOW;
-    @(rx_sample);
-    start = rx_cycle + 4;
-    queue = rng.range(0, 31);
-    first = queue_frame(2, queue, 1514);
-    second = queue_frame(2, (queue + 1 + rng.range(0, 30)) % 32, 1000);
-    queue_directed(2, first, start);
-    queue_directed(2, second, start + 200);
-    for (int count = 0; count < 60; count++) queue_directed(2, make_frame(2, random_ipv4_spec(60)), start + 300 + 6 * count);
-    wait_lanes_idle();
-    wait_core(200);
-    ready_mode = READY_ALWAYS;
-    drain(30000, "long records held by the host");
-    if (!first.intact) fail("the first long record held by the host did not arrive intact");
-    if (!second.intact) fail("the second long record held by the host did not arrive intact");
+    hold_long_records("long records held by the host");
   endtask
 
   // lane disable and enable, rejoin rules and a time gap over 2^47 rx cycles
