@@ -533,6 +533,20 @@ the main testbench gives the mutants that its own runs catch, which is what coun
      - 29 of 30, 19 of 20
      - 9, 99
      - 856 s
+   * - whole run ``w6``, after the function repairs
+     - 7881fce
+     - 28 of 30
+     - 18 of 20
+     - 28 of 30, 18 of 20
+     - 5, 9, 99, 102
+     - stopped
+   * - whole run ``w7``, with the held records of every lane and the idle core resets
+     - 1c001f5
+     - 29 of 30
+     - 19 of 20
+     - 29 of 30, 19 of 20
+     - 9, 99
+     - 26 minutes beside other checks
 
 ``mut1`` to ``mut3`` drew the same mutants with the same verdicts. Mutants 26 and 30 were set
 aside as changing only a RAM's idle pins, unused reads or scan mode, and 91 and 98 were proved to
@@ -631,7 +645,8 @@ testbench, mutant 5 fails ``truncation`` at seeds 11, 1 and 2 on corrupted data 
 records, and mutant 102 fails ``core_reset`` at seeds 6, 1, 2 and 3 in the lane handshake after
 the first idle reset. With no mutant on, ``core_reset`` passes at those seeds and ``truncation``
 at 11 and 1, while seed 2 misses the long-frame mix bound as listed under Limits; on the RTL,
-``core_reset`` and ``held_record`` alone pass at seeds 1 to 16.
+``core_reset`` and ``held_record`` alone pass at seeds 1 to 16. In whole run w7 the main
+testbench catches both, and only 9 and 99 survive.
 
 Survivors 9 and 99
 ~~~~~~~~~~~~~~~~~~

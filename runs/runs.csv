@@ -71,3 +71,5 @@ sa8l,cb47cc3,a8,623.538 x 138.78,sign-off (partial),,,,,,,0,180063,30048.2,53.41
 w3,2d0808f,a8 (rebuilt),623.538 x 138.78,sign-off (whole),44.2,,,,3.3,,0,180063,30048.2,53.41,make signoff from a clean checkout and an empty build folder: layout and views equal to a8; SIGNOFF FAIL with gatesim failed (registers run in shift on the scanned netlist) and 28 checks passed; own clock measurement fails on insertion
 t1,8757ac8 and uncommitted,repaired RTL in part,623.538 x 138.78,sign-off (partial),18.1,,,,9.6,,,,,,hash slice 72; status register; rejoin bound clear; admission count; signoff --only slack electrical: pass
 t2,cdbcf1a,all seven repairs,623.538 x 138.78,sign-off (partial),11.3,,,,7.3,,,,,,make route at eight threads from an empty build folder (design area 45507 um2 at 54% in the router log); signoff --only slack electrical: pass; views of f15b9d2 built from it
+w4,614b29e,all seven repairs (t2 rebuilt),623.538 x 138.78,sign-off (whole),11.3,,,,7.3,,0,179954,,53.98,make signoff SIGNOFF_THREADS=12 from a clean checkout and an empty build folder (114 min): views equal; SIGNOFF FAIL with 27 passed and rtl ERROR (the synthesis inside it was killed for memory while a test run shared the machine) and gatesim failed (registers run in shift on the scanned netlist); own clock measurement fails on insertion
+w6,7881fce,all seven repairs (t2 rebuilt),623.538 x 138.78,sign-off (whole; stopped),,,,,,,0,,,,make signoff SIGNOFF_THREADS=12 from a clean checkout and an empty build folder; stopped after 25 checks (1 h) once its mutants check showed survivors 5 and 102 alive: 24 passed with views equal and rtl 6 of 6; gatesim open (registers run in shift on the scanned netlist); mutants 93.3% and 90.0% by the main testbench (survivors 5 9 99 102); the timing audits did not run
