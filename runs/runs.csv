@@ -73,3 +73,4 @@ t1,8757ac8 and uncommitted,repaired RTL in part,623.538 x 138.78,sign-off (parti
 t2,cdbcf1a,all seven repairs,623.538 x 138.78,sign-off (partial),11.3,,,,7.3,,,,,,make route at eight threads from an empty build folder (design area 45507 um2 at 54% in the router log); signoff --only slack electrical: pass; views of f15b9d2 built from it
 w4,614b29e,all seven repairs (t2 rebuilt),623.538 x 138.78,sign-off (whole),11.3,,,,7.3,,0,179954,,53.98,make signoff SIGNOFF_THREADS=12 from a clean checkout and an empty build folder (114 min): views equal; SIGNOFF FAIL with 27 passed and rtl ERROR (the synthesis inside it was killed for memory while a test run shared the machine) and gatesim failed (registers run in shift on the scanned netlist); own clock measurement fails on insertion
 w6,7881fce,all seven repairs (t2 rebuilt),623.538 x 138.78,sign-off (whole; stopped),,,,,,,0,,,,make signoff SIGNOFF_THREADS=12 from a clean checkout and an empty build folder; stopped after 25 checks (1 h) once its mutants check showed survivors 5 and 102 alive: 24 passed with views equal and rtl 6 of 6; gatesim open (registers run in shift on the scanned netlist); mutants 93.3% and 90.0% by the main testbench (survivors 5 9 99 102); the timing audits did not run
+w7,1c001f5,all seven repairs (t2 rebuilt),623.538 x 138.78,sign-off (whole),11.3,,,,7.3,,0,179954,30530.8,53.98,make signoff SIGNOFF_THREADS=12 from a clean checkout and an empty build folder (2 h 51 min): views equal; SIGNOFF OPEN with 28 passed and gatesim open (registers run in shift on the scanned netlist); mutants 96.7% and 95.0% (survivors 9 99); own clock measurement fails on insertion
