@@ -51,7 +51,7 @@ Port budgets count from the mean arrival of the clock at the block's registers, 
 pin. The chip must therefore balance the neighbouring logic to that arrival. The block's targets
 are an insertion delay of at most 350 ps at SS from each pin through its clock controller, in all
 three modes, and a skew of at most 80 ps inside each fast domain. The routed layout of run t2
-(commit cdbcf1a, rebuilt by the whole run w6) gives, at SS without derates on the flow's
+(commit cdbcf1a, rebuilt by the whole run w7) gives, at SS without derates on the flow's
 extraction:
 
 .. list-table::
@@ -288,17 +288,18 @@ Power
 The block has one supply domain (``VDD``, ``VSS``). At the sustained workload (64-byte IPv4 frames
 at line rate on all four lanes, the testbench's ``ipv4_line`` run) it draws 274.7 mW at TT in
 functional mode, of which the SRAM macros take 205.9 mW, the clock network 24.4 mW and leakage 3.2
-mW (sign-off power check of the whole run w6 on layout t2, without glitch power; the macros' figures are the libraries' and
-the specification's 8 mW per bank and 4 mW per 128x64 macro, so they are estimates). Its supply pins
-are the M9 straps, 1.6 um wide at 5.2 um per rail. Signals inside the block use M1 to M7, and M8 and
-M9 carry the supply. The chip must route no signals across the block on M8 or M9.
+mW (sign-off power check of the whole run w7 on layout t2, without glitch power; the macros' figures
+are the libraries' and the specification's 8 mW per bank and 4 mW per 128x64 macro, so they are
+estimates). Its supply pins are the M9 straps, 1.6 um wide at 5.2 um per rail. Signals inside the
+block use M1 to M7, and M8 and M9 carry the supply. The chip must route no signals across the block
+on M8 or M9.
 
 The chip's bumps land on the M9 straps at a pitch of 40 um on each rail, with 16 um pads. The
 block's IR-drop analysis takes the strap points under each pad as its sources, and the pads must sit
 on that grid. Static drop inside the block is held to 3% per rail, with 8 mW per bank and 4 mW per
 128x64 macro. That figure is measured from the pads. The drop in the chip's supply up to the pads
 adds to it, and the chip's supply budget must cover both. The sign-off's static analysis in the
-whole run w6 on layout t2 gives 1.46% (10.2 mV) on VDD and 1.55% (10.9 mV) on VSS, each at a
+whole run w7 on layout t2 gives 1.46% (10.2 mV) on VDD and 1.55% (10.9 mV) on VSS, each at a
 buffer of the core_clk tree (``clkbuf_3_4__f__0023_`` and ``clkbuf_leaf_10__0023_``). The block
 therefore takes about half of a 3% budget, and the chip's share up to the pads must be set with
 that in mind.
@@ -336,7 +337,7 @@ Hand-off views
 ``make handoff`` builds every view into the build folder from the final database, and ``make views``
 copies the LEF, the Liberty files and the pin order into ``views/`` and ``doc/``. The committed
 views come from run t2 (commit cdbcf1a); the sign-off's rebuilt check holds them equal to the views
-just built, and in the whole runs w4 and w6 (``make signoff`` from an empty build folder) they were
+just built, and in the whole runs w4 and w7 (``make signoff`` from an empty build folder) they were
 equal. Netlists, GDS, SPEF and databases are not committed. Timing through
 the SRAM macros rests on the kit's typical-only views with a 10% derate, so figures in the Liberty
 views for paths through a macro are estimates.
