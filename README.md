@@ -9,73 +9,79 @@ AHB-Lite register port, in three modes (functional, scan shift, at-speed capture
 
 ![Routed layout](doc/images/layout.png)
 
-The routed layout of run a8 on its 623.538 by 138.78 um strip: the eight banks in facing pairs in
+The routed layout of run t2 on its 623.538 by 138.78 um strip: the eight banks in facing pairs in
 the middle on the south edge, each lane's three regfiles beside the cluster, the indirection table
 at the cluster's west end, the lane pins along the north edge and the stream on the south.
 
 ## Results
 
-Release 1.0 (tag `v1.0`, `doc/release_1.0.rst`). The figures come from run w3: `make signoff` in a
-clean checkout of commit 2d0808f on an empty build folder, which rebuilt layout a8 to GDS, built
-the hand-off views, ran the whole sign-off and then the project's own checks
-(`runs/signoff_w3.rst`). Later commits add documents, run records, open items and the seed sweep
-(`make seed-sweep`), and change nothing that the layout or the sign-off reads.
+The figures come from run w7: `make signoff` in a clean checkout of commit 1c001f5 on an empty
+build folder, which rebuilt layout t2 to GDS, built the hand-off views, ran the whole sign-off and
+then the project's own checks (`runs/signoff_w7.rst`). The RTL is that of release 1.0 (tag `v1.0`)
+with the function repairs of `runs/function_repairs.rst`. Later commits change only documents and
+run records.
 
-| Target | Required | Measured (run w3, commit 2d0808f) |
+| Target | Required | Measured (run w7, commit 1c001f5) |
 |---|---|---|
-| Drops, 64-byte IPv4 and minimum IPv6 at 4x100GbE | 0 | 0, line rate 100.0% (testbench `ipv4_line`, `ipv6_line`) |
+| Drops, 64-byte IPv4 and minimum IPv6 at 4x100GbE | 0 | 0, line rate 100.0% (testbench `ipv4_line`, `ipv6_line`, also with timestamps 0 to 16 rx cycles behind arrival and 16 flows a lane) |
 | Testbench runs on the RTL | pass | 12 of 12 (two extra benches serve the coverage and mutants checks) |
-| Testbench runs on the synthesized and the routed netlist | pass | 23 of 24: `registers` fails on the routed, scanned netlist in its shift phase (open) |
-| Coverage, lines and branches | 90% | 100% and 100% (98.3% and 97.5% by the main testbench alone) |
-| Mutants caught, all modules and control logic | 85% and 70% | 96.7% and 95.0% (survivors 9 and 99) |
-| Equivalence, RTL to netlist (scan_en at 0); clock-domain crossings | pass | pass |
-| Cells | about 50,000 planned | 135,844 after synthesis, 180,063 routed |
-| Utilization; SLVT share | 53% at RTL freeze; at most 25% | 53.41%; 9.87% (own measurement) |
-| Setup and hold, func, shift and capture, SS, TT, FF | met | setup +44.2 ps (func and capture at SS), hold +3.3 ps (shift at FF) |
+| Testbench runs on the synthesized and the routed netlist | pass | 23 of 24: all 12 runs on the synthesized netlist and 11 on the routed one, from four starting states each; `registers` open (below) |
+| Coverage, lines and branches | 90% | 100% and 100% (main testbench alone 98.3% and 97.7%) |
+| Mutants caught, all modules and control logic | 85% and 70% | 96.7% and 95.0%, all by the main testbench (survivors 9 and 99) |
+| Equivalence, RTL to netlist (scan_en at 0); clock-domain crossings | pass | pass: every output, register, clock, reset and macro input proved equal; 14 of 14 crossing items |
+| Cells | about 50,000 planned | 141,322 after synthesis, 179,954 routed |
+| Utilization; SLVT share | 53% at RTL freeze; at most 25% | 53.98%; 10.38% (own measurement) |
+| Setup and hold, func, shift and capture, SS, TT, FF | met | setup +11.3 ps (func and capture at SS), hold +7.3 ps (shift at FF) |
 | Slew, capacitance, port buffers | pass | pass |
-| Clock slew at TT, trees, port skew | 60 ps; a tree to every register; 500 ps | 42.4 ps; pass; 263.9 ps in shift |
-| Clock skew inside each fast domain, all modes | at most 80 ps | at most 66.6 ps core, 41.2 ps rx (own measurement at SS) |
-| Clock insertion at SS from the pin, all modes | at most 350 ps | func 360.8 and 393.4 ps, capture 359.0 and 399.8 ps, shift 533.5 and 559.2 ps on `scan_clk` (core, rx; own measurement): open |
-| Static IR drop, M9 bump points as sources | at most 3% per rail | VDD 2.41% (16.9 mV), VSS 2.22% |
-| Power at the sustained workload, TT | reported | 273.3 mW (macros 205.8 mW, from the kit's estimates) |
+| Clock slew at TT, trees, port skew | 60 ps; a tree to every register; 500 ps | 44.2 ps; pass; 260.1 ps |
+| Clock skew inside each fast domain, all modes | at most 80 ps | at most 61.9 ps core, 36.4 ps rx (own measurement at SS) |
+| Clock insertion at SS from the pin, all modes | at most 350 ps | func 364.9 and 375.1 ps, capture 363.1 and 373.7 ps, shift 532.7 and 543.4 ps on `scan_clk` (core, rx; own measurement): open |
+| Static IR drop, M9 bump points as sources | at most 3% per rail | 1.55% (10.9 mV), worst rail |
+| Power at the sustained workload, TT | reported | 274.7 mW (macros 205.9 mW, from the kit's estimates) |
 | DRC, LVS, routing, placement, grid, parasitics, corners, macros | pass | pass; 0 DRC and 0 router violations |
 | Outline | 86,400 to 86,600 um2 | 86,534.6 um2 |
 | Hand-off views equal those just built | equal | equal (rebuilt check) |
 | Scan shift through every chain, four-state check, clock controllers, on the routed netlist | pass | pass (own simulations) |
 | Floorplan and scan targets on the routed layout | hold | 66 of 66 (own check) |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, gatesim failed |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, gatesim open; the own clock measurement fails on insertion |
 
 ## Closed and open
 
-The design is not signed off. Every check of the sign-off passed in w3 but gatesim, and the
-project's own checks passed but the clock insertion measurement. Each miss is a row of
-`signoff/pending`:
+Closed since release 1.0, each with a testbench run that failed before its change
+(`runs/function_repairs.rst`): a long frame no longer truncates the next long frame of its lane;
+varying timestamp lag no longer costs frames at line rate; lanes carry traffic again after the MAC
+time is set back; `ADMITTED` always equals `RELEASED` plus `DISCARDED`; cut IPv6 frames keep their
+hashes (72 tuple bits a cycle); `STATUS` bits 3:0 cross from a register; `make signoff` fails when
+the hand-off, the sign-off or an own check fails. The testbench also catches the two mutants
+that the repairs left alive (verification chapter, Survivors 5 and 102). No ECO script or patch of
+the flow became unneeded: the layout is built by the same scripts as release 1.0.
+
+The design is not signed off. Each miss is a row of `signoff/pending`:
 
 - The gate-level `registers` run fails from its shift phase on: it reads registers and sends
   frames with `scan_en` at 1, which only the RTL, without scan multiplexers, can serve. The fault is
   the testbench's; the run stays as it is (verification chapter, Limits).
-- Clock insertion at SS misses 350 ps by 9 to 50 ps in func and capture and by 180 to 210 ps in
+- Clock insertion at SS misses 350 ps by 13 to 25 ps in func and capture and by 180 to 195 ps in
   shift, where `scan_clk` enters on the west edge. Eight trials of slew aims, tree settings, a
   scripted trunk and a limit on the sink clusters' span gained no more than the spread between
-  equal runs (`runs/clock_structure.rst`); the best figures were 348.7 ps (core) and 390.7 ps (rx).
+  equal runs (`runs/clock_structure.rst`).
+- The requirements ask for one frame in flight per queue. Records of the lane that has one in
+  flight may follow it into the queue, which its one writer writes in order; without that, varying
+  timestamp lag lost up to 3% of minimum frames (specification, Ordering stage).
+- Over seeds 1 to 16 (`make seed-sweep`), the two mixes with 1,514-byte frames lose more than the
+  specification's 10.6% at 7 of 32 seeds (up to 15.0% of short runs); the sign-off's seed passes and
+  the cause is not traced (verification chapter, Limits).
 - The Murphi messages model of the flush handshake leaves two open items that need crossing
-  delays near their bounds (model checking chapter).
-- Four-beat IPv6 frames each cut by the next first beat can arrive faster than the hash engine
-  takes them; those frames get hash 0 (specification, lane front).
-- Over seeds 1 to 64 on the RTL (`make seed-sweep`), the `registers` run fails at 6 seeds and
-  `truncation` at 2: one long frame truncated by a full lane buffer where the bench expects room.
-  The sign-off's seeds pass. In the three seeds traced the design does what its specification says
-  of long frames and strict order, and the bench expects too much; the other five are not traced
-  (`runs/seed_sweep.rst`).
+  delays near their bounds (model checking chapter). The models still check one record in flight
+  per queue.
 
-Weaknesses that the checks pass with: hold in shift at FF is met by only 3.3 ps at the lane inputs
-(`mac1_data[61]`); 1,679 clock gate clock pins read over 60 ps at TT (up to 152.7 ps, own reading on
-a8), which the clock slew check does not count; the shift round adds some 4,500 hold buffers;
-mutants 9 and 99 cannot be seen at the ports; 1,514-byte traffic at line rate drops 5.5 to 10.6% in
-the cycle model (`runs/cycle_model.rst`), outside the required workloads; runs of one-beat frames
-beyond a stated length are refused (interface chapter, Admission and truncation); the size is 3.6
-times the planned 50,000 cells (`runs/trial_netlist.rst`). The integration notes list what the chip
-must know of these.
+Weaknesses that the checks pass with: setup at SS is met by 11.3 ps and hold in shift at FF by
+7.3 ps; the margin for zero drops with timestamps held for 17 rx cycles ends at a core period of
+about 0.95 ns; the lane buffer unit target judges a run by its last line only, so a failed
+assertion alone does not fail it; mutants 9 and 99 cannot be seen at the ports; runs of one-beat
+frames beyond a stated length are refused (interface chapter, Admission and truncation); the size
+is 3.6 times the planned 50,000 cells (`runs/trial_netlist.rst`). The integration notes list what
+the chip must know of these.
 
 ## Layout of the repository
 
@@ -107,17 +113,18 @@ It runs the sign-off command's lock, design, bench, coverage and mutants checks,
 tests, synthesis and the flow through placement, the floorplan and scan check (and its own test on
 damaged copies of the placed design), the proofs that the placed netlist equals the RTL, the
 sign-off command's early run on the placed design and the hand-off scripts' tests. From a clean
-clone of commit cdce058 it passed in 27 minutes on this machine, with an empty HOME.
+clone of commit 59e590b it passed in 23 minutes on this machine, with an empty HOME.
 
     make signoff
 
-rebuilds the layout to GDS (`make route`: 8 minutes here from an empty build folder, at the
-default eight threads, which the layout needs to repeat exactly), builds the hand-off views
-(`make handoff`), runs the whole sign-off at eight jobs (`SIGNOFF_THREADS`; w3 took 3 hours 4
-minutes at twelve, in up to 37 GB) and then the project's own checks: the area and clock
-measurements, the scan, four-state and clock controller simulations on the routed netlist, and
-the floorplan check on the routed layout. `make views` copies the built views into `views/`, `make
-own-timing` times the final database in every mode at SS and FF, `make place` stops after
-placement, `make unit-<name>` runs a unit bench, `make test-measure` and `make test-netlist-sim`
-show the own checks failing on damaged inputs, `make seed-sweep` runs two testbench runs over 64
-seeds each, and `make model` runs the Murphi models.
+rebuilds the layout to GDS (`make route`: 8 minutes here from an empty build folder, at the default
+eight threads, which the layout needs to repeat exactly), builds the hand-off views (`make
+handoff`), runs the whole sign-off at eight jobs (`SIGNOFF_THREADS`) and then the project's own
+checks: the area and clock measurements, the scan, four-state and clock controller simulations on
+the routed netlist, and the floorplan check on the routed layout. `make views` copies the built
+views into `views/`, `make own-timing` times the final database in every mode at SS and FF, `make
+place` stops after placement, `make unit-<name>` runs a unit bench, `make test-measure` and `make
+test-netlist-sim` show the own checks failing on damaged inputs, `make seed-sweep` runs every
+testbench run and part over 16 seeds, and `make model` runs the Murphi models. The target fails when
+any step failed. Run w7, at twelve jobs, took 2 hours 51 minutes from the empty build folder to the
+last own check.
