@@ -104,7 +104,8 @@ handoff-test:
 # the top-level testbench on the RTL over many seeds, which set the clock phases and the traffic,
 # in Verilator; it fails when any seed of any run fails, and lists those seeds
 SWEEP_TESTS ?= ipv4_line ipv6_line mixed_sizes backpressure rx_reset core_reset ahb_reset registers timeout_sweep \
-  hash truncation lane_enable long_frames lag_line time_step_back disable_count cut_hash held_record
+  hash truncation lane_enable long_frames lag_line time_step_back disable_count cut_hash held_record lag_spread \
+  queue_in_flight step_back_waiting
 SWEEP_SEEDS ?= 16
 SWEEP_DIR := $(BUILD)/seed_sweep
 $(SWEEP_DIR)/obj/bench: $(RTL_FILES) $(BENCH_FILES) $(wildcard tb/*.svh) $(wildcard models/*.sv) $(KIT_CELL_MODELS)

@@ -251,6 +251,7 @@ module surigao_rss_tb;
   longint unsigned rx_time = 64'd0;
   longint unsigned time_jump = 64'd0;
   bit time_jump_back = 1'b0;
+  int time_epoch = 0;
   int rx_cycle = 0;
   bit drivers_on = 1'b0;
   int next_serial = 0;
@@ -305,6 +306,7 @@ module surigao_rss_tb;
   bit queue_has_last [32];
   longint unsigned queue_last_timestamp [32];
   int queue_last_lane [32];
+  int queue_last_epoch [32];
 
   int core_low_samples = 0;
   int core_high_samples = 0;
@@ -453,6 +455,7 @@ module surigao_rss_tb;
       logic [7:0] status;
 
       frame.offer_time = $realtime;
+      frame.epoch = time_epoch;
       counters_fresh = 1'b0;
       seen = (frame.cut_beats > 0) ? 16 * frame.cut_beats : frame.data.size();
       sent_beats = (frame.cut_beats > 0) ? frame.cut_beats : frame.beats;
@@ -561,7 +564,7 @@ module surigao_rss_tb;
         stamp = rx_time - 64'(frame.lag);
         if (stamp < lane_last_timestamp[lane]) stamp = lane_last_timestamp[lane];
       end
-      if (stamp > rx_time || rx_time - stamp > 64'd16 || stamp < lane_last_timestamp[lane])
+      if (stamp > rx_time || (rx_time - stamp > 64'd16 && !frame.overdue) || stamp < lane_last_timestamp[lane])
         fail($sformatf("bench: lane %0d timestamp 0x%016h breaks the lane rules at time 0x%016h (step %0d, planned %0d)", lane, stamp,
                        rx_time, rx_cycle, frame.start_cycle));
       frame.timestamp = stamp;
@@ -734,14 +737,16 @@ module surigao_rss_tb;
     endfunction
 
     // frames still in the design when a lane loses its buffer may be dropped
-    function automatic void excuse_outstanding(int lane);
-      foreach (outstanding[lane][index]) begin
-        if (outstanding[lane][index].must_deliver) begin
-          outstanding[lane][index].must_deliver = 1'b0;
-          outstanding[lane][index].policy = POLICY_UNSURE;
-          owed_frames--;
-        end
+    function automatic void excuse_frame(frame_record frame);
+      if (frame.must_deliver && !frame.delivered) begin
+        frame.must_deliver = 1'b0;
+        frame.policy = POLICY_UNSURE;
+        owed_frames--;
       end
+    endfunction
+
+    function automatic void excuse_outstanding(int lane);
+      foreach (outstanding[lane][index]) excuse_frame(outstanding[lane][index]);
     endfunction
 
     function automatic void set_policy(logic [3:0] lanes, int policy);
@@ -770,6 +775,7 @@ module surigao_rss_tb;
       longint unsigned stamp;
       int length;
       int lane;
+      int epoch;
       bit known;
 
       stamp = word[63:0];
@@ -780,7 +786,17 @@ module surigao_rss_tb;
       if (word[117] || word[127]) fail($sformatf("queue %0d: header zero bits set (bit 117 %0b, status bit 7 %0b)", queue, word[117], word[127]));
       if (length < 1 || length > MAX_RECORD_BYTES) fail($sformatf("queue %0d: record length %0d out of range", queue, length));
 
-      if (queue_has_last[queue]) begin
+      parse_candidates[queue].delete();
+      foreach (outstanding[lane][index]) begin
+        if (outstanding[lane][index].timestamp == stamp) parse_candidates[queue].push_back(outstanding[lane][index]);
+      end
+
+      // a step back of the MAC time starts the order again, and records from before it come first
+      epoch = (parse_candidates[queue].size() > 0) ? parse_candidates[queue][0].epoch : time_epoch;
+      if (queue_has_last[queue] && epoch < queue_last_epoch[queue]) begin
+        fail($sformatf("queue %0d: record ts 0x%016h lane %0d from before a step back of the MAC time follows ts 0x%016h lane %0d",
+                       queue, stamp, lane, queue_last_timestamp[queue], queue_last_lane[queue]));
+      end else if (queue_has_last[queue] && epoch == queue_last_epoch[queue]) begin
         if (stamp < queue_last_timestamp[queue] || (stamp == queue_last_timestamp[queue] && lane < queue_last_lane[queue]))
           fail($sformatf("queue %0d: record ts 0x%016h lane %0d follows ts 0x%016h lane %0d", queue, stamp, lane,
                          queue_last_timestamp[queue], queue_last_lane[queue]));
@@ -788,11 +804,8 @@ module surigao_rss_tb;
       queue_has_last[queue] = 1'b1;
       queue_last_timestamp[queue] = stamp;
       queue_last_lane[queue] = lane;
+      queue_last_epoch[queue] = epoch;
 
-      parse_candidates[queue].delete();
-      foreach (outstanding[lane][index]) begin
-        if (outstanding[lane][index].timestamp == stamp) parse_candidates[queue].push_back(outstanding[lane][index]);
-      end
       if (parse_candidates[queue].size() == 0) begin
         known = 1'b0;
         foreach (delivered_frames[lane][index]) begin
@@ -1356,8 +1369,12 @@ module surigao_rss_tb;
     // one rx cycle of the lanes, the MAC time and the rx reset pin
     function automatic void rx_step();
       rx_cycle++;
-      if (time_jump_back) rx_time = rx_time - time_jump;
-      else rx_time = rx_time + time_jump;
+      if (time_jump_back) begin
+        rx_time = rx_time - time_jump;
+        time_epoch++;
+      end else begin
+        rx_time = rx_time + time_jump;
+      end
       time_jump = 64'd0;
       time_jump_back = 1'b0;
       rx_time = rx_time + 64'd1;
@@ -1536,8 +1553,8 @@ module surigao_rss_tb;
   // watchdog
   initial begin : watchdog
     wait (setup_done);
-    #(150_000.0);
-    bench.fail("watchdog: the run did not finish within 150 us of simulated time");
+    #(400_000.0);
+    bench.fail("watchdog: the run did not finish within 400 us of simulated time");
     bench.finish_run();
   end
 
@@ -1575,6 +1592,7 @@ module surigao_rss_tb;
       queue_has_last[queue] = 1'b0;
       queue_last_timestamp[queue] = 64'd0;
       queue_last_lane[queue] = 0;
+      queue_last_epoch[queue] = 0;
     end
     bench = new;
     bench.table_model_reset();
@@ -1600,7 +1618,10 @@ module surigao_rss_tb;
     drivers_on = 1'b1;
 
     case (test_name)
-      "ipv4_line": bench.test_line(KIND_IPV4_MIN);
+      "ipv4_line": begin
+        bench.test_line(KIND_IPV4_MIN);
+        bench.test_lag_spread(1'b0);
+      end
       "ipv6_line": begin
         bench.test_line(KIND_IPV6_MIN);
         bench.test_lag_line();
@@ -1620,10 +1641,12 @@ module surigao_rss_tb;
         bench.test_truncation();
         bench.test_long_frames();
         bench.test_held_record();
+        bench.test_queue_in_flight(5);
       end
       "lane_enable": begin
         bench.test_lane_enable();
         bench.test_time_step_back();
+        bench.test_step_back_waiting();
         bench.test_disable_count();
       end
       "long_frames": bench.test_long_frames();
@@ -1632,6 +1655,9 @@ module surigao_rss_tb;
       "disable_count": bench.test_disable_count();
       "cut_hash": bench.test_cut_hash();
       "held_record": bench.test_held_record();
+      "lag_spread": bench.test_lag_spread(1'b1);
+      "queue_in_flight": bench.test_queue_in_flight(16);
+      "step_back_waiting": bench.test_step_back_waiting();
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
     bench.finish_run();

@@ -1100,10 +1100,11 @@
     truncation_allowed = 1'b0;
   endtask
 
-  // each lane in turn joins alone while a record of the next lane is still in flight, after the MAC
-  // time has been set back, so the last release still bounds it and its one frame is discarded at
-  // the head of its buffer; the lane must then leave ordering again. The host is not ready, so the
-  // 13th record of one queue finds both of its segments waiting and stays in flight.
+  // Each lane in turn leaves ordering and joins again while the others stay in it, so the last
+  // release still bounds it, and the one frame that it then sends, stamped no later than that
+  // release, is discarded at the head of its buffer; every lane must then leave ordering again. The
+  // host is not ready, so the 13th record of one queue finds both of its segments waiting and stays
+  // in flight meanwhile.
   task automatic discard_at_rejoin(input string label);
     counters_t opening;
     counters_t closing;
@@ -1126,34 +1127,31 @@
       end
       wait_lanes_idle();
       wait_core(600);
-      set_lanes(4'h0);
       latest = frame.timestamp;
-      time_jump = 64'd20000;
-      time_jump_back = 1'b1;
-      wait_rx(50);
-      if (rx_time >= latest) fail("bench: time did not move behind the last release");
-      for (int each = 0; each < 4; each++) lane_last_timestamp[each] = 64'd0;
-      set_lanes(4'h1 << lane);
+      set_lanes(4'hF & ~(4'h1 << lane));
+      set_lanes(4'hF);
       take_snapshot(opening);
+
+      // the first beat comes later than the lane rules allow, so only the rejoin filter meets it
       @(rx_sample);
       start = rx_cycle + 4;
       frame = make_frame(lane, random_ipv4_spec(60));
+      frame.explicit_timestamp = 1'b1;
+      frame.overdue = 1'b1;
+      frame.timestamp = latest - 64'((lane % 2 == 0) ? 0 : rng.range(1, 16));
       frame.expect_discard = 1'b1;
       queue_directed(lane, frame, start);
       wait_lanes_idle();
       wait_core(600);
       take_snapshot(closing);
       if (closing.discarded[lane] - opening.discarded[lane] != 1)
-        fail($sformatf("%s: DISCARDED%0d moved by %0d for one frame older than the last release", label, lane,
+        fail($sformatf("%s: DISCARDED%0d moved by %0d for one frame no later than the last release", label, lane,
                        closing.discarded[lane] - opening.discarded[lane]));
       if (closing.released[lane] != opening.released[lane])
-        fail($sformatf("%s: lane %0d released frames older than the last release", label, lane));
+        fail($sformatf("%s: lane %0d released a frame no later than the last release", label, lane));
       ready_mode = READY_ALWAYS;
       drain(30000, $sformatf("%s, lane %0d", label, lane));
-      // with every lane out of ordering and nothing in flight the bound is cleared, and queue
-      // order starts again behind the step
       set_lanes(4'h0);
-      for (int each = 0; each < 32; each++) queue_has_last[each] = 1'b0;
       set_lanes(4'hF);
     end
   endtask
@@ -1167,6 +1165,77 @@
     hold_long_records("long records held by the host");
   endtask
 
+  task automatic table_to_queue(input int queue);
+    for (int index = 0; index < 256; index++) ahb_write(REG_TABLE + 12'(4 * index), {4{3'b000, 5'(queue)}});
+    for (int entry = 0; entry < 1024; entry++) table_model[entry] = 5'(queue);
+  endtask
+
+  // A 1,264-byte record fills both segments of its queue and waits at the boundary while the host
+  // is not ready. A short frame follows to the same queue, from the same lane on every lane and at
+  // gaps of 2 to 21 rx cycles, then from another lane, and must not be released while the record
+  // is in flight.
+  task automatic test_queue_in_flight(input int rounds);
+    counters_t opening;
+    counters_t held;
+    counters_t closing;
+    tally_t opening_tally;
+    frame_record first;
+    frame_record second;
+    int gaps [3];
+    int start;
+    int queue;
+    int lane;
+    int next_lane;
+    int gap;
+    int released;
+    bit guard;
+    string label;
+
+    bring_up(4'h0);
+    write_timeout(32'd2000);
+    set_lanes(4'hF);
+    gaps = '{2, 9, 21};
+    // the last quarter of the rounds send the short frame on another lane
+    for (int round = 0; round < rounds; round++) begin
+      lane = round % 4;
+      guard = round >= rounds - rounds / 4;
+      next_lane = guard ? (lane + rng.range(1, 3)) % 4 : lane;
+      if (guard) gap = rng.range(2, 21);
+      else gap = (rounds >= 12) ? gaps[round / 4] : gaps[rng.range(0, 2)];
+      queue = rng.range(0, 31);
+      ready_mode = READY_LOW;
+      table_to_queue(queue);
+      take_snapshot(opening);
+      opening_tally = current_tally();
+
+      @(rx_sample);
+      start = rx_cycle + 4;
+      first = make_frame(lane, random_ipv4_spec(1264));
+      second = make_frame(next_lane, random_ipv4_spec(rng.range(60, 159)));
+      queue_directed(lane, first, start);
+      queue_directed(next_lane, second, start + first.beats - 1 + gap);
+      wait_lanes_idle();
+      wait_core(3000);
+      take_snapshot(held);
+      label = $sformatf("queue in flight, record of lane %0d and a %0d-byte frame of lane %0d after %0d rx cycles", lane,
+                        second.data.size(), next_lane, gap);
+      $display("%s: RELEASED%0d moved by %0d while the record waited", label, lane, held.released[lane] - opening.released[lane]);
+      for (int each = 0; each < 4; each++) begin
+        released = int'(held.released[each] - opening.released[each]);
+        if (released != ((each == lane) ? 1 : 0))
+          fail($sformatf("%s: RELEASED%0d moved by %0d while the record was in flight to queue %0d, expected %0d", label, each,
+                         released, queue, (each == lane) ? 1 : 0));
+      end
+
+      ready_mode = READY_ALWAYS;
+      drain(20000, label);
+      if (!first.intact || !second.intact) fail($sformatf("%s: a record did not arrive intact", label));
+      else if (second.delivered_time <= first.delivered_time) fail($sformatf("%s: the short record arrived first", label));
+      take_snapshot(closing);
+      check_counters(opening, closing, opening_tally, current_tally(), ACCOUNT_STRICT, label);
+    end
+  endtask
+
   // lane disable and enable, rejoin rules and a time gap over 2^47 rx cycles
   task automatic test_lane_enable();
     counters_t opening;
@@ -1176,6 +1245,8 @@
     frame_record complete_frame;
     frame_record partial_frame;
     frame_record frame;
+    frame_record held_records [13];
+    frame_record joining_frames [10];
     int start;
     int queue;
     longint unsigned latest;
@@ -1231,42 +1302,54 @@
     wait_lanes_idle();
     drain(30000, "enable at each beat offset");
 
-    // lane 3 has sent nothing yet and joins while a record of lane 1 is still in flight, so the last
-    // release still bounds it and its older frames are discarded. With the host not ready, the 13th
-    // record of one queue finds both of its segments waiting and stays in flight.
+    // lane 3 joins alone after a step back while a record of lane 1 is still in flight. With every
+    // lane out of ordering the last release is cleared, so none of its frames is discarded. With the
+    // host not ready, the 13th record of one queue finds both of its segments waiting and stays in
+    // flight.
     ready_mode = READY_LOW;
     queue = rng.range(0, 31);
     @(rx_sample);
     start = rx_cycle + 4;
-    for (int count = 0; count < 13; count++) begin
-      frame = queue_frame(1, queue, 60);
-      queue_directed(1, frame, start + 6 * count);
+    foreach (held_records[count]) begin
+      held_records[count] = queue_frame(1, queue, 60);
+      queue_directed(1, held_records[count], start + 6 * count);
     end
     wait_lanes_idle();
     wait_core(600);
     set_lanes(4'h0);
-    latest = frame.timestamp;
+    latest = held_records[12].timestamp;
     time_jump = 64'd20000;
     time_jump_back = 1'b1;
     wait_rx(50);
     if (rx_time >= latest) fail("bench: time did not move behind the last release");
+    for (int lane = 0; lane < 4; lane++) lane_last_timestamp[lane] = 64'd0;
     set_lanes(4'h8);
     take_snapshot(opening);
     @(rx_sample);
     start = rx_cycle + 4;
-    for (int count = 0; count < 10; count++) begin
-      frame = make_frame(3, random_ipv4_spec(60));
-      frame.expect_discard = 1'b1;
-      queue_directed(3, frame, start + 6 * count);
+    foreach (joining_frames[count]) begin
+      joining_frames[count] = make_frame(3, random_ipv4_spec(60));
+      queue_directed(3, joining_frames[count], start + 6 * count);
     end
     wait_lanes_idle();
     wait_core(600);
     take_snapshot(closing);
-    if (closing.discarded[3] - opening.discarded[3] != 10)
-      fail($sformatf("DISCARDED3 moved by %0d for 10 frames older than the last release", closing.discarded[3] - opening.discarded[3]));
-    if (closing.released[3] != opening.released[3]) fail("lane 3 released frames older than the last release");
+    if (closing.discarded[3] != opening.discarded[3])
+      fail($sformatf("DISCARDED3 moved by %0d for frames sent after the step back with no lane in ordering",
+                     closing.discarded[3] - opening.discarded[3]));
     ready_mode = READY_ALWAYS;
     drain(30000, "records held behind the host");
+    take_snapshot(closing);
+    if (closing.discarded[3] != opening.discarded[3])
+      fail($sformatf("DISCARDED3 moved by %0d once the host was ready", closing.discarded[3] - opening.discarded[3]));
+    if (closing.released[3] - opening.released[3] != 10)
+      fail($sformatf("RELEASED3 moved by %0d for the 10 frames of lane 3", closing.released[3] - opening.released[3]));
+    foreach (joining_frames[count])
+      if (!joining_frames[count].intact)
+        fail($sformatf("lane 3 frame %0d from after the step back did not arrive intact", joining_frames[count].serial));
+    foreach (held_records[count])
+      if (!held_records[count].intact)
+        fail($sformatf("lane 1 frame %0d held behind the host did not arrive intact", held_records[count].serial));
 
     // every lane rejoins after the MAC time moves on by more than 2^47 cycles
     set_lanes(4'h0);
@@ -1444,6 +1527,60 @@
     end
   endtask
 
+  // lag_line traffic with every frame from a new flow, so that the records spread over all 32
+  // queues, at four flush timeouts, or at the shortest alone
+  task automatic test_lag_spread(input bit all_phases);
+    counters_t opening;
+    counters_t closing;
+    tally_t opening_tally;
+    tally_t closing_tally;
+    frame_record frame;
+    int timeouts [4];
+    int versions [4];
+    int start;
+    int frames;
+    int drops;
+    int refused;
+    real interval_ns;
+    string label;
+
+    bring_up(4'hF);
+    ready_mode = READY_ALWAYS;
+    timeouts = '{32'h400, 128, 128, 4096};
+    versions = '{4, 4, 6, 4};
+    foreach (timeouts[phase]) begin
+      if (!all_phases && phase != 1) continue;
+      label = $sformatf("TIMEOUT %0d, %s", timeouts[phase], (versions[phase] == 4) ? "60-byte IPv4 frames" : "62-byte IPv6 frames");
+      interval_ns = (versions[phase] == 4) ? wire_ns(60) : 6.875;
+      write_timeout(32'(timeouts[phase]));
+      take_snapshot(opening);
+      opening_tally = current_tally();
+      @(rx_sample);
+      for (int lane = 0; lane < 4; lane++) begin
+        start = rx_cycle + 4 + rng.range(0, 5);
+        for (int n = 0; n < 3000; n++) begin
+          frame = make_frame(lane, lag_flow(versions[phase]));
+          frame.lag = rng.range(0, line_lag_max);
+          queue_directed(lane, frame, spaced_cycle(start, n, interval_ns));
+        end
+      end
+      wait_lanes_idle();
+      drain(10000, label);
+      take_snapshot(closing);
+      closing_tally = current_tally();
+      frames = closing_tally.serial - opening_tally.serial;
+      drops = frames - count_whole(opening_tally.serial, closing_tally.serial);
+      refused = 0;
+      for (int lane = 0; lane < 4; lane++) refused += int'(closing.refused[lane] - opening.refused[lane]);
+      $display("lag spread: %s, %0d of %0d frames did not arrive intact, %0d refused", label, drops, frames, refused);
+      if (drops != 0) fail($sformatf("lag spread, %s: %0d frames did not arrive intact, none may be lost", label, drops));
+      check_counters(opening, closing, opening_tally, closing_tally, ACCOUNT_STRICT, label);
+
+      // frames lost here are reported, and the next phase is not to wait for them
+      for (int lane = 0; lane < 4; lane++) excuse_outstanding(lane);
+    end
+  endtask
+
   // MAC time set back by 93,889 cycles while every lane is disabled, then ordinary traffic
   task automatic test_time_step_back();
     counters_t opening;
@@ -1480,6 +1617,113 @@
     $display("time step back: %0d of %0d frames arrived intact", count_whole(opening_tally.serial, closing_tally.serial),
              closing_tally.serial - opening_tally.serial);
     check_counters(opening, closing, opening_tally, closing_tally, ACCOUNT_STRICT, "after the step back");
+  endtask
+
+  // every lane disabled while a record of lane 0 waits at its segment boundary for the host, the
+  // MAC time set back, and lanes 1 to 3 enabled again while lane 0 is still flushing
+  task automatic test_step_back_waiting();
+    counters_t opening;
+    counters_t closing;
+    tally_t opening_tally;
+    frame_record earlier [4];
+    frame_record later [$];
+    frame_record long_frame;
+    frame_record short_frame;
+    frame_record frame;
+    longint unsigned latest;
+    int discarded [4];
+    int start;
+    int queue;
+    int beats;
+    int longest;
+    int delivered;
+
+    bring_up(4'h0);
+    write_timeout(32'd2000);
+    queue = rng.range(0, 31);
+    table_to_queue(queue);
+    set_lanes(4'hF);
+    ready_mode = READY_LOW;
+    take_snapshot(opening);
+    opening_tally = current_tally();
+
+    // three short records, then one of 80 words that fills both segments
+    @(rx_sample);
+    start = rx_cycle + 4;
+    for (int lane = 1; lane < 4; lane++) begin
+      earlier[lane] = make_frame(lane, random_ipv4_spec(60));
+      queue_directed(lane, earlier[lane], start);
+    end
+    long_frame = make_frame(0, random_ipv4_spec(1264));
+    short_frame = make_frame(0, random_ipv4_spec(60));
+    queue_directed(0, long_frame, start + 10);
+    queue_directed(0, short_frame, start + 10 + long_frame.beats + 1);
+    wait_lanes_idle();
+    wait_core(600);
+    latest = short_frame.timestamp;
+
+    // the short frame of lane 0 may already be released, or be dropped by the flush
+    excuse_frame(short_frame);
+    set_policy(4'hF, POLICY_UNSURE);
+    ahb_write(REG_CONTROL, 32'h0);
+    wait_status(32'h0000_0E0F, 32'h0, 400, "lanes out of ordering and lanes 1 to 3 flushed");
+    expect_register(REG_STATUS, 32'h0000_0F0F, 32'h0000_0100, "lane 0 flushing while its record waits");
+    set_policy(4'hE, POLICY_DROP);
+    control_model = 4'h0;
+
+    // step back
+    time_jump = 64'(rng.range(5000, 105000));
+    time_jump_back = 1'b1;
+    wait_rx(50);
+    if (rx_time >= latest) fail("bench: time did not move behind the last release");
+    for (int lane = 0; lane < 4; lane++) lane_last_timestamp[lane] = 64'd0;
+
+    request_lanes(4'hE);
+    wait_status(32'h0000_000E, 32'h0000_000E, 400, "lanes 1 to 3 back in ordering");
+    expect_register(REG_STATUS, 32'h0000_0101, 32'h0000_0100, "lane 0 still flushing");
+    set_policy(4'hE, POLICY_DELIVER);
+    control_model = 4'hE;
+
+    // each lane's frames wait in its buffer until the host is ready, so they stay within its 128 entries
+    @(rx_sample);
+    start = rx_cycle + 4;
+    for (int lane = 1; lane < 4; lane++) begin
+      beats = 0;
+      for (int count = 0; count < 10; count++) begin
+        longest = 16 * (120 - beats - 4 * (9 - count));
+        frame = make_frame(lane, random_ipv4_spec(rng.range(60, (longest < 260) ? longest : 260)));
+        beats += frame.beats;
+        later.push_back(frame);
+        queue_directed(lane, frame, start + 24 * count);
+      end
+    end
+    wait_lanes_idle();
+    wait_core(2000);
+    ready_mode = READY_ALWAYS;
+    drain(12000, "after the step back");
+    wait_status(32'h0000_0100, 32'h0, 400, "lane 0 flush ends once its record is written");
+    set_policy(4'h1, POLICY_DROP);
+    take_snapshot(closing);
+
+    delivered = 0;
+    foreach (later[index]) if (later[index].intact) delivered++;
+    for (int lane = 0; lane < 4; lane++) discarded[lane] = int'(closing.discarded[lane] - opening.discarded[lane]);
+    $display("step back while waiting: %0d of 30 frames delivered, DISCARDED1 to 3 moved by %0d %0d %0d", delivered,
+             discarded[1], discarded[2], discarded[3]);
+    if (delivered != 30) fail($sformatf("%0d of the 30 frames sent after the step back did not arrive intact", 30 - delivered));
+    for (int lane = 1; lane < 4; lane++) begin
+      if (discarded[lane] != 0) fail($sformatf("DISCARDED%0d moved by %0d after the step back, no frame may be dropped", lane,
+                                               discarded[lane]));
+      if (!earlier[lane].intact) fail($sformatf("the record of lane %0d from before the step back did not arrive intact", lane));
+    end
+    if (!long_frame.intact) fail("the 1,264-byte record of lane 0 did not arrive intact");
+    if (closing.admitted[0] - opening.admitted[0] != 2 || int'(closing.released[0] - opening.released[0]) + discarded[0] != 2)
+      fail($sformatf("lane 0: ADMITTED0 moved by %0d, RELEASED0 by %0d and DISCARDED0 by %0d for its two frames",
+                     closing.admitted[0] - opening.admitted[0], closing.released[0] - opening.released[0], discarded[0]));
+    check_counters(opening, closing, opening_tally, current_tally(), ACCOUNT_COUNTED, "step back while waiting");
+
+    // frames lost here are reported, and the next test is not to wait for them
+    foreach (later[index]) excuse_frame(later[index]);
   endtask
 
   // lane 0 disabled at 40 points across the end of a 20-beat frame and the 4-beat frames behind it.
