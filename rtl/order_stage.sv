@@ -32,12 +32,13 @@ module order_stage
   output logic [LANES-1:0][5:0] lane_pointer,
 
   // queue state
-  input  logic [LANES-1:0][QUEUES-1:0] queue_held,
+  input  logic [QUEUES-1:0] queue_busy,
+  input  logic [LANES-1:0] record_done,
+  input  logic [LANES-1:0][4:0] record_done_queue,
   input  logic [QUEUES-1:0][5:0] queue_pointer,
   input  logic close_pending,
   input  logic [4:0] close_pending_queue,
   output logic reserve_valid,
-  output logic [1:0] reserve_lane,
   output logic [4:0] reserve_queue,
   output logic [6:0] reserve_words,
   output logic [5:0] reserve_pointer,
@@ -77,9 +78,12 @@ module order_stage
 
   logic [LANES-1:0][ORDER_BITS-1:0] head_order;
   logic [LANES-1:0][ORDER_BITS-1:0] next_order;
-  logic [LANES-1:0] head_held;
-  logic [LANES-1:0] next_held;
+  logic [LANES-1:0] head_busy;
+  logic [LANES-1:0] next_busy;
   logic [LANES-1:0] front_busy;
+  logic [LANES-1:0][LANES-1:0] head_done_match;
+  logic [LANES-1:0][LANES-1:0] next_done_match;
+  logic [LANES-1:0] front_freed;
   logic [LANES-1:0] front_reserved;
   logic [LANES-1:0] front_closing;
   logic [LANES-1:0] release_source;
@@ -255,9 +259,9 @@ module order_stage
   // queue state of each front, picked by the leave
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      head_held[lane] = queue_held[lane][head_queue[lane]];
-      next_held[lane] = queue_held[lane][next_queue[lane]];
-      front_busy[lane] = rule_leaving[lane] ? next_held[lane] : head_held[lane];
+      head_busy[lane] = queue_busy[head_queue[lane]];
+      next_busy[lane] = queue_busy[next_queue[lane]];
+      front_busy[lane] = rule_leaving[lane] ? next_busy[lane] : head_busy[lane];
       front_reserved[lane] = 1'b0;
       for (int source = 0; source < LANES; source++) begin
         front_reserved[lane] = front_reserved[lane]
@@ -265,6 +269,22 @@ module order_stage
                                                                                  : head_same_queue[source][lane]));
       end
       front_closing[lane] = rule_leaving[lane] ? next_closing[lane] : head_closing[lane];
+    end
+  end
+
+  // A record that completes in this cycle frees its queue for a release decided in the same cycle,
+  // which takes effect only after the last word is written. The queue compares come from registers,
+  // so only the completion itself is late.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      front_freed[lane] = 1'b0;
+      for (int writer = 0; writer < LANES; writer++) begin
+        head_done_match[lane][writer] = record_done_queue[writer] == head_queue[lane];
+        next_done_match[lane][writer] = record_done_queue[writer] == next_queue[lane];
+        front_freed[lane] = front_freed[lane]
+                            || (record_done[writer] && (rule_leaving[lane] ? next_done_match[lane][writer]
+                                                                           : head_done_match[lane][writer]));
+      end
     end
   end
 
@@ -298,18 +318,18 @@ module order_stage
       end
       candidate[lane] = table_ready && lane_active[lane] && !rejoining[lane] && front_valid[lane]
                         && front_complete[lane] && front_known[lane] && writer_ready[lane]
-                        && !front_busy[lane] && !front_reserved[lane] && !front_closing[lane];
+                        && (!front_busy[lane] || front_freed[lane]) && !front_reserved[lane] && !front_closing[lane];
       release_next[lane] = candidate[lane] && &goes_before[lane];
     end
   end
 
-  // The bound is cleared while no lane is in ordering and no record is in flight, because nothing
-  // buffered then needs it, and mac_time may have been set back meanwhile.
+  // The bound is cleared while no lane is in ordering, because a lane that joins later brings no
+  // frame older than the last release unless mac_time was set back meanwhile.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bound_clear <= 1'b0;
     end else begin
-      bound_clear <= lane_active == '0 && queue_held == '0 && !reserve_valid;
+      bound_clear <= lane_active == '0 && !reserve_valid;
     end
   end
 
@@ -381,14 +401,12 @@ module order_stage
   // release outputs
   always_comb begin
     released_timestamp = '0;
-    reserve_lane = '0;
     reserve_queue = '0;
     reserve_words = '0;
     reserve_pointer = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (release_lane[lane]) begin
         released_timestamp = head_timestamp[lane];
-        reserve_lane = 2'(lane);
         reserve_queue = head_queue[lane];
         reserve_words = head_words[lane];
         reserve_pointer = lane_pointer[lane];

@@ -7,11 +7,10 @@ module queue_state
 
   // reservation at release
   input  logic reserve_valid,
-  input  logic [1:0] reserve_lane,
   input  logic [4:0] reserve_queue,
   input  logic [6:0] reserve_words,
   input  logic [5:0] reserve_pointer,
-  output logic [LANES-1:0][QUEUES-1:0] queue_held,
+  output logic [QUEUES-1:0] queue_busy,
   output logic [QUEUES-1:0][5:0] queue_pointer,
   output logic close_pending,
   output logic [4:0] close_pending_queue,
@@ -41,12 +40,9 @@ module queue_state
   logic [QUEUES-1:0] armed;
   logic [QUEUES-1:0] expired;
 
-  logic [LANES-1:0][QUEUES-1:0][2:0] records;
-  logic [LANES-1:0][QUEUES-1:0][2:0] records_next;
-  logic [LANES-1:0][QUEUES-1:0] present_next;
-  logic [QUEUES-1:0] queue_busy;
   logic [QUEUES-1:0] busy_next;
-  logic [LANES-1:0][QUEUES-1:0] held_next;
+  logic [QUEUES-1:0] reserved;
+  logic [QUEUES-1:0] ended;
 
   logic [5:0] reserve_end;
   logic reserve_arms;
@@ -158,44 +154,24 @@ module queue_state
     end
   end
 
-  // Records in flight, counted per lane. A lane's writer writes its records in release order, so a
-  // lane is held only by the records of other lanes. A writer holds three records and writes a
-  // fourth, so a count reaches at most 4. Completions come late from the bank grants, so whether a
-  // count stays above 0 is formed from decodes of the count rather than from the subtraction.
+  // One record in flight per queue, from its reservation until its last word is accepted by its
+  // bank. The ordering stage takes a completion in its own cycle, so the busy flag is registered.
   always_comb begin
     for (int queue = 0; queue < QUEUES; queue++) begin
-      busy_next[queue] = 1'b0;
+      reserved[queue] = reserve_valid && reserve_queue == 5'(queue);
+      ended[queue] = 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
-        logic reserved;
-        logic ended;
-        reserved = reserve_valid && reserve_lane == 2'(lane) && reserve_queue == 5'(queue);
-        ended = record_done[lane] && record_done_queue[lane] == 5'(queue);
-        records_next[lane][queue] = records[lane][queue] + 3'(reserved) - 3'(ended);
-        present_next[lane][queue] = reserved || (records[lane][queue] > 3'd1)
-                                    || (records[lane][queue] == 3'd1 && !ended);
-        busy_next[queue] = busy_next[queue] || present_next[lane][queue];
+        ended[queue] = ended[queue] || (record_done[lane] && record_done_queue[lane] == 5'(queue));
       end
-      for (int lane = 0; lane < LANES; lane++) begin
-        held_next[lane][queue] = 1'b0;
-        for (int other = 0; other < LANES; other++) begin
-          if (other != lane && present_next[other][queue]) begin
-            held_next[lane][queue] = 1'b1;
-          end
-        end
-      end
+      busy_next[queue] = reserved[queue] || (queue_busy[queue] && !ended[queue]);
     end
   end
 
-  // busy and the hold of each lane are registered, so the release rule reads one flop per queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      records <= '0;
       queue_busy <= '0;
-      queue_held <= '0;
     end else begin
-      records <= records_next;
       queue_busy <= busy_next;
-      queue_held <= held_next;
     end
   end
 
@@ -299,18 +275,15 @@ module queue_state
   pointer_current: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     reserve_valid |-> reserve_pointer == pointer[reserve_queue]);
 
-  one_lane_in_flight: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    reserve_valid |-> !queue_held[reserve_lane][reserve_queue]);
+  one_in_flight: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    reserve_valid |-> !queue_busy[reserve_queue]);
 
   close_single: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (segment_done & (segment_done - 1'b1)) == '0);
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_check
     done_in_flight: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-      record_done[lane] |-> records[lane][record_done_queue[lane]] != 3'd0);
-
-    count_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-      reserve_valid && reserve_lane == 2'(lane) |-> records[lane][reserve_queue] < 3'd4);
+      record_done[lane] |-> queue_busy[record_done_queue[lane]]);
   end
 
 endmodule

@@ -193,12 +193,11 @@ module surigao_core
   logic [LANES-1:0][4:0] record_done_queue;
 
   // ordering, queue and stream signals
-  logic [LANES-1:0][QUEUES-1:0] queue_held;
+  logic [QUEUES-1:0] queue_busy;
   logic [QUEUES-1:0][5:0] queue_pointer;
   logic close_pending;
   logic [4:0] close_pending_queue;
   logic reserve_valid;
-  logic [1:0] reserve_lane;
   logic [4:0] reserve_queue;
   logic [6:0] reserve_words;
   logic [5:0] reserve_pointer;
@@ -353,12 +352,13 @@ module surigao_core
     .writer_start(writer_start),
     .lane_header(lane_header),
     .lane_pointer(lane_pointer),
-    .queue_held(queue_held),
+    .queue_busy(queue_busy),
+    .record_done(record_done),
+    .record_done_queue(record_done_queue),
     .queue_pointer(queue_pointer),
     .close_pending(close_pending),
     .close_pending_queue(close_pending_queue),
     .reserve_valid(reserve_valid),
-    .reserve_lane(reserve_lane),
     .reserve_queue(reserve_queue),
     .reserve_words(reserve_words),
     .reserve_pointer(reserve_pointer),
@@ -379,11 +379,10 @@ module surigao_core
     .rst_n(core_reset_n),
     .timeout_cycles(core_timeout),
     .reserve_valid(reserve_valid),
-    .reserve_lane(reserve_lane),
     .reserve_queue(reserve_queue),
     .reserve_words(reserve_words),
     .reserve_pointer(reserve_pointer),
-    .queue_held(queue_held),
+    .queue_busy(queue_busy),
     .queue_pointer(queue_pointer),
     .close_pending(close_pending),
     .close_pending_queue(close_pending_queue),

@@ -45,9 +45,8 @@ module order_bench
   header_t [LANES-1:0] lane_header;
   logic [LANES-1:0][5:0] lane_pointer;
   logic [LANES-1:0] writer_idle;
-  logic [LANES-1:0][QUEUES-1:0] queue_held;
+  logic [QUEUES-1:0] queue_busy;
   logic reserve_valid;
-  logic [1:0] reserve_lane;
   logic [4:0] reserve_queue;
   logic [6:0] reserve_words;
   logic [5:0] reserve_pointer;
@@ -121,12 +120,13 @@ module order_bench
     .writer_start(writer_start),
     .lane_header(lane_header),
     .lane_pointer(lane_pointer),
-    .queue_held(queue_held),
+    .queue_busy(queue_busy),
+    .record_done(record_done),
+    .record_done_queue(record_done_queue),
     .queue_pointer(queue_pointer),
     .close_pending(close_pending),
     .close_pending_queue(close_pending_queue),
     .reserve_valid(reserve_valid),
-    .reserve_lane(reserve_lane),
     .reserve_queue(reserve_queue),
     .reserve_words(reserve_words),
     .reserve_pointer(reserve_pointer),
@@ -146,11 +146,10 @@ module order_bench
     .rst_n(rst_n),
     .timeout_cycles(timeout_cycles),
     .reserve_valid(reserve_valid),
-    .reserve_lane(reserve_lane),
     .reserve_queue(reserve_queue),
     .reserve_words(reserve_words),
     .reserve_pointer(reserve_pointer),
-    .queue_held(queue_held),
+    .queue_busy(queue_busy),
     .queue_pointer(queue_pointer),
     .close_pending(close_pending),
     .close_pending_queue(close_pending_queue),
@@ -800,8 +799,8 @@ module order_bench
   endtask
 
   // One queue shared by three lanes, whose later frames go to other queues. Lane 0's second record
-  // follows its first two cycles later, as the pointer read needs, because one writer writes both in
-  // order. Lane 1's record waits until both of lane 0's are written, and lane 2's until lane 1's is.
+  // is released in the cycle after its first record's last word, four cycles after the first. Lane
+  // 1's record waits until both of lane 0's are written, and lane 2's until lane 1's is.
   task automatic run_shared();
     int crossing;
     int done_before;
@@ -827,8 +826,8 @@ module order_bench
     end else begin
       $display("shared: releases at cycles %0d %0d %0d %0d, %0d earlier records written before the last",
                release_cycles[0], release_cycles[1], release_cycles[2], release_cycles[3], done_before);
-      if (release_cycles[1] - release_cycles[0] != 2) begin
-        $error("shared: lane 0's second record %0d cycles after its first, 2 expected",
+      if (release_cycles[1] - release_cycles[0] != 4) begin
+        $error("shared: lane 0's second record %0d cycles after its first, 4 expected",
                release_cycles[1] - release_cycles[0]);
         errors++;
       end
