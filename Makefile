@@ -13,7 +13,7 @@ BENCH_FILES := $(call design_list,bench)
 KIT_CELL_MODELS := $(foreach cell,ICGx1 AO222x2 INVx1,tests/clock_control/$(cell)_ASAP7_75t_R.sv)
 CELL_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-.PHONY: all test function bench model-test lint synth place route floorplan-check equivalence early picture signoff own-checks power-sources final-picture final-floorplan-check clean own-timing handoff-test views seed-sweep
+.PHONY: all test function bench model-test lint synth place route floorplan-check equivalence early picture signoff own-checks power-sources final-picture final-floorplan-check clean own-timing handoff-test views seed-sweep timeout-range
 all: route
 
 include tools/tools.mk
@@ -121,6 +121,19 @@ seed-sweep: $(SWEEP_DIR)/obj/bench
 	  python3 scripts/seed_sweep.py --bench $< --test $$test --seeds $(SWEEP_SEEDS) --jobs $(THREADS) --out $(SWEEP_DIR)/runs \
 	    || failed="$$failed $$test"; \
 	done; test -z "$$failed" || { echo "seed sweep failed:$$failed"; exit 1; }
+
+# zero loss with varying timestamp lag over the range of flush timeouts that the integration notes
+# state: lag_line (16 flows a lane) at each timeout, and lag_spread (a flow for every frame), whose
+# phases set their own timeouts
+TIMEOUT_RANGE ?= 384 512 1024 2048 4096
+timeout-range: $(SWEEP_DIR)/obj/bench
+	@failed=""; for timeout in $(TIMEOUT_RANGE); do \
+	  python3 scripts/seed_sweep.py --bench $< --test lag_line --seeds $(SWEEP_SEEDS) --jobs $(THREADS) \
+	    --plusargs +timeout=$$timeout --out $(SWEEP_DIR)/timeout_$$timeout || failed="$$failed lag_line@$$timeout"; \
+	done; \
+	python3 scripts/seed_sweep.py --bench $< --test lag_spread --seeds $(SWEEP_SEEDS) --jobs $(THREADS) \
+	  --out $(SWEEP_DIR)/timeout_spread || failed="$$failed lag_spread"; \
+	test -z "$$failed" || { echo "timeout range failed:$$failed"; exit 1; }
 
 final-floorplan-check: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py --config flow/config.mk --pins flow/pin_plan.txt --def $(FINAL_DEF) --lef $(CELL_LEFS)

@@ -13,11 +13,11 @@ import subprocess
 import sys
 
 
-def run_seed(bench, test, seed, period, out, timeout):
+def run_seed(bench, test, seed, period, extra, out, timeout):
     log = out / f"{test}_{seed}.log"
     try:
         result = subprocess.run(
-            [str(bench), "+verilator+seed+1", f"+test={test}", f"+seed={seed}", f"+period_ns={period}"],
+            [str(bench), "+verilator+seed+1", f"+test={test}", f"+seed={seed}", f"+period_ns={period}", *extra],
             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, timeout=timeout, text=True)
     except subprocess.TimeoutExpired:
         log.write_text("time-out\n")
@@ -43,6 +43,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--out", required=True, type=pathlib.Path)
+    parser.add_argument("--plusargs", default="", help="further plusargs for every seed, such as +timeout=384")
     args = parser.parse_args()
 
     if not args.bench.is_file():
@@ -51,15 +52,19 @@ def main():
     if not re.fullmatch(r"[a-z0-9_]+", args.test):
         print(f"seed sweep: bad run name {args.test!r}")
         return 2
+    extra = args.plusargs.split()
+    if any(not re.fullmatch(r"\+[a-z_]+=[0-9.]+", word) for word in extra):
+        print(f"seed sweep: bad plusargs {args.plusargs!r}")
+        return 2
     args.out.mkdir(parents=True, exist_ok=True)
     seeds = range(args.first, args.first + args.seeds)
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = sorted(pool.map(lambda s: run_seed(args.bench, args.test, s, args.period, args.out, args.timeout), seeds))
+        results = sorted(pool.map(lambda s: run_seed(args.bench, args.test, s, args.period, extra, args.out, args.timeout), seeds))
     failed = [(seed, text) for seed, ok, text in results if not ok]
     for seed, text in failed:
         print(f"FAIL  {args.test} seed {seed}: {text}")
-    print(f"seed sweep {args.test}: {len(results) - len(failed)} of {len(results)} seeds pass "
-          f"(seeds {seeds.start} to {seeds.stop - 1})")
+    print(f"seed sweep {args.test}{' ' + args.plusargs if extra else ''}: {len(results) - len(failed)} of "
+          f"{len(results)} seeds pass (seeds {seeds.start} to {seeds.stop - 1})")
     return 1 if failed else 0
 
 
