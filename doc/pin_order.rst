@@ -51,22 +51,22 @@ The north edge has 826 pins on M5, listed west to east.
      - ``mac1_valid``
      - input
      - M5
-     - 107.532
+     - 110.124
    * - 196
      - ``mac1_first``
      - input
      - M5
-     - 107.628
+     - 110.220
    * - 197 to 324
      - ``mac1_data[0]`` to ``mac1_data[127]``
      - input
      - M5
-     - 107.724 to 119.916
+     - 110.316 to 122.508
    * - 325 to 388
      - ``mac1_side[0]`` to ``mac1_side[63]``
      - input
      - M5
-     - 120.012 to 126.060
+     - 122.604 to 128.652
    * - 389 to 436
      - ``mac_time[0]`` to ``mac_time[47]``
      - input
@@ -86,22 +86,22 @@ The north edge has 826 pins on M5, listed west to east.
      - ``mac2_valid``
      - input
      - M5
-     - 500.268
+     - 471.180
    * - 440
      - ``mac2_first``
      - input
      - M5
-     - 500.364
+     - 471.276
    * - 441 to 568
      - ``mac2_data[0]`` to ``mac2_data[127]``
      - input
      - M5
-     - 500.460 to 512.652
+     - 471.372 to 483.564
    * - 569 to 632
      - ``mac2_side[0]`` to ``mac2_side[63]``
      - input
      - M5
-     - 512.748 to 518.796
+     - 483.660 to 489.708
    * - 633
      - ``mac3_valid``
      - input
@@ -151,12 +151,12 @@ The south edge has 584 pins on M5, listed west to east.
      - ``m_axis_tdata[128]`` to ``m_axis_tdata[255]``
      - output
      - M5
-     - 279.948 to 292.140
+     - 279.468 to 291.660
    * - 273 to 288
      - ``m_axis_tkeep[16]`` to ``m_axis_tkeep[31]``
      - output
      - M5
-     - 292.236 to 293.676
+     - 291.756 to 293.196
    * - 289
      - ``m_axis_tvalid``
      - output
@@ -181,22 +181,22 @@ The south edge has 584 pins on M5, listed west to east.
      - ``m_axis_tdata[256]`` to ``m_axis_tdata[383]``
      - output
      - M5
-     - 333.996 to 346.188
+     - 336.012 to 348.204
    * - 425 to 440
      - ``m_axis_tkeep[32]`` to ``m_axis_tkeep[47]``
      - output
      - M5
-     - 346.284 to 347.724
+     - 348.300 to 349.740
    * - 441 to 568
      - ``m_axis_tdata[384]`` to ``m_axis_tdata[511]``
      - output
      - M5
-     - 388.908 to 401.100
+     - 397.356 to 409.548
    * - 569 to 584
      - ``m_axis_tkeep[48]`` to ``m_axis_tkeep[63]``
      - output
      - M5
-     - 401.196 to 402.636
+     - 409.644 to 411.084
 
 West edge
 ---------
@@ -251,69 +251,69 @@ The west edge has 116 pins on M4, listed south to north.
      - ``hclk``
      - input
      - M4
-     - 108.684
+     - 110.220
    * - 23
      - ``hresetn``
      - input
      - M4
-     - 108.780
+     - 110.316
    * - 24
      - ``hsel``
      - input
      - M4
-     - 108.876
+     - 110.412
    * - 25
      - ``hwrite``
      - input
      - M4
-     - 108.972
+     - 110.508
    * - 26
      - ``hready``
      - input
      - M4
-     - 109.068
+     - 110.604
    * - 27
      - ``hreadyout``
      - output
      - M4
-     - 109.164
+     - 110.700
    * - 28
      - ``hresp``
      - output
      - M4
-     - 109.260
+     - 110.796
    * - 29 to 30
      - ``htrans[0]`` to ``htrans[1]``
      - input
      - M4
-     - 109.356 to 109.452
+     - 110.892 to 110.988
    * - 31 to 33
      - ``hsize[0]`` to ``hsize[2]``
      - input
      - M4
-     - 109.548 to 109.740
+     - 111.084 to 111.276
    * - 34 to 36
      - ``hburst[0]`` to ``hburst[2]``
      - input
      - M4
-     - 109.836 to 110.028
+     - 111.372 to 111.564
    * - 37 to 40
      - ``hprot[0]`` to ``hprot[3]``
      - input
      - M4
-     - 110.124 to 110.412
+     - 111.660 to 111.948
    * - 41 to 52
      - ``haddr[0]`` to ``haddr[11]``
      - input
      - M4
-     - 110.508 to 111.564
+     - 112.044 to 113.100
    * - 53 to 84
      - ``hwdata[0]`` to ``hwdata[31]``
      - input
      - M4
-     - 111.660 to 114.636
+     - 113.196 to 116.172
    * - 85 to 116
      - ``hrdata[0]`` to ``hrdata[31]``
      - output
      - M4
-     - 114.732 to 117.708
+     - 116.268 to 119.244
