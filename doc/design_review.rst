@@ -6,7 +6,8 @@ finding was shown with a concrete case in which the plan fails, and the plan was
 Findings R1 to R12 come from the first pass. P1 to P3 are smaller points taken into the plan at the
 same time, and S1 to S5 are cases from a second pass over the plan. C1 to C6 come from a review
 of the clock structure and the clock select change that followed the first full pass, given the
-requirements and the changed chapters and scripts.
+requirements and the changed chapters and scripts. Q1 is the change to one record in flight per
+queue for every lane after the function repairs (run record of the queue rule).
 
 A finding is closed when the test or run named for it passes and covers its failing case. The
 status below is that of the runs listed under `Status runs`_.
@@ -282,6 +283,26 @@ Findings
      - The session steps say that every pattern has at least two hclk captures.
      - Clocks in test chapter, test session.
      - Closed.
+   * - Q1
+     - serious
+     - A lane's second record to a queue is released while its first is still in flight, against
+       the requirements' one frame in flight per queue. A 1,264-byte record of lane 0 waits at its
+       segment boundary with the host not ready, and a 111-byte frame of lane 0 to the same queue
+       is released behind it (``RELEASED0`` moves by 2, commit 1c001f5). Holding the queue against
+       every lane, with the completion taken a cycle after the last word, puts the next release to
+       a queue two cycles after that word, and ``lag_line`` at ``TIMEOUT`` 1,024 then lost up to
+       648 of the 12,000 frames of a phase.
+     - One busy flag per queue for every lane, set by the reservation and cleared by the
+       completion (``queue_state``). The ordering stage takes the completion in the cycle that
+       writes the last word, and the next release to the queue takes effect in the cycle after it
+       (specification, Ordering stage and Throughput budget).
+     - Testbench parts ``queue_in_flight`` (``truncation`` run), ``lag_spread`` (``ipv4_line``
+       run) and ``lag_line`` (``ipv6_line`` run). ``make timeout-range``. ``order_bench`` case
+       ``shared``.
+     - Closed at commit 6881cfa. ``queue_in_flight`` fails on 1c001f5 and passes on 6881cfa, ``shared``
+       releases lane 0's two records 4 cycles apart, and ``lag_line`` with ``TIMEOUT`` 384 to
+       4,096 and ``lag_spread`` pass at 32 seeds. ``lag_line`` loses frames with ``TIMEOUT`` 256
+       and below, and the margin ends between core periods of 0.95 and 0.96 ns.
 
 Status runs
 -----------
@@ -329,6 +350,17 @@ The status above rests on these runs, all on commit 710ef6b unless stated.
    * - C3: clock controller bench on a5's routed netlist, seeds 1 to 3
      - ``make own-checks`` (``netlist-sim``)
      - all pass, 60 captures per fast domain, launch on functional edge 19
+   * - Q1: ordering unit benches (commit 7ba74cc)
+     - ``make unit-order``
+     - all pass. ``shared`` releases its four records at cycles 137, 141, 145 and 149.
+   * - Q1: twelve runs of the top-level testbench at their seeds, and ``queue_in_flight``,
+       ``step_back_waiting`` and ``lag_spread`` alone at seed 1 (commit 7ba74cc)
+     - ``surigao_rss_tb`` in Verilator, also with assertions on
+     - all pass. On the RTL of 1c001f5, ``truncation``, ``lane_enable``, ``queue_in_flight`` and
+       ``step_back_waiting`` fail (run record of the queue rule).
+   * - Q1: ``lag_line`` and ``lag_spread`` at seeds 1 to 32 (commit 7ba74cc)
+     - ``make timeout-range SWEEP_SEEDS=32``
+     - all pass (run record of the queue rule)
 
 The clock insertion and skew script, the drop analysis and the routed timing that R10 to R12
 need come with the first routed layout.

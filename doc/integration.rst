@@ -163,12 +163,16 @@ the block is brought up in this order:
 4. Write ``TABLE0`` to ``TABLE255`` if the reset pattern (entry ``e`` to queue ``e mod 32``) is not
    wanted.
 5. Write ``TIMEOUT``. The reset value 0x400 closes a segment about 0.96 us after its first word is
-   reserved. With 0 the timeout is off and a segment is sent only when full. The required
-   workloads, minimum IPv4 or IPv6 frames on all four lanes at line rate with timestamps up to 16
-   rx cycles behind arrival, lost no frame with ``TIMEOUT`` from 128 to 4,096 (0x80 to 0x1000) in
-   the sustained runs of the timeout sweep (run record of the function repairs). Shorter timeouts
-   send segments of a few words, which waste stream beats, and from 8 to 112 frames were refused.
-   With 0 no frame was refused, but the last records wait in segments that never fill.
+   reserved. The required workloads, minimum IPv4 or IPv6 frames on all four lanes at line rate
+   with timestamps up to 16 rx cycles behind arrival, lose no frame with ``TIMEOUT`` from 384 to
+   4,096 (0x180 to 0x1000), which includes the reset value. In the testbench's ``lag_line`` run,
+   whose lanes each draw from 16 flows, no frame was lost at any of 32 seeds with 384, 512,
+   1,024, 2,048 or 4,096 (``make timeout-range`` at commit 7ba74cc, run record of the queue
+   rule). Below that range the lane fronts refused frames. With 256 the run lost 10 and 3 of the
+   12,000 frames of a phase at 2 of 32 seeds, and with 128 it lost 94 to 159 at 3 of 32 seeds.
+   Short timeouts also send segments of a few words, which waste stream beats. With 0 the timeout
+   is off and a segment is sent only when full, so the last records of a queue wait until later
+   records fill their segment.
 6. Write ``CONTROL`` bits 3:0 to enable the lanes. ``STATUS`` bits 3:0 show each lane in ordering
    once its flush handshake is done.
 
@@ -354,13 +358,11 @@ The block is not signed off. What the chip must allow for:
   above).
 * Traffic with long frames: a 1,514-byte frame holds up to 95 of its lane's 128 buffer entries
   until its writer reads them. One lane of 1,277-byte frames at line rate loses nothing, but mixes
-  of 1,514-byte and 60-byte frames at line rate on all lanes lose 5.0 to 15.0% of their frames in
-  the testbench, above the specification's 10.6% at 7 of 32 seeds (verification chapter, Limits).
+  of 1,514-byte and 60-byte frames at line rate on all lanes lose up to 18.1% of their frames in
+  the testbench, above the specification's 10.6% at 6 of 32 seeds (verification chapter, Limits).
   The block is lossless for the required workloads of minimum-size frames only, with ``TIMEOUT``
-  from 128 to 4,096 (Register programming, above).
-* Records of one lane may follow each other into a queue while the first is written. The
-  requirements ask for one frame in flight per queue. The words of a queue are still written in
-  their reserved order (specification, Ordering stage).
+  from 384 to 4,096 (Register programming, above), and at the core clock of 1062.5 MHz with about
+  1% of the period to spare (specification, Throughput budget).
 * Runs of one-beat frames beyond the interface chapter's bound are refused.
 * The Murphi model of the flush handshake leaves two open items, each around a reset of one domain
   during a flush with crossing delays near their bounds: a core reset can clear an rx side that

@@ -233,9 +233,9 @@ their low 48 bits, modulo 2\ :sup:`48`, so frames that are buffered together
 must lie within 2\ :sup:`47` rx cycles of each other. A lane whose buffer is
 empty holds back the other lanes only until its watermark, ``mac_time``
 minus 32 cycles, passes their head frames. Words of a queue are reserved in
-release order. While a record of the queue is still being written, a record of
-another lane is not released to it. Records of one lane are written in release
-order, so the words of a queue are written in the order reserved.
+release order. No record is released to a queue while an earlier record of
+that queue, from any lane, is still being written. The words of a queue are
+therefore written in the order reserved.
 
 When a head's timestamp equals the watermark of an empty lane, the head is
 released only if its own lane is the lower of the two, as for ties between
@@ -244,17 +244,22 @@ other lane. Frames dropped by the flush that follows a core reset are not
 counted, because the counters of the core domain are cleared by that reset.
 
 So within each queue, records appear in the order of their timestamps.
-Across queues, the order of segments on the stream is the order in which they
-close.
+Records released after ``mac_time`` was set back follow every earlier record
+of their queue, and the order of timestamps starts again with them. Across
+queues, the order of segments on the stream is the order in which they close.
 
 A lane joins ordering at the end of its buffer's flush handshake, after a
 reset or an enable. A joining lane discards each head frame whose 64-bit
 timestamp is not later than that of the last record released by any lane,
 counting it in ``DISCARDED``, until its first frame that is later. From then
 on the lane is ordered as usual. The last released timestamp is cleared to 0
-by a core reset, and while no lane is in ordering and every released record
-has been written. ``mac_time`` advances by one per rx cycle, and may jump,
-forward or back, only while every lane is disabled.
+by a core reset, and in every core cycle in which no lane is in ordering and
+no record is released. A frame is therefore discarded at a rejoin only while
+another lane stays in ordering and the frame's timestamp is not later than
+the last release. Lanes that join after ``mac_time`` was set back deliver
+their frames, even while a record of another lane still waits for the host.
+``mac_time`` advances by one per rx cycle, and may jump, forward or back,
+only while every lane is disabled.
 
 Records
 -------
@@ -422,7 +427,8 @@ waits until the snapshot is complete.
      - ``DISCARDED``\ N
      - RO
      - 0
-     - frames of lane N dropped by a flush or as older than the last release
+     - frames of lane N dropped by a flush or as not later than the last
+       release
    * - 0x070
      - ``SEGMENTS``
      - RO

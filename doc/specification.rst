@@ -140,7 +140,7 @@ Units and data flow
    * - ``queue_state``
      - 1
      - core
-     - write pointers, segment states and timeouts of 32 queues
+     - write pointers, busy flags, segment states and timeouts of 32 queues
    * - ``bank_array``
      - 1
      - core
@@ -334,28 +334,30 @@ Ordering stage
 ~~~~~~~~~~~~~~
 
 The ordering stage releases at most one frame per core cycle. A lane's head frame is released when
-it is complete, its queue has been looked up, its lane writer is free, its queue does not hold it,
-and every other active lane either shows a head with a later timestamp or is empty with a
-watermark past it. Ties go to the lower lane. A lane whose head slot is empty while a frame is
+it is complete, its queue has been looked up, its lane writer is free, no record is in flight to
+its queue, and every other active lane either shows a head with a later timestamp or is empty with
+a watermark past it. Ties go to the lower lane. A lane whose head slot is empty while a frame is
 visible blocks every release, because its watermark does not bound frames that are already
 visible. A record is in flight from its release until its last word is written into its bank.
 
-A queue holds a lane while a record of another lane is in flight to it. The lane's own records do
-not hold it, because its writer writes them in release order, so the records in flight to a queue
-all come from one lane. The requirements ask for one frame in flight per queue. The block keeps
-their purpose, that the words of a queue are written in the order reserved, and lets records of
-one lane follow each other, because with timestamps that lag arrival by a varying amount strict
-order otherwise loses frames at line rate (`Throughput budget`_). ``queue_state`` counts the
-records in flight per lane and queue, and registers the hold of each lane, so the release rule
-reads one flip-flop per queue. A queue reserved in one cycle is not released to in the next,
-because ``lane_pointer`` reads its new pointer only then. A timeout closes a segment only while no
-record is in flight to its queue.
+A queue has at most one record in flight, whichever lane the record comes from, and the words of a
+queue are therefore written in the order reserved. ``queue_state`` keeps one busy flag per queue.
+The flag is set at the end of the cycle in which a release reserves the record's words, and cleared
+at the end of the cycle in which the record's last word is written into its bank. The release rule
+reads the flag from a register. The ordering stage also takes a record's completion in the cycle
+that writes its last word, and a release to that queue can then be decided in the same cycle. The
+release takes effect in the next cycle, after the last word is written. A queue reserved in one
+cycle is not released to in the next, because ``lane_pointer`` reads its new pointer only then. A
+timeout closes a segment only while no record is in flight to its queue.
 
 Timestamps compare in their low 48 bits modulo 2\ :sup:`48`, which is right while the frames
 compared lie within 2\ :sup:`47` rx cycles (about 48 hours) of each other. The rejoin filter uses
 all 64 bits instead: a lane that joins ordering again releases only frames later than the last
 released timestamp, and drops older ones, because the time since the last release can be any
-length.
+length. The last released timestamp is cleared by a core reset, and in every cycle in which no lane
+is in ordering and nothing is released. Lanes that join after such a cycle deliver their frames
+after a step back of ``mac_time``, and without a step back they bring no frame older than the last
+release.
 
 The queue is the indirection table entry at ``hash[9:0]``. The table is 128 words of eight 8-bit
 entries in one fakeram7_128x64, with the queue number in bits 4:0 of each entry. The ordering stage
@@ -382,8 +384,8 @@ written, or on the programmed timeout once no record is in flight to its queue.
 
 A writer issues up to two consecutive words of its record per cycle, word ``w`` to bank ``w mod 8``
 and word ``w+1`` to the next bank, and the second word is written only in a cycle in which the
-first is. A minimum record (a header and four data words) is therefore written in three cycles and
-is in flight for four, counted from the release decision. Beyond the first four data beats a
+first is. A minimum record (a header and four data words) is therefore written in three cycles
+(`Throughput budget`_). Beyond the first four data beats a
 record streams at one word per cycle from the regfile's read port. Each writer holds three records:
 the one it writes and two waiting, so that it can take a release while it finishes the last one.
 
@@ -424,15 +426,25 @@ one record in flight per queue. The model's timestamps keep a fixed lag per lane
 alternate between the lanes.
 
 Timestamps that lag arrival by a varying 0 to 16 rx cycles give frames of one lane the same
-timestamp, and about 37% of releases then come from the lane released just before. In the RTL the
-third head slot and the third record set take such runs, but the records queue in the lane's
-writer and are in flight for 8.5 cycles on average against 4.8. With one record in flight per
-queue, the oldest head waited on a busy queue in about a third of core cycles, timestamps held
-for 17 rx cycles at a time lost 1.0 to 2.4% of 64-byte frames, and the testbench's ``lag_line``
-run, whose lanes each draw from 16 flows, lost up to 3% of them. With the queue hold of
-`Ordering stage`_ both lose no frame, and every lane buffer kept at least 16 entries free. The
-margin is small: with timestamps held for 17 rx cycles, frames are lost once the core period
-exceeds about 0.95 ns.
+timestamp, and about 37% of releases then come from the lane released just before (run record of
+the cycle model, Comparison with the RTL). The third head slot and the third record set take such
+runs, but with one record in flight per queue the time from a release to the next release to the
+same queue limits the rate. A minimum record released in cycle ``R`` to an idle writer, with its
+banks free, has its header and data word 0 written in ``R+1``, data words 1 and 2 in ``R+2`` and
+data word 3 in ``R+3``. The next record to its queue can be released in ``R+4``. In the
+testbench's ``lag_line`` run at commit 6881cfa, 58% of the records released to an idle writer were
+complete 3 cycles after their release. About 46% of all records were released while their writer
+still wrote an earlier one, and these were in flight for about 7.5 cycles on average. Over about
+24,000 releases the oldest eligible head waited on a busy queue in about 10,500 core cycles. With
+the completion taken one cycle later, that wait grew to about 16,000 cycles and ``lag_line`` lost
+up to 648 of the 12,000 frames of a phase (run record of the queue rule).
+
+At the core period of 0.941 ns and at each of 32 seeds, ``lag_line`` (each lane drawing from 16
+flows of its own) loses no frame with the flush timeouts that the integration notes give (Register
+programming), and ``lag_spread`` (every frame from a new flow) loses none in any of its four
+phases. The margin is about 1% of the core period. At 0.95 ns both runs pass at 32 of 32 seeds. At
+0.96 ns ``lag_line`` with ``TIMEOUT`` 1,024 loses 13 to 179 frames at 5 of 32 seeds, and
+``lag_spread`` 31 frames at 1 of 32 (run record of the queue rule).
 
 A 1,514-byte record keeps its queue busy for at least 94 cycles at one read per cycle, and a
 1,514-byte frame holds up to 95 of its lane's 128 entries from its first beat until its writer
@@ -441,7 +453,7 @@ frames at line rate is therefore not a zero-drop workload. In the cycle model of
 design with dual issue, each of seven mixes of 1,514-byte and 64-byte frames, per lane and across
 lanes, 1,514-byte frames alone included, drops between 5.5 and 10.6 % of its frames (the run record
 of the cycle model, Mixed frame sizes). In the testbench the RTL loses nothing with one lane of
-1,277-byte frames at line rate, and 5.0 to 15.0% of the frames of short mixes on all four lanes
+1,277-byte frames at line rate, and 1.9 to 18.1% of the frames of short mixes on all four lanes
 (verification chapter, Limits).
 
 Watermark lag

@@ -27,7 +27,7 @@ not taken from the RTL or the reference model.
 Each run is one simulation, selected by ``+test=NAME`` and seeded by
 ``+seed=N``. The bench prints ``BENCH PASS`` as its last line when no check
 failed, and ``BENCH FAIL`` with the count of failed checks otherwise. A
-watchdog ends any run after 150 us of simulated time.
+watchdog ends any run after 400 us of simulated time.
 
 Clocks, resets and timing
 -------------------------
@@ -58,7 +58,9 @@ Checks made in every run
   hash, length, status and data bytes up to the length. Frames of one lane may
   share a timestamp, so a record is matched on its whole content.
 * Within a queue, records arrive in order of timestamp, and of lane for equal
-  timestamps.
+  timestamps. The order starts again after a step back of the MAC time, and a
+  record of a frame sent before a step back must not follow one sent after
+  it.
 * The stream keeps ``m_axis_tvalid`` and the beat unchanged until
   ``m_axis_tready`` is high. ``m_axis_tdest`` is constant within a segment, a
   segment has at most 8 beats and 32 words, ``m_axis_tkeep`` enables whole
@@ -83,7 +85,7 @@ Checks made in every run
   lane N that did not arrive, and ``ADMITTED``\ N equals the records plus
   ``DISCARDED``\ N.
 * A snapshot taken after the power-on reset and before the first frame must
-  read every counter as 0. Thirteen runs and parts take one, so their later increments
+  read every counter as 0. Sixteen runs and parts take one, so their later increments
   are also absolute values.
 * Before the first clock edge the bench checks its own hash against the
   published vectors (Microsoft, "Verifying the RSS Hash Calculation", tables
@@ -92,7 +94,7 @@ Checks made in every run
 Runs
 ----
 
-Four runs continue after their first part with further parts, each from a new power-on reset.
+Five runs continue after their first part with further parts, each from a new power-on reset.
 A part also runs alone under the name given in brackets, which ``make seed-sweep`` uses.
 
 .. list-table::
@@ -151,11 +153,14 @@ A part also runs alone under the name given in brackets, which ``make seed-sweep
        every lane is held by a host that is not ready, so each lane has a
        frame that has left its buffer but is not yet freed. Every lane must
        rejoin and deliver. Four idle core resets follow. Between two of them
-       each lane in turn joins alone, after the MAC time has been set back,
-       while a record of the next lane is held in flight, so that its one
-       frame is discarded at the head of its buffer, and then leaves ordering
-       again; each lane delivers or discards one frame more than a multiple
-       of four between two resets.
+       each lane in turn leaves ordering and joins again while the other three
+       stay in it and the 13th record of the next lane waits in flight behind
+       a host that is not ready. The lane then sends one frame stamped at the
+       last release or 1 to 16 cycles before it, later than the lane rules
+       allow. That frame must be discarded at the head of its buffer and
+       counted in ``DISCARDED``, and the lane must then leave ordering again.
+       Each lane delivers or discards one frame more than a multiple of four
+       between two resets.
      - R7
    * - ``+test=ahb_reset +seed=7``
      - ``hresetn`` alone in mid-traffic, with a programmed key and timeout.
@@ -217,9 +222,11 @@ A part also runs alone under the name given in brackets, which ``make seed-sweep
        With the host not ready, lane 1 sends 13 records to one queue, so the
        last of them waits in flight for a segment. Every lane is disabled, the
        MAC time is set back by 20,000 cycles, and lane 3, which has sent
-       nothing, joins. Its 10 frames, older than the last release, must be
-       discarded and counted. Finally every lane rejoins after the MAC time
-       moves on by 2^47 plus about 40,000 cycles and must deliver.
+       nothing, joins alone while that record still waits. Its 10 frames,
+       older than the last release, must all be delivered once the host is
+       ready, with no count in ``DISCARDED3``, and so must lane 1's 13
+       records. Finally every lane rejoins after the MAC time moves on by
+       2^47 plus about 40,000 cycles and must deliver.
      - R8, R9 in part
    * - ``+test=truncation +seed=11``, second part (``long_frames``)
      - Lane 0 alone sends 120 frames of 1,277 bytes (80 beats) at line rate,
@@ -242,6 +249,24 @@ A part also runs alone under the name given in brackets, which ``make seed-sweep
        Short frames may be refused or truncated, but both long records must
        arrive intact once the host takes segments again.
      -
+   * - ``+test=truncation +seed=11``, fourth part (``queue_in_flight``)
+     - With the host not ready and the table sending every flow to one queue,
+       a 1,264-byte record (80 words) fills both segments of the queue and
+       waits at the boundary. A frame of 60 to 159 bytes follows to the same
+       queue 2 to 21 rx cycles after the long frame ends, from the same lane,
+       and in the last quarter of the rounds from another lane. Until the host
+       takes a segment, ``RELEASED`` of the long frame's lane must move by
+       exactly 1 and that of every other lane by 0. Both records must then
+       arrive intact, the short one after the long one. Five rounds, each
+       lane in turn, and sixteen when the part runs alone.
+     - Q1
+   * - ``+test=ipv4_line +seed=1``, second part (``lag_spread``)
+     - The traffic of ``lag_line`` (below) with 60-byte IPv4 frames and
+       ``TIMEOUT`` 128, but with every frame from a new flow, so that the
+       records spread over all 32 queues. Every frame must arrive and no
+       counter may show a loss. Alone, ``lag_spread`` runs four phases, with
+       ``TIMEOUT`` 1,024, 128, 128 with 62-byte IPv6 frames, and 4,096.
+     - Q1
    * - ``+test=ipv6_line +seed=2``, second part (``lag_line``)
      - 3,000 frames of 60 bytes (IPv4, TCP or UDP) per lane, then 3,000
        frames of 62 bytes (IPv6, TCP or UDP). Each lane draws its frames from
@@ -252,9 +277,11 @@ A part also runs alone under the name given in brackets, which ``make seed-sweep
        ``mac_time`` at the first beat minus a lag of 0 to 16 drawn per frame,
        raised to the lane's previous timestamp, so consecutive frames often
        share one. Every frame must arrive and no counter may show a loss.
-       ``+lag_max=0`` puts every timestamp at its first beat, here and in the
-       two sustained runs.
-     -
+       ``+lag_max=0`` puts every timestamp at its first beat, here, in
+       ``lag_spread`` and in the two sustained runs, and ``+timeout=N`` writes
+       ``TIMEOUT`` before the traffic of this part and of the two sustained
+       runs.
+     - Q1
    * - ``+test=lane_enable +seed=12``, second part (``time_step_back``)
      - 40 frames per lane at half line rate are drained, every lane is
        disabled, and the MAC time is set back by 93,889 cycles. After 50 rx
@@ -262,7 +289,19 @@ A part also runs alone under the name given in brackets, which ``make seed-sweep
        first beat. Each of them must arrive, and no counter may show a loss.
        The order check within each queue starts again at the step.
      -
-   * - ``+test=lane_enable +seed=12``, third part (``disable_count``)
+   * - ``+test=lane_enable +seed=12``, third part (``step_back_waiting``)
+     - With the host not ready and the table sending every flow to one queue,
+       lanes 1 to 3 send a 60-byte frame each and lane 0 a 1,264-byte frame
+       (80 words) and a 60-byte frame, so that lane 0's long record waits at a
+       segment boundary. Every lane is disabled, and lane 0 stays in its flush
+       while its record waits. The MAC time is set back by 5,000 to 105,000
+       cycles, and lanes 1 to 3 are enabled and join ordering while lane 0
+       still flushes. Each of them sends 10 frames of 60 to 260 bytes, which
+       wait in its buffer until the host is ready. All 30 must arrive intact
+       with no count in ``DISCARDED1`` to ``DISCARDED3``, and the records from
+       before the step back must arrive intact as well.
+     -
+   * - ``+test=lane_enable +seed=12``, fourth part (``disable_count``)
      - 40 times, lane 0 receives a 20-beat frame and then twelve 4-beat frames
        with one idle cycle between them, and the ``CONTROL`` write that
        clears bit 0 starts 0 to 39 rx cycles after the first beat, so the
@@ -280,6 +319,13 @@ A part also runs alone under the name given in brackets, which ``make seed-sweep
        lane. Four lanes at one beat per cycle exceed line rate, so refusals
        and truncation are only counted there.
      -
+
+Two targets repeat runs over seeds in Verilator (``scripts/seed_sweep.py``), and each fails when
+any seed fails. ``make seed-sweep`` runs every run and part over ``SWEEP_SEEDS`` seeds (16 unless
+set). ``make timeout-range`` runs ``lag_line`` with ``+timeout`` at each value of
+``TIMEOUT_RANGE`` (384, 512, 1,024, 2,048 and 4,096 unless set) and then ``lag_spread`` with its
+four phases, each over ``SWEEP_SEEDS`` seeds. It checks the range of ``TIMEOUT`` that the
+integration notes give (Register programming).
 
 Throughput figures
 ------------------
@@ -350,6 +396,12 @@ Design review findings
    * - R10 to R12
      -
      - clock tree, power grid and placement checks, not simulation
+   * - Q1
+     - ``truncation`` (``queue_in_flight``), ``ipv4_line`` (``lag_spread``),
+       ``ipv6_line`` (``lag_line``)
+     - one record in flight per queue for a lane's own records and another
+       lane's, and zero loss with the strict rule, with flows shared by a
+       lane's frames and with every frame from a new flow
 
 Limits
 ------
@@ -361,10 +413,11 @@ The bench leaves these untested or weakly tested:
   runs of ``mutant_rss_tb`` match them (see Resets).
 * The bound of 2,000 rx cycles for a lane to rejoin after a reset is the
   bench's own.
-* The rejoin discard is provoked by setting the MAC time back while every lane
-  is disabled and a record is held in flight behind the host. With steady time
-  the window for a frame older than the last release is only a few cycles
-  after the join.
+* The rejoin discard is provoked with a frame whose first beat comes later
+  than the lane rules allow, stamped at or shortly before the last release,
+  while the other lanes stay in ordering. Within the lane rules and with
+  steady time, the window for a frame that is not later than the last release
+  is only a few cycles after the join.
 * Key and table changes are made only with the lanes disabled or idle, and
   snapshots only at quiet points, so the cases whose order is free are not
   exercised. Counter wrap is not reached.
@@ -386,13 +439,20 @@ The bench leaves these untested or weakly tested:
   an open item of the sign-off; it passes on the RTL and on the synthesized
   netlist.
 * Each run is judged at one seed, which sets the clock phases and the traffic.
-  Over seeds 1 to 16 of every run and part (``make seed-sweep``), the two
-  mixes with 1,514-byte frames lose more than the specification's 10.6% at 7
-  of 32 seeds (``truncation`` seeds 2, 4, 5 and 10, ``long_frames`` seeds 2,
-  15 and 16, 10.6 to 15.0% of 160 or 480 frames). The mixes are short, and the
-  cause was not traced (run record of the function repairs). Every other run
-  and part passes at every seed, ``registers`` and ``truncation`` also at seeds
-  1 to 64.
+  In the seed sweep at commit 7ba74cc (run record of the queue rule), over
+  seeds 1 to 16 of every run and part, the two mixes with 1,514-byte frames
+  lose more than the specification's 10.6% at 6 of 32 seeds (``truncation``
+  seeds 7, 10 and 14, ``long_frames`` seeds 2, 15 and 16, 10.6 to 18.1% of
+  160 or 480 frames). Over seeds 1 to 64, ``truncation`` misses the bound at
+  14 of 64, always in the mix of 1,514-byte frames on every lane, and its
+  mixes lose 1.9 to 18.1%. The mixes are short, and the cause was not traced.
+  Every other run and part passes at every seed, and ``registers`` also at
+  seeds 1 to 64.
+* The zero-loss runs are judged at the core period of 0.941 ns and, in the
+  sign-off, at ``TIMEOUT`` 1,024 (``lag_line``) and 128 (``lag_spread``).
+  ``lag_line`` loses frames at some seeds with ``TIMEOUT`` 256 or 128, and at a
+  core period of 0.96 ns both runs lose frames at some seeds (run record of
+  the queue rule).
 
 Extra benches
 -------------
