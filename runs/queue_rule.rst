@@ -155,6 +155,32 @@ oldest eligible head waiting on a busy queue in about 16,000 core cycles on that
 after their reservation cycle, and about 46% of all records were released while their writer still
 wrote an earlier one, these in flight for about 7.5 cycles on average.
 
+Layout trials
+-------------
+
+Two layouts were built from uncommitted copies with ``make route`` at eight threads, before the RTL
+was committed. Trial t3 carried the RTL of 6881cfa with the unused ``reserve_lane`` port still on
+``queue_state``. The router's last timing round under the functional constraints kept setup
+slack of 13.9 ps and hold slack of 13.2 ps, the same as the layout of 6881cfa (t5).
+
+Trial t4 added a launch to the same RTL: an idle writer loaded the front's header and first data
+word into its output words every cycle, and a copy of the release register beside the writer
+asked the banks for them in the release cycle, so a minimum record was written one cycle earlier.
+In the testbench it lost nothing in ``lag_line`` up to a core period of 1.0 ns, against 0.95 ns
+without it, but its layout did not close:
+
+.. code-block:: text
+
+   [INFO LPN-0116] The worst path runs from core/order.rule_release[0]$_DFF_P_/CLK to
+     core/order.release_lane[0]$_DFF_P_/D, with slack -211.299.      (after placement)
+   [INFO RCX-0910] Routed: setup slack -100.706, total -9326.749, hold slack 10.030
+
+The release rule's output now also drove the copies beside the four writers, which slowed the
+rule to its own register (-99.8 ps at ``release_lane[1]``), and the launch gate in front of the
+bank requests lengthened the path through the bank grant to the macro data pins (-84.2 ps at
+``wd_in[66]`` of bank 0). Both paths had about 14 ps of slack without the launch, so the launch
+was dropped.
+
 Not run or not reproduced
 -------------------------
 
@@ -165,7 +191,7 @@ Not run or not reproduced
   their figures were not repeated for this record.
 * With ``TIMEOUT`` 256 the new RTL loses frames at 2 of 32 seeds where the RTL of 1c001f5 loses
   none, and at 0.96 ns it fails ``lag_line`` at more seeds. The cause was not traced.
-* Synthesis, layout, equivalence and the whole sign-off of this RTL are separate runs, recorded
-  elsewhere. None of them is part of this record.
+* The layout of 6881cfa and its whole sign-off are recorded in the table of runs and the run
+  record of the whole sign-off.
 * The Murphi models and the cycle model were not run, and the simulator of the sign-off did not
   run the testbench for this record.

@@ -74,3 +74,6 @@ t2,cdbcf1a,all seven repairs,623.538 x 138.78,sign-off (partial),11.3,,,,7.3,,,,
 w4,614b29e,all seven repairs (t2 rebuilt),623.538 x 138.78,sign-off (whole),11.3,,,,7.3,,0,179954,,53.98,make signoff SIGNOFF_THREADS=12 from a clean checkout and an empty build folder (114 min): views equal; SIGNOFF FAIL with 27 passed and rtl ERROR (the synthesis inside it was killed for memory while a test run shared the machine) and gatesim failed (registers run in shift on the scanned netlist); own clock measurement fails on insertion
 w6,7881fce,all seven repairs (t2 rebuilt),623.538 x 138.78,sign-off (whole; stopped),,,,,,,0,,,,make signoff SIGNOFF_THREADS=12 from a clean checkout and an empty build folder; stopped after 25 checks (1 h) once its mutants check showed survivors 5 and 102 alive: 24 passed with views equal and rtl 6 of 6; gatesim open (registers run in shift on the scanned netlist); mutants 93.3% and 90.0% by the main testbench (survivors 5 9 99 102); the timing audits did not run
 w7,1c001f5,all seven repairs (t2 rebuilt),623.538 x 138.78,sign-off (whole),11.3,,,,7.3,,0,179954,30530.8,53.98,make signoff SIGNOFF_THREADS=12 from a clean checkout and an empty build folder (2 h 51 min): views equal; SIGNOFF OPEN with 28 passed and gatesim open (registers run in shift on the scanned netlist); mutants 96.7% and 95.0% (survivors 9 99); own clock measurement fails on insertion
+t3,uncommitted,queue rule (6881cfa with reserve_lane still on queue_state),623.538 x 138.78,route,13.9,,,0,13.2,,,,,53,make route at eight threads; setup and hold from the router's last round under func.sdc (design area 45093 um2)
+t4,uncommitted,queue rule with the first pair written in the release cycle,623.538 x 138.78,route,-100.7,,,-9326.7,10.0,,,,,54,make route at eight threads; the release rule to release_lane (-99.8 ps) and the bank grant to the macro data pins (-84.2 ps) failed; the launch was dropped (runs/queue_rule.rst)
+t5,6881cfa,queue rule,623.538 x 138.78,route,13.9,,,0,13.2,,,,,53,make route handoff at eight threads in a clean clone; views of 6f2e220 built from it
