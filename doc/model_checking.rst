@@ -377,7 +377,8 @@ registers at the start of the cycle and then updates them.
    * - ordering
      - The first head is released when it has its timestamp, descriptor,
        queue and both beats, its writer is free, its queue has no record in
-       flight, and every other lane lets it pass, as in `Release`_. A lane
+       flight or its record writes its last word in this cycle, and every
+       other lane lets it pass, as in `Release`_. A lane
        with a visible frame and no timestamp in its first slot holds back
        every other lane. At most one release a cycle.
    * - writer
@@ -388,10 +389,12 @@ registers at the start of the cycle and then updates them.
        bank is taken by another access.
    * - queue state
      - The in-flight bit is set at the end of the release cycle and cleared
-       at the end of the cycle of the record's last word, with no bypass. A
-       timeout closes the segment only in a cycle with no record in flight
-       and no release to the queue. A reservation that fills its segment
-       restarts the queue's timer.
+       at the end of the cycle of the record's last word. A release decided
+       in that cycle may take the queue, and its reservation lands after the
+       last word, so the next record to a queue is released in the cycle
+       after the last word of the one before. A timeout closes the segment
+       only in a cycle with no record in flight and no release to the queue.
+       A reservation that fills its segment restarts the queue's timer.
    * - stream
      - In a cycle in which the host is ready, the oldest closed segment is
        sent and can be written again from the next cycle.
@@ -415,7 +418,9 @@ the handshake taken out, or the model changed on purpose as listed in
      - Seen to fail on
    * - ownership
      - A queue has at most one record in flight.
-     - a release that ignores the in-flight bit (both models)
+     - a release that ignores the in-flight bit (both models), and a bypass
+       that frees the queue when the word before the last is written or
+       while the last word waits (pipeline)
    * - ownership
      - A word is written only into an open segment, at the queue's next
        word.
@@ -494,12 +499,13 @@ is missed. The properties above hold in each of them.
 * a core reset finds a record in a segment,
 * a lane has a visible frame in neither head slot,
 * a record is released from a lane with three frames buffered,
+* a release takes its queue in the cycle of the last word before it,
 * a queue timer expires while a record is in flight.
 
 Runs
 ----
 
-The runs below passed with two threads, in about 12 minutes in all. The
+The runs below passed with two threads, in about 11 minutes in all. The
 times are wall-clock times on the shared build machine, and the states are
 those Rumur explored. The first four runs model the RTL as it stands. The
 others make one or both assumptions of `Open items`_: no reset or disable
@@ -521,67 +527,67 @@ before the changed generation (request first).
      - 3 frames, no reset or disable
      - RTL
      - 4,526,202
-     - 64
+     - 44
      - no
    * - messages_rx_reset
      - 1 frame, one rx reset
      - RTL
      - 3,920,974
-     - 59
+     - 41
      - no
    * - messages_core_reset
      - 2 frames, one core reset from generation 0, one queue
      - RTL
      - 2,597,766
-     - 31
+     - 21
      - no
    * - messages_core_reset_progress
      - 1 frame, one core reset from generation 0, one queue
      - RTL
      - 204,850
-     - 8
+     - 6
      - yes
    * - messages_generation_one
      - 2 frames, one core reset from either generation, one queue
      - request first
      - 7,549,381
-     - 96
+     - 67
      - no
    * - messages_disable
      - 2 frames, one disable, one queue
      - both
      - 3,574,251
-     - 51
+     - 34
      - no
    * - messages_disable_progress
      - 1 frame, one disable, one queue
      - both
      - 125,730
-     - 5
+     - 4
      - yes
    * - messages_disable_core_reset
      - 1 frame, one disable and one core reset, one queue, no MAC delay
      - both
      - 4,751,606
-     - 58
+     - 40
      - no
    * - messages_resets
      - 1 frame at tick 0, one rx reset and one core reset, one queue, 3 ticks
      - both
      - 11,474,019
-     - 148
+     - 105
      - no
    * - pipeline_order
      - 3 frames, no lost bank cycles
      - none
-     - 9,615,870
-     - 146
+     - 9,633,606
+     - 121
      - no
    * - pipeline_progress
      - 2 frames, lost bank cycles
      - none
-     - 311,436
-     - 26
+     - 311,724
+     - 23
      - yes
 
 Open items
@@ -666,11 +672,12 @@ What the models leave out
 * Two lanes and two queues, with the sizes in `Scale`_. Pointers and
   timestamps do not wrap, and timestamps stay far below the 48-bit
   comparison limit.
-* Both models keep one record in flight per queue. The RTL lets further
-  records of the same lane follow into a queue while the first is written
-  (specification, Ordering stage), which the models do not cover, so the
-  ownership property "a queue has at most one record in flight" holds in the
-  RTL per lane, not per queue.
+* A writer of the pipeline model takes one record at a time. The RTL's
+  writer holds three released records of its lane, each to a different queue,
+  and takes a release while it finishes the one before.
+* The clear of the last released timestamp while no lane is in ordering and
+  nothing is released. The messages model clears it only at a core reset,
+  and its time never steps back.
 * At most three frames in a run, and no run has three frames together with a
   reset or a disable. The runs with a flush have one or two frames, no run has
   all three kinds of event, and the run with both resets has one frame that

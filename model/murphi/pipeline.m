@@ -30,6 +30,7 @@ type
   fetch_count_t: 0..RECORD_WORDS-3;
   fifo_index_t: 0..2*QUEUE_COUNT-1;
   fifo_count_t: 0..2*QUEUE_COUNT;
+  queue_flags_t: array [queue_t] of boolean;
 
   frame_status_t: enum { ABSENT, VISIBLE, RELEASED, WRITTEN, DELIVERED };
 
@@ -109,6 +110,7 @@ var
   last_stamp: stamp_t;
   last_lane: lane_t;
   idle_phase: boolean;
+  handover: boolean;
 
 -- helpers
 
@@ -162,7 +164,7 @@ begin
   return exists j: lane_t do lane[j].visible > lane[j].slotted end;
 end;
 
-function eligible(l: lane_t): boolean;
+function eligible(l: lane_t; freed: queue_flags_t): boolean;
 var
   f: frame_t;
 begin
@@ -175,7 +177,7 @@ begin
     return false;
   end;
   f := lane[l].slot[0].frame;
-  if queue[lane[l].queue[f]].busy then
+  if queue[lane[l].queue[f]].busy & !freed[lane[l].queue[f]] then
     return false;
   end;
   if !HEAD_BLOCK_ONLY & literal_block() then
@@ -300,6 +302,7 @@ begin
   undefine last_stamp;
   undefine last_lane;
   idle_phase := false;
+  handover := false;
 end;
 
 -- lane buffer inputs, seen by the core side between two clock edges
@@ -366,6 +369,7 @@ ruleset ready: boolean; stall: boolean do
     request: array [lane_t] of read_r;
     arrived: array [lane_t] of read_r;
     closes: array [queue_t] of boolean;
+    freed: queue_flags_t;
     sending: boolean;
     looking: boolean;
     next_lookup: lookup_r;
@@ -376,15 +380,6 @@ ruleset ready: boolean; stall: boolean do
   begin
     for q2: queue_t do
       start[q2] := queue[q2].pointer;
-    end;
-
-    -- release, at most one a cycle
-    releasing := false;
-    for l: lane_t do
-      if !releasing & eligible(l) then
-        releasing := true;
-        chosen := l;
-      end;
     end;
 
     -- writer words this cycle
@@ -400,6 +395,30 @@ ruleset ready: boolean; stall: boolean do
           assert !writer[l].backlog "writer of a backlogged lane waits for read data";
         end;
       end;
+    end;
+
+    -- A record's last word frees its queue for a release decided in the same
+    -- cycle. The reservation lands at the end of the cycle, after that word.
+    for q2: queue_t do
+      freed[q2] := false;
+    end;
+    for l: lane_t do
+      if writes[l] & writer[l].word = RECORD_WORDS - 1 then
+        freed[writer[l].queue] := true;
+      end;
+    end;
+
+    -- release, at most one a cycle
+    releasing := false;
+    for l: lane_t do
+      if !releasing & eligible(l, freed) then
+        releasing := true;
+        chosen := l;
+      end;
+    end;
+    handover := false;
+    if releasing then
+      handover := queue[lane[chosen].queue[lane[chosen].slot[0].frame]].busy;
     end;
 
     -- read port, prefetch ahead of the writer
@@ -649,6 +668,9 @@ cover "a lane shows a visible frame that is in no head slot"
 
 cover "a record is released from a backlogged lane"
   LANE_FRAMES < 3 | exists l: lane_t do writer[l].busy & writer[l].backlog end;
+
+cover "a release takes its queue in the cycle of the last word before it"
+  handover;
 
 cover "a queue timer expires with a record in flight"
   exists q: queue_t do queue[q].expired & queue[q].busy end;
