@@ -77,3 +77,4 @@ w7,1c001f5,all seven repairs (t2 rebuilt),623.538 x 138.78,sign-off (whole),11.3
 t3,uncommitted,queue rule (6881cfa with reserve_lane still on queue_state),623.538 x 138.78,route,13.9,,,0,13.2,,,,,53,make route at eight threads; setup and hold from the router's last round under func.sdc (design area 45093 um2)
 t4,uncommitted,queue rule with the first pair written in the release cycle,623.538 x 138.78,route,-100.7,,,-9326.7,10.0,,,,,54,make route at eight threads; the release rule to release_lane (-99.8 ps) and the bank grant to the macro data pins (-84.2 ps) failed; the launch was dropped (runs/queue_rule.rst)
 t5,6881cfa,queue rule,623.538 x 138.78,route,13.9,,,0,13.2,,,,,53,make route handoff at eight threads in a clean clone; views of 6f2e220 built from it
+w8,e8d281e,queue rule (t5 rebuilt),623.538 x 138.78,sign-off (whole),16.0,,,,-1.7,,0,178629,30427.5,53.86,make signoff SIGNOFF_THREADS=12 from a clean checkout and an empty build folder (3 h 1 min; a first attempt was killed for memory after 22 minutes while the Murphi models shared the machine): views equal; SIGNOFF FAIL with 26 passed, slack failed on hold in shift at FF (-1.7 ps, 3 lane input endpoints) and gatesim open (registers run in shift); mutants 96.7% and 95.0% (survivors 10 99); own clock measurement fails on insertion
