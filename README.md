@@ -9,79 +9,84 @@ AHB-Lite register port, in three modes (functional, scan shift, at-speed capture
 
 ![Routed layout](doc/images/layout.png)
 
-The routed layout of run t2 on its 623.538 by 138.78 um strip: the eight banks in facing pairs in
+The routed layout of run t5 on its 623.538 by 138.78 um strip: the eight banks in facing pairs in
 the middle on the south edge, each lane's three regfiles beside the cluster, the indirection table
 at the cluster's west end, the lane pins along the north edge and the stream on the south.
 
 ## Results
 
-The figures come from run w7: `make signoff` in a clean checkout of commit 1c001f5 on an empty
-build folder, which rebuilt layout t2 to GDS, built the hand-off views, ran the whole sign-off and
-then the project's own checks (`runs/signoff_w7.rst`). The RTL is that of release 1.0 (tag `v1.0`)
-with the function repairs of `runs/function_repairs.rst`. Later commits change only documents and
+The figures come from run w8: `make signoff` in a clean checkout of commit e8d281e on an empty
+build folder, which rebuilt layout t5 to GDS, built the hand-off views, ran the whole sign-off and
+then the project's own checks (`runs/signoff_w8.rst`). The RTL is that of release 1.0 (tag `v1.0`)
+with the function repairs of `runs/function_repairs.rst` and the queue rule of
+`runs/queue_rule.rst` (commit 6881cfa). Later commits change only documents, the Murphi model and
 run records.
 
-| Target | Required | Measured (run w7, commit 1c001f5) |
+| Target | Required | Measured (run w8, commit e8d281e) |
 |---|---|---|
-| Drops, 64-byte IPv4 and minimum IPv6 at 4x100GbE | 0 | 0, line rate 100.0% (testbench `ipv4_line`, `ipv6_line`, also with timestamps 0 to 16 rx cycles behind arrival and 16 flows a lane) |
+| Drops, 64-byte IPv4 and minimum IPv6 at 4x100GbE | 0 | 0, line rate 100.0% (testbench `ipv4_line`, `ipv6_line`, with timestamps 0 to 16 rx cycles behind arrival in `lag_line` and `lag_spread`; at 32 seeds each with `TIMEOUT` 384 to 4,096, `make timeout-range`) |
 | Testbench runs on the RTL | pass | 12 of 12 (two extra benches serve the coverage and mutants checks) |
 | Testbench runs on the synthesized and the routed netlist | pass | 23 of 24: all 12 runs on the synthesized netlist and 11 on the routed one, from four starting states each; `registers` open (below) |
 | Coverage, lines and branches | 90% | 100% and 100% (main testbench alone 98.3% and 97.7%) |
-| Mutants caught, all modules and control logic | 85% and 70% | 96.7% and 95.0%, all by the main testbench (survivors 9 and 99) |
+| Mutants caught, all modules and control logic | 85% and 70% | 96.7% and 95.0%, all by the main testbench (survivors 10 and 99) |
 | Equivalence, RTL to netlist (scan_en at 0); clock-domain crossings | pass | pass: every output, register, clock, reset and macro input proved equal; 14 of 14 crossing items |
-| Cells | about 50,000 planned | 141,322 after synthesis, 179,954 routed |
-| Utilization; SLVT share | 53% at RTL freeze; at most 25% | 53.98%; 10.38% (own measurement) |
-| Setup and hold, func, shift and capture, SS, TT, FF | met | setup +11.3 ps (func and capture at SS), hold +7.3 ps (shift at FF) |
+| Cells | about 50,000 planned | 138,681 after synthesis, 178,629 routed |
+| Utilization; SLVT share | 53% at RTL freeze; at most 25% | 53.86%; 11.53% (own measurement) |
+| Setup and hold, func, shift and capture, SS, TT, FF | met | setup +16.0 ps (func and capture at SS); hold -1.7 ps in shift at FF at three lane inputs (open), +12.7 ps in func and capture |
 | Slew, capacitance, port buffers | pass | pass |
-| Clock slew at TT, trees, port skew | 60 ps; a tree to every register; 500 ps | 44.2 ps; pass; 260.1 ps |
-| Clock skew inside each fast domain, all modes | at most 80 ps | at most 61.9 ps core, 36.4 ps rx (own measurement at SS) |
-| Clock insertion at SS from the pin, all modes | at most 350 ps | func 364.9 and 375.1 ps, capture 363.1 and 373.7 ps, shift 532.7 and 543.4 ps on `scan_clk` (core, rx; own measurement): open |
-| Static IR drop, M9 bump points as sources | at most 3% per rail | 1.55% (10.9 mV), worst rail |
-| Power at the sustained workload, TT | reported | 274.7 mW (macros 205.9 mW, from the kit's estimates) |
+| Clock slew at TT, trees, port skew | 60 ps; a tree to every register; 500 ps | 41.8 ps; pass; 254.5 ps |
+| Clock skew inside each fast domain, all modes | at most 80 ps | at most 57.9 ps core, 38.7 ps rx (own measurement at SS) |
+| Clock insertion at SS from the pin, all modes | at most 350 ps | func 345.4 and 382.6 ps, capture 343.4 and 380.7 ps, shift 538.5 and 575.1 ps on `scan_clk` (core, rx; own measurement): open in rx and in shift |
+| Static IR drop, M9 bump points as sources | at most 3% per rail | 1.68% (11.7 mV), worst rail |
+| Power at the sustained workload, TT | reported | 280.3 mW (macros 206.2 mW, from the kit's estimates) |
 | DRC, LVS, routing, placement, grid, parasitics, corners, macros | pass | pass; 0 DRC and 0 router violations |
 | Outline | 86,400 to 86,600 um2 | 86,534.6 um2 |
 | Hand-off views equal those just built | equal | equal (rebuilt check) |
 | Scan shift through every chain, four-state check, clock controllers, on the routed netlist | pass | pass (own simulations) |
 | Floorplan and scan targets on the routed layout | hold | 66 of 66 (own check) |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, gatesim open; the own clock measurement fails on insertion |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, slack fails (hold in shift at FF), gatesim open; the own clock measurement fails on insertion |
 
 ## Closed and open
 
 Closed since release 1.0, each with a testbench run that failed before its change
-(`runs/function_repairs.rst`): a long frame no longer truncates the next long frame of its lane;
-varying timestamp lag no longer costs frames at line rate; lanes carry traffic again after the MAC
-time is set back; `ADMITTED` always equals `RELEASED` plus `DISCARDED`; cut IPv6 frames keep their
-hashes (72 tuple bits a cycle); `STATUS` bits 3:0 cross from a register; `make signoff` fails when
-the hand-off, the sign-off or an own check fails. The testbench also catches the two mutants
-that the repairs left alive (verification chapter, Survivors 5 and 102). No ECO script or patch of
-the flow became unneeded: the layout is built by the same scripts as release 1.0.
+(`runs/function_repairs.rst`, `runs/queue_rule.rst`): a long frame no longer truncates the next
+long frame of its lane; `ADMITTED` always equals `RELEASED` plus `DISCARDED`; cut IPv6 frames keep
+their hashes (72 tuple bits a cycle); `STATUS` bits 3:0 cross from a register; `make signoff` fails
+when the hand-off, the sign-off or an own check fails. The ordering stage keeps one frame in flight
+per queue for every lane, as the requirements ask (`queue_in_flight`), and takes a record's
+completion in the cycle of its last word, so that varying timestamp lag costs no frame at line rate
+(`lag_line`, `lag_spread`). Lanes that join after the MAC time is set back deliver their frames,
+also while another lane's record waits for the host (`step_back_waiting`). The losses with spread
+flows reported for the RTL before this change were not reproduced by the testbench on that RTL.
+No ECO script or patch of the flow became unneeded: the layout is built by the same scripts as
+release 1.0.
 
 The design is not signed off. Each miss is a row of `signoff/pending`:
 
+- Hold in shift at FF misses by 1.7 ps at three lane inputs of lane 3 in the layout of the queue
+  rule (layout t2 met it by 7.3 ps). A wider hold margin in the router's shift round or an ECO on
+  the routed database was not yet tried.
 - The gate-level `registers` run fails from its shift phase on: it reads registers and sends
   frames with `scan_en` at 1, which only the RTL, without scan multiplexers, can serve. The fault is
   the testbench's; the run stays as it is (verification chapter, Limits).
-- Clock insertion at SS misses 350 ps by 13 to 25 ps in func and capture and by 180 to 195 ps in
-  shift, where `scan_clk` enters on the west edge. Eight trials of slew aims, tree settings, a
-  scripted trunk and a limit on the sink clusters' span gained no more than the spread between
-  equal runs (`runs/clock_structure.rst`).
-- The requirements ask for one frame in flight per queue. Records of the lane that has one in
-  flight may follow it into the queue, which its one writer writes in order; without that, varying
-  timestamp lag lost up to 3% of minimum frames (specification, Ordering stage).
+- Clock insertion at SS misses 350 ps by 31 to 33 ps in the rx domain in func and capture and by
+  189 to 225 ps in shift, where `scan_clk` enters on the west edge; the core domain meets it in
+  func and capture. Eight trials of slew aims, tree settings, a scripted trunk and a limit on the
+  sink clusters' span gained no more than the spread between equal runs
+  (`runs/clock_structure.rst`).
 - Over seeds 1 to 16 (`make seed-sweep`), the two mixes with 1,514-byte frames lose more than the
-  specification's 10.6% at 7 of 32 seeds (up to 15.0% of short runs); the sign-off's seed passes and
+  specification's 10.6% at 6 of 32 seeds (up to 18.1% of short runs); the sign-off's seed passes and
   the cause is not traced (verification chapter, Limits).
 - The Murphi messages model of the flush handshake leaves two open items that need crossing
-  delays near their bounds (model checking chapter). The models still check one record in flight
-  per queue.
+  delays near their bounds (model checking chapter).
 
-Weaknesses that the checks pass with: setup at SS is met by 11.3 ps and hold in shift at FF by
-7.3 ps; the margin for zero drops with timestamps held for 17 rx cycles ends at a core period of
-about 0.95 ns; the lane buffer unit target judges a run by its last line only, so a failed
-assertion alone does not fail it; mutants 9 and 99 cannot be seen at the ports; runs of one-beat
-frames beyond a stated length are refused (interface chapter, Admission and truncation); the size
-is 3.6 times the planned 50,000 cells (`runs/trial_netlist.rst`). The integration notes list what
-the chip must know of these.
+Weaknesses that the checks pass with: setup at SS is met by 16.0 ps; zero drops hold at the rated
+core period with about 1% to spare (frames are lost at 0.96 ns) and with `TIMEOUT` from 384 up,
+while 256 and 128 lose frames at a few seeds; the lane buffer unit target judges a run by its last
+line only, so a failed assertion alone does not fail it; mutants 10 and 99 cannot be seen at the
+ports; runs of one-beat frames beyond a stated length are refused (interface chapter, Admission
+and truncation); the size is 3.6 times the planned 50,000 cells (`runs/trial_netlist.rst`). The
+integration notes list what the chip must know of these.
 
 ## Layout of the repository
 
@@ -125,6 +130,7 @@ the routed netlist, and the floorplan check on the routed layout. `make views` c
 views into `views/`, `make own-timing` times the final database in every mode at SS and FF, `make
 place` stops after placement, `make unit-<name>` runs a unit bench, `make test-measure` and `make
 test-netlist-sim` show the own checks failing on damaged inputs, `make seed-sweep` runs every
-testbench run and part over 16 seeds, and `make model` runs the Murphi models. The target fails when
-any step failed. Run w7, at twelve jobs, took 2 hours 51 minutes from the empty build folder to the
+testbench run and part over 16 seeds, `make timeout-range` runs `lag_line` over the stated flush
+timeouts and `lag_spread`, and `make model` runs the Murphi models. The target fails when
+any step failed. Run w8, at twelve jobs, took 3 hours 1 minute from the empty build folder to the
 last own check.
