@@ -138,11 +138,14 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $leaves_moved leaf buffers moved beside their sinks"
 
-# port budgets count from the built tree's mean arrival, so the constraints are read again
+# port budgets count from the built tree's mean arrival, so the constraints are read again, on
+# estimated wires, since each budget takes as reference the register nearest the mean arrival at
+# the moment they are read
 set ::clock_tree_built 1
-source $::env(PROJECT_SDC_DIR)/flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source $::env(PROJECT_SDC_DIR)/flow.sdc
+set_propagated_clock [all_clocks]
 source $::env(PROJECT_FLOW_DIR)/timer_flop_delay.tcl
 report_clock_skew
 repair_timing_helper

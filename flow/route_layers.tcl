@@ -7,6 +7,12 @@ if {[llength $route_nets] == 0} {
   error "route layers: no test clock route nets"
 }
 set_net_routing -layers M6-M7 $route_nets
+# scan_clk's route at twice the layers' spacing, for less coupling to its neighbours: in shift it
+# clocks every register, and the spacing took some 20 ps off its delay at SS (runs/clock_structure.rst)
+create_ndr -name test_clock_route -spacing {M6:M7 *2}
+foreach net [get_nets -quiet scan_clk_route_*] {
+  assign_ndr -ndr test_clock_route -net [get_full_name $net]
+}
 set_routing_layers -clock M6-M7
 puts "route layers: [llength $route_nets] test clock route nets and the trees' upper nets on M6 and M7"
 

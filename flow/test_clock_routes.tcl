@@ -93,10 +93,17 @@ set sampler_buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins [g
   -net_name clknet_scan_en_samplers]
 lappend others "[get_full_name $sampler_buffer]/A"
 
+# scan_clk's last point stands beside the pin, so that the port drives a few um of wire and no more
+lassign [[$block findBTerm scan_clk] getFirstPinLocation] placed pin_x pin_y
+if {!$placed} {
+  error "test clock routes: scan_clk is not placed"
+}
+set pin_point [list [expr {$pin_x / double($units) + 3.0}] [expr {$pin_y / double($units)}]]
+
 # points clear of the macros: banks at 204 to 419 um in x below 85 um, regfiles below 72 um, the
 # lookup table above 116 um at 182 to 198 um
 set scan_nets [::test_route_chain scan_clk [list [list $point_x $point_y] {255.0 112.0} {180.0 106.0} \
-  {120.0 80.0} {60.0 45.0}] $others]
+  {120.0 80.0} {60.0 45.0} $pin_point] $others]
 set_dont_touch $sampler_buffer
 
 # the samplers' scan_en by a route of its own beside scan_clk's: the scan flops' enable tree
