@@ -439,3 +439,12 @@ Open after these runs
   count of register clock pins leaves out. A span limit on the sink clusters (g2) mends them but
   delays the rx_clk tree by 27 ps; a limit on the core_clk tree alone is untried.
 * No whole sign-off run has been made on a6 or a8.
+
+Layout t6
+---------
+
+The route of ``scan_clk`` from its west-edge pin to the test clock point now begins with a buffer
+3 um from the pin, and its nets take twice the spacing on M6 and M7. From one placement, the
+buffer took about 36 ps and the spacing about 19 ps more off the route at SS, and layout t6 reads
+480.4 ps (core) and 523.6 ps (rx) in shift, against 538.5 and 575.1 ps in t5
+(``runs/layout_t6.rst``).
