@@ -605,7 +605,9 @@ Clock structure
 The two controllers, their ``scan_en`` samplers and the register domain's select are placed in one
 region of 30 by 12 um under the clock pins, the test clock point. ``scan_clk``, ``hclk`` and
 ``scan_en`` reach it from their west-edge pins on buffered routes of their own, chains of
-BUFx12f in SLVT some 80 to 100 um apart on M6 and M7, which later repair leaves alone. At the point,
+BUFx12f in SLVT some 80 to 100 um apart on M6 and M7, which later repair leaves alone. The chain of
+``scan_clk`` begins with a buffer 3 um from its pin, so that the port drives no long wire, and its
+nets keep twice the layers' spacing. At the point,
 ``scan_clk`` feeds the two scan gates, the register domain's select and, through one buffer, the
 two samplers; ``hclk`` feeds that select. Every domain therefore takes ``scan_clk`` from the same
 place in shift and capture, and the samplers sit behind a clock buffer beside the gates that use
@@ -619,7 +621,7 @@ clock ahead of the select; buffers in front of them bring them into their domain
 would be early.
 
 Insertion delay at SS divides into the segments below. The figures are those of run a4 in the run
-record of the clock structure, without derates.
+record of the clock structure, without derates, but for the shift row, which is layout t6's.
 
 .. list-table:: Insertion budget at SS
    :header-rows: 1
@@ -643,13 +645,13 @@ record of the clock structure, without derates.
      - 302.0 ps
    * - in shift: ``scan_clk`` pin to the select input, by the route and the scan gate
      - 60 ps
-     - 228 ps in place of 57.3
-     - 227 ps in place of 61.1
+     - 192.1 ps in place of 57.3
+     - 192.1 ps in place of 61.1
 
 The core tree meets its budget and the rx tree misses it by 52 ps: its registers lie mostly at
 the strip's two ends, in the lane fronts and the lane buffers' write sides, and the latest one is
 reached through eleven buffers. In shift the route from the west-edge ``scan_clk`` pin to the test
-clock point, about 400 um, and the scan gate take some 228 ps where the functional pin takes 60 ps,
+clock point, about 400 um, and the scan gate take some 192 ps where the functional pin takes 60 ps,
 so the 350 ps target cannot be met in shift by this structure while ``scan_clk`` enters on the
 west edge. A trunk of placed buffers ahead of the tree builder was tried and not
 taken, because the builder then left the gated branches unbalanced against it.

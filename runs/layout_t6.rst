@@ -54,13 +54,13 @@ placed wires.
 
 The mend, in both scripts, reads the constraints after the wires: in the rounds after
 ``extract_parasitics -for_timing`` (commit b2a37bf), after the tree after ``estimate_parasitics
--placement`` (commit fc1ae28). A first trial, e2, extracted without ``-for_timing``, which the
+-placement`` (commit fc1ae28). A first trial, h1, extracted without ``-for_timing``, which the
 router's extraction hands to the timer only through a written SPEF; its rounds still chose on no
 wires, and own timing at FF in shift read -4.7 ps at a lane 1 input and 207.5 ps summed over the
-lane inputs that missed. In e5, with ``-for_timing``, the shift round began at -79.7 ps of hold,
+lane inputs that missed. In h4, with ``-for_timing``, the shift round began at -79.7 ps of hold,
 inserted 4,987 hold buffers and ended at +10.3 ps on its own extraction; the capture and func
 rounds found hold met (+11.3 and +12.5 ps) and inserted none, where in t5 the capture round had
-inserted 3,444. Own timing of e5:
+inserted 3,444. Own timing of h4:
 
 .. code-block:: text
 
@@ -118,36 +118,36 @@ Trials, all with the reference mend of the previous section, from the same place
      - 538.5, 575.1
      - 345.4, 382.6
      - 380.7
-   * - e4
+   * - h3
      - a sixth buffer 3 um from the pin
      - 498.6, 555.6
      - 341.1, 395.4
      - 393.6
-   * - e2, e5
+   * - h1, h4
      - the same, and the route's nets at twice the spacing on M6 and M7
      - 480.4, 523.6
      - 341.7, 385.4
      - 383.5
-   * - e3
+   * - h2
      - the same, and 0.16 um wide on M6 and M7
      - 482.4, 530.9
      - 338.0, 386.7
      - 384.8
 
 The buffer at the pin takes about 36 ps off the route (core mean in shift minus core mean in func:
-193.1 ps in t5, 157.5 in e4), and the double spacing about 19 ps more (138.6 in e2). Wide wires
-gave nothing over the spacing alone: the lower resistance was paid for in capacitance. e4's rx
-tree came out 10 ps later in func than e2's from the same settings, within the spread of equal
-runs. e5 is e2 with ``-for_timing`` in the rounds; its clock figures equal e2's, since the rounds
+193.1 ps in t5, 157.5 in h3), and the double spacing about 19 ps more (138.6 in h1). Wide wires
+gave nothing over the spacing alone: the lower resistance was paid for in capacitance. h3's rx
+tree came out 10 ps later in func than h1's from the same settings, within the spread of equal
+runs. h4 is h1 with ``-for_timing`` in the rounds; its clock figures equal h1's, since the rounds
 do not touch the trees. Commit fc1ae28 takes the buffer at the pin and the double spacing
 (``flow/test_clock_routes.tcl``, ``flow/route_layers.tcl``); the other test routes, ``hclk`` and
-``scan_en``, are unchanged. e3's wide wires are not taken.
+``scan_en``, are unchanged. h2's wide wires are not taken.
 
 Layout t6
 ---------
 
 ``make route handoff`` at eight threads in a clean clone of commit fc1ae28 built t6, whose DEF is
-byte for byte that of e5. Own measurement of t6:
+byte for byte that of h4. Own measurement of t6:
 
 .. code-block:: text
 

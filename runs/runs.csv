@@ -78,8 +78,8 @@ t3,uncommitted,queue rule (6881cfa with reserve_lane still on queue_state),623.5
 t4,uncommitted,queue rule with the first pair written in the release cycle,623.538 x 138.78,route,-100.7,,,-9326.7,10.0,,,,,54,make route at eight threads; the release rule to release_lane (-99.8 ps) and the bank grant to the macro data pins (-84.2 ps) failed; the launch was dropped (runs/queue_rule.rst)
 t5,6881cfa,queue rule,623.538 x 138.78,route,13.9,,,0,13.2,,,,,53,make route handoff at eight threads in a clean clone; views of 6f2e220 built from it
 w8,e8d281e,queue rule (t5 rebuilt),623.538 x 138.78,sign-off (whole),16.0,,,,-1.7,,0,178629,30427.5,53.86,"make signoff SIGNOFF_THREADS=12 from a clean checkout and an empty build folder (3 h 1 min; a first attempt was killed for memory after 22 minutes while the Murphi models shared the machine): views equal; SIGNOFF FAIL with 26 passed, slack failed on hold in shift at FF (-1.7 ps, 3 lane input endpoints) and gatesim open (registers run in shift); mutants 96.7% and 95.0% (survivors 10 99); own clock measurement fails on insertion"
-e2,uncommitted,queue rule,623.538 x 138.78,route,11.3,,,0,-4.7,,0,,,53,make route at eight threads; scan_clk buffered at its pin and at double spacing; rounds extract without -for_timing and still choose port references on no wires; hold own timing at FF in shift; shift insertion 480.4 and 523.6 ps (runs/layout_t6.rst)
-e3,uncommitted,queue rule,623.538 x 138.78,route,7.7,,,0,,,0,,,53,as e2 with the scan_clk route 0.16 um wide on M6 and M7; shift insertion 482.4 and 530.9 ps; not taken
-e4,uncommitted,queue rule,623.538 x 138.78,route,,,,,,,,,,,as e2 without the double spacing; shift insertion 498.6 and 555.6 ps; func rx 395.4 ps
-e5,uncommitted,queue rule,623.538 x 138.78,route,11.3,,,0,10.5,,0,,,53,as e2 with extract_parasitics -for_timing ahead of the constraints in the rounds; setup from the router's last round; hold own timing at FF (shift worst); its DEF equals t6's
-t6,fc1ae28,queue rule,623.538 x 138.78,route,11.3,,,0,10.5,,0,176358,30089.4,53.46,make route handoff at eight threads in a clean clone; DEF equal to e5's; views of c8f0626 built from it; shift insertion 480.4 and 523.6 ps (runs/layout_t6.rst)
+h1,uncommitted,queue rule,623.538 x 138.78,route,11.3,,,0,-4.7,,0,,,53,make route at eight threads; scan_clk buffered at its pin and at double spacing; rounds extract without -for_timing and still choose port references on no wires; hold own timing at FF in shift; shift insertion 480.4 and 523.6 ps (runs/layout_t6.rst)
+h2,uncommitted,queue rule,623.538 x 138.78,route,7.7,,,0,,,0,,,53,as h1 with the scan_clk route 0.16 um wide on M6 and M7; shift insertion 482.4 and 530.9 ps; not taken
+h3,uncommitted,queue rule,623.538 x 138.78,route,,,,,,,,,,,as h1 without the double spacing; shift insertion 498.6 and 555.6 ps; func rx 395.4 ps
+h4,uncommitted,queue rule,623.538 x 138.78,route,11.3,,,0,10.5,,0,,,53,as h1 with extract_parasitics -for_timing ahead of the constraints in the rounds; setup from the router's last round; hold own timing at FF (shift worst); its DEF equals t6's
+t6,fc1ae28,queue rule,623.538 x 138.78,route,11.3,,,0,10.5,,0,176358,30089.4,53.46,make route handoff at eight threads in a clean clone; DEF equal to h4's; views of c8f0626 built from it; shift insertion 480.4 and 523.6 ps (runs/layout_t6.rst)
