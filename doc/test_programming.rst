@@ -170,8 +170,8 @@ that pulse, and a full load overwrites whatever it shifted.
      - 0 to 4 ns
      - input budget of the shift constraints
    * - mean arrival of ``scan_clk`` at the registers, after the pin
-     - 506 ps at SS
-     - own clock measurement of run a4; the window at the pins is therefore 0.51 to 4.51 ns at
+     - 469 ps at SS
+     - own clock measurement of layout t6; the window at the pins is therefore 0.47 to 4.47 ns at
        SS, and starts earlier at faster corners, which were not measured
    * - synchronizer
      - 2 functional cycles
