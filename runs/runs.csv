@@ -83,3 +83,4 @@ h2,uncommitted,queue rule,623.538 x 138.78,route,7.7,,,0,,,0,,,53,as h1 with the
 h3,uncommitted,queue rule,623.538 x 138.78,route,,,,,,,,,,,as h1 without the double spacing; shift insertion 498.6 and 555.6 ps; func rx 395.4 ps
 h4,uncommitted,queue rule,623.538 x 138.78,route,11.3,,,0,10.5,,0,,,53,as h1 with extract_parasitics -for_timing ahead of the constraints in the rounds; setup from the router's last round; hold own timing at FF (shift worst); its DEF equals t6's
 t6,fc1ae28,queue rule,623.538 x 138.78,route,11.3,,,0,10.5,,0,176358,30089.4,53.46,make route handoff at eight threads in a clean clone; DEF equal to h4's; views of c8f0626 built from it; shift insertion 480.4 and 523.6 ps (runs/layout_t6.rst)
+w9,029ed2f,queue rule (t6 rebuilt),623.538 x 138.78,sign-off (whole),20.1,,,,8.4,,0,176358,30089.4,53.46,"make signoff SIGNOFF_THREADS=12 from a clean checkout and an empty build folder (3 h 17 min): views equal; SIGNOFF OPEN with 27 passed and gatesim open (registers run in shift); slack passes, hold +9.7 ps in shift at FF; mutants 96.7% and 95.0% (survivors 10 99); own clock measurement fails on insertion (shift 480.4 and 523.6 ps)"
