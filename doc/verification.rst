@@ -614,6 +614,13 @@ the main testbench gives the mutants that its own runs catch, which is what coun
      - 29 of 30, 19 of 20
      - 10, 99 (10 is the condition that was 9)
      - ended 1,700 s into the sign-off, beside other checks
+   * - whole run ``w9``, layout t6
+     - 029ed2f
+     - 29 of 30
+     - 19 of 20
+     - 29 of 30, 19 of 20
+     - 10, 99
+     - ended 1,852 s into the sign-off, beside other checks
 
 ``mut1`` to ``mut3`` drew the same mutants with the same verdicts. Mutants 26 and 30 were set
 aside as changing only a RAM's idle pins, unused reads or scan mode, and 91 and 98 were proved to
