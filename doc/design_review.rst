@@ -7,7 +7,8 @@ Findings R1 to R12 come from the first pass. P1 to P3 are smaller points taken i
 same time, and S1 to S5 are cases from a second pass over the plan. C1 to C6 come from a review
 of the clock structure and the clock select change that followed the first full pass, given the
 requirements and the changed chapters and scripts. Q1 is the change to one record in flight per
-queue for every lane after the function repairs (run record of the queue rule).
+queue for every lane after the function repairs (run record of the queue rule). L1 and L2 come
+from the layout of that change (run record of layout t6).
 
 A finding is closed when the test or run named for it passes and covers its failing case. The
 status below is that of the runs listed under `Status runs`_.
@@ -303,6 +304,28 @@ Findings
        releases lane 0's two records 4 cycles apart, and ``lag_line`` with ``TIMEOUT`` 384 to
        4,096 and ``lag_spread`` pass at 32 seeds. ``lag_line`` loses frames with ``TIMEOUT`` 256
        and below, and the margin ends between core periods of 0.95 and 0.96 ns.
+   * - L1
+     - serious
+     - The router's timing rounds read each mode's constraints before the timer saw any wire, and
+       the port budgets take as reference the register nearest the mean clock arrival at that
+       moment. In layout t5 the shift round's reference lay 24 ps later at FF than sign-off's, the
+       round judged the lane inputs' hold by that much too kindly, and sign-off missed hold in
+       shift at FF by 1.7 ps (whole run w8).
+     - The rounds extract the routed wires for the timer before reading the constraints, and the
+       step after the tree reads them after estimating the placed wires (run record of layout t6).
+     - Sign-off slack check of the whole run w9; own timing in every mode at FF.
+     - Closed by the whole run w9 on layout t6: hold met in every mode and corner, +9.7 ps in
+       shift at FF, +8.4 ps worst (capture at FF).
+   * - L2
+     - moderate
+     - ``scan_clk``'s port drove the 88 um of wire to its route's first buffer itself, and the
+       route's delay then followed how the router laid that net and what it laid beside the route:
+       the shift insertion of the rx domain rose from 543.4 ps (t2) to 575.1 ps (t5), past the
+       559.2 ps listed at release 1.0.
+     - A route buffer 3 um from the pin, and the route's nets at twice the spacing on M6 and M7.
+     - Own clock measurement of layout t6, and of trial layouts with each change alone.
+     - Closed for the listed figure: 480.4 and 523.6 ps in shift (core, rx) in t6, every
+       insertion figure earlier than at release 1.0. The 350 ps target stays open (R10).
 
 Status runs
 -----------

@@ -50,8 +50,8 @@ must deliver the lanes on that one clock.
 Port budgets count from the mean arrival of the clock at the block's registers, not from the clock
 pin. The chip must therefore balance the neighbouring logic to that arrival. The block's targets
 are an insertion delay of at most 350 ps at SS from each pin through its clock controller, in all
-three modes, and a skew of at most 80 ps inside each fast domain. The routed layout of run t5
-(commit 6881cfa, rebuilt by the whole run w8) gives, at SS without derates on the flow's
+three modes, and a skew of at most 80 ps inside each fast domain. The routed layout of run t6
+(commit fc1ae28, rebuilt by the whole run w9) gives, at SS without derates on the flow's
 extraction:
 
 .. list-table::
@@ -67,50 +67,48 @@ extraction:
    * - func
      - ``core_clk``
      - core
-     - 324.1 ps
-     - 345.4 ps
-     - 57.9 ps
+     - 320.4 ps
+     - 341.7 ps
+     - 53.2 ps
    * - func
      - ``rx_clk``
      - rx
-     - 362.4 ps
-     - 382.6 ps
-     - 38.7 ps
+     - 361.7 ps
+     - 385.4 ps
+     - 39.8 ps
    * - func
      - ``hclk``
      - register
-     - 370.6 ps
-     - 380.9 ps
+     - 372.6 ps
+     - 383.0 ps
      - 13.0 ps
    * - shift
      - ``scan_clk``
      - all (core, rx, register)
-     - 526.2 ps
-     - 575.1 ps
-     - 57.9 ps (core), 38.7 ps (rx)
+     - 469.1 ps
+     - 523.6 ps
+     - 53.2 ps (core), 39.8 ps (rx)
    * - capture
      - ``core_clk``, ``rx_clk``
      - core, rx
-     - 322.2 ps, 360.5 ps
-     - 343.4 ps, 380.7 ps
-     - 57.9 ps, 38.7 ps
+     - 318.4 ps, 359.9 ps
+     - 339.8 ps, 383.5 ps
+     - 53.2 ps, 39.8 ps
    * - capture
      - ``scan_clk``
      - register
-     - 449.0 ps
-     - 459.6 ps, the two ``scan_en`` samplers included
+     - 395.0 ps
+     - 405.7 ps, the two ``scan_en`` samplers included
      - 
 
-In shift the lane inputs have the least hold margin: the sign-off of the whole run w8 on run t5
-misses hold at FF by 1.7 ps from ``mac3_data[75]`` to its first register in lane 3, and at two
-more lane inputs by less, which is an open item of the block. Until it is closed, the chip's
-drivers of the lane inputs must add at least 2 ps of hold delay in shift.
+Hold is met at every input and register in every mode at SS, TT and FF against the port budgets as
+they stand, so the chip's drivers of the block's inputs need no hold delay of their own (sign-off of
+the whole run w9: worst +9.7 ps in shift, +12.0 ps in func and +8.4 ps in capture, all at FF).
 
 Skew meets its target in every mode. Insertion meets it in the core domain in func and capture
-(345.4 and 343.4 ps) and misses it in the rx domain by 31 to 33 ps there, and in both domains by
-189 to 225 ps in shift, where ``scan_clk`` travels
-some 400 um from its west pin to the test clock point before the controllers (specification,
-Floorplan, Clock structure).
+(341.7 and 339.8 ps) and misses it in the rx domain by 34 to 35 ps there, and in both domains by
+130 to 174 ps in shift, where ``scan_clk`` travels some 400 um from its west pin to the test clock
+point before the controllers (specification, Floorplan, Clock structure).
 
 The block is one flat level: sign-off times it whole, with no partition views and no separate
 flat timing of a hierarchy.
@@ -210,7 +208,7 @@ Test modes
 ``test_mode`` is static. It is set before the first shift and held for the whole test, and it
 changes only while ``scan_clk`` is stopped and the three functional clocks are low, because it
 steers the clock selects. It therefore has no timed budget. ``scan_en`` and the scan inputs and
-outputs are timed at 4 ns from the mean arrival of ``scan_clk`` at the registers, some 507 ps after
+outputs are timed at 4 ns from the mean arrival of ``scan_clk`` at the registers, some 469 ps after
 the pin at SS. The chapter on the clock controllers in test gives the session, the times and the
 rules for each change of source.
 
@@ -292,9 +290,9 @@ Power
 -----
 
 The block has one supply domain (``VDD``, ``VSS``). At the sustained workload (64-byte IPv4 frames
-at line rate on all four lanes, the testbench's ``ipv4_line`` run) it draws 280.3 mW at TT in
-functional mode, of which the SRAM macros take 206.2 mW, the clock network 25.0 mW and leakage 3.3
-mW (sign-off power check of the whole run w8 on layout t5, without glitch power; the macros' figures
+at line rate on all four lanes, the testbench's ``ipv4_line`` run) it draws 279.5 mW at TT in
+functional mode, of which the SRAM macros take 206.2 mW, the clock network 24.9 mW and leakage 3.2
+mW (sign-off power check of the whole run w9 on layout t6, without glitch power; the macros' figures
 are the libraries' and the specification's 8 mW per bank and 4 mW per 128x64 macro, so they are
 estimates). Its supply pins are the M9 straps, 1.6 um wide at 5.2 um per rail. Signals inside the
 block use M1 to M7, and M8 and M9 carry the supply. The chip must route no signals across the block
@@ -305,7 +303,7 @@ block's IR-drop analysis takes the strap points under each pad as its sources, a
 on that grid. Static drop inside the block is held to 3% per rail, with 8 mW per bank and 4 mW per
 128x64 macro. That figure is measured from the pads. The drop in the chip's supply up to the pads
 adds to it, and the chip's supply budget must cover both. The sign-off's static analysis in the
-whole run w8 on layout t5 gives 1.68% (11.7 mV) on VDD and 1.49% (10.4 mV) on VSS, both at a
+whole run w9 on layout t6 gives 1.68% (11.8 mV) on VDD and 1.49% (10.4 mV) on VSS, both at a
 buffer of the core_clk tree (``clkbuf_leaf_8__0023_``). The block
 therefore takes about half of a 3% budget, and the chip's share up to the pads must be set with
 that in mind.
@@ -342,8 +340,8 @@ Hand-off views
 
 ``make handoff`` builds every view into the build folder from the final database, and ``make views``
 copies the LEF, the Liberty files and the pin order into ``views/`` and ``doc/``. The committed
-views come from run t5 (commit 6881cfa); the sign-off's rebuilt check holds them equal to the views
-just built, and in the whole run w8 (``make signoff`` from an empty build folder) they were
+views come from layout t6 (commit fc1ae28); the sign-off's rebuilt check holds them equal to the
+views just built, and in the whole run w9 (``make signoff`` from an empty build folder) they were
 equal. Netlists, GDS, SPEF and databases are not committed. Timing through
 the SRAM macros rests on the kit's typical-only views with a 10% derate, so figures in the Liberty
 views for paths through a macro are estimates.
@@ -353,12 +351,11 @@ Open items for the chip
 
 The block is not signed off. What the chip must allow for:
 
-* Clock insertion at SS exceeds the 350 ps target in the rx domain, 382.6 ps in func and 380.7 ps
-  in capture, and in both domains in shift, 538.5 and 575.1 ps from the ``scan_clk`` pin (Clocks,
+* Clock insertion at SS exceeds the 350 ps target in the rx domain, 385.4 ps in func and 383.5 ps
+  in capture, and in both domains in shift, 480.4 and 523.6 ps from the ``scan_clk`` pin (Clocks,
   above). The core domain meets it in func and capture. The chip balances its neighbours to the
   mean arrivals in the clock table, not to 350 ps.
-* Hold at FF in shift misses by 1.7 ps at three lane inputs, and setup at SS is met by 16.0 ps
-  (Clocks, above).
+* Setup at SS is met by 20.1 ps, and hold by 8.4 ps (sign-off of the whole run w9).
 * Traffic with long frames: a 1,514-byte frame holds up to 95 of its lane's 128 buffer entries
   until its writer reads them. One lane of 1,277-byte frames at line rate loses nothing, but mixes
   of 1,514-byte and 60-byte frames at line rate on all lanes lose up to 18.1% of their frames in
