@@ -9,20 +9,18 @@ AHB-Lite register port, in three modes (functional, scan shift, at-speed capture
 
 ![Routed layout](doc/images/layout.png)
 
-The routed layout of run t5 on its 623.538 by 138.78 um strip: the eight banks in facing pairs in
+The routed layout of run t6 on its 623.538 by 138.78 um strip: the eight banks in facing pairs in
 the middle on the south edge, each lane's three regfiles beside the cluster, the indirection table
 at the cluster's west end, the lane pins along the north edge and the stream on the south.
 
 ## Results
 
-The figures come from run w8: `make signoff` in a clean checkout of commit e8d281e on an empty
-build folder, which rebuilt layout t5 to GDS, built the hand-off views, ran the whole sign-off and
-then the project's own checks (`runs/signoff_w8.rst`). The RTL is that of release 1.0 (tag `v1.0`)
-with the function repairs of `runs/function_repairs.rst` and the queue rule of
-`runs/queue_rule.rst` (commit 6881cfa). Later commits change only documents, the Murphi model and
-run records.
+The figures come from run w9: `make signoff` in a clean checkout of commit 029ed2f on an empty
+build folder, which rebuilt layout t6 to GDS, built the hand-off views, ran the whole sign-off and
+then the project's own checks (`runs/signoff_w9.rst`). The RTL is that of commit 6881cfa, and the
+layout that of `runs/layout_t6.rst`. Later commits change only documents and run records.
 
-| Target | Required | Measured (run w8, commit e8d281e) |
+| Target | Required | Measured (run w9, commit 029ed2f) |
 |---|---|---|
 | Drops, 64-byte IPv4 and minimum IPv6 at 4x100GbE | 0 | 0, line rate 100.0% (testbench `ipv4_line`, `ipv6_line`, with timestamps 0 to 16 rx cycles behind arrival in `lag_line` and `lag_spread`; at 32 seeds each with `TIMEOUT` 384 to 4,096, `make timeout-range`) |
 | Testbench runs on the RTL | pass | 12 of 12 (two extra benches serve the coverage and mutants checks) |
@@ -30,62 +28,49 @@ run records.
 | Coverage, lines and branches | 90% | 100% and 100% (main testbench alone 98.3% and 97.7%) |
 | Mutants caught, all modules and control logic | 85% and 70% | 96.7% and 95.0%, all by the main testbench (survivors 10 and 99) |
 | Equivalence, RTL to netlist (scan_en at 0); clock-domain crossings | pass | pass: every output, register, clock, reset and macro input proved equal; 14 of 14 crossing items |
-| Cells | about 50,000 planned | 138,681 after synthesis, 178,629 routed |
-| Utilization; SLVT share | 53% at RTL freeze; at most 25% | 53.86%; 11.53% (own measurement) |
-| Setup and hold, func, shift and capture, SS, TT, FF | met | setup +16.0 ps (func and capture at SS); hold -1.7 ps in shift at FF at three lane inputs (open), +12.7 ps in func and capture |
+| Cells | about 50,000 planned | 138,681 after synthesis, 176,358 routed |
+| Utilization; SLVT share | 53% at RTL freeze; at most 25% | 53.46%; 9.34% (own measurement) |
+| Setup and hold, func, shift and capture, SS, TT, FF | met | setup +20.1 ps (func and capture at SS); hold +8.4 ps (capture at FF), +9.7 ps in shift and +12.0 ps in func at FF |
 | Slew, capacitance, port buffers | pass | pass |
-| Clock slew at TT, trees, port skew | 60 ps; a tree to every register; 500 ps | 41.8 ps; pass; 254.5 ps |
-| Clock skew inside each fast domain, all modes | at most 80 ps | at most 57.9 ps core, 38.7 ps rx (own measurement at SS) |
-| Clock insertion at SS from the pin, all modes | at most 350 ps | func 345.4 and 382.6 ps, capture 343.4 and 380.7 ps, shift 538.5 and 575.1 ps on `scan_clk` (core, rx; own measurement): open in rx and in shift |
-| Static IR drop, M9 bump points as sources | at most 3% per rail | 1.68% (11.7 mV), worst rail |
-| Power at the sustained workload, TT | reported | 280.3 mW (macros 206.2 mW, from the kit's estimates) |
+| Clock slew at TT, trees, port skew | 60 ps; a tree to every register; 500 ps | 47.0 ps; pass; 250.9 ps |
+| Clock skew inside each fast domain, all modes | at most 80 ps | at most 53.2 ps core, 39.8 ps rx (own measurement at SS) |
+| Clock insertion at SS from the pin, all modes | at most 350 ps | func 341.7 and 385.4 ps, capture 339.8 and 383.5 ps, shift 480.4 and 523.6 ps on `scan_clk` (core, rx; own measurement): open in rx and in shift |
+| Static IR drop, M9 bump points as sources | at most 3% per rail | 1.68% (11.8 mV), worst rail |
+| Power at the sustained workload, TT | reported | 279.5 mW (macros 206.2 mW, from the kit's estimates) |
 | DRC, LVS, routing, placement, grid, parasitics, corners, macros | pass | pass; 0 DRC and 0 router violations |
 | Outline | 86,400 to 86,600 um2 | 86,534.6 um2 |
 | Hand-off views equal those just built | equal | equal (rebuilt check) |
 | Scan shift through every chain, four-state check, clock controllers, on the routed netlist | pass | pass (own simulations) |
 | Floorplan and scan targets on the routed layout | hold | 66 of 66 (own check) |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, slack fails (hold in shift at FF), gatesim open; the own clock measurement fails on insertion |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, gatesim open (the `registers` run); the own clock measurement fails on insertion |
 
 ## Closed and open
 
-Closed since release 1.0, each with a testbench run that failed before its change
-(`runs/function_repairs.rst`, `runs/queue_rule.rst`): a long frame no longer truncates the next
-long frame of its lane; `ADMITTED` always equals `RELEASED` plus `DISCARDED`; cut IPv6 frames keep
-their hashes (72 tuple bits a cycle); `STATUS` bits 3:0 cross from a register; `make signoff` fails
-when the hand-off, the sign-off or an own check fails. The ordering stage keeps one frame in flight
-per queue for every lane, as the requirements ask (`queue_in_flight`), and takes a record's
-completion in the cycle of its last word, so that varying timestamp lag costs no frame at line rate
-(`lag_line`, `lag_spread`). Lanes that join after the MAC time is set back deliver their frames,
-also while another lane's record waits for the host (`step_back_waiting`). The losses with spread
-flows reported for the RTL before this change were not reproduced by the testbench on that RTL.
-No ECO script or patch of the flow became unneeded: the layout is built by the same scripts as
-release 1.0.
+The design is not signed off. Each open item is a row of `signoff/pending`:
 
-The design is not signed off. Each miss is a row of `signoff/pending`:
-
-- Hold in shift at FF misses by 1.7 ps at three lane inputs of lane 3 in the layout of the queue
-  rule (layout t2 met it by 7.3 ps). A wider hold margin in the router's shift round or an ECO on
-  the routed database was not yet tried.
 - The gate-level `registers` run fails from its shift phase on: it reads registers and sends
   frames with `scan_en` at 1, which only the RTL, without scan multiplexers, can serve. The fault is
   the testbench's; the run stays as it is (verification chapter, Limits).
-- Clock insertion at SS misses 350 ps by 31 to 33 ps in the rx domain in func and capture and by
-  189 to 225 ps in shift, where `scan_clk` enters on the west edge; the core domain meets it in
-  func and capture. Eight trials of slew aims, tree settings, a scripted trunk and a limit on the
-  sink clusters' span gained no more than the spread between equal runs
-  (`runs/clock_structure.rst`).
+- Clock insertion at SS misses 350 ps by 34 to 35 ps in the rx domain in func and capture and by
+  130 to 174 ps in shift, where `scan_clk` enters on the west edge and takes 192 ps to the
+  controllers' selects; the core domain meets it in func and capture. Every figure is below the
+  one listed at release 1.0. Tree settings, a scripted trunk and a limit on the sink clusters' span
+  gained no more than the spread between equal runs (`runs/clock_structure.rst`).
 - Over seeds 1 to 16 (`make seed-sweep`), the two mixes with 1,514-byte frames lose more than the
   specification's 10.6% at 6 of 32 seeds (up to 18.1% of short runs); the sign-off's seed passes and
   the cause is not traced (verification chapter, Limits).
 - The Murphi messages model of the flush handshake leaves two open items that need crossing
   delays near their bounds (model checking chapter).
 
-Weaknesses that the checks pass with: setup at SS is met by 16.0 ps; zero drops hold at the rated
+Hold is met at every input and register in every mode at SS, TT and FF, with no hold delay asked
+of the chip. The layout needs no ECO script or metal change beyond the flow's own stages.
+
+Weaknesses that the checks pass with: setup at SS is met by 20.1 ps; zero drops hold at the rated
 core period with about 1% to spare (frames are lost at 0.96 ns) and with `TIMEOUT` from 384 up,
 while 256 and 128 lose frames at a few seeds; the lane buffer unit target judges a run by its last
 line only, so a failed assertion alone does not fail it; mutants 10 and 99 cannot be seen at the
 ports; runs of one-beat frames beyond a stated length are refused (interface chapter, Admission
-and truncation); the size is 3.6 times the planned 50,000 cells (`runs/trial_netlist.rst`). The
+and truncation); the size is 3.5 times the planned 50,000 cells (`runs/trial_netlist.rst`). The
 integration notes list what the chip must know of these.
 
 ## Layout of the repository
@@ -122,7 +107,7 @@ clone of commit b6d3891 it passed in 27 minutes on this machine, with an empty H
 
     make signoff
 
-rebuilds the layout to GDS (`make route`: 8 minutes here from an empty build folder, at the default
+rebuilds the layout to GDS (`make route`: 10 minutes here from an empty build folder, at the default
 eight threads, which the layout needs to repeat exactly), builds the hand-off views (`make
 handoff`), runs the whole sign-off at eight jobs (`SIGNOFF_THREADS`) and then the project's own
 checks: the area and clock measurements, the scan, four-state and clock controller simulations on
@@ -132,5 +117,5 @@ place` stops after placement, `make unit-<name>` runs a unit bench, `make test-m
 test-netlist-sim` show the own checks failing on damaged inputs, `make seed-sweep` runs every
 testbench run and part over 16 seeds, `make timeout-range` runs `lag_line` over the stated flush
 timeouts and `lag_spread`, and `make model` runs the Murphi models. The target fails when
-any step failed. Run w8, at twelve jobs, took 3 hours 1 minute from the empty build folder to the
+any step failed. Run w9, at twelve jobs, took 3 hours 17 minutes from the empty build folder to the
 last own check.
