@@ -103,7 +103,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutants checks,
 tests, synthesis and the flow through placement, the floorplan and scan check (and its own test on
 damaged copies of the placed design), the proofs that the placed netlist equals the RTL, the
 sign-off command's early run on the placed design and the hand-off scripts' tests. From a clean
-clone of commit b6d3891 it passed in 27 minutes on this machine, with an empty HOME.
+clone of commit 95d8837 it passed in 28 minutes on this machine, with an empty HOME.
 
     make signoff
 
